@@ -1,0 +1,259 @@
+==============================
+PAIMPOL-CFR microarchitecture
+==============================
+
+This manual gives the signals between the units of ``cfr_top`` and the pipeline
+stages that they are aligned to. The function of each unit is in the
+specification. Every signal below is in ``clk_dsp`` unless its name starts with
+``p``, every flip-flop outside the synchronizers has a synchronous reset or
+none, and ``rst`` is the synchronized, active-high ``clk_dsp`` reset.
+``NUM_GEN`` is written ``N``.
+
+Pipeline stages
+===============
+
+A sample that is on the input port in cycle ``t`` leaves on the output port in
+cycle ``t + D``. The stages are named after the cycle in which a register
+holds the sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - content
+   * - S1
+     - ``t + 1``
+     - port register in ``cfr_input``; accepted sample with its index
+   * - L0
+     - ``t + D - 8``
+     - the sample leaves the delay line; generators see its index
+   * - L1
+     - ``t + D - 7``
+     - tap address in the generator's macro
+   * - L2
+     - ``t + D - 6``
+     - tap registered from the macro output
+   * - L4
+     - ``t + D - 4``
+     - generator products ``W * p`` after two multiplier stages
+   * - L8
+     - ``t + D``
+     - output port register in ``cfr_combine``
+
+Unit signals
+============
+
+.. list-table:: Settings and control from ``cfr_regs``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cfg_enable``, ``cfg_bypass``
+     - 1
+     - CTRL fields in force
+   * - ``cfg_threshold``
+     - 12
+     - THRESHOLD
+   * - ``cfg_delay``
+     - 11
+     - DELAY
+   * - ``cfg_pivot_floor``
+     - 20
+     - PIVOT_FLOOR
+   * - ``restart``
+     - 1
+     - one-cycle pulse on an accepted DELAY write, in the cycle after ``cfg_delay`` changes
+   * - ``pl_we``
+     - 1
+     - one-cycle pulse: write ``pl_wdata`` to tap ``pl_addr`` of every pulse macro
+   * - ``pl_re``
+     - 1
+     - one-cycle pulse: read tap ``pl_addr`` of every pulse macro
+   * - ``pl_addr``, ``pl_wdata``
+     - 6, 16
+     - pulse load address and data
+   * - ``pl_rdata``
+     - 21 per macro
+     - from each generator and the solver, valid two cycles after ``pl_re``
+
+``cfg_enable`` low holds ``cfr_peak``, ``cfr_sched``, ``cfr_solver`` and every
+``cfr_pulse_gen`` in their cleared state. Pulse load is accepted only then, so
+the macros are never read by the datapath while ``pl_we`` or ``pl_re`` is high.
+
+.. list-table:: Accepted samples from ``cfr_input`` (stage S1)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``acc_valid``
+     - 1
+     - a sample was accepted
+   * - ``acc_ant``
+     - 1
+     - its antenna
+   * - ``acc_idx``
+     - 10
+     - its index
+   * - ``acc_i``, ``acc_q``
+     - 16 each
+     - its value
+   * - ``ev_breach``, ``ev_overflow``
+     - 2 each
+     - refused sample, one bit per antenna
+
+``cfr_input`` keeps the in-flight count of each antenna from ``acc_valid`` and
+the output port's ``out_valid`` and ``out_ant``. It resets its indices on
+``restart``. Every port cycle, accepted or not, is written to the slot ring.
+
+.. list-table:: Leaving samples from ``cfr_delay`` (stage L0)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``lv_valid``, ``lv_ant``
+     - 1 each
+     - a sample leaves the delay line
+   * - ``lv_idx``
+     - 10
+     - its index
+   * - ``lv_i``, ``lv_q``
+     - 16 each
+     - its value
+
+.. list-table:: Tested samples from ``cfr_peak``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ts_valid``
+     - 1
+     - a sample was tested
+   * - ``ts_ant``, ``ts_idx``
+     - 1, 10
+     - which
+   * - ``ts_cand``
+     - 1
+     - it is a candidate
+   * - ``ts_close``
+     - 1
+     - its window closes with it (``n mod 32 = 31``, or the timeout)
+   * - ``ts_i``, ``ts_q``
+     - 16 each
+     - its value
+   * - ``ts_m``, ``ts_t``
+     - 24, 12
+     - its squared magnitude and the threshold it was tested against
+
+.. list-table:: Bookings and status between ``cfr_sched`` and the generators
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``bk_valid``
+     - N
+     - one-hot: book a pulse in this generator (at most one per cycle)
+   * - ``bk_ant``, ``bk_idx``
+     - 1, 10
+     - the pulse's antenna and peak index
+   * - ``gen_room``
+     - N x 2
+     - the generator's queue for the antenna has fewer than five entries
+   * - ``gen_last_open``
+     - N x 2
+     - the last booked entry for the antenna is queued and has not started
+
+A booking made in cycle ``c`` is seen in ``gen_room`` and ``gen_last_open``
+from cycle ``c + 1``.
+
+.. list-table:: Clusters from ``cfr_sched`` to ``cfr_solver``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cl_valid``
+     - 1
+     - a cluster is formed (one-cycle pulse)
+   * - ``cl_ant``
+     - 1
+     - its antenna
+   * - ``cl_active``
+     - N
+     - row ``g`` is in the cluster
+   * - ``cl_idx``
+     - N x 10
+     - peak index of row ``g``
+   * - ``cl_c_re``, ``cl_c_im``
+     - N x 20 each
+     - target of row ``g``
+
+``cfr_sched`` forms a cluster at most 56 cycles after its window closed. The
+solver holds one waiting slot per antenna.
+
+.. list-table:: Weights from ``cfr_solver`` to the generators
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``wt_valid``
+     - N
+     - one-hot: a weight for this generator (at most one per cycle)
+   * - ``wt_ant``, ``wt_idx``
+     - 1, 10
+     - the pulse it belongs to
+   * - ``wt_re``, ``wt_im``
+     - 18 each
+     - the weight
+
+.. list-table:: Generator products to ``cfr_combine`` (stage L4)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ct_re``, ``ct_im``
+     - N x 34 each
+     - ``W * p`` of the running pulse for the sample at L4, 0 when none runs
+
+.. list-table:: Counter events to ``cfr_regs``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from
+   * - ``ev_cand``, ``ev_drop``
+     - 2 each
+     - ``cfr_peak`` (candidates), ``cfr_sched`` (drops, at most one per cycle per antenna)
+   * - ``ev_late``, ``ev_discard``
+     - N x 2 each
+     - generators
+   * - ``ev_solve``
+     - 2
+     - ``cfr_solver``
+   * - ``ev_sat``
+     - 2
+     - ``cfr_combine``
+   * - ``ev_breach``, ``ev_overflow``
+     - 2 each
+     - ``cfr_input``
+
+``cfr_regs`` adds the generators' events of one antenna in one cycle, so a
+counter can step by more than one.
+
+Solver
+======
+
+The solver starts a cluster only on cycle 0 of a 32-cycle frame counted from
+reset. Each cluster in flight has its own working set: the ``N x (N + 2)``
+matrix of 20-bit values. The rotation unit takes one row pair per cycle; each
+cluster uses a fixed table of issue cycles, relative to its start, whose values
+are distinct modulo 32, so that two clusters never issue in the same cycle.
+The back-substitution lanes follow the same rule. The tables are constants of
+the RTL, derived for the value of ``N``.
