@@ -193,7 +193,7 @@ from cycle ``c + 1``.
      - N x 20 each
      - target of row ``g``
 
-``cfr_sched`` forms a cluster at most 56 cycles after its window closed. The
+``cfr_sched`` presents a cluster exactly 56 cycles after its window closed. The
 solver holds one waiting slot per antenna.
 
 .. list-table:: Weights from ``cfr_solver`` to the generators

@@ -248,7 +248,7 @@ then ``(x, y, z) = (0, ES, z - 2^18)``; if ``z < -2^18`` then
    else:       x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
 
 The target is ``c = (x >>> (4 + SH), y >>> (4 + SH))``, 20-bit, where
-``SH = 0`` for ``NUM_GEN <= 4`` and 1 above. With ``SH = 0`` it is half the
+``SH = 0`` for ``NUM_GEN <= 4``, 1 for 5 and 2 for 6. With ``SH = 0`` it is half the
 excess, in sample units, at the peak's phase, and at most 23,171 in magnitude.
 
 Booking
@@ -256,10 +256,12 @@ Booking
 
 Each generator ``g`` keeps, for each antenna ``a``, the index ``LAST[g][a]`` and
 target ``TGT[g][a]`` of its last booked peak and a countdown ``RECENT[g][a]``.
-The countdown is loaded with 512 at a booking and counts down by one on every
-sample of antenna ``a`` accepted afterwards, to 0. While it is non-zero, ``LAST``
-lies within 512 samples of every index it is compared with, so the modular
-comparison below never wraps. At 0 the generator is long free.
+The countdown is loaded with 448 at a booking and counts down by one on every
+sample of antenna ``a`` accepted afterwards, to 0. A booking is made at most 56
+cycles after the close, so up to about 60 samples after its peak, and while the
+countdown is non-zero every candidate lies less than 512 samples after ``LAST``.
+The modular comparison below therefore never wraps. At 0 the generator is free
+for every later candidate, which lies at least 448 - 60 samples after ``LAST``.
 
 The kept candidates of the closing window are taken strongest first. For a
 candidate at index ``n`` with ``E > 0`` a generator qualifies when its queue for
@@ -437,7 +439,7 @@ Timing budget
 =============
 
 Let ``t(n)`` be the port cycle of sample ``n``. The last sample of a window is
-tested when the next sample arrives. A cluster is formed at most ``L_FORM = 56``
+tested when the next sample arrives. A cluster is formed exactly ``L_FORM = 56``
 cycles after the close (excess, target and booking), waits up to 63 cycles for a
 frame, and its last weight reaches its generator at most ``L_SOLVE + 4 = 220``
 cycles after the start.
@@ -469,6 +471,170 @@ a new window keep their new weights when ``D >= 350 + 347 = 697`` at 491.52
 Msps and ``D >= 692 + 347 = 1,039`` at 245.76 Msps, so at ``D = 1,040`` both
 rates are fully cancelled. Below those values the late weights are counted,
 never applied out of place.
+
+Sizes and margins
+=================
+
+The sizes below follow from the traffic contract, the timing budget and the
+numerics. Where a figure depends on ``NUM_GEN``, it is given for 4.
+
+Delay range
+-----------
+
+The shortest path from the input port to the output port takes 11 cycles. The
+port register (S1) is followed by one cycle in the holding register, from which
+the read select loads L0, and by the eight stages from L0 to the output
+register: tap address, tap, two multiplier stages and four combine stages.
+``D_MIN = 16`` keeps five cycles in hand for registers that timing closure may
+add on the holding-word read or on the generator sums.
+
+The timing budget gives the smallest ``D`` at which no weight arrives late. The
+reset value of DELAY, 1,040, meets it for re-solved earlier peaks at both
+rates, with one cycle to spare at 245.76 Msps (1,039 needed). A register added
+between the input port and the peak detector, or a fifth register on the weight
+broadcast, must therefore be paid for within ``L_FORM`` or ``L_SOLVE``.
+
+Look-ahead
+----------
+
+A window that starts at sample ``w`` can re-solve a booked peak as early as
+``w - 63``, whose pulse starts with sample ``w - 126``. The window closes when
+sample ``w + 32`` arrives, so the look-ahead spans 158 samples. That is at most
+342 cycles at 491.52 Msps and 684 cycles at 245.76 Msps, or 350 and 692 with the
+8 cycles of jitter used in the timing budget.
+
+Slot ring
+---------
+
+The ring holds one entry of two bits (valid and antenna) for each port cycle of
+the last ``D - F`` cycles, so it needs ``1040 - F`` entries. ``F`` is at most 16,
+because ``D - F`` cannot be negative at ``D_MIN``. The entries form
+``ceil((1040 - F) / 32)`` rows of 32, and only the row under the write pointer
+is clocked in a given cycle.
+
+Queue depth
+-----------
+
+A queue entry exists from its booking, which comes after sample ``n_p + 1`` has
+arrived, until sample ``n_p + 63`` has left the delay line, ``D - 8`` cycles
+after it arrived. The entries of one context are at least 127 samples apart.
+Six live entries would put ``n_1`` and ``n_6`` at least 635 samples apart, so
+sample ``n_6 + 1`` would have to arrive 573 samples after ``n_1 + 63`` and
+within 1,032 cycles of it. The contract allows at most 482 samples in 1,040
+cycles, so no more than five entries are ever live, and a queue of five never
+refuses a booking under the contract. Five live entries need 446 samples within
+1,032 cycles, which full-rate traffic delivers, so four entries would not be
+enough.
+
+Waiting slots
+-------------
+
+One antenna closes a window at most once in 64 cycles, because its 32 samples
+arrive at least two cycles apart. A cluster waits longest, 63 cycles, when it is
+formed just after a frame starts and the other antenna's cluster, formed no
+later, takes the next frame. One slot per antenna is then enough, provided the
+clusters of one antenna are formed at least 64 cycles apart. This holds because
+every cluster is presented to the solver exactly ``L_FORM`` cycles after its
+close, whatever the number of candidates or the other antenna's bookings. A
+formation time that varied could let a cluster formed late and then passed over
+still wait when the next cluster of its antenna is formed.
+
+Working sets and solver latency
+-------------------------------
+
+.. list-table:: Path from the start of a cluster to its last weight (``NUM_GEN = 4``)
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - Gram setup: seven tap reads from the solver's pulse copy, distances
+     - about 10
+   * - QR: ``2N - 3 = 5`` dependent rotations of about 18 cycles (input stage, 16 iterations, write-back)
+     - about 90
+   * - back-substitution: four rows of about 21 cycles (product, accumulate and saturate, pivot checks, 16 iterations, conversion)
+     - about 84
+   * - total
+     - about 184
+   * - bound ``L_SOLVE``
+     - 216
+
+The margin up to 216 covers the shifts that the modulo-32 issue rule imposes on
+the issue tables and any register added during timing closure. The solver
+starts at most one cluster per frame and keeps each one for ``L_SOLVE`` cycles,
+so it needs ``ceil(L_SOLVE / 32)`` working sets, seven for ``L_SOLVE <= 216``.
+The first plan had four, which assumed two CORDIC iterations per stage. With
+one iteration per stage the dependent chain alone exceeds four frames (design
+review, R13). Each working set holds the ``N x (N + 2)`` matrix of 20-bit values
+(480 bits), the rows' indices, antenna and activity, and the solved weights,
+about 670 bits.
+
+Each further row adds two rotations to the chain and one division, about 57
+cycles. ``L_SOLVE`` then grows to about 273 cycles at ``NUM_GEN = 5`` (nine
+working sets) and about 330 at 6 (eleven). New peaks at both rates and
+re-solved peaks at 491.52 Msps stay within ``D = 1,040``, but re-solved earlier
+peaks at 245.76 Msps would need ``D`` of about 1,096 and 1,153, so some of their
+replaced weights arrive late and are counted.
+
+Rotation unit occupancy
+-----------------------
+
+A cluster issues ``N (N - 1) / 2`` row pairs to the rotation unit, six at
+``N = 4``, in table cycles that are distinct modulo 32. All clusters use the
+same table and start on frame boundaries, so in any 32 consecutive cycles the
+unit takes at most ``N (N - 1) / 2`` row pairs, however many clusters are in
+flight. This is 19% of its cycles at ``N = 4`` and 47% at 6. The same count
+bounds the products that each multiplier lane of the back-substitution takes
+per frame, and each division lane takes ``N``.
+
+Formats and guard bits
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - bits
+     - largest magnitude
+   * - vectoring input ``4 I``, ``4 Q``
+     - 20
+     - 131,072
+   * - ``MAG``
+     - 20
+     - 305,253 (``K sqrt(2) 2^17``)
+   * - target ``c`` (``SH = 0``)
+     - 20
+     - 23,171, half the excess in sample units
+   * - Gram entry ``p(k) >>> SH``
+     - 20
+     - 32,767
+   * - ``R`` and right-hand sides after QR, ``N = 4``
+     - 20
+     - about 292,700 for ``G`` and 207,000 for ``c`` by the bound below
+   * - back-substitution accumulator
+     - 24
+     - below ``2^22``
+   * - weight component
+     - 18
+     - 65,535
+
+Gram entries enter at the scale of the taps and targets at half the excess, so
+both start below ``2^15`` and leave four bits of growth in the 20-bit format.
+Every row takes part in ``N - 1`` rotations, three at ``N = 4``, each with the
+CORDIC gain ``K``. A rotation keeps the norm of each column, which is at most
+``sqrt(N) = 2`` times its largest entry. Together these give ``K^3 x 2 = 8.9``
+as the growth of a column, within the factor of 16. The bound is not strict,
+because a rotation can combine two rows that have passed through different
+numbers of rotations. Over every possible sequence of directions the growth
+could reach ``K^5 x 2 = 24``. The directions that Gram matrices produce stay
+well below that, and ``model/check_growth.py`` checks the largest value over
+random clusters. At five rows ``SH = 1`` halves both inputs, which gives
+``K^4 sqrt(5) / 2 = 8.2``. At six rows the model found a cluster that reaches
+758,555 with ``SH = 1``, above the 20-bit range, so ``SH = 2`` quarters both
+inputs there.
+
+In the back-substitution ``|b| < 2^19`` and each product term is below
+``2^20``, so the sum of at most ``N - 1`` terms stays below ``2^22``, and below
+``2^23`` at ``NUM_GEN = 6``.
 
 Clocks and resets
 =================
@@ -525,3 +691,422 @@ gates are ``ICGx1_ASAP7_75t_R`` behind ``cfr_clock_gate``, with SE from
 ``scan_en``. ``scan_in[7:0]`` and ``scan_out[7:0]`` are ports of the RTL, with
 outputs tied low until the chains are inserted. In shift mode both clocks run
 at 100 MHz with ``scan_en`` and ``test_mode`` high.
+
+Scan insertion
+==============
+
+Synthesis maps every flip-flop to a non-scan cell. Afterwards each one except
+the reset synchronizers is replaced by an ``SDFHx1_ASAP7_75t_R`` with SE from
+``scan_en``. The ASAP7 scan flip-flops have only an inverted output (QN), so
+every stage of a chain inverts the shifted data, and a chain of odd length
+delivers its scan-in pattern inverted at ``scan_out``.
+
+About 23,000 ``clk_dsp`` flip-flops are divided evenly among chains 0 to 6,
+about 3,300 each, and chain 7 holds the roughly 90 ``pclk`` flip-flops of the
+APB slave and its side of the crossing. A shift of the longest chain takes
+about 33 µs at 100 MHz. The chain count, the clock-gate enables and the reset
+bypass in shift mode are given under Test.
+
+Every flip-flop captures on the rising edge and no chain mixes clocks, so a
+lockup latch (``DLLx1_ASAP7_75t_R`` on the clock of the sending flip-flop) is
+needed only where a chain passes from one clock or edge to another. Hold in
+shift mode is repaired like any other path.
+
+Size estimate
+=============
+
+The size is estimated from the structures of this specification at
+``NUM_GEN = 4``, ahead of the first synthesis. Flip-flops are counted bit by
+bit. Logic cells follow these rules of thumb, calibrated by mapping the
+project's 20-bit prefix adder and a 20 x 18 multiplier alone to the ASAP7 RVT
+cells with Yosys and ABC, without the cell sizes that the platform excludes:
+
+* a 20-bit parallel-prefix adder or subtractor takes about 110 cells, and each
+  CORDIC iteration of a lane holds two or three of them;
+* a multiplier takes about 4 cells per partial-product bit, so a 20 x 18
+  multiplier takes about 1,400;
+* a stored bit with its write select and read multiplexer adds about 2 cells;
+* buffering, sizing and hold repair add 10% to the logic cells;
+* a logic cell averages 0.12 µm², and every flip-flop becomes an
+  ``SDFHx1_ASAP7_75t_R`` of 0.36 µm².
+
+.. list-table:: Estimate at ``NUM_GEN = 4``
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - logic cells
+     - basis
+   * - input stage
+     - 90
+     - 300
+     - port register, index and in-flight counters per antenna
+   * - delay line
+     - 400
+     - 1,000
+     - two holding words per antenna, macro control, read select
+   * - slot ring
+     - 2,060
+     - 4,100
+     - ``2 x (1040 - F)`` bits with ``F`` about 10
+   * - peak detector
+     - 400
+     - 1,950
+     - two 12-bit squarers, three 24-bit compares, a pending sample per antenna
+   * - scheduler
+     - 1,900
+     - 3,750
+     - ranking lists of 2 x 4 x 79 bits and their closed copies, booking state of 2N x 60 bits, cluster register
+   * - excess
+     - 2,650
+     - 10,500
+     - vectoring and rotating CORDIC of 16 stages of x, y and z, two constant multipliers
+   * - solver control
+     - 570
+     - 1,350
+     - waiting slots, tap sequence, distances
+   * - working sets
+     - 4,700
+     - 9,350
+     - 7 x 670 bits
+   * - rotation unit
+     - 4,250
+     - 21,850
+     - ``N + 2 = 6`` lanes of 16 stages of 40 bits
+   * - back-substitution
+     - 1,750
+     - 7,750
+     - two division lanes of 16 stages, two 20 x 18 multipliers
+   * - pulse generators
+     - 3,200
+     - 15,150
+     - per generator two queues of 5 x 47 bits and two 18 x 16 multipliers
+   * - combine
+     - 520
+     - 1,650
+     - sample alignment from L1 to L7, generator sums, rounding and saturation
+   * - registers and APB
+     - 540
+     - 2,750
+     - 16 counters of 16 bits, settings, crossing, APB slave
+   * - repair
+     -
+     - 8,150
+     - 10% of the logic cells
+   * - total
+     - 23,000
+     - 89,600
+     - about 113,000 cells and 19,100 µm²
+
+About 104,000 of these cells come out of synthesis, close to the planned
+100,000. The solver holds half of them, and its rotation unit alone about a
+quarter.
+
+.. list-table:: Estimate against ``NUM_GEN``
+   :header-rows: 1
+
+   * - ``NUM_GEN``
+     - working sets
+     - placed cells
+     - core at 53% (µm)
+   * - 3
+     - 5
+     - 94,000
+     - 365 x 91
+   * - 4
+     - 7
+     - 113,000
+     - 397 x 99
+   * - 5
+     - 9
+     - 135,000
+     - 433 x 108
+   * - 6
+     - 11
+     - 162,000
+     - 475 x 119
+
+One generator costs about 4,600 cells and a ``fakeram7_64x21``. Each step of
+``NUM_GEN`` also adds a rotation lane of about 4,300 cells and two more working
+sets, each wider by a row and a column. The step from 4 to 5 therefore adds
+about 21,000 cells before repair, three quarters of them in the solver.
+
+These figures are estimates. The first full synthesis gives the measured count,
+which the run records keep, and that count sets ``NUM_GEN`` and the outline.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+At 53% utilization, counting standard cells and macros over the core, the
+estimated 19,100 µm² of cells and 1,713 µm² of macros need a core of about
+39,300 µm². As a 4:1 rectangle with its long edges north and south this is
+397.44 x 99.36 µm (368 rows of 0.27 µm). The first plan's 250 x 62 µm would
+hold the same content at 134% and is too small. The outline is derived again
+from the cell area of the first full synthesis.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (µm)
+     - placement
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - sample spine, flush south, pins toward the channel
+   * - ``fakeram7_64x21``
+     - 5
+     - 5.51 x 11.2
+     - one per generator, flush north or south, and the solver's copy flush south
+
+Both macros have their signal pins on the left edge on M4 and their supply
+stripes on M4 across their width. They are placed only in R0 (pins west) or MY
+(pins east), with a halo of 2 µm.
+
+Placement
+---------
+
+.. list-table:: From west to east
+   :header-rows: 1
+
+   * - x (µm)
+     - region
+     - content
+   * - 0 to 11
+     - west end
+     - APB slave, registers, crossings, reset synchronizers, test control, all west pins
+   * - 11 to 192
+     - solver
+     - rotation unit in the west part, working sets in the middle, back-substitution and Gram setup in the east part, with the pulse copy flush south (MY)
+   * - 192 to 267
+     - scheduler
+     - excess lanes and cluster assembly toward the solver, peak detector, ranking and booking toward the generators
+   * - 267 to 299
+     - generators 0 and 1
+     - macro of generator 0 flush north, of generator 1 flush south, both MY, with their logic to the east
+   * - 299 to 365
+     - sample spine
+     - delay-line macro of antenna 0 (MY), a channel of about 24 µm with the input stage, delay control and combine, delay-line macro of antenna 1 (R0), and the slot ring above the two macros
+   * - 365 to 397
+     - generators 2 and 3
+     - as generators 0 and 1, mirrored, with the macros in R0 at the east end
+
+Generators 4 and 5, if ``NUM_GEN`` grows, are placed east of generators 2 and 3.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - placement
+   * - north
+     - ``in_valid``, ``in_ant``, ``in_i[15:0]``, ``in_q[15:0]``
+     - M5
+     - above the spine channel, in this order from west to east
+   * - south
+     - ``out_valid``, ``out_ant``, ``out_i[15:0]``, ``out_q[15:0]``
+     - M5
+     - below the channel, each at the x of its input
+   * - west
+     - clocks, resets, APB, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (103 pins)
+     - M4
+     - clocks near the middle of the edge
+   * - east
+     - none
+     -
+     -
+
+Long connections
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - length
+     - registers on the way
+   * - weights ``wt_*`` (51 bits)
+     - back-substitution to every generator
+     - up to about 200 µm
+     - one about every 60 µm, at most four including the generator's input register, within the four cycles of the timing budget
+   * - generator products ``ct_*``
+     - generators to the combine
+     - about 20 to 50 µm, across a delay-line macro
+     - none beyond L4 and L5
+   * - accepted samples ``acc_*``
+     - input stage to peak detector
+     - about 60 to 130 µm
+     - one, counted in ``L_FORM``
+   * - leaving samples ``lv_*``
+     - delay line to the generators
+     - up to about 75 µm
+     - none, because the generators address their taps one cycle after L0
+   * - bookings and status (``bk_*``, ``gen_room``, ``gen_last_open``)
+     - scheduler to the generators and back
+     - up to about 180 µm
+     - none, because a booking must be seen in the status one cycle later, so the logic on this path is kept shallow
+
+Clocks
+------
+
+``clk_dsp`` enters near the middle of the west edge. One tree reaches every
+``clk_dsp`` flip-flop, every clock gate and the clock pins of all seven macros,
+which are balanced as leaves of the same tree as the registers. The tree spans
+the whole strip, so its insertion delay is long. The port budgets are measured
+from the mean arrival, and the port registers in the spine must be clocked close
+to that mean. Clock gates sit at the head of the storage they gate (ring rows,
+working sets, queues, ranking lists), and the tree is built through them.
+``pclk`` reaches only the APB slave and its side of the crossing in the west
+end, about 90 flip-flops, so its tree is small. The trees use RVT buffers and
+inverters, and serve both clocks at 100 MHz in shift mode as well.
+
+Layers
+------
+
+Signals are routed on M2 to M7, and M1 is used only inside cells. M8 and M9
+carry only power, and the block's supply pins are its M9 straps.
+
+Power and IR drop
+=================
+
+Power is estimated from the size estimate at 0.7 V and TT for peak-dense traffic
+at full rate on both antennas. The energies are taken from the RVT TT Liberty
+(clock pin and output internal energy, pin capacitance) with an allowance for
+wires and the clock tree:
+
+* a clocked flip-flop takes 1.2 fJ per cycle for its clock, tree included;
+* a flip-flop output toggle takes 1.5 fJ and a logic cell output toggle 0.5 fJ;
+* flip-flops and logic cells toggle 0.15 times per cycle on average;
+* the slot ring clocks one row per cycle, working sets are clocked a fifth of
+  the time, and queues and ranking lists a tenth, behind their clock gates.
+
+.. list-table:: Power estimate at ``NUM_GEN = 4``
+   :header-rows: 1
+
+   * - part
+     - basis
+     - mW
+   * - clock of flip-flops
+     - about 14,400 clocked flip-flops
+     - 18.4
+   * - flip-flop data
+     - 23,000 flip-flops
+     - 5.5
+   * - logic
+     - 89,600 cells
+     - 7.1
+   * - leakage at TT
+     - Vt mix at its limits
+     - 0.3
+   * - macros
+     - 2 x 1.5 mW and 5 x 0.4 mW
+     - 5.0
+   * - total
+     -
+     - 36
+
+The block draws about 52 mA through each rail, on average 1.3 µA/µm² over the
+core. A ``fakeram7_64x21`` draws about 9 µA/µm² over its own area and a
+``fakeram_256x64`` about 3 µA/µm².
+
+The static drop limit is 3% per rail, 21 mV at 0.7 V, counted from the M9
+supply pins to the cells. The grid keeps the platform's M1 and M2 rails and its
+M5 and M6 straps, and adds M7, M8 and M9 straps at a pitch of 21.6 µm, four
+times that of M5 and M6.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (µm)
+     - pitch of a VDD and VSS pair (µm)
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal
+     - 1.0
+     - 21.6
+   * - M9
+     - vertical
+     - 1.0
+     - 21.6
+
+The drop is estimated for each segment as a uniformly loaded strap fed from both
+ends, with the platform's RC table for M1 to M7 and its via resistances (11.8
+Ω per V5 cut, 8.2 Ω per V6 and V7 cut, 6.3 Ω per V8 cut). The table gives
+no resistance for M8 and M9, so they are taken at the 0.4 Ω per square of M7.
+
+.. list-table:: Static drop estimate per rail at average current density
+   :header-rows: 1
+
+   * - segment
+     - mV
+   * - M7 straps between M8 straps
+     - 1.2
+   * - M8 straps between M9 straps
+     - 0.7
+   * - M5 and M6 between M7 straps
+     - 0.6
+   * - vias V5 to V8
+     - 1.5
+   * - rails and stacked vias to M5
+     - 0.2
+   * - total
+     - 4.2
+
+The solver and the excess lanes hold most of the clocked flip-flops at about
+twice the average density, which gives about 8 mV there, within the 21 mV. A
+pitch of 43.2 µm would give about 22 mV at the average density alone, so the
+upper straps stay at 21.6 µm. M7 straps take about 6% of the M7 tracks. Over
+each ``fakeram7_64x21`` the M5 straps are placed at half pitch, so that at least
+two VDD and two VSS straps reach its M4 stripes. All of these figures are
+estimates, and the sign-off analysis uses the power of the routed netlist on
+the workload.
+
+Threshold voltages
+==================
+
+Synthesis maps to RVT cells, and the flip-flops and the clock tree stay RVT.
+Timing repair at SS and FF may swap logic cells to LVT and SLVT. After timing
+closure a recovery stage swaps cells on paths with slack back toward RVT until
+SLVT is at most 25% and RVT at least 35% of the standard cells, counted without
+fill, tap and decap cells, and timing is checked again at both corners.
+
+With about 113,000 cells, the mix allows about 28,000 SLVT cells and needs about
+39,000 RVT cells. The 23,000 flip-flops give only a fifth of the cells, so about
+16,000 logic cells must also end in RVT. The CORDIC lanes of the rotation unit
+and the excess hold about 32,000 logic cells, more than the whole SLVT
+allowance, so these lanes must close mostly on LVT.
+
+The Vt mix and the TT leakage are recorded in the run records for the first
+routed database that meets timing and for the signed-off one. At the limits of
+the mix the TT leakage is estimated at about 0.3 mW, nearly all of it in the
+SLVT cells (a ``NAND2x1`` leaks about 8.5 nW in SLVT, 0.85 nW in LVT and
+0.09 nW in RVT).

@@ -1,0 +1,158 @@
+=========================
+PAIMPOL-CFR design review
+=========================
+
+The first plan of the block was reviewed against the requirements before
+design work began, by reviewers who had no part in writing it. Each finding
+below gives the case that fails, its severity, the change made to the plan or
+the reason for making none, and what covers it. Rows R13 to R15 record later
+changes of the plan made in the specification, each with the case that made it
+necessary.
+
+A finding is high when it corrupts the output or loses peaks in normal traffic,
+and medium when it does so at a limit, after a mode change or in a rare
+pattern. Bench runs are named by their plusarg (``test=...``), model checks by
+their script, and placement runs by their records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Peaks of 1.2 A at samples 31 and 33 fall in two windows and were solved
+       one at a time. Each pulse also reaches the other peak
+       (``p(2) = 0.755 p(0)``), so both ended near 0.85 A instead of A.
+     - high
+     - A cluster also takes the antenna's earlier booked peaks within 63
+       samples whose pulses have not started. They are solved again with the
+       new peaks and their queued weights are replaced. The look-ahead grows
+       to 158 samples.
+     - ``test=review``, ``model/gen_cases.py``
+   * - R2
+     - A four-peak cluster needs at least 88 dependent cycles in the solver.
+       With windows closing every 32 cycles and one cluster solved at a time,
+       four clusters in ten were lost.
+     - high
+     - A cluster starts on every 32-cycle frame, and several are in flight,
+       each with its own working set, finishing in the order they started.
+       The number of working sets is revised in R13.
+     - ``test=workload``
+   * - R3
+     - Sample ``2k`` could leave before ``2k+1`` arrived (a gap of 600 cycles,
+       or a burst ending on an even index). It read a word that was not yet
+       written, and ``2k+1`` was never read.
+     - high
+     - Every leaving sample gets its own read, and a sample whose word is not
+       written yet is taken from the holding registers. ``D_MIN`` is
+       specified.
+     - ``test=delayline`` at ``D_MIN`` and at 1,040
+   * - R4
+     - A ``pclk`` reset alone cleared the APB copy of the settings while the
+       stream ran on the applied ones. Software then read ENABLE low, and a
+       DELAY write passed the guard on a live stream.
+     - high
+     - The settings live in ``clk_dsp``. Every access is carried across with
+       wait states and applied or refused there against the settings in force.
+     - ``test=resets``
+   * - R5
+     - A DELAY change in mid-traffic dropped or repeated about 93 samples per
+       antenna and broke the two-cycle spacing at the output.
+     - medium
+     - An accepted DELAY write restarts the delay line. ``out_valid`` stays low
+       for the new ``D`` cycles and the samples in flight are dropped.
+     - ``test=config``
+   * - R6
+     - DELAY = 1,040 overran a slot ring of 1,024 entries, and the fixed
+       stages made the latency about 1,047 cycles.
+     - medium
+     - DELAY is the port-to-port latency, from ``D_MIN`` to 1,040, and other
+       values are refused. The ring has ``1040 - F`` entries.
+     - ``test=workload`` at DELAY = 1,040, ``test=config``
+   * - R7
+     - The Givens QR grew past three guard bits. Peaks at 0, 2, 4 and 6 gave
+       ``R[0][0]`` of 8.6 times the largest input, and a right-hand side
+       reached 15.3 times its target in the column order used.
+     - medium
+     - A fixed column order, and inputs scaled to leave four bits of growth,
+       checked by the model over random clusters.
+     - ``model/check_growth.py``, ``test=numeric``
+   * - R8
+     - Two CORDIC iterations per 941 ps stage met timing at SS only on SLVT
+       (about -210 ps on RVT). More than 10,000 lane cells on SLVT cannot fit
+       under the 25% cap.
+     - medium
+     - One iteration per register stage, registered direction bits and
+       parallel-prefix adders.
+     - placement run records in ``runs/`` (SS timing and Vt mix after the
+       first synthesis and placement)
+   * - R9
+     - The look-ahead assumed even arrival at full rate. At 122.88 Msps it
+       needed 1,171 cycles, and a stream that paused kept a window open
+       without limit.
+     - medium
+     - The traffic contract names 491.52 and 245.76 Msps, locked within 4
+       cycles. A window also closes 160 cycles after it opened, and a pulse
+       whose weight is late is skipped and counted.
+     - ``test=rate245``, ``test=review``
+   * - R10
+     - The lowest-numbered free generator was taken. With last pulses at 0,
+       20, 100 and 110 and candidates at 150 and then 130, generator 0 took 150
+       and 130 found no generator.
+     - medium
+     - Among the qualifying generators the one booked latest is taken, ties to
+       the lowest number.
+     - ``test=review``
+   * - R11
+     - The free test compared 10-bit indices, which wrap. After 1,000 quiet
+       samples a candidate at index 930 found all four generators busy.
+     - medium
+     - A countdown per generator and antenna marks the generator free. The
+       countdown is revised in R14.
+     - ``test=review``
+   * - R12
+     - When both antennas closed a cycle apart, the second cluster waited 62
+       cycles, not one frame, and a budget of 320 cycles from close to weights
+       was short.
+     - medium
+     - The budget allows 63 cycles of waiting in a slot per antenna. The
+       timing budget of the specification carries it with ``L_FORM`` and
+       ``L_SOLVE``.
+     - ``test=review``, ``test=workload``
+   * - R13
+     - With one iteration per stage (R8) a four-peak cluster takes ``2N - 3 =
+       5`` dependent rotations of about 18 cycles and four divisions of about
+       21 cycles, close to 190 cycles with the Gram setup. Four working sets
+       cover 128 cycles at one start per frame, so under full load the fifth
+       cluster in a row found no working set.
+     - high
+     - ``L_SOLVE`` is bounded at 216 cycles and the solver holds
+       ``ceil(L_SOLVE / 32) = 7`` working sets.
+     - ``test=workload``
+   * - R14
+     - A countdown of 127 loaded at booking counts the samples after the
+       booking, which is decided up to 56 cycles after the close while samples
+       keep arriving. A peak at 31 was booked at once, and a candidate at 150
+       was decided 56 cycles after its window closed. About 150 samples had
+       passed since the first booking, so the generator read free and took two
+       pulses 119 samples apart.
+     - medium
+     - The free test compares the candidate's own index with ``LAST`` modulo
+       1,024 (``|delta(n, LAST)| >= 127``). The countdown is loaded with 512
+       and only marks ``LAST`` as recent enough to compare.
+     - ``test=review``
+   * - R15
+     - The plan booked a peak before its excess was known and released the
+       booking when ``e <= 0``. A candidate with I = -15,985 and Q = -1 at
+       T = 1,000 has ``m = 1,000,001 > T^2`` but ``E = -95``. While it held a
+       generator, a weaker candidate of the same window was turned away and
+       stayed dropped after the release.
+     - medium
+     - The excess and target are computed after the close for the four kept
+       candidates, before any booking, and a candidate with ``E <= 0`` is
+       never booked.
+     - ``test=numeric``, ``model/gen_cases.py``

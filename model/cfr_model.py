@@ -1,0 +1,623 @@
+#!/usr/bin/env python3
+"""Cycle-level stream model of PAIMPOL-CFR in port cycles.
+
+The model follows the sample stream through the input stage, delay line,
+peak detector, scheduler, weight solver, pulse generators and combine. The
+internal latencies are known only as ranges (Timing budget section of the
+specification), so every decision that depends on one is taken at both ends
+of its range. A decision that differs between the ends is reported as
+ambiguous, and a test case must not contain one.
+"""
+
+import argparse
+import bisect
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cfr_numeric import combine, delta, excess, magnitude, solve, tap  # noqa: E402
+
+FORM_MIN = 40
+FORM_MAX = 56
+WAIT_MAX = 63
+WEIGHT_MIN = 120
+WEIGHT_MAX = 220
+LEAD = 8
+TIMEOUT = 160
+RECENT_LOAD = 448
+QUEUE_DEPTH = 5
+IN_FLIGHT_MAX = 512
+RANK_DEPTH = 4
+MIN_SPACING = 127
+CLUSTER_SPAN = 63
+SLOT_SPACING = 64
+
+COUNTERS = ["CAND", "DROP", "LATE", "DISCARD", "SAT", "SOLVE", "OVERFLOW",
+            "BREACH"]
+
+ADDR_CTRL = 0x000
+ADDR_THRESHOLD = 0x004
+ADDR_DELAY = 0x008
+ADDR_PIVOT_FLOOR = 0x00C
+ADDR_PULSE_ADDR = 0x010
+ADDR_PULSE_DATA = 0x014
+ADDR_COUNT_CLEAR = 0x01C
+
+DELAY_MIN = 16
+DELAY_MAX = 1040
+
+
+def reset_settings():
+    """Register values after a clk_dsp reset, with the taps left unknown."""
+    return {"enable": 0, "bypass": 0, "threshold": 0x400, "delay": 0x410,
+            "pivot_floor": 0x200, "pulse_addr": 0, "taps": [0] * 64}
+
+
+def apply_write(settings, addr, data):
+    """Apply one APB write to the settings; returns (accepted, restart)."""
+    if addr == ADDR_CTRL:
+        settings["enable"] = data & 1
+        settings["bypass"] = (data >> 1) & 1
+    elif addr == ADDR_THRESHOLD:
+        settings["threshold"] = data & 0xFFF
+    elif addr == ADDR_DELAY:
+        value = data & 0x7FF
+        if settings["enable"] or not DELAY_MIN <= value <= DELAY_MAX:
+            return False, False
+        settings["delay"] = value
+        return True, True
+    elif addr == ADDR_PIVOT_FLOOR:
+        settings["pivot_floor"] = data & 0xFFFFF
+    elif addr == ADDR_PULSE_ADDR:
+        settings["pulse_addr"] = data & 0x73F
+    elif addr == ADDR_PULSE_DATA:
+        if settings["enable"]:
+            return False, False
+        address = settings["pulse_addr"] & 0x3F
+        settings["taps"][address] = data & 0xFFFF
+        settings["pulse_addr"] = (settings["pulse_addr"] & ~0x3F) | ((address + 1) & 0x3F)
+    elif addr == ADDR_COUNT_CLEAR:
+        pass
+    else:
+        return False, False
+    return True, False
+
+
+def new_detector():
+    return {"pending": None, "m_before": 0, "open": False, "t0": 0,
+            "ranking": []}
+
+
+def new_context():
+    return {"queue": [], "last": None, "target": (0, 0), "booked": None,
+            "last_entry": None}
+
+
+def simulate(setup, stim, num_gen=4, changes=None, margin=2):
+    """Run the model.
+
+    setup   list of (addr, data) APB writes applied before cycle 0
+    stim    list of (valid, ant, i, q), one per port cycle
+    changes dict cycle -> list of (addr, data) writes applied in that cycle
+    margin  extra cycles added to both ends of every latency range
+
+    Returns a dict with the outputs, the counters and a trace.
+    """
+    settings = reset_settings()
+    for addr, data in setup:
+        apply_write(settings, addr, data)
+    changes = changes or {}
+
+    counts = [[0] * len(COUNTERS) for _ in range(2)]
+
+    def count(antenna, name):
+        counts[antenna][COUNTERS.index(name)] += 1
+
+    trace = {"closes": [], "bookings": [], "clusters": [], "ambiguous": [],
+             "outputs": {}, "inputs": {}, "both_refusals": 0,
+             "late": [], "discard": [], "max_queue": 0}
+
+    def ambiguous(time, antenna, text, close_time=None):
+        trace["ambiguous"].append({"time": time, "ant": antenna, "close": close_time,
+                                   "text": "cycle %d antenna %d: %s" % (time, antenna, text)})
+
+    index = [0, 0]
+    serial = [0, 0]
+    index_serial = [dict(), dict()]
+    last_accept = [None, None]
+    in_flight = [collections.deque(), collections.deque()]
+    accept_times = [[], []]
+    index_time = [dict(), dict()]
+    leave = collections.defaultdict(list)
+    outputs = []
+    events = collections.defaultdict(list)
+
+    detector = [new_detector(), new_detector()]
+    contexts = [[new_context() for _ in range(2)] for _ in range(num_gen)]
+    last_cluster_close = [None, None]
+    epoch = 0
+
+    def clear_datapath():
+        for a in range(2):
+            detector[a] = new_detector()
+            last_cluster_close[a] = None
+        for g in range(num_gen):
+            for a in range(2):
+                contexts[g][a] = new_context()
+        events.clear()
+
+    def samples_between(antenna, after, upto):
+        """Accepted samples of an antenna with after < t <= upto."""
+        times = accept_times[antenna]
+        return bisect.bisect_right(times, upto) - bisect.bisect_right(times, after)
+
+    # generator views
+
+    def present(entry, time):
+        return entry["removed"] is None or entry["removed"] > time
+
+    def not_started(entry, time):
+        return entry["started"] is None or entry["started"] > time
+
+    def view(antenna, time, early):
+        rows = []
+        for g in range(num_gen):
+            context = contexts[g][antenna]
+            occupancy = sum(1 for entry in context["queue"] if present(entry, time))
+            recent = False
+            if context["booked"] is not None:
+                booked_lo, booked_hi = context["booked"]
+                after = booked_hi if early else booked_lo
+                recent = samples_between(antenna, after, time) < RECENT_LOAD
+            last_entry = context["last_entry"]
+            last_open = (last_entry is not None and present(last_entry, time)
+                         and not_started(last_entry, time))
+            rows.append({"occupancy": occupancy, "recent": recent,
+                         "last": context["last"], "target": context["target"],
+                         "last_open": last_open})
+        return rows
+
+    def plan(rows, kept):
+        """Bookings and cluster rows of one window against a generator view."""
+        occupancy = [row["occupancy"] for row in rows]
+        recent = [row["recent"] for row in rows]
+        last = [row["last"] for row in rows]
+        booked_now = {}
+        decisions = []
+        for position, cand in enumerate(kept):
+            if not cand["e_pos"]:
+                decisions.append(None)
+                continue
+            n = cand["idx"]
+            qualifying = [g for g in range(num_gen)
+                          if occupancy[g] < QUEUE_DEPTH
+                          and (not recent[g] or abs(delta(n, last[g])) >= MIN_SPACING)]
+            if not qualifying:
+                decisions.append(None)
+                continue
+            latest = [g for g in qualifying if recent[g]]
+            if latest:
+                chosen = min(latest, key=lambda g: delta(n, last[g]))
+            else:
+                chosen = qualifying[0]
+            decisions.append(chosen)
+            occupancy[chosen] += 1
+            recent[chosen] = True
+            last[chosen] = n
+            booked_now[chosen] = position
+
+        earlier = []
+        new_indices = [kept[p]["idx"] for p in booked_now.values()]
+        for g in range(num_gen):
+            if g in booked_now:
+                continue
+            row = rows[g]
+            if not (row["recent"] and row["last_open"]):
+                continue
+            if any(1 <= delta(n_new, row["last"]) <= CLUSTER_SPAN for n_new in new_indices):
+                earlier.append(g)
+        return tuple(decisions), tuple(earlier)
+
+    # window close: excess, booking, cluster, solve
+
+    def close_event(antenna, close_time, kept, record, now):
+        if not settings["enable"]:
+            return
+        low = close_time + FORM_MIN - margin
+        high = close_time + FORM_MAX + margin
+        for g in range(num_gen):
+            context = contexts[g][antenna]
+            context["queue"] = [entry for entry in context["queue"]
+                                if entry["removed"] is None
+                                or entry["removed"] > now - 2 * DELAY_MAX]
+        for cand in kept:
+            e_pos, e, c_re, c_im = excess(cand["i"], cand["q"], cand["t"], num_gen)
+            cand.update(e_pos=e_pos, e=e, c_re=c_re, c_im=c_im)
+
+        plan_low = plan(view(antenna, low, True), kept)
+        plan_high = plan(view(antenna, high, False), kept)
+        if plan_low != plan_high:
+            ambiguous(close_time, antenna, "booking or cluster differs between "
+                      "formation at +%d and +%d" % (FORM_MIN, FORM_MAX), close_time)
+        decisions, earlier = plan_high
+
+        rows = {}
+        for cand, chosen in zip(kept, decisions):
+            if chosen is None:
+                count(antenna, "DROP")
+                continue
+            context = contexts[chosen][antenna]
+            entry = {"idx": cand["idx"], "weight": (0, 0), "valid": False,
+                     "started": None, "removed": None, "running": False,
+                     "booked": now}
+            context["queue"].append(entry)
+            live = sum(1 for item in context["queue"] if item["removed"] is None)
+            trace["max_queue"] = max(trace["max_queue"], live)
+            context["last"] = cand["idx"]
+            context["target"] = (cand["c_re"], cand["c_im"])
+            context["booked"] = (low, high)
+            context["last_entry"] = entry
+            rows[chosen] = (cand["idx"], cand["c_re"], cand["c_im"], True, entry)
+            trace["bookings"].append({"time": close_time, "ant": antenna,
+                                      "idx": cand["idx"], "gen": chosen,
+                                      "serial": cand["serial"],
+                                      "epoch": epoch, "m": cand["m"],
+                                      "c": (cand["c_re"], cand["c_im"])})
+
+            start_index = (cand["idx"] - 63) % 1024
+            start_in = index_time[antenna].get(start_index)
+            if start_in is not None:
+                start = start_in + settings["delay"] - LEAD
+                if low <= start <= high:
+                    ambiguous(close_time, antenna, "pulse of %d starts while it is "
+                              "being booked" % cand["idx"], close_time)
+
+        for g in earlier:
+            context = contexts[g][antenna]
+            target = context["target"]
+            rows[g] = (context["last"], target[0], target[1], False,
+                       context["last_entry"])
+
+        record["booked"] = sum(1 for d in decisions if d is not None)
+        if not rows:
+            return
+
+        previous = last_cluster_close[antenna]
+        if previous is not None and close_time - previous < SLOT_SPACING:
+            ambiguous(close_time, antenna, "two clusters within %d cycles "
+                      "share one waiting slot" % SLOT_SPACING, close_time)
+        last_cluster_close[antenna] = close_time
+
+        active = [g in rows for g in range(num_gen)]
+        idx = [rows[g][0] if g in rows else 0 for g in range(num_gen)]
+        c_re = [rows[g][1] if g in rows else 0 for g in range(num_gen)]
+        c_im = [rows[g][2] if g in rows else 0 for g in range(num_gen)]
+        stats = {}
+        weights, qr_peak = solve(active, idx, c_re, c_im, settings["taps"],
+                                 settings["pivot_floor"], num_gen, stats)
+        active_rows = [g for g in range(num_gen) if active[g]]
+        results = []
+        for g, (w_re, w_im, event) in zip(active_rows, weights):
+            if event:
+                count(antenna, "SOLVE")
+            results.append((g, rows[g][4], rows[g][0], w_re, w_im, event))
+
+        arrive_low = close_time + FORM_MIN + WEIGHT_MIN - margin
+        arrive_high = close_time + FORM_MAX + WAIT_MAX + WEIGHT_MAX + margin
+        events[arrive_high].append(("weights", antenna, arrive_low, arrive_high, results,
+                                    close_time))
+        trace["clusters"].append({"time": close_time, "ant": antenna,
+                                  "epoch": epoch,
+                                  "rows": [(g, rows[g][0], rows[g][1], rows[g][2], rows[g][3])
+                                           for g in active_rows],
+                                  "weights": [(r[0], r[3], r[4], r[5]) for r in results],
+                                  "qr_peak": qr_peak,
+                                  "acc_peak": stats["acc_peak"]})
+
+    def weight_event(antenna, arrive_low, arrive_high, results, close_time):
+        if not settings["enable"]:
+            return
+        for g, entry, n_p, w_re, w_im, event in results:
+            usable_low = present(entry, arrive_low) and not_started(entry, arrive_low)
+            usable_high = present(entry, arrive_high) and not_started(entry, arrive_high)
+            if usable_low != usable_high:
+                ambiguous(arrive_low, antenna, "weight of %d for generator %d "
+                          "may arrive before or after its start" % (n_p, g), close_time)
+            if usable_high:
+                entry["weight"] = (w_re, w_im)
+                entry["valid"] = True
+            else:
+                count(antenna, "DISCARD")
+                trace["discard"].append((arrive_high, antenna, g, n_p))
+
+    # generators at L0
+
+    def generator_step(antenna, n, time):
+        products_re = []
+        products_im = []
+        for g in range(num_gen):
+            context = contexts[g][antenna]
+            live = [entry for entry in context["queue"] if entry["removed"] is None]
+            if not live:
+                continue
+            head = live[0]
+            n_p = head["idx"]
+            if not head["running"]:
+                offset = delta(n, (n_p - 63) % 1024)
+                if offset == 0 and head["valid"]:
+                    head["running"] = True
+                    head["started"] = time
+                elif 0 <= offset <= 511:
+                    head["removed"] = time
+                    count(antenna, "LATE")
+                    trace["late"].append((time, antenna, g, n_p))
+                    if len(live) > 1:
+                        follower = live[1]["idx"]
+                        if 0 <= delta(n, (follower - 63) % 1024) <= 511:
+                            ambiguous(time, antenna, "two queue entries of generator "
+                                      "%d pass their start together" % g)
+                    continue
+                else:
+                    continue
+            distance = abs(delta(n, n_p))
+            products_re.append(head["weight"][0] * tap(settings["taps"], distance))
+            products_im.append(head["weight"][1] * tap(settings["taps"], distance))
+            if delta(n, n_p) == 63:
+                head["removed"] = time + 1
+                head["running"] = False
+        return products_re, products_im
+
+    # peak detector and windows
+
+    def rank(antenna, cand):
+        ranking = detector[antenna]["ranking"]
+        position = 0
+        while position < len(ranking) and ranking[position]["m"] >= cand["m"]:
+            position += 1
+        if position >= RANK_DEPTH:
+            count(antenna, "DROP")
+            return
+        ranking.insert(position, cand)
+        if len(ranking) > RANK_DEPTH:
+            ranking.pop()
+            count(antenna, "DROP")
+
+    def test_pending(antenna, m_next, time):
+        state = detector[antenna]
+        n, value_i, value_q, m, t_in = state["pending"]
+        threshold = settings["threshold"]
+        if m > threshold * threshold and m > state["m_before"] and m >= m_next:
+            count(antenna, "CAND")
+            rank(antenna, {"idx": n, "i": value_i, "q": value_q, "m": m,
+                           "t": threshold, "time": t_in,
+                           "serial": index_serial[antenna][n]})
+        state["m_before"] = m
+
+    def close_window(antenna, time, kind):
+        state = detector[antenna]
+        kept = state["ranking"]
+        state["ranking"] = []
+        state["open"] = False
+        last = state["pending"][0]
+        record = {"time": time, "ant": antenna, "kind": kind, "epoch": epoch,
+                  "last": last, "last_serial": index_serial[antenna][last],
+                  "kept": len(kept), "booked": 0}
+        trace["closes"].append(record)
+        if kept:
+            events[time + FORM_MAX + margin].append(("close", antenna, time, kept, record))
+
+    def detect(antenna, n, value_i, value_q, time):
+        state = detector[antenna]
+        m = magnitude(value_i, value_q)
+        if state["pending"] is not None:
+            test_pending(antenna, m, time)
+            if state["pending"][0] % 32 == 31:
+                close_window(antenna, time, "full")
+        state["pending"] = (n, wrap16(value_i), wrap16(value_q), m, time)
+        if not state["open"]:
+            state["open"] = True
+            state["t0"] = time
+
+    # main loop
+
+    end = len(stim) + DELAY_MAX + 600
+    t = 0
+    while t < end or events or leave:
+        for addr, data in changes.get(t, []):
+            was_enabled = settings["enable"]
+            _, restart = apply_write(settings, addr, data)
+            if addr == ADDR_COUNT_CLEAR and data & 1:
+                counts = [[0] * len(COUNTERS) for _ in range(2)]
+            if restart:
+                epoch += 1
+                index = [0, 0]
+                serial = [0, 0]
+                index_time = [dict(), dict()]
+                index_serial = [dict(), dict()]
+                leave.clear()
+                in_flight = [collections.deque(), collections.deque()]
+                last_accept = [None, None]
+            if was_enabled and not settings["enable"]:
+                clear_datapath()
+
+        # leaving samples, output port eight cycles later
+        for antenna, n, value_i, value_q, t_in, sample_epoch, number in leave.pop(t, []):
+            out_i, out_q = value_i, value_q
+            if settings["enable"]:
+                products_re, products_im = generator_step(antenna, n, t)
+                y_i, sat_i = combine(value_i, products_re)
+                y_q, sat_q = combine(value_q, products_im)
+                if sat_i or sat_q:
+                    count(antenna, "SAT")
+                if not settings["bypass"]:
+                    out_i, out_q = y_i, y_q
+            out_cycle = t + LEAD
+            outputs.append((out_cycle, antenna, out_i & 0xFFFF, out_q & 0xFFFF))
+            trace["outputs"][(sample_epoch, antenna, number)] = (out_cycle, out_i, out_q)
+
+        # scheduler and solver events
+        for record in events.pop(t, []):
+            if record[0] == "close":
+                close_event(record[1], record[2], record[3], record[4], t)
+            else:
+                weight_event(record[1], record[2], record[3], record[4], record[5])
+
+        # input port
+        if t < len(stim):
+            valid, antenna, value_i, value_q = stim[t]
+            if valid:
+                queue = in_flight[antenna]
+                while queue and queue[0] < t:
+                    queue.popleft()
+                spacing = last_accept[antenna] == t - 1
+                overflow = len(queue) >= IN_FLIGHT_MAX
+                if spacing and overflow:
+                    trace["both_refusals"] += 1
+                if spacing:
+                    count(antenna, "BREACH")
+                elif overflow:
+                    count(antenna, "OVERFLOW")
+                else:
+                    n = index[antenna]
+                    index[antenna] = (n + 1) % 1024
+                    last_accept[antenna] = t
+                    queue.append(t + settings["delay"])
+                    accept_times[antenna].append(t)
+                    index_time[antenna][n] = t
+                    index_serial[antenna][n] = serial[antenna]
+                    leave[t + settings["delay"] - LEAD].append(
+                        (antenna, n, wrap16(value_i), wrap16(value_q), t, epoch, serial[antenna]))
+                    trace["inputs"][(epoch, antenna, serial[antenna])] = (
+                        t, wrap16(value_i), wrap16(value_q))
+                    serial[antenna] += 1
+                    if settings["enable"]:
+                        detect(antenna, n, value_i, value_q, t)
+
+        # window timeouts
+        for antenna in range(2):
+            state = detector[antenna]
+            if settings["enable"] and state["open"] and t == state["t0"] + TIMEOUT:
+                test_pending(antenna, 0, t)
+                close_window(antenna, t, "timeout")
+                state["pending"] = None
+        t += 1
+        if t > end + 4 * DELAY_MAX:
+            raise RuntimeError("model did not drain")
+
+    counts = [[min(value, 0xFFFF) for value in row] for row in counts]
+    outputs.sort()
+    return {"outputs": outputs, "counts": counts, "trace": trace,
+            "settings": settings}
+
+
+def wrap16(value):
+    return ((value + 0x8000) & 0xFFFF) - 0x8000
+
+
+def read_hex(path):
+    """Words of a $readmemh file, comment lines skipped."""
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if text:
+                words.append(int(text, 16))
+    return words
+
+
+def read_case(folder, suffix=""):
+    """setup writes and stimulus of a case folder."""
+    setup = []
+    for word in read_hex(os.path.join(folder, "setup%s.hex" % suffix)):
+        if word == 0xFFF00000000:
+            break
+        setup.append((word >> 32, word & 0xFFFFFFFF))
+    stim = []
+    for word in read_hex(os.path.join(folder, "stim%s.hex" % suffix)):
+        valid = (word >> 33) & 1
+        antenna = (word >> 32) & 1
+        value_i = (word >> 16) & 0xFFFF
+        value_q = word & 0xFFFF
+        stim.append((valid, antenna, value_i, value_q))
+    return setup, stim
+
+
+def expect_words(result):
+    return [(cycle << 40) | (antenna << 32) | (value_i << 16) | value_q
+            for cycle, antenna, value_i, value_q in result["outputs"]]
+
+
+def count_words(result):
+    return [value for row in result["counts"] for value in row]
+
+
+def summary(result):
+    """Per-antenna figures of one run, as text lines."""
+    trace = result["trace"]
+    lines = []
+    for antenna in range(2):
+        closes = [c for c in trace["closes"] if c["ant"] == antenna]
+        clusters = [c for c in trace["clusters"] if c["ant"] == antenna]
+        sizes = collections.Counter(len(c["rows"]) for c in clusters)
+        counters = " ".join("%s=%d" % (name, value) for name, value
+                            in zip(COUNTERS, result["counts"][antenna]))
+        lines.append("antenna %d: samples %d, windows %d (%d timeout), clusters %d %s, "
+                     "bookings %d" % (
+                         antenna,
+                         sum(1 for key in trace["inputs"] if key[1] == antenna),
+                         len(closes),
+                         sum(1 for c in closes if c["kind"] == "timeout"),
+                         len(clusters),
+                         dict(sorted(sizes.items())),
+                         sum(1 for b in trace["bookings"] if b["ant"] == antenna)))
+        lines.append("  " + counters)
+    lines.append("ambiguous decisions: %d" % len(trace["ambiguous"]))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Run the PAIMPOL-CFR stream model on a case folder "
+                    "(setup.hex, stim.hex) and compare its outputs and "
+                    "counters with expect.hex and counts.hex. Exits 1 on a "
+                    "mismatch or an ambiguous timing decision.")
+    parser.add_argument("case", help="case folder, e.g. tests/cases/short")
+    parser.add_argument("--segment", default="",
+                        help="file suffix of a further segment, e.g. _late")
+    parser.add_argument("--num-gen", type=int, default=4,
+                        help="number of pulse generators (default 4)")
+    args = parser.parse_args()
+
+    setup, stim = read_case(args.case, args.segment)
+    result = simulate(setup, stim, num_gen=args.num_gen)
+    for line in summary(result):
+        print(line)
+    for record in result["trace"]["ambiguous"][:20]:
+        print("AMBIGUOUS " + record["text"])
+
+    failed = bool(result["trace"]["ambiguous"])
+    expect_path = os.path.join(args.case, "expect%s.hex" % args.segment)
+    if os.path.exists(expect_path):
+        expected = read_hex(expect_path)
+        got = expect_words(result)
+        if expected != got:
+            mismatch = next((k for k, (a, b) in enumerate(zip(expected, got)) if a != b),
+                            min(len(expected), len(got)))
+            print("expect.hex differs at word %d (%d expected, %d modelled)"
+                  % (mismatch, len(expected), len(got)))
+            failed = True
+        counts_expected = read_hex(os.path.join(args.case, "counts%s.hex" % args.segment))
+        if counts_expected != count_words(result):
+            print("counts.hex differs: %s against %s" % (counts_expected, count_words(result)))
+            failed = True
+    else:
+        print("no expect.hex in %s, nothing compared" % args.case)
+        failed = True
+    print("FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
