@@ -1,0 +1,207 @@
+module cfr_backsub #(
+  parameter int TAG_W = 8,
+  parameter int TAPS = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     clear,
+  input  logic [19:0]              pivot_floor,
+  input  logic [19:0]              coefficient,
+  input  logic                     op_valid,
+  input  logic                     op_final,
+  input  logic                     op_product,
+  input  logic [$clog2(TAPS)-1:0]  op_tap,
+  input  logic [TAG_W-1:0]         op_tag,
+  input  logic [23:0]              rhs_re,
+  input  logic [23:0]              rhs_im,
+  input  logic [19:0]              diagonal,
+  output logic                     update_valid,
+  output logic [TAG_W-1:0]         update_tag,
+  output logic [23:0]              update_re,
+  output logic [23:0]              update_im,
+  output logic                     weight_next_valid,
+  output logic [TAG_W-1:0]         weight_next_tag,
+  output logic [17:0]              weight_re,
+  output logic [17:0]              weight_im,
+  output logic                     weight_event
+);
+
+  // op timing: coefficient in the cycle before the op, the right-hand side and
+  // the diagonal one cycle after it, update two cycles after it, weight 18 after
+  localparam int DIVIDER_LATENCY = 15;
+
+  // recent weights, tap 0 is the divider output register itself
+  logic [35:0] history [1:TAPS-1];
+  logic [35:0] operand;
+  logic [19:0] coefficient_q;
+
+  always_ff @(posedge clk) begin
+    history[1] <= {weight_re, weight_im};
+    for (int tap = 2; tap < TAPS; tap++) begin
+      history[tap] <= history[tap-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coefficient_q <= coefficient;
+  end
+
+  always_comb begin
+    operand = {weight_re, weight_im};
+    for (int tap = 1; tap < TAPS; tap++) begin
+      if (32'(op_tap) == tap) begin
+        operand = history[tap];
+      end
+    end
+  end
+
+  // products R[i][j] * w_j >>> 15, two stages
+  logic [22:0] product_re;
+  logic [22:0] product_im;
+
+  cfr_mult #(.AW(20), .BW(18), .DROP(15)) multiply_re (
+    .clk    (clk),
+    .a      (coefficient_q),
+    .b      (operand[35:18]),
+    .product(product_re)
+  );
+
+  cfr_mult #(.AW(20), .BW(18), .DROP(15)) multiply_im (
+    .clk    (clk),
+    .a      (coefficient_q),
+    .b      (operand[17:0]),
+    .product(product_im)
+  );
+
+  // op control beside the multipliers
+  logic [2:1] valid_stage;
+  logic       final_stage [1:2];
+  logic       product_stage [1:2];
+  logic [TAG_W-1:0] tag_stage [1:2];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      valid_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[1], op_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    final_stage[1] <= op_final;
+    final_stage[2] <= final_stage[1];
+    product_stage[1] <= op_product;
+    product_stage[2] <= product_stage[1];
+    tag_stage[1] <= op_tag;
+    tag_stage[2] <= tag_stage[1];
+  end
+
+  // accumulate: acc - (R[i][j] * w_j >>> 15), exact in 24 bits
+  logic [23:0] rhs_re_q;
+  logic [23:0] rhs_im_q;
+  logic [19:0] diagonal_q;
+  logic [23:0] subtrahend_re;
+  logic [23:0] subtrahend_im;
+
+  always_ff @(posedge clk) begin
+    rhs_re_q <= rhs_re;
+    rhs_im_q <= rhs_im;
+    diagonal_q <= diagonal;
+  end
+
+  assign subtrahend_re = product_stage[2] ? 24'($signed(product_re)) : '0;
+  assign subtrahend_im = product_stage[2] ? 24'($signed(product_im)) : '0;
+
+  cfr_prefix_add #(.W(24)) accumulate_re (
+    .a  (rhs_re_q),
+    .b  (subtrahend_re),
+    .sub(1'b1),
+    .sum(update_re)
+  );
+
+  cfr_prefix_add #(.W(24)) accumulate_im (
+    .a  (rhs_im_q),
+    .b  (subtrahend_im),
+    .sub(1'b1),
+    .sum(update_im)
+  );
+
+  assign update_valid = valid_stage[2] && !final_stage[2];
+  assign update_tag = tag_stage[2];
+
+  // division inputs: saturated y and |d|
+  function automatic logic [19:0] saturate(input logic [23:0] value);
+    if (value[23:19] == '0 || value[23:19] == '1) begin
+      return value[19:0];
+    end
+    return value[23] ? 20'h80000 : 20'h7ffff;
+  endfunction
+
+  logic [19:0] magnitude;
+  logic [19:0] y_re;
+  logic [19:0] y_im;
+  logic [19:0] divisor;
+  logic        divisor_negative;
+
+  cfr_prefix_add #(.W(20)) absolute (
+    .a  ('0),
+    .b  (diagonal_q),
+    .sub(diagonal_q[19]),
+    .sum(magnitude)
+  );
+
+  always_ff @(posedge clk) begin
+    y_re <= saturate(update_re);
+    y_im <= saturate(update_im);
+    divisor <= magnitude;
+    divisor_negative <= diagonal_q[19];
+  end
+
+  logic event_re;
+  logic event_im;
+
+  cfr_divider divide_re (
+    .clk             (clk),
+    .y               (y_re),
+    .divisor         (divisor),
+    .divisor_negative(divisor_negative),
+    .pivot_floor     (pivot_floor),
+    .quotient        (weight_re),
+    .event_flag      (event_re)
+  );
+
+  cfr_divider divide_im (
+    .clk             (clk),
+    .y               (y_im),
+    .divisor         (divisor),
+    .divisor_negative(divisor_negative),
+    .pivot_floor     (pivot_floor),
+    .quotient        (weight_im),
+    .event_flag      (event_im)
+  );
+
+  assign weight_event = event_re || event_im;
+
+  // final ops run beside the dividers up to the weight register
+  logic [DIVIDER_LATENCY:1] weight_valid_stage;
+  logic [TAG_W-1:0] weight_tag_stage [1:DIVIDER_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      weight_valid_stage <= '0;
+    end else begin
+      weight_valid_stage <= {weight_valid_stage[DIVIDER_LATENCY-1:1], valid_stage[2] && final_stage[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_tag_stage[1] <= tag_stage[2];
+    for (int stage = 2; stage <= DIVIDER_LATENCY; stage++) begin
+      weight_tag_stage[stage] <= weight_tag_stage[stage-1];
+    end
+  end
+
+  assign weight_next_valid = weight_valid_stage[DIVIDER_LATENCY];
+  assign weight_next_tag = weight_tag_stage[DIVIDER_LATENCY];
+
+endmodule

@@ -1,0 +1,139 @@
+module cfr_divider (
+  input  logic        clk,
+  input  logic [19:0] y,
+  input  logic [19:0] divisor,
+  input  logic        divisor_negative,
+  input  logic [19:0] pivot_floor,
+  output logic [17:0] quotient,
+  output logic        event_flag
+);
+
+  // first stage: sign of yy, overflow and pivot tests, first iteration
+  logic [21:0] y_wide;
+  logic [21:0] divisor_double;
+  logic        high_negative;
+  logic [20:0] unused_high_bits;
+  logic        low_negative;
+  logic [20:0] unused_low_bits;
+  logic [21:0] low_sum_row;
+  logic [21:0] low_carry_row;
+  logic        floor_negative;
+  logic [19:0] unused_floor_bits;
+  logic        y_zero;
+  logic        start_positive;
+  logic        overflow;
+  logic        below_floor;
+
+  assign y_wide = 22'($signed(y));
+  assign divisor_double = {1'b0, divisor, 1'b0};
+  assign y_zero = (y == '0);
+  assign start_positive = divisor_negative ? (y[19] | y_zero) : !y[19];
+
+  // |y| >= 2 dd when y - 2 dd >= 0 or y + 2 dd - 1 < 0
+  cfr_prefix_add #(.W(22)) high_compare (
+    .a  (y_wide),
+    .b  (divisor_double),
+    .sub(1'b1),
+    .sum({high_negative, unused_high_bits})
+  );
+
+  cfr_carry_save #(.W(22)) low_terms (
+    .operands ({y_wide, divisor_double, {22{1'b1}}}),
+    .sum_row  (low_sum_row),
+    .carry_row(low_carry_row)
+  );
+
+  cfr_prefix_add #(.W(22)) low_compare (
+    .a  (low_sum_row),
+    .b  (low_carry_row),
+    .sub(1'b0),
+    .sum({low_negative, unused_low_bits})
+  );
+
+  assign overflow = !high_negative || low_negative;
+
+  cfr_prefix_add #(.W(21)) floor_compare (
+    .a  ({1'b0, divisor}),
+    .b  ({1'b0, pivot_floor}),
+    .sub(1'b1),
+    .sum({floor_negative, unused_floor_bits})
+  );
+
+  assign below_floor = floor_negative;
+
+  // r1 = yy -/+ dd with yy = -y for a negative divisor
+  logic [20:0] first_remainder;
+
+  cfr_signed_sum #(.W(21)) first_step (
+    .a       (21'($signed(y))),
+    .b       ({1'b0, divisor}),
+    .negate_a(divisor_negative),
+    .negate_b(start_positive),
+    .sum     (first_remainder)
+  );
+
+  // iterations 1 .. 14, one per stage; stage 14 also settles bit 15
+  logic [20:0] remainder [1:14];
+  logic [19:0] divisor_stage [1:14];
+  logic [15:0] bits [1:14];
+  logic        small_stage [1:14];
+  logic        overflow_stage [1:14];
+
+  always_ff @(posedge clk) begin
+    remainder[1] <= first_remainder;
+    divisor_stage[1] <= divisor;
+    bits[1] <= {start_positive, 15'd0};
+    small_stage[1] <= below_floor;
+    overflow_stage[1] <= overflow;
+  end
+
+  for (genvar step = 1; step < 14; step++) begin : g_step
+    logic [20:0] next;
+
+    cfr_prefix_add #(.W(21)) adder (
+      .a  (remainder[step]),
+      .b  ({1'b0, divisor_stage[step]} >> step),
+      .sub(!remainder[step][20]),
+      .sum(next)
+    );
+
+    always_ff @(posedge clk) begin
+      remainder[step+1] <= next;
+      divisor_stage[step+1] <= divisor_stage[step];
+      bits[step+1] <= bits[step] | (16'(!remainder[step][20]) << (15 - step));
+      small_stage[step+1] <= small_stage[step];
+      overflow_stage[step+1] <= overflow_stage[step];
+    end
+  end
+
+  // q = sum of +/-2^(15-i) = {~b0, ~b0, b1 .. b15, 1}
+  logic        last_negative;
+  logic [19:0] unused_last_bits;
+  logic [15:0] last_bits;
+  logic [17:0] result;
+
+  cfr_prefix_add #(.W(21)) last_adder (
+    .a  (remainder[14]),
+    .b  ({1'b0, divisor_stage[14]} >> 14),
+    .sub(!remainder[14][20]),
+    .sum({last_negative, unused_last_bits})
+  );
+
+  assign last_bits = bits[14] | {14'd0, !remainder[14][20], !last_negative};
+
+  always_comb begin
+    if (small_stage[14]) begin
+      result = '0;
+    end else if (overflow_stage[14]) begin
+      result = last_bits[15] ? 18'sd65535 : -18'sd65535;
+    end else begin
+      result = {!last_bits[15], !last_bits[15], last_bits[14:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quotient <= result;
+    event_flag <= small_stage[14] || overflow_stage[14];
+  end
+
+endmodule

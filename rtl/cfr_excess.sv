@@ -1,0 +1,360 @@
+module cfr_excess #(
+  parameter int NUM_GEN = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,
+  input  logic        in_valid,
+  input  logic [1:0]  in_tag,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  input  logic [11:0] in_t,
+  output logic        out_valid,
+  output logic [1:0]  out_tag,
+  output logic        out_pos,
+  output logic [19:0] out_c_re,
+  output logic [19:0] out_c_im
+);
+
+  localparam int LATENCY = 34;
+  localparam int SH = (NUM_GEN > 4) ? NUM_GEN - 4 : 0;
+  localparam logic [19:0] QUARTER = 20'h40000;
+  localparam logic [19:0] ATAN [16] = '{
+    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607, 20'd1304,
+    20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20, 20'd10, 20'd5
+  };
+
+  // stages: v0 quadrant turn, v1 .. v15 vectoring, v16 excess, v17 ES in
+  // carry-save form, v18 .. v33 rotating
+  logic [LATENCY-1:0] valid;
+  logic [1:0] tag [LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[LATENCY-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag[0] <= in_tag;
+    for (int stage = 1; stage < LATENCY; stage++) begin
+      tag[stage] <= tag[stage-1];
+    end
+  end
+
+  // quadrant turn so that the vectoring starts with x >= 0
+  logic [16:0] neg_i;
+  logic [16:0] neg_q;
+  logic [19:0] four_i;
+  logic [19:0] four_q;
+  logic [19:0] four_neg_i;
+  logic [19:0] four_neg_q;
+
+  cfr_prefix_add #(.W(17)) negate_i (
+    .a  ('0),
+    .b  ({in_i[15], in_i}),
+    .sub(1'b1),
+    .sum(neg_i)
+  );
+
+  cfr_prefix_add #(.W(17)) negate_q (
+    .a  ('0),
+    .b  ({in_q[15], in_q}),
+    .sub(1'b1),
+    .sum(neg_q)
+  );
+
+  assign four_i = {{2{in_i[15]}}, in_i, 2'b00};
+  assign four_q = {{2{in_q[15]}}, in_q, 2'b00};
+  assign four_neg_i = {{1{neg_i[16]}}, neg_i, 2'b00};
+  assign four_neg_q = {{1{neg_q[16]}}, neg_q, 2'b00};
+
+  logic [19:0] vec_x [16];
+  logic [19:0] vec_y [16];
+  logic [19:0] vec_z [16];
+
+  always_ff @(posedge clk) begin
+    if (!in_i[15]) begin
+      vec_x[0] <= four_i;
+      vec_y[0] <= four_q;
+      vec_z[0] <= '0;
+    end else if (!in_q[15]) begin
+      vec_x[0] <= four_q;
+      vec_y[0] <= four_neg_i;
+      vec_z[0] <= QUARTER;
+    end else begin
+      vec_x[0] <= four_neg_q;
+      vec_y[0] <= four_i;
+      vec_z[0] <= -QUARTER;
+    end
+  end
+
+  // vectoring iterations 0 .. 14
+  for (genvar step = 0; step < 15; step++) begin : g_vectoring
+    logic [19:0] x_sum;
+    logic [19:0] y_sum;
+    logic [19:0] z_sum;
+
+    cfr_cordic_step #(.W(20), .SHIFT(step)) iteration (
+      .minus (vec_y[step][19]),
+      .x     (vec_x[step]),
+      .y     (vec_y[step]),
+      .x_next(x_sum),
+      .y_next(y_sum)
+    );
+
+    cfr_prefix_add #(.W(20)) z_adder (
+      .a  (vec_z[step]),
+      .b  (ATAN[step]),
+      .sub(vec_y[step][19]),
+      .sum(z_sum)
+    );
+
+    always_ff @(posedge clk) begin
+      vec_x[step+1] <= x_sum;
+      vec_y[step+1] <= y_sum;
+      vec_z[step+1] <= z_sum;
+    end
+  end
+
+  // threshold amplitude, A4K = (T * 107922) >>> 10, kept negated
+  logic [11:0] threshold [14];
+  logic [30:0] threshold_wide;
+  logic [30:0] a4k_sum_next;
+  logic [30:0] a4k_carry_next;
+  logic [30:0] a4k_sum;
+  logic [30:0] a4k_carry;
+  logic [30:0] neg_sum;
+  logic [30:0] neg_carry;
+  logic [19:0] neg_a4k_next;
+  logic [19:0] neg_a4k;
+  logic        unused_a4k_sign;
+  logic [9:0]  unused_a4k_fraction;
+
+  always_ff @(posedge clk) begin
+    threshold[0] <= in_t;
+    for (int stage = 1; stage < 14; stage++) begin
+      threshold[stage] <= threshold[stage-1];
+    end
+  end
+
+  assign threshold_wide = 31'(threshold[13]);
+
+  cfr_carry_save #(.W(31), .COUNT(8)) a4k_product (
+    .operands ({threshold_wide << 16, threshold_wide << 15, threshold_wide << 13, threshold_wide << 10,
+                threshold_wide << 8, threshold_wide << 7, threshold_wide << 4, threshold_wide << 1}),
+    .sum_row  (a4k_sum_next),
+    .carry_row(a4k_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    a4k_sum <= a4k_sum_next;
+    a4k_carry <= a4k_carry_next;
+  end
+
+  // -floor(P / 1024) = floor((~sum + ~carry + 2 + 1023) / 1024)
+  cfr_carry_save #(.W(31), .COUNT(3)) a4k_negate (
+    .operands ({~a4k_sum, ~a4k_carry, 31'd1025}),
+    .sum_row  (neg_sum),
+    .carry_row(neg_carry)
+  );
+
+  cfr_prefix_add #(.W(31)) a4k_adder (
+    .a  (neg_sum),
+    .b  (neg_carry),
+    .sub(1'b0),
+    .sum({unused_a4k_sign, neg_a4k_next, unused_a4k_fraction})
+  );
+
+  always_ff @(posedge clk) begin
+    neg_a4k <= neg_a4k_next;
+  end
+
+  // last vectoring iteration folded into E = MAG - A4K
+  logic        last_minus;
+  logic [19:0] last_shifted;
+  logic [19:0] save_sum;
+  logic [19:0] save_carry;
+  logic [19:0] excess_sum;
+  logic [19:0] phi_sum;
+  logic [19:0] excess;
+  logic [19:0] phi;
+  logic        excess_pos;
+
+  assign last_minus = vec_y[15][19];
+  assign last_shifted = 20'($signed(vec_y[15]) >>> 15) ^ {20{last_minus}};
+  assign save_sum = vec_x[15] ^ last_shifted ^ neg_a4k;
+  assign save_carry = {(vec_x[15][18:0] & last_shifted[18:0]) | (vec_x[15][18:0] & neg_a4k[18:0]) | (last_shifted[18:0] & neg_a4k[18:0]), last_minus};
+
+  cfr_prefix_add #(.W(20)) excess_adder (
+    .a  (save_sum),
+    .b  (save_carry),
+    .sub(1'b0),
+    .sum(excess_sum)
+  );
+
+  cfr_prefix_add #(.W(20)) phi_adder (
+    .a  (vec_z[15]),
+    .b  (ATAN[15]),
+    .sub(last_minus),
+    .sum(phi_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    excess <= excess_sum;
+    phi <= phi_sum;
+  end
+
+  assign excess_pos = !excess[19] && (excess != '0);
+
+  // ES = (E * 48334) >>> 16 with 48334 = 2^16 - 2^14 - 2^10 + 2^8 - 2^6 + 2^4 - 2^1,
+  // each subtracted term taken as its complement plus one
+  logic [36:0] excess_wide;
+  logic [36:0] es_sum_next;
+  logic [36:0] es_carry_next;
+  logic [36:0] es_sum;
+  logic [36:0] es_carry;
+  logic [36:0] neg_es_sum;
+  logic [36:0] neg_es_carry;
+  logic [19:0] es;
+  logic [19:0] neg_es;
+  logic        unused_es_sign;
+  logic [15:0] unused_es_fraction;
+  logic        unused_neg_es_sign;
+  logic [15:0] unused_neg_es_fraction;
+  logic [LATENCY-1:17] pos;
+
+  assign excess_wide = 37'($signed(excess));
+
+  cfr_carry_save #(.W(37), .COUNT(8)) es_product (
+    .operands ({excess_wide << 16, ~(excess_wide << 14), ~(excess_wide << 10), excess_wide << 8,
+                ~(excess_wide << 6), excess_wide << 4, ~(excess_wide << 1), 37'd4}),
+    .sum_row  (es_sum_next),
+    .carry_row(es_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    es_sum <= es_sum_next;
+    es_carry <= es_carry_next;
+  end
+
+  always_ff @(posedge clk) begin
+    pos[17] <= excess_pos;
+    for (int stage = 18; stage < LATENCY; stage++) begin
+      pos[stage] <= pos[stage-1];
+    end
+  end
+
+  cfr_prefix_add #(.W(37)) es_adder (
+    .a  (es_sum),
+    .b  (es_carry),
+    .sub(1'b0),
+    .sum({unused_es_sign, es, unused_es_fraction})
+  );
+
+  // -floor(P / 2^16) = floor((~sum + ~carry + 2 + 65535) / 2^16)
+  cfr_carry_save #(.W(37), .COUNT(3)) es_negate (
+    .operands ({~es_sum, ~es_carry, 37'd65537}),
+    .sum_row  (neg_es_sum),
+    .carry_row(neg_es_carry)
+  );
+
+  cfr_prefix_add #(.W(37)) neg_es_adder (
+    .a  (neg_es_sum),
+    .b  (neg_es_carry),
+    .sub(1'b0),
+    .sum({unused_neg_es_sign, neg_es, unused_neg_es_fraction})
+  );
+
+  // quadrant turn of the rotating CORDIC folded with its first iteration
+  logic [1:0]  turn_quadrant;
+  logic        turn_far;
+  logic        turn_up;
+  logic [19:0] turn_z;
+
+  always_ff @(posedge clk) begin
+    turn_quadrant <= phi[19:18];
+  end
+
+  logic [19:0] turn_offset;
+  logic [19:0] turn_z_next;
+
+  always_comb begin
+    if (!phi[19] && phi[18]) begin
+      turn_offset = -(QUARTER + ATAN[0]);
+    end else if (phi[19] && !phi[18]) begin
+      turn_offset = QUARTER + ATAN[0];
+    end else if (!phi[19]) begin
+      turn_offset = -ATAN[0];
+    end else begin
+      turn_offset = ATAN[0];
+    end
+  end
+
+  cfr_prefix_add #(.W(20)) turn_adder (
+    .a  (phi),
+    .b  (turn_offset),
+    .sub(1'b0),
+    .sum(turn_z_next)
+  );
+
+  always_ff @(posedge clk) begin
+    turn_z <= turn_z_next;
+  end
+
+  assign turn_far = turn_quadrant[1] ^ turn_quadrant[0];
+  assign turn_up = !turn_quadrant[1];
+
+  logic [19:0] rot_x [1:16];
+  logic [19:0] rot_y [1:16];
+  logic [19:0] rot_z [1:15];
+
+  always_ff @(posedge clk) begin
+    rot_x[1] <= turn_far ? neg_es : es;
+    rot_y[1] <= turn_up ? es : neg_es;
+    rot_z[1] <= turn_z;
+  end
+
+  // rotating iterations 1 .. 15
+  for (genvar step = 1; step < 16; step++) begin : g_rotating
+    logic [19:0] x_sum;
+    logic [19:0] y_sum;
+
+    cfr_cordic_step #(.W(20), .SHIFT(step)) iteration (
+      .minus (!rot_z[step][19]),
+      .x     (rot_x[step]),
+      .y     (rot_y[step]),
+      .x_next(x_sum),
+      .y_next(y_sum)
+    );
+
+    always_ff @(posedge clk) begin
+      rot_x[step+1] <= x_sum;
+      rot_y[step+1] <= y_sum;
+    end
+
+    if (step < 15) begin : g_angle
+      logic [19:0] z_sum;
+
+      cfr_prefix_add #(.W(20)) z_adder (
+        .a  (rot_z[step]),
+        .b  (ATAN[step]),
+        .sub(!rot_z[step][19]),
+        .sum(z_sum)
+      );
+
+      always_ff @(posedge clk) begin
+        rot_z[step+1] <= z_sum;
+      end
+    end
+  end
+
+  assign out_valid = valid[LATENCY-1];
+  assign out_tag = tag[LATENCY-1];
+  assign out_pos = pos[LATENCY-1];
+  assign out_c_re = 20'($signed(rot_x[16]) >>> (4 + SH));
+  assign out_c_im = 20'($signed(rot_y[16]) >>> (4 + SH));
+
+endmodule

@@ -1,0 +1,160 @@
+module cfr_givens #(
+  parameter int NUM_GEN = 4
+) (
+  input  logic                       clk,
+  input  logic [19:0]                in_x,
+  input  logic [19:0]                in_y,
+  input  logic [(NUM_GEN+1)*20-1:0]  in_u,
+  input  logic [(NUM_GEN+1)*20-1:0]  in_v,
+  output logic [19:0]                out_x,
+  output logic [(NUM_GEN+1)*20-1:0]  out_u,
+  output logic [(NUM_GEN+1)*20-1:0]  out_v
+);
+
+  // results leave 16 cycles after the inputs, from the adders of the last iteration
+  localparam int LATENCY = 16;
+  localparam int LANES = NUM_GEN + 1;
+
+  // both rows are negated when M[k][k] < 0, and the first direction is taken
+  // from the negated y, which is still 0 or -2^19 when y is
+  logic negate;
+  logic y_zero;
+  logic y_lowest;
+  logic first_minus;
+
+  assign negate = in_x[19];
+  assign y_zero = (in_y == '0);
+  assign y_lowest = (in_y == 20'h80000);
+  assign first_minus = negate ? !(y_zero || (in_y[19] && !y_lowest)) : in_y[19];
+
+  logic [19:0] vector_x [LATENCY];
+  logic [19:0] vector_y [LATENCY];
+  logic [LANES-1:0][19:0] lane_u [LATENCY];
+  logic [LANES-1:0][19:0] lane_v [LATENCY];
+  logic negate_q;
+  logic first_turn_q;
+  logic [LATENCY-1:1] direction;
+
+  always_ff @(posedge clk) begin
+    vector_x[0] <= in_x;
+    vector_y[0] <= in_y;
+    lane_u[0] <= in_u;
+    lane_v[0] <= in_v;
+    negate_q <= negate;
+    first_turn_q <= negate ^ first_minus;
+  end
+
+  // first iteration with the negation folded in:
+  // u1 = n u + s n v, v1 = n v - s n u with n = -1 when negated
+  logic [19:0] first_x;
+  logic [19:0] first_y;
+
+  cfr_signed_sum #(.W(20)) first_vector_x (
+    .a       (vector_x[0]),
+    .b       (vector_y[0]),
+    .negate_a(negate_q),
+    .negate_b(first_turn_q),
+    .sum     (first_x)
+  );
+
+  cfr_signed_sum #(.W(20)) first_vector_y (
+    .a       (vector_y[0]),
+    .b       (vector_x[0]),
+    .negate_a(negate_q),
+    .negate_b(!first_turn_q),
+    .sum     (first_y)
+  );
+
+  always_ff @(posedge clk) begin
+    vector_x[1] <= first_x;
+    vector_y[1] <= first_y;
+    direction[1] <= first_y[19];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_first_lane
+    logic [19:0] first_u;
+    logic [19:0] first_v;
+
+    cfr_signed_sum #(.W(20)) sum_u (
+      .a       (lane_u[0][lane]),
+      .b       (lane_v[0][lane]),
+      .negate_a(negate_q),
+      .negate_b(first_turn_q),
+      .sum     (first_u)
+    );
+
+    cfr_signed_sum #(.W(20)) sum_v (
+      .a       (lane_v[0][lane]),
+      .b       (lane_u[0][lane]),
+      .negate_a(negate_q),
+      .negate_b(!first_turn_q),
+      .sum     (first_v)
+    );
+
+    always_ff @(posedge clk) begin
+      lane_u[1][lane] <= first_u;
+      lane_v[1][lane] <= first_v;
+    end
+  end
+
+  // iterations 1 .. 14: the vectoring lane decides, the rotation lanes follow
+  // its registered direction bit
+  for (genvar step = 1; step < LATENCY - 1; step++) begin : g_step
+    logic [19:0] next_x;
+    logic [19:0] next_y;
+
+    cfr_cordic_step #(.W(20), .SHIFT(step)) vector_step (
+      .minus (vector_y[step][19]),
+      .x     (vector_x[step]),
+      .y     (vector_y[step]),
+      .x_next(next_x),
+      .y_next(next_y)
+    );
+
+    always_ff @(posedge clk) begin
+      vector_x[step+1] <= next_x;
+      vector_y[step+1] <= next_y;
+      direction[step+1] <= next_y[19];
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [19:0] next_u;
+      logic [19:0] next_v;
+
+      cfr_cordic_step #(.W(20), .SHIFT(step)) rotate_step (
+        .minus (direction[step]),
+        .x     (lane_u[step][lane]),
+        .y     (lane_v[step][lane]),
+        .x_next(next_u),
+        .y_next(next_v)
+      );
+
+      always_ff @(posedge clk) begin
+        lane_u[step+1][lane] <= next_u;
+        lane_v[step+1][lane] <= next_v;
+      end
+    end
+  end
+
+  // iteration 15 feeds the working set directly
+  logic [19:0] unused_last_y;
+
+  cfr_cordic_step #(.W(20), .SHIFT(LATENCY - 1)) last_vector_step (
+    .minus (vector_y[LATENCY-1][19]),
+    .x     (vector_x[LATENCY-1]),
+    .y     (vector_y[LATENCY-1]),
+    .x_next(out_x),
+    .y_next(unused_last_y)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_last_lane
+    cfr_cordic_step #(.W(20), .SHIFT(LATENCY - 1)) rotate_step (
+      .minus (direction[LATENCY-1]),
+      .x     (lane_u[LATENCY-1][lane]),
+      .y     (lane_v[LATENCY-1][lane]),
+      .x_next(out_u[lane*20 +: 20]),
+      .y_next(out_v[lane*20 +: 20])
+    );
+  end
+
+endmodule

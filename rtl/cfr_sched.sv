@@ -1,0 +1,513 @@
+module cfr_sched #(
+  parameter int NUM_GEN = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    clear,
+  input  logic                    acc_valid,
+  input  logic                    acc_ant,
+  input  logic                    ts_valid,
+  input  logic                    ts_ant,
+  input  logic [9:0]              ts_idx,
+  input  logic                    ts_cand,
+  input  logic                    ts_close,
+  input  logic [15:0]             ts_i,
+  input  logic [15:0]             ts_q,
+  input  logic [23:0]             ts_m,
+  input  logic [11:0]             ts_t,
+  input  logic [2*NUM_GEN-1:0]    gen_room,
+  input  logic [2*NUM_GEN-1:0]    gen_last_open,
+  output logic [NUM_GEN-1:0]      bk_valid,
+  output logic                    bk_ant,
+  output logic [9:0]              bk_idx,
+  output logic                    cl_valid,
+  output logic                    cl_ant,
+  output logic [NUM_GEN-1:0]      cl_active,
+  output logic [NUM_GEN*10-1:0]   cl_idx,
+  output logic [NUM_GEN*20-1:0]   cl_c_re,
+  output logic [NUM_GEN*20-1:0]   cl_c_im,
+  output logic [1:0]              ev_drop
+);
+
+  localparam int RANKS = 4;
+  localparam logic [9:0] RECENT_LOAD = 10'd512;
+  localparam logic signed [9:0] MIN_SPACING = 10'sd127;
+
+  // ranking of the open window of each antenna, strongest first
+  logic [RANKS-1:0] rank_valid [2];
+  logic [23:0]      rank_m [2][RANKS];
+  logic [9:0]       rank_idx [2][RANKS];
+  logic [15:0]      rank_i [2][RANKS];
+  logic [15:0]      rank_q [2][RANKS];
+  logic [11:0]      rank_t [2][RANKS];
+
+  logic [RANKS-1:0] stronger;
+  logic [RANKS-1:0] next_valid;
+  logic [23:0]      next_m [RANKS];
+  logic [9:0]       next_idx [RANKS];
+  logic [15:0]      next_i [RANKS];
+  logic [15:0]      next_q [RANKS];
+  logic [11:0]      next_t [RANKS];
+  logic             rank_drop;
+
+  // a new candidate goes after every kept one that is greater or equal
+  always_comb begin
+    for (int k = 0; k < RANKS; k++) begin
+      stronger[k] = rank_valid[ts_ant][k] & (rank_m[ts_ant][k] >= ts_m);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < RANKS; k++) begin
+      if (!ts_cand || stronger[k]) begin
+        next_valid[k] = rank_valid[ts_ant][k];
+        next_m[k] = rank_m[ts_ant][k];
+        next_idx[k] = rank_idx[ts_ant][k];
+        next_i[k] = rank_i[ts_ant][k];
+        next_q[k] = rank_q[ts_ant][k];
+        next_t[k] = rank_t[ts_ant][k];
+      end else if (k == 0 || stronger[k-1]) begin
+        next_valid[k] = 1'b1;
+        next_m[k] = ts_m;
+        next_idx[k] = ts_idx;
+        next_i[k] = ts_i;
+        next_q[k] = ts_q;
+        next_t[k] = ts_t;
+      end else begin
+        next_valid[k] = rank_valid[ts_ant][k-1];
+        next_m[k] = rank_m[ts_ant][k-1];
+        next_idx[k] = rank_idx[ts_ant][k-1];
+        next_i[k] = rank_i[ts_ant][k-1];
+        next_q[k] = rank_q[ts_ant][k-1];
+        next_t[k] = rank_t[ts_ant][k-1];
+      end
+    end
+  end
+
+  assign rank_drop = ts_valid & ts_cand & rank_valid[ts_ant][RANKS-1];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (rst || clear) begin
+        rank_valid[a] <= '0;
+      end else if (ts_valid && ts_ant == 1'(a)) begin
+        rank_valid[a] <= ts_close ? '0 : next_valid;
+      end
+      if (ts_valid && ts_ant == 1'(a) && ts_cand) begin
+        for (int k = 0; k < RANKS; k++) begin
+          rank_m[a][k] <= next_m[k];
+          rank_idx[a][k] <= next_idx[k];
+          rank_i[a][k] <= next_i[k];
+          rank_q[a][k] <= next_q[k];
+          rank_t[a][k] <= next_t[k];
+        end
+      end
+    end
+  end
+
+  // Closed windows wait in two slots per antenna, because a window can close
+  // a few cycles after a timeout, before the previous one has been booked.
+  logic [RANKS-1:0] slot_valid [2][2];
+  logic [9:0]       slot_idx [2][2][RANKS];
+  logic [15:0]      slot_i [2][2][RANKS];
+  logic [15:0]      slot_q [2][2][RANKS];
+  logic [11:0]      slot_t [2][2][RANKS];
+  logic [1:0]       slot_unissued [2];
+  logic [1:0]       write_slot;
+  logic [1:0]       issue_slot;
+  logic [1:0]       book_slot;
+
+  logic [1:0] close;
+  logic [1:0] book_drop;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      close[a] = ts_valid & ts_close & (ts_ant == 1'(a)) & next_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (close[a]) begin
+        slot_valid[a][write_slot[a]] <= next_valid;
+        for (int k = 0; k < RANKS; k++) begin
+          slot_idx[a][write_slot[a]][k] <= next_idx[k];
+          slot_i[a][write_slot[a]][k] <= next_i[k];
+          slot_q[a][write_slot[a]][k] <= next_q[k];
+          slot_t[a][write_slot[a]][k] <= next_t[k];
+        end
+      end
+    end
+  end
+
+  // Antenna a issues to its excess lane only in cycles with phase = a, so
+  // the two antennas reach the booking stages in alternate cycles and each
+  // booking sees the state left by the one before it.
+  logic       phase;
+  logic [1:0] issue_rank [2];
+  logic [1:0] issue_now;
+  logic [1:0] issue_last;
+
+  logic [1:0]  excess_in_valid;
+  logic [1:0]  excess_in_tag [2];
+  logic [15:0] excess_in_i [2];
+  logic [15:0] excess_in_q [2];
+  logic [11:0] excess_in_t [2];
+
+  logic [1:0]  excess_out_valid;
+  logic [1:0]  excess_out_tag [2];
+  logic [1:0]  excess_out_pos;
+  logic [19:0] excess_out_c_re [2];
+  logic [19:0] excess_out_c_im [2];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      issue_now[a] = (phase == 1'(a)) & slot_unissued[a][issue_slot[a]];
+      issue_last[a] = (issue_rank[a] == 2'(RANKS - 1)) | ~slot_valid[a][issue_slot[a]][issue_rank[a] + 2'd1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      phase <= 1'b0;
+      excess_in_valid <= '0;
+      for (int a = 0; a < 2; a++) begin
+        issue_rank[a] <= '0;
+        slot_unissued[a] <= '0;
+      end
+      write_slot <= '0;
+      issue_slot <= '0;
+    end else begin
+      phase <= ~phase;
+      excess_in_valid <= issue_now;
+      for (int a = 0; a < 2; a++) begin
+        if (issue_now[a]) begin
+          issue_rank[a] <= issue_last[a] ? 2'd0 : issue_rank[a] + 2'd1;
+        end
+        if (close[a]) begin
+          write_slot[a] <= ~write_slot[a];
+        end
+        if (issue_now[a] && issue_last[a]) begin
+          issue_slot[a] <= ~issue_slot[a];
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (close[a] && write_slot[a] == 1'(s)) begin
+            slot_unissued[a][s] <= 1'b1;
+          end else if (issue_now[a] && issue_last[a] && issue_slot[a] == 1'(s)) begin
+            slot_unissued[a][s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (issue_now[a]) begin
+        excess_in_tag[a] <= issue_rank[a];
+        excess_in_i[a] <= slot_i[a][issue_slot[a]][issue_rank[a]];
+        excess_in_q[a] <= slot_q[a][issue_slot[a]][issue_rank[a]];
+        excess_in_t[a] <= slot_t[a][issue_slot[a]][issue_rank[a]];
+      end
+    end
+  end
+
+  for (genvar a = 0; a < 2; a++) begin : g_excess
+    cfr_excess #(.NUM_GEN(NUM_GEN)) u_excess (
+      .clk      (clk),
+      .rst      (rst),
+      .clear    (clear),
+      .in_valid (excess_in_valid[a]),
+      .in_tag   (excess_in_tag[a]),
+      .in_i     (excess_in_i[a]),
+      .in_q     (excess_in_q[a]),
+      .in_t     (excess_in_t[a]),
+      .out_valid(excess_out_valid[a]),
+      .out_tag  (excess_out_tag[a]),
+      .out_pos  (excess_out_pos[a]),
+      .out_c_re (excess_out_c_re[a]),
+      .out_c_im (excess_out_c_im[a])
+    );
+  end
+
+  // Results return in issue order, so the index and last flag of the next
+  // result of each antenna are looked up a cycle ahead.
+  logic [1:0] book_rank [2];
+  logic [1:0] rank_next [2];
+  logic [1:0] slot_next;
+  logic [9:0] expect_n [2];
+  logic [1:0] expect_last;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      rank_next[a] = book_rank[a];
+      slot_next[a] = book_slot[a];
+      if (excess_out_valid[a]) begin
+        rank_next[a] = expect_last[a] ? 2'd0 : book_rank[a] + 2'd1;
+        slot_next[a] = book_slot[a] ^ expect_last[a];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      book_slot <= '0;
+      for (int a = 0; a < 2; a++) begin
+        book_rank[a] <= '0;
+      end
+    end else begin
+      book_slot <= slot_next;
+      for (int a = 0; a < 2; a++) begin
+        book_rank[a] <= rank_next[a];
+      end
+    end
+    for (int a = 0; a < 2; a++) begin
+      expect_n[a] <= slot_idx[a][slot_next[a]][rank_next[a]];
+      expect_last[a] <= (rank_next[a] == 2'(RANKS - 1)) | ~slot_valid[a][slot_next[a]][rank_next[a] + 2'd1];
+    end
+  end
+
+  // Generator status is registered where it arrives, so a booking shows in
+  // it three cycles later. Only the next candidate of the same antenna is
+  // qualified before that, and it lies within 63 samples of the booked peak,
+  // so the booked generator cannot qualify for it anyway.
+  logic [2*NUM_GEN-1:0] room;
+  logic [2*NUM_GEN-1:0] last_open;
+
+  always_ff @(posedge clk) begin
+    room <= gen_room;
+    last_open <= gen_last_open;
+  end
+
+  // last booking of each generator and antenna
+  logic [9:0]  last_idx [NUM_GEN][2];
+  logic [19:0] last_c_re [NUM_GEN][2];
+  logic [19:0] last_c_im [NUM_GEN][2];
+  logic [9:0]  recent [NUM_GEN][2];
+
+  // qualification of the result leaving an excess lane
+  logic              result_valid;
+  logic              result_ant;
+  logic              result_pos;
+  logic [19:0]       result_c_re;
+  logic [19:0]       result_c_im;
+  logic [9:0]        result_n;
+  logic              result_last;
+  logic signed [9:0] distance [NUM_GEN];
+  logic [NUM_GEN-1:0] qualify;
+  logic [NUM_GEN-1:0] latest;
+  logic [NUM_GEN-1:0] near;
+  logic [NUM_GEN-1:0] booked_later [NUM_GEN];
+
+  assign result_valid = |excess_out_valid;
+  assign result_ant = excess_out_valid[1];
+  assign result_pos = excess_out_pos[result_ant];
+  assign result_c_re = excess_out_c_re[result_ant];
+  assign result_c_im = excess_out_c_im[result_ant];
+  assign result_n = expect_n[result_ant];
+  assign result_last = expect_last[result_ant];
+
+  always_comb begin
+    for (int g = 0; g < NUM_GEN; g++) begin
+      distance[g] = $signed(result_n - last_idx[g][result_ant]);
+      near[g] = (distance[g] >= 10'sd1) & (distance[g] <= 10'sd63);
+      qualify[g] = room[g*2+result_ant] & ((recent[g][result_ant] == '0) | (distance[g] >= MIN_SPACING) | (distance[g] <= -MIN_SPACING));
+      latest[g] = qualify[g] & (recent[g][result_ant] != '0);
+    end
+  end
+
+  // g booked later than h, ties to the lower number
+  always_comb begin
+    for (int g = 0; g < NUM_GEN; g++) begin
+      for (int h = 0; h < NUM_GEN; h++) begin
+        if (h > g) begin
+          booked_later[g][h] = distance[g] <= distance[h];
+        end else begin
+          booked_later[g][h] = distance[g] < distance[h];
+        end
+      end
+    end
+  end
+
+  logic                choose_valid;
+  logic                choose_ant;
+  logic                choose_pos;
+  logic                choose_last;
+  logic [9:0]          choose_n;
+  logic [19:0]         choose_c_re;
+  logic [19:0]         choose_c_im;
+  logic [NUM_GEN-1:0]  choose_qualify;
+  logic [NUM_GEN-1:0]  choose_latest;
+  logic [NUM_GEN-1:0]  choose_near;
+  logic [NUM_GEN-1:0]  choose_later [NUM_GEN];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      choose_valid <= 1'b0;
+    end else begin
+      choose_valid <= result_valid;
+    end
+    choose_ant <= result_ant;
+    choose_pos <= result_pos;
+    choose_last <= result_last;
+    choose_n <= result_n;
+    choose_c_re <= result_c_re;
+    choose_c_im <= result_c_im;
+    choose_qualify <= qualify;
+    choose_latest <= latest;
+    choose_near <= near;
+    for (int g = 0; g < NUM_GEN; g++) begin
+      choose_later[g] <= booked_later[g];
+    end
+  end
+
+  // latest booked qualifying generator, else the lowest numbered
+  logic [NUM_GEN-1:0] best_latest;
+  logic [NUM_GEN-1:0] lowest_free;
+  logic [NUM_GEN-1:0] pick;
+  logic               book;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GEN; g++) begin
+      best_latest[g] = choose_latest[g];
+      lowest_free[g] = choose_qualify[g];
+      for (int h = 0; h < NUM_GEN; h++) begin
+        if (h != g && choose_latest[h] && !choose_later[g][h]) begin
+          best_latest[g] = 1'b0;
+        end
+        if (h < g && choose_qualify[h]) begin
+          lowest_free[g] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign book = choose_valid & choose_pos & (|choose_qualify);
+  assign pick = (|choose_latest) ? best_latest : lowest_free;
+
+  // bookings of the window and the generators near them
+  logic [NUM_GEN-1:0] window_booked [2];
+  logic [NUM_GEN-1:0] window_near [2];
+  logic [NUM_GEN-1:0] final_booked;
+  logic [NUM_GEN-1:0] final_near;
+  logic [NUM_GEN-1:0] earlier_row;
+
+  always_comb begin
+    final_booked = window_booked[choose_ant] | (book ? pick : '0);
+    final_near = window_near[choose_ant] | (book ? choose_near : '0);
+    for (int g = 0; g < NUM_GEN; g++) begin
+      earlier_row[g] = ~final_booked[g] & final_near[g] & (recent[g][choose_ant] != '0) & last_open[g*2+choose_ant];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      for (int a = 0; a < 2; a++) begin
+        window_booked[a] <= '0;
+        window_near[a] <= '0;
+      end
+      book_drop <= '0;
+    end else begin
+      for (int a = 0; a < 2; a++) begin
+        if (choose_valid && choose_ant == 1'(a)) begin
+          window_booked[a] <= choose_last ? '0 : final_booked;
+          window_near[a] <= choose_last ? '0 : final_near;
+        end
+      end
+      book_drop <= {choose_valid & choose_ant & ~book, choose_valid & ~choose_ant & ~book};
+    end
+  end
+
+  // bookings and countdowns
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < NUM_GEN; g++) begin
+      for (int a = 0; a < 2; a++) begin
+        if (rst || clear) begin
+          recent[g][a] <= '0;
+        end else if (book && pick[g] && choose_ant == 1'(a)) begin
+          recent[g][a] <= RECENT_LOAD;
+        end else if (acc_valid && acc_ant == 1'(a) && recent[g][a] != '0) begin
+          recent[g][a] <= recent[g][a] - 10'd1;
+        end
+        if (book && pick[g] && choose_ant == 1'(a)) begin
+          last_idx[g][a] <= choose_n;
+          last_c_re[g][a] <= choose_c_re;
+          last_c_im[g][a] <= choose_c_im;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      bk_valid <= '0;
+    end else begin
+      bk_valid <= book ? pick : '0;
+    end
+    bk_ant <= choose_ant;
+    bk_idx <= choose_n;
+  end
+
+  // cluster of the window, formed with its last candidate
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      cl_valid <= 1'b0;
+    end else begin
+      cl_valid <= choose_valid & choose_last & (|final_booked);
+    end
+    if (choose_valid && choose_last) begin
+      cl_ant <= choose_ant;
+      cl_active <= final_booked | earlier_row;
+      for (int g = 0; g < NUM_GEN; g++) begin
+        if (book && pick[g]) begin
+          cl_idx[g*10 +: 10] <= choose_n;
+          cl_c_re[g*20 +: 20] <= choose_c_re;
+          cl_c_im[g*20 +: 20] <= choose_c_im;
+        end else begin
+          cl_idx[g*10 +: 10] <= last_idx[g][choose_ant];
+          cl_c_re[g*20 +: 20] <= last_c_re[g][choose_ant];
+          cl_c_im[g*20 +: 20] <= last_c_im[g][choose_ant];
+        end
+      end
+    end
+  end
+
+  // Ranking and booking can both drop a candidate of one antenna in one
+  // cycle, and the counter takes one event per cycle, so the surplus waits.
+  logic [2:0] drop_owed [2];
+  logic [2:0] drop_total [2];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      drop_total[a] = drop_owed[a] + 3'(rank_drop & (ts_ant == 1'(a))) + 3'(book_drop[a]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (rst) begin
+        drop_owed[a] <= '0;
+        ev_drop[a] <= 1'b0;
+      end else begin
+        ev_drop[a] <= drop_total[a] != '0;
+        drop_owed[a] <= (drop_total[a] != '0) ? drop_total[a] - 3'd1 : '0;
+      end
+    end
+  end
+
+  // lane order and slot use
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(excess_out_valid[0] && excess_out_valid[1]));
+      for (int a = 0; a < 2; a++) begin
+        if (excess_out_valid[a]) begin
+          assert (excess_out_tag[a] == book_rank[a]);
+        end
+        if (close[a]) begin
+          assert (!slot_unissued[a][write_slot[a]]);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,961 @@
+module cfr_solver #(
+  parameter int NUM_GEN = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    clear,
+  input  logic                    scan_en,
+  input  logic [19:0]             cfg_pivot_floor,
+  input  logic                    cl_valid,
+  input  logic                    cl_ant,
+  input  logic [NUM_GEN-1:0]      cl_active,
+  input  logic [NUM_GEN*10-1:0]   cl_idx,
+  input  logic [NUM_GEN*20-1:0]   cl_c_re,
+  input  logic [NUM_GEN*20-1:0]   cl_c_im,
+  output logic [NUM_GEN-1:0]      wt_valid,
+  output logic                    wt_ant,
+  output logic [9:0]              wt_idx,
+  output logic [17:0]             wt_re,
+  output logic [17:0]             wt_im,
+  input  logic                    pl_we,
+  input  logic                    pl_re,
+  input  logic [5:0]              pl_addr,
+  input  logic [15:0]             pl_wdata,
+  output logic [20:0]             pl_rdata,
+  output logic [1:0]              ev_solve
+);
+
+  localparam int N = NUM_GEN;
+  localparam int SH = (N > 4) ? N - 4 : 0;
+  localparam int PAIRS = N * (N - 1) / 2;
+  localparam int OPS = PAIRS + 1;
+  localparam int ROW_W = $clog2(N);
+
+  // cycles from an issue to the first cycle in which its result can be read
+  localparam int LOAD_SPAN = 3;
+  localparam int ROTATION_SPAN = 17;
+  localparam int UPDATE_SPAN = 3;
+  localparam int ROW_SPAN = 18;
+  localparam int RHS_LEAD = 1;
+
+  // static schedule
+  typedef struct packed {
+    logic [PAIRS-1:0][9:0] rotation_at;
+    logic [OPS-1:0][9:0]   op_at;
+    logic [OPS-1:0][2:0]   op_row;
+    logic [OPS-1:0][2:0]   op_column;
+    logic [OPS-1:0]        op_final;
+    logic [OPS-1:0]        op_product;
+    logic [OPS-1:0][3:0]   op_tap;
+    logic [9:0]            latency;
+    logic [3:0]            taps;
+    logic                  fits;
+  } plan_t;
+
+  function automatic int pair_first(input int pair);
+    int count;
+    count = 0;
+    for (int a = 0; a < N; a++) begin
+      for (int b = a + 1; b < N; b++) begin
+        if (count == pair) begin
+          return a;
+        end
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int pair_second(input int pair);
+    int count;
+    count = 0;
+    for (int a = 0; a < N; a++) begin
+      for (int b = a + 1; b < N; b++) begin
+        if (count == pair) begin
+          return b;
+        end
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Rotations follow the sequential column order as soon as both rows are
+  // written back; every lane takes each cycle modulo 32 at most once, so the
+  // clusters of different frames never meet in a lane.
+  function automatic plan_t make_plan();
+    plan_t plan;
+    int ready [N];
+    int weight_at [N];
+    int final_at [N];
+    logic [31:0] rotation_busy;
+    logic [31:0] op_busy;
+    int at;
+    int entry;
+    int op;
+    int taps;
+
+    plan = '0;
+    plan.fits = 1'b1;
+    rotation_busy = '0;
+    op_busy = '0;
+    taps = 1;
+
+    for (int row = 0; row < N; row++) begin
+      ready[row] = LOAD_SPAN;
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      ready[pair_first(pair)] = pair + 1 + LOAD_SPAN;
+      ready[pair_second(pair)] = pair + 1 + LOAD_SPAN;
+    end
+
+    entry = 0;
+    for (int k = 0; k < N - 1; k++) begin
+      for (int i = k + 1; i < N; i++) begin
+        at = (ready[k] > ready[i]) ? ready[k] : ready[i];
+        while (rotation_busy[at % 32]) begin
+          at++;
+        end
+        rotation_busy[at % 32] = 1'b1;
+        plan.rotation_at[entry] = 10'(at);
+        ready[k] = at + ROTATION_SPAN;
+        ready[i] = at + ROTATION_SPAN;
+        entry++;
+      end
+    end
+
+    // back-substitution: one final op per row, the others update a right-hand side
+    op = 0;
+    at = ready[N-1] - RHS_LEAD;
+    while (op_busy[at % 32]) begin
+      at++;
+    end
+    op_busy[at % 32] = 1'b1;
+    plan.op_at[op] = 10'(at);
+    plan.op_row[op] = 3'(N - 1);
+    plan.op_final[op] = 1'b1;
+    final_at[N-1] = at;
+    weight_at[N-1] = at + ROW_SPAN;
+    op++;
+
+    for (int j = N - 1; j > 0; j--) begin
+      at = weight_at[j];
+      while (op_busy[at % 32]) begin
+        at++;
+      end
+      op_busy[at % 32] = 1'b1;
+      plan.op_at[op] = 10'(at);
+      plan.op_row[op] = 3'(j - 1);
+      plan.op_column[op] = 3'(j);
+      plan.op_final[op] = 1'b1;
+      plan.op_product[op] = 1'b1;
+      plan.op_tap[op] = 4'(at - weight_at[j]);
+      if (at - weight_at[j] + 1 > taps) begin
+        taps = at - weight_at[j] + 1;
+      end
+      final_at[j-1] = at;
+      weight_at[j-1] = at + ROW_SPAN;
+      op++;
+
+      for (int i = j - 2; i >= 0; i--) begin
+        at = weight_at[j] + 1;
+        while (op_busy[at % 32]) begin
+          at++;
+        end
+        op_busy[at % 32] = 1'b1;
+        plan.op_at[op] = 10'(at);
+        plan.op_row[op] = 3'(i);
+        plan.op_column[op] = 3'(j);
+        plan.op_product[op] = 1'b1;
+        plan.op_tap[op] = 4'(at - weight_at[j]);
+        if (at - weight_at[j] + 1 > taps) begin
+          taps = at - weight_at[j] + 1;
+        end
+        op++;
+      end
+    end
+
+    // every update must land before its row is read again
+    for (int first = 0; first < OPS; first++) begin
+      if (!plan.op_final[first]) begin
+        if (int'(plan.op_at[first]) + UPDATE_SPAN > final_at[int'(plan.op_row[first])] + RHS_LEAD) begin
+          plan.fits = 1'b0;
+        end
+        for (int second = 0; second < OPS; second++) begin
+          if (second != first && plan.op_row[second] == plan.op_row[first]
+              && int'(plan.op_at[second]) > int'(plan.op_at[first])
+              && int'(plan.op_at[second]) + RHS_LEAD < int'(plan.op_at[first]) + UPDATE_SPAN) begin
+            plan.fits = 1'b0;
+          end
+        end
+      end
+    end
+    if (taps > 15) begin
+      plan.fits = 1'b0;
+    end
+
+    plan.latency = 10'(weight_at[0]);
+    plan.taps = 4'((taps < 2) ? 2 : taps);
+    return plan;
+  endfunction
+
+  localparam plan_t PLAN = make_plan();
+  localparam int L_SOLVE = int'(PLAN.latency);
+  localparam int SETS = (L_SOLVE + 31) / 32;
+  localparam int SET_W = (SETS > 1) ? $clog2(SETS) : 1;
+  localparam int TAPS = int'(PLAN.taps);
+  localparam int TAP_W = $clog2(TAPS);
+  localparam int TAG_W = SET_W + ROW_W;
+
+  // issue tables by cycle of the frame
+  typedef struct packed {
+    logic [31:0]           hit;
+    logic [31:0][3:0]      lag;
+    logic [31:0][2:0]      first;
+    logic [31:0][2:0]      second;
+    logic [31:0]           final_op;
+    logic [31:0]           product;
+    logic [31:0][3:0]      tap;
+  } table_t;
+
+  function automatic table_t rotation_table();
+    table_t result;
+    int entry;
+    result = '0;
+    entry = 0;
+    for (int k = 0; k < N - 1; k++) begin
+      for (int i = k + 1; i < N; i++) begin
+        result.hit[PLAN.rotation_at[entry] % 32] = 1'b1;
+        result.lag[PLAN.rotation_at[entry] % 32] = 4'(PLAN.rotation_at[entry] / 32);
+        result.first[PLAN.rotation_at[entry] % 32] = 3'(k);
+        result.second[PLAN.rotation_at[entry] % 32] = 3'(i);
+        entry++;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic table_t op_table();
+    table_t result;
+    result = '0;
+    for (int op = 0; op < OPS; op++) begin
+      result.hit[PLAN.op_at[op] % 32] = 1'b1;
+      result.lag[PLAN.op_at[op] % 32] = 4'(PLAN.op_at[op] / 32);
+      result.first[PLAN.op_at[op] % 32] = PLAN.op_row[op];
+      result.second[PLAN.op_at[op] % 32] = PLAN.op_column[op];
+      result.final_op[PLAN.op_at[op] % 32] = PLAN.op_final[op];
+      result.product[PLAN.op_at[op] % 32] = PLAN.op_product[op];
+      result.tap[PLAN.op_at[op] % 32] = PLAN.op_tap[op];
+    end
+    return result;
+  endfunction
+
+  function automatic table_t load_table();
+    table_t result;
+    result = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      result.hit[pair+1] = 1'b1;
+      result.first[pair+1] = 3'(pair_first(pair));
+      result.second[pair+1] = 3'(pair_second(pair));
+    end
+    return result;
+  endfunction
+
+  localparam table_t ROTATIONS = rotation_table();
+  localparam table_t OPS_TABLE = op_table();
+  localparam table_t LOADS = load_table();
+
+  function automatic logic [SET_W-1:0] set_after(input logic [SET_W-1:0] set);
+    return (32'(set) == SETS - 1) ? '0 : set + 1'b1;
+  endfunction
+
+  function automatic logic [SET_W-1:0] set_before(input logic [SET_W-1:0] set, input logic [3:0] lag);
+    int value;
+    value = int'(set) - int'(lag);
+    if (value < 0) begin
+      value += SETS;
+    end
+    return SET_W'(value);
+  endfunction
+
+  // frame counter from reset
+  logic [4:0]       phase;
+  logic [SET_W-1:0] frame_set;
+  logic             frame_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= '0;
+      frame_set <= '0;
+    end else begin
+      phase <= phase + 1'b1;
+      if (phase == 5'd31) begin
+        frame_set <= set_after(frame_set);
+      end
+    end
+  end
+
+  assign frame_start = (phase == '0);
+
+  // waiting slots, one per antenna
+  logic [1:0]             slot_valid;
+  logic [N-1:0]           slot_active [2];
+  logic [N*10-1:0]        slot_index [2];
+  logic [N*20-1:0]        slot_re [2];
+  logic [N*20-1:0]        slot_im [2];
+  logic                   older;
+  logic                   start;
+  logic                   chosen;
+
+  assign start = frame_start && (slot_valid != '0) && !clear;
+  assign chosen = (slot_valid == 2'b11) ? older : slot_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      slot_valid <= '0;
+      older <= 1'b0;
+    end else begin
+      if (start) begin
+        slot_valid[chosen] <= 1'b0;
+      end
+      if (cl_valid) begin
+        slot_valid[cl_ant] <= 1'b1;
+        if (slot_valid[!cl_ant] && !(start && chosen == !cl_ant)) begin
+          older <= !cl_ant;
+        end else begin
+          older <= cl_ant;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cl_valid) begin
+      slot_active[cl_ant] <= cl_active;
+      slot_index[cl_ant] <= cl_idx;
+      slot_re[cl_ant] <= cl_c_re;
+      slot_im[cl_ant] <= cl_c_im;
+    end
+  end
+
+  // a working set belongs to the cluster started in the last frame with its number
+  logic [SETS-1:0] started;
+  logic [SETS-1:0] frame_set_hot;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      started <= '0;
+    end else if (frame_start) begin
+      started[frame_set] <= start;
+    end
+  end
+
+  always_comb begin
+    frame_set_hot = '0;
+    frame_set_hot[frame_set] = 1'b1;
+  end
+
+  // tap reads of the new cluster in cycles 0 .. READS-1 of its first frame
+  logic [N-1:0]    loader_active;
+  logic [N*10-1:0] loader_index;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      loader_active <= slot_active[chosen];
+      loader_index <= slot_index[chosen];
+    end
+  end
+
+  logic       load_run;
+  logic       load_diagonal;
+  logic [2:0] load_first;
+  logic [2:0] load_second;
+  logic [9:0] first_index;
+  logic [9:0] second_index;
+  logic [9:0] forward;
+  logic [9:0] backward;
+  logic [9:0] distance;
+  logic       load_request;
+  logic [5:0] load_address;
+
+  assign load_diagonal = frame_start;
+  assign load_run = frame_start ? start : (LOADS.hit[phase] && started[frame_set]);
+  assign load_first = LOADS.first[phase];
+  assign load_second = LOADS.second[phase];
+  assign first_index = loader_index[32'(load_first)*10 +: 10];
+  assign second_index = loader_index[32'(load_second)*10 +: 10];
+  assign forward = first_index - second_index;
+  assign backward = second_index - first_index;
+  assign distance = forward[9] ? backward : forward;
+  assign load_request = load_run && (load_diagonal || (distance[9:6] == '0 && loader_active[ROW_W'(load_first)] && loader_active[ROW_W'(load_second)]));
+  assign load_address = load_diagonal ? '0 : distance[5:0];
+
+  logic [2:1]   load_valid_stage;
+  logic         load_request_stage [1:2];
+  logic         load_diagonal_stage [1:2];
+  logic [N-1:0] load_first_stage [1:2];
+  logic [N-1:0] load_second_stage [1:2];
+  logic [N-1:0] load_first_hot;
+  logic [N-1:0] load_second_hot;
+
+  always_comb begin
+    load_first_hot = '0;
+    load_second_hot = '0;
+    load_first_hot[ROW_W'(load_first)] = 1'b1;
+    load_second_hot[ROW_W'(load_second)] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      load_valid_stage <= '0;
+    end else begin
+      load_valid_stage <= {load_valid_stage[1], load_run};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_request_stage[1] <= load_request;
+    load_request_stage[2] <= load_request_stage[1];
+    load_diagonal_stage[1] <= load_diagonal;
+    load_diagonal_stage[2] <= load_diagonal_stage[1];
+    load_first_stage[1] <= load_first_hot;
+    load_first_stage[2] <= load_first_stage[1];
+    load_second_stage[1] <= load_second_hot;
+    load_second_stage[2] <= load_second_stage[1];
+  end
+
+  // pulse copy, shared with the pulse load port while ENABLE is low
+  logic        ram_ce;
+  logic        ram_we;
+  logic [5:0]  ram_addr;
+  logic [20:0] ram_wdata;
+  logic [20:0] ram_rdata;
+  logic [19:0] load_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+    end else begin
+      ram_ce <= pl_we || pl_re || load_request;
+      ram_we <= pl_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_addr <= (pl_we || pl_re) ? pl_addr : load_address;
+    ram_wdata <= {5'd0, pl_wdata};
+  end
+
+  cfr_sram_pulse pulse_copy (
+    .clk  (clk),
+    .ce   (ram_ce),
+    .we   (ram_we),
+    .addr (ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata)
+  );
+
+  assign pl_rdata = ram_rdata;
+  assign load_value = load_request_stage[2] ? 20'($signed(ram_rdata[15:0]) >>> SH) : '0;
+
+  // rotation issue control, decided one cycle ahead
+  logic [4:0]       next_phase;
+  logic [SET_W-1:0] next_base;
+  logic [SET_W-1:0] rotation_set_next;
+  logic             rotation_run_next;
+  logic             rotation_run;
+  logic [SETS-1:0]  rotation_set_hot;
+  logic [N-1:0]     rotation_k_hot;
+  logic [N-1:0]     rotation_i_hot;
+
+  assign next_phase = phase + 1'b1;
+  assign next_base = (phase == 5'd31) ? set_after(frame_set) : frame_set;
+  assign rotation_set_next = set_before(next_base, ROTATIONS.lag[next_phase]);
+  assign rotation_run_next = ROTATIONS.hit[next_phase] && started[rotation_set_next] && !clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotation_run <= 1'b0;
+    end else begin
+      rotation_run <= rotation_run_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rotation_set_hot <= '0;
+    rotation_k_hot <= '0;
+    rotation_i_hot <= '0;
+    rotation_set_hot[rotation_set_next] <= 1'b1;
+    rotation_k_hot[ROW_W'(ROTATIONS.first[next_phase])] <= 1'b1;
+    rotation_i_hot[ROW_W'(ROTATIONS.second[next_phase])] <= 1'b1;
+  end
+
+  // write-back control, 16 cycles after the read
+  localparam int WRITE_BACK = ROTATION_SPAN - 1;
+
+  logic [WRITE_BACK:1] back_run;
+  logic [SETS-1:0]     back_set [1:WRITE_BACK];
+  logic [N-1:0]        back_k [1:WRITE_BACK];
+  logic [N-1:0]        back_i [1:WRITE_BACK];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      back_run <= '0;
+    end else begin
+      back_run <= {back_run[WRITE_BACK-1:1], rotation_run};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    back_set[1] <= rotation_set_hot;
+    back_k[1] <= rotation_k_hot;
+    back_i[1] <= rotation_i_hot;
+    for (int stage = 2; stage <= WRITE_BACK; stage++) begin
+      back_set[stage] <= back_set[stage-1];
+      back_k[stage] <= back_k[stage-1];
+      back_i[stage] <= back_i[stage-1];
+    end
+  end
+
+  // back-substitution op control, decided two cycles ahead
+  logic [4:0]       later_phase;
+  logic [SET_W-1:0] later_base;
+  logic [SET_W-1:0] op_set_next;
+  logic             op_run_next;
+
+  assign later_phase = phase + 5'd2;
+  assign later_base = (phase >= 5'd30) ? set_after(frame_set) : frame_set;
+  assign op_set_next = set_before(later_base, OPS_TABLE.lag[later_phase]);
+  assign op_run_next = OPS_TABLE.hit[later_phase] && started[op_set_next] && !clear;
+
+  logic             early_run;
+  logic [SET_W-1:0] early_set;
+  logic [ROW_W-1:0] early_row;
+  logic [SETS-1:0]  early_set_hot;
+  logic [N-1:0]     early_row_hot;
+  logic [N-1:0]     early_column_hot;
+  logic             early_final;
+  logic             early_product;
+  logic [TAP_W-1:0] early_tap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_run <= 1'b0;
+    end else begin
+      early_run <= op_run_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_set <= op_set_next;
+    early_row <= ROW_W'(OPS_TABLE.first[later_phase]);
+    early_set_hot <= '0;
+    early_row_hot <= '0;
+    early_column_hot <= '0;
+    early_set_hot[op_set_next] <= 1'b1;
+    early_row_hot[ROW_W'(OPS_TABLE.first[later_phase])] <= 1'b1;
+    early_column_hot[ROW_W'(OPS_TABLE.second[later_phase])] <= 1'b1;
+    early_final <= OPS_TABLE.final_op[later_phase];
+    early_product <= OPS_TABLE.product[later_phase];
+    early_tap <= TAP_W'(OPS_TABLE.tap[later_phase]);
+  end
+
+  logic             op_run;
+  logic             op_final;
+  logic             op_product;
+  logic [TAP_W-1:0] op_tap;
+  logic [TAG_W-1:0] op_tag;
+  logic [SETS-1:0]  op_set_hot;
+  logic [N-1:0]     op_row_hot;
+  logic [SETS-1:0]  rhs_set_hot;
+  logic [N-1:0]     rhs_row_hot;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      op_run <= 1'b0;
+    end else begin
+      op_run <= early_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_final <= early_final;
+    op_product <= early_product;
+    op_tap <= early_tap;
+    op_tag <= {early_set, early_row};
+    op_set_hot <= early_set_hot;
+    op_row_hot <= early_row_hot;
+    rhs_set_hot <= op_set_hot;
+    rhs_row_hot <= op_row_hot;
+  end
+
+  // working sets: Gram and R entries, right-hand sides widened to the 24-bit
+  // accumulator, row indices, activity and antenna
+  logic [N-1:0][19:0] gram_view [SETS][N];
+  logic [1:0][23:0]   rhs_view [SETS][N];
+  logic [9:0]         index_view [SETS][N];
+  logic               active_view [SETS][N];
+  logic               antenna_view [SETS];
+
+  logic [19:0]             rotation_x;
+  logic [(N+1)*20-1:0]     rotation_u;
+  logic [(N+1)*20-1:0]     rotation_v;
+  logic                    update_valid;
+  logic [TAG_W-1:0]        update_tag;
+  logic [23:0]             update_re;
+  logic [23:0]             update_im;
+  logic [SETS-1:0]         update_set_hot;
+  logic [N-1:0]            update_row_hot;
+
+  always_comb begin
+    update_set_hot = '0;
+    update_row_hot = '0;
+    update_set_hot[update_tag[TAG_W-1:ROW_W]] = 1'b1;
+    update_row_hot[update_tag[ROW_W-1:0]] = 1'b1;
+  end
+
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    for (genvar row = 0; row < N; row++) begin : g_row
+      logic                   rotate_k;
+      logic                   rotate_i;
+      logic                   load_here;
+      logic                   start_here;
+      logic                   update_here;
+      logic                   row_clock;
+      logic [N-1:0]           gram_write;
+      logic [N-1:0][19:0]     gram_data;
+      logic [N-1:0][19:0]     gram_q;
+      logic [1:0][23:0]       rhs_data;
+      logic [1:0][23:0]       rhs_q;
+      logic [9:0]             index_q;
+      logic                   active_q;
+
+      assign rotate_k = back_run[WRITE_BACK] && back_set[WRITE_BACK][set] && back_k[WRITE_BACK][row];
+      assign rotate_i = back_run[WRITE_BACK] && back_set[WRITE_BACK][set] && back_i[WRITE_BACK][row];
+      assign load_here = load_valid_stage[2] && frame_set_hot[set]
+                         && (load_diagonal_stage[2] || load_first_stage[2][row] || load_second_stage[2][row]);
+      assign start_here = start && frame_set_hot[set];
+      assign update_here = update_valid && update_set_hot[set] && update_row_hot[row];
+
+      // the row is clocked only in cycles that write it
+      cfr_clock_gate row_gate (
+        .clk (clk),
+        .en  (rotate_k || rotate_i || load_here || start_here || update_here),
+        .se  (scan_en),
+        .gclk(row_clock)
+      );
+
+      for (genvar column = 0; column < N; column++) begin : g_column
+        logic        at_pivot;
+        logic        right_of_pivot;
+        logic        loaded;
+        logic [19:0] rotated_u;
+        logic [19:0] rotated_v;
+
+        assign at_pivot = back_k[WRITE_BACK][column];
+
+        if (column > 0) begin : g_lane
+          assign right_of_pivot = (back_k[WRITE_BACK][column-1:0] != '0);
+          assign rotated_u = rotation_u[(column-1)*20 +: 20];
+          assign rotated_v = rotation_v[(column-1)*20 +: 20];
+        end else begin : g_first
+          assign right_of_pivot = 1'b0;
+          assign rotated_u = '0;
+          assign rotated_v = '0;
+        end
+        assign loaded = load_here && (load_diagonal_stage[2] ? (row == column)
+                        : ((load_first_stage[2][row] && load_second_stage[2][column])
+                           || (load_second_stage[2][row] && load_first_stage[2][column])));
+
+        always_comb begin
+          gram_write[column] = 1'b1;
+          if (rotate_k && at_pivot) begin
+            gram_data[column] = rotation_x;
+          end else if (rotate_i && at_pivot) begin
+            gram_data[column] = '0;
+          end else if (rotate_k && right_of_pivot) begin
+            gram_data[column] = rotated_u;
+          end else if (rotate_i && right_of_pivot) begin
+            gram_data[column] = rotated_v;
+          end else begin
+            gram_write[column] = loaded;
+            gram_data[column] = load_value;
+          end
+        end
+
+        always_ff @(posedge row_clock) begin
+          if (gram_write[column]) begin
+            gram_q[column] <= gram_data[column];
+          end
+        end
+      end
+
+      for (genvar part = 0; part < 2; part++) begin : g_rhs
+        logic [19:0] target;
+
+        assign target = (part == 0) ? slot_re[chosen][row*20 +: 20] : slot_im[chosen][row*20 +: 20];
+
+        always_comb begin
+          if (start_here) begin
+            rhs_data[part] = slot_active[chosen][row] ? 24'($signed(target)) : '0;
+          end else if (rotate_k) begin
+            rhs_data[part] = 24'($signed(rotation_u[(N-1+part)*20 +: 20]));
+          end else if (rotate_i) begin
+            rhs_data[part] = 24'($signed(rotation_v[(N-1+part)*20 +: 20]));
+          end else if (part == 0) begin
+            rhs_data[part] = update_re;
+          end else begin
+            rhs_data[part] = update_im;
+          end
+        end
+
+        always_ff @(posedge row_clock) begin
+          if (start_here || rotate_k || rotate_i || update_here) begin
+            rhs_q[part] <= rhs_data[part];
+          end
+        end
+      end
+
+      always_ff @(posedge row_clock) begin
+        if (start_here) begin
+          index_q <= slot_index[chosen][row*10 +: 10];
+          active_q <= slot_active[chosen][row];
+        end
+      end
+
+      assign gram_view[set][row] = gram_q;
+      assign rhs_view[set][row] = rhs_q;
+      assign index_view[set][row] = index_q;
+      assign active_view[set][row] = active_q;
+
+      if (row == 0) begin : g_antenna
+        logic antenna_q;
+
+        always_ff @(posedge row_clock) begin
+          if (start_here) begin
+            antenna_q <= chosen;
+          end
+        end
+
+        assign antenna_view[set] = antenna_q;
+      end
+    end
+  end
+
+  // rotation unit reads rows k and i of one working set
+  logic [N+1:0][19:0] row_k_values;
+  logic [N+1:0][19:0] row_i_values;
+  logic [19:0]        read_x;
+  logic [19:0]        read_y;
+  logic [(N+1)*20-1:0] read_u;
+  logic [(N+1)*20-1:0] read_v;
+
+  always_comb begin
+    row_k_values = '0;
+    row_i_values = '0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int row = 0; row < N; row++) begin
+        for (int column = 0; column < N; column++) begin
+          row_k_values[column] |= gram_view[set][row][column] & {20{rotation_set_hot[set] && rotation_k_hot[row]}};
+          row_i_values[column] |= gram_view[set][row][column] & {20{rotation_set_hot[set] && rotation_i_hot[row]}};
+        end
+        for (int part = 0; part < 2; part++) begin
+          row_k_values[N+part] |= rhs_view[set][row][part][19:0] & {20{rotation_set_hot[set] && rotation_k_hot[row]}};
+          row_i_values[N+part] |= rhs_view[set][row][part][19:0] & {20{rotation_set_hot[set] && rotation_i_hot[row]}};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    read_x = '0;
+    read_y = '0;
+    for (int column = 0; column < N; column++) begin
+      read_x |= row_k_values[column] & {20{rotation_k_hot[column]}};
+      read_y |= row_i_values[column] & {20{rotation_k_hot[column]}};
+    end
+  end
+
+  assign read_u = row_k_values[N+1:1];
+  assign read_v = row_i_values[N+1:1];
+
+  cfr_givens #(.NUM_GEN(N)) rotation_unit (
+    .clk  (clk),
+    .in_x (read_x),
+    .in_y (read_y),
+    .in_u (read_u),
+    .in_v (read_v),
+    .out_x(rotation_x),
+    .out_u(rotation_u),
+    .out_v(rotation_v)
+  );
+
+  // back-substitution reads: R[i][j] one cycle before the op, the right-hand
+  // side and R[i][i] one cycle after it
+  logic [19:0]      coefficient;
+  logic [23:0]      rhs_re;
+  logic [23:0]      rhs_im;
+  logic [19:0]      diagonal;
+
+  always_comb begin
+    coefficient = '0;
+    rhs_re = '0;
+    rhs_im = '0;
+    diagonal = '0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int row = 0; row < N; row++) begin
+        for (int column = 0; column < N; column++) begin
+          coefficient |= gram_view[set][row][column] & {20{early_set_hot[set] && early_row_hot[row] && early_column_hot[column]}};
+        end
+        rhs_re |= rhs_view[set][row][0] & {24{rhs_set_hot[set] && rhs_row_hot[row]}};
+        rhs_im |= rhs_view[set][row][1] & {24{rhs_set_hot[set] && rhs_row_hot[row]}};
+        diagonal |= gram_view[set][row][row] & {20{rhs_set_hot[set] && rhs_row_hot[row]}};
+      end
+    end
+  end
+
+  logic             weight_next_valid;
+  logic [TAG_W-1:0] weight_next_tag;
+  logic             weight_event;
+
+  cfr_backsub #(.TAG_W(TAG_W), .TAPS(TAPS)) back_substitution (
+    .clk              (clk),
+    .rst              (rst),
+    .clear            (clear),
+    .pivot_floor      (cfg_pivot_floor),
+    .coefficient      (coefficient),
+    .op_valid         (op_run),
+    .op_final         (op_final),
+    .op_product       (op_product),
+    .op_tap           (op_tap),
+    .op_tag           (op_tag),
+    .rhs_re           (rhs_re),
+    .rhs_im           (rhs_im),
+    .diagonal         (diagonal),
+    .update_valid     (update_valid),
+    .update_tag       (update_tag),
+    .update_re        (update_re),
+    .update_im        (update_im),
+    .weight_next_valid(weight_next_valid),
+    .weight_next_tag  (weight_next_tag),
+    .weight_re        (wt_re),
+    .weight_im        (wt_im),
+    .weight_event     (weight_event)
+  );
+
+  // weight output, with the row's index and antenna from its working set
+  logic [SET_W-1:0] weight_set;
+  logic [ROW_W-1:0] weight_row;
+  logic             weight_active;
+
+  assign weight_set = weight_next_tag[TAG_W-1:ROW_W];
+  assign weight_row = weight_next_tag[ROW_W-1:0];
+  assign weight_active = active_view[weight_set][weight_row];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      wt_valid <= '0;
+    end else begin
+      wt_valid <= '0;
+      wt_valid[weight_row] <= weight_next_valid && weight_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wt_ant <= antenna_view[weight_set];
+    wt_idx <= index_view[weight_set][weight_row];
+  end
+
+  assign ev_solve[0] = (wt_valid != '0) && weight_event && !wt_ant;
+  assign ev_solve[1] = (wt_valid != '0) && weight_event && wt_ant;
+
+`ifndef SYNTHESIS
+  // independent check of the issue tables: the age of every working set is
+  // compared with the schedule
+  logic [9:0] age [SETS];
+  logic [SETS-1:0] alive;
+
+  function automatic int rotations_at(input int offset);
+    int count;
+    count = 0;
+    for (int entry = 0; entry < PAIRS; entry++) begin
+      if (int'(PLAN.rotation_at[entry]) == offset) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int ops_at(input int offset);
+    int count;
+    count = 0;
+    for (int op = 0; op < OPS; op++) begin
+      if (int'(PLAN.op_at[op]) == offset) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int weights_at(input int offset);
+    int count;
+    count = 0;
+    for (int op = 0; op < OPS; op++) begin
+      if (PLAN.op_final[op] && int'(PLAN.op_at[op]) + ROW_SPAN == offset) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < SETS; set++) begin
+      if (rst || clear) begin
+        alive[set] <= 1'b0;
+        age[set] <= '0;
+      end else if (start && frame_set == SET_W'(set)) begin
+        alive[set] <= 1'b1;
+        age[set] <= 10'd1;
+      end else if (alive[set]) begin
+        age[set] <= age[set] + 1'b1;
+        alive[set] <= int'(age[set]) < L_SOLVE;
+      end
+    end
+  end
+
+  int rotations_due;
+  int ops_due;
+  int weights_due;
+  int in_flight;
+
+  always_comb begin
+    rotations_due = 0;
+    ops_due = 0;
+    weights_due = 0;
+    in_flight = 0;
+    for (int set = 0; set < SETS; set++) begin
+      if (alive[set]) begin
+        in_flight++;
+        rotations_due += rotations_at(int'(age[set]));
+        ops_due += ops_at(int'(age[set]));
+        weights_due += weights_at(int'(age[set]));
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) PLAN.fits)
+    else $error("solver schedule does not fit its pipelines");
+  assert property (@(posedge clk) disable iff (rst) rotations_due <= 1 && ops_due <= 1 && weights_due <= 1)
+    else $error("two clusters issue to one lane in the same cycle");
+  assert property (@(posedge clk) disable iff (rst) rotation_run == (rotations_due == 1) && op_run == (ops_due == 1))
+    else $error("issue tables disagree with the schedule");
+  assert property (@(posedge clk) disable iff (rst) in_flight <= SETS)
+    else $error("more clusters in flight than working sets");
+  assert property (@(posedge clk) disable iff (rst) !(start && alive[frame_set] && int'(age[frame_set]) < L_SOLVE))
+    else $error("cluster started in a working set that is still in use");
+  assert property (@(posedge clk) disable iff (rst || clear) !(cl_valid && slot_valid[cl_ant] && !(start && chosen == cl_ant)))
+    else $error("cluster arrived while its antenna's slot was full");
+`endif
+
+endmodule

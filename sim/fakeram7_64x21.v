@@ -1,0 +1,36 @@
+module fakeram7_64x21 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [20:0] rd_out;
+  input      [5:0]  addr_in;
+  input             we_in;
+  input      [20:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [20:0] mem [0:63];
+  integer k;
+
+  initial begin
+    rd_out = 21'd0;
+    for (k = 0; k < 64; k = k + 1)
+      mem[k] = 21'd0;
+  end
+
+  // rd_out holds while ce_in is low, where the macro itself gives no defined
+  // output, so that simulations stay free of unknowns
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
