@@ -132,7 +132,7 @@ the output port's ``out_valid`` and ``out_ant``. It resets its indices on
      - meaning
    * - ``ts_valid``
      - 1
-     - a sample was tested
+     - a tested sample that is a candidate or closes its window
    * - ``ts_ant``, ``ts_idx``
      - 1, 10
      - which
@@ -193,6 +193,8 @@ from cycle ``c + 1``.
      - N x 20 each
      - target of row ``g``
 
+Only candidates and closing samples are passed on, closes first, so that a
+close reaches the scheduler a fixed 6 cycles after its port cycle.
 ``cfr_sched`` presents a cluster exactly 56 cycles after its window closed. The
 solver holds one waiting slot per antenna.
 

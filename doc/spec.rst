@@ -535,7 +535,9 @@ formed just after a frame starts and the other antenna's cluster, formed no
 later, takes the next frame. One slot per antenna is then enough, provided the
 clusters of one antenna are formed at least 64 cycles apart. This holds because
 every cluster is presented to the solver exactly ``L_FORM`` cycles after its
-close, whatever the number of candidates or the other antenna's bookings. A
+close, whatever the number of candidates or the other antenna's bookings. The
+one exception is a timeout that closes both antennas' windows in the same
+cycle, after which antenna 1's cluster is presented one cycle later. A
 formation time that varied could let a cluster formed late and then passed over
 still wait when the next cluster of its antenna is formed.
 

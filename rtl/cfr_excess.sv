@@ -19,10 +19,27 @@ module cfr_excess #(
   localparam int LATENCY = 34;
   localparam int SH = (NUM_GEN > 4) ? NUM_GEN - 4 : 0;
   localparam logic [19:0] QUARTER = 20'h40000;
-  localparam logic [19:0] ATAN [16] = '{
-    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607, 20'd1304,
-    20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20, 20'd10, 20'd5
-  };
+
+  function automatic logic [19:0] atan(input int step);
+    case (step)
+      0: return 20'd131072;
+      1: return 20'd77376;
+      2: return 20'd40884;
+      3: return 20'd20753;
+      4: return 20'd10417;
+      5: return 20'd5213;
+      6: return 20'd2607;
+      7: return 20'd1304;
+      8: return 20'd652;
+      9: return 20'd326;
+      10: return 20'd163;
+      11: return 20'd81;
+      12: return 20'd41;
+      13: return 20'd20;
+      14: return 20'd10;
+      default: return 20'd5;
+    endcase
+  endfunction
 
   // stages: v0 quadrant turn, v1 .. v15 vectoring, v16 excess, v17 ES in
   // carry-save form, v18 .. v33 rotating
@@ -107,7 +124,7 @@ module cfr_excess #(
 
     cfr_prefix_add #(.W(20)) z_adder (
       .a  (vec_z[step]),
-      .b  (ATAN[step]),
+      .b  (atan(step)),
       .sub(vec_y[step][19]),
       .sum(z_sum)
     );
@@ -197,7 +214,7 @@ module cfr_excess #(
 
   cfr_prefix_add #(.W(20)) phi_adder (
     .a  (vec_z[15]),
-    .b  (ATAN[15]),
+    .b  (atan(15)),
     .sub(last_minus),
     .sum(phi_sum)
   );
@@ -283,13 +300,13 @@ module cfr_excess #(
 
   always_comb begin
     if (!phi[19] && phi[18]) begin
-      turn_offset = -(QUARTER + ATAN[0]);
+      turn_offset = -(QUARTER + atan(0));
     end else if (phi[19] && !phi[18]) begin
-      turn_offset = QUARTER + ATAN[0];
+      turn_offset = QUARTER + atan(0);
     end else if (!phi[19]) begin
-      turn_offset = -ATAN[0];
+      turn_offset = -atan(0);
     end else begin
-      turn_offset = ATAN[0];
+      turn_offset = atan(0);
     end
   end
 
@@ -340,7 +357,7 @@ module cfr_excess #(
 
       cfr_prefix_add #(.W(20)) z_adder (
         .a  (rot_z[step]),
-        .b  (ATAN[step]),
+        .b  (atan(step)),
         .sub(!rot_z[step][19]),
         .sum(z_sum)
       );

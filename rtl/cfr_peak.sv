@@ -21,14 +21,21 @@ module cfr_peak (
 );
 
   // The window timer counts from the cycle in which the first sample enters
-  // the test stage, four cycles after the port.
+  // the test stage, five cycles after the port.
   localparam logic [7:0] TIMEOUT = 8'd160;
 
-  // threshold square in two steps from T = 64 high + low
+  // Threshold square in three steps, with T = 64 high + low and each 6 x 6
+  // product taken in halves of three bits. The test uses the T that went in
+  // with the square.
   logic [11:0] threshold_next;
-  logic [11:0] threshold_part;
-  logic [11:0] threshold_now;
+  logic [11:0] threshold_delay [3];
   logic [11:0] threshold;
+  logic [8:0]  part_high_low;
+  logic [8:0]  part_high_high;
+  logic [8:0]  part_cross_low;
+  logic [8:0]  part_cross_high;
+  logic [8:0]  part_low_low;
+  logic [8:0]  part_low_high;
   logic [11:0] threshold_high;
   logic [11:0] threshold_cross;
   logic [11:0] threshold_low;
@@ -36,12 +43,19 @@ module cfr_peak (
 
   always_ff @(posedge clk) begin
     threshold_next <= cfg_threshold;
-    threshold_part <= threshold_next;
-    threshold_now <= threshold_part;
-    threshold <= threshold_now;
-    threshold_high <= threshold_next[11:6] * threshold_next[11:6];
-    threshold_cross <= threshold_next[11:6] * threshold_next[5:0];
-    threshold_low <= threshold_next[5:0] * threshold_next[5:0];
+    threshold_delay[0] <= threshold_next;
+    threshold_delay[1] <= threshold_delay[0];
+    threshold_delay[2] <= threshold_delay[1];
+    threshold <= threshold_delay[2];
+    part_high_low <= threshold_next[11:6] * threshold_next[8:6];
+    part_high_high <= threshold_next[11:6] * threshold_next[11:9];
+    part_cross_low <= threshold_next[11:6] * threshold_next[2:0];
+    part_cross_high <= threshold_next[11:6] * threshold_next[5:3];
+    part_low_low <= threshold_next[5:0] * threshold_next[2:0];
+    part_low_high <= threshold_next[5:0] * threshold_next[5:3];
+    threshold_high <= {3'd0, part_high_low} + {part_high_high, 3'd0};
+    threshold_cross <= {3'd0, part_cross_low} + {part_cross_high, 3'd0};
+    threshold_low <= {3'd0, part_low_low} + {part_low_high, 3'd0};
     threshold_square <= {threshold_high, threshold_low} + {5'd0, threshold_cross, 7'd0};
   end
 
@@ -86,6 +100,29 @@ module cfr_peak (
     cross_q <= 12'(high_q * low_q);
   end
 
+  // squares of I12 and Q12
+  logic        part_valid;
+  logic        part_ant;
+  logic [9:0]  part_idx;
+  logic [15:0] part_i;
+  logic [15:0] part_q;
+  logic [22:0] part_square_i;
+  logic [22:0] part_square_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= square_valid;
+    end
+    part_ant <= square_ant;
+    part_idx <= square_idx;
+    part_i <= square_i;
+    part_q <= square_q;
+    part_square_i <= {high_square_i, low_square_i} + {{4{cross_i[11]}}, cross_i, 7'd0};
+    part_square_q <= {high_square_q, low_square_q} + {{4{cross_q[11]}}, cross_q, 7'd0};
+  end
+
   // squared magnitude
   logic        sum_valid;
   logic        sum_ant;
@@ -98,13 +135,13 @@ module cfr_peak (
     if (rst || clear) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= square_valid;
+      sum_valid <= part_valid;
     end
-    sum_ant <= square_ant;
-    sum_idx <= square_idx;
-    sum_i <= square_i;
-    sum_q <= square_q;
-    sum_m <= {1'b0, high_square_i, low_square_i} + {1'b0, high_square_q, low_square_q} + {{5{cross_i[11]}}, cross_i, 7'd0} + {{5{cross_q[11]}}, cross_q, 7'd0};
+    sum_ant <= part_ant;
+    sum_idx <= part_idx;
+    sum_i <= part_i;
+    sum_q <= part_q;
+    sum_m <= {1'b0, part_square_i} + {1'b0, part_square_q};
   end
 
   // waiting sample, previous magnitude and window timer of each antenna

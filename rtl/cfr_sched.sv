@@ -30,7 +30,7 @@ module cfr_sched #(
 );
 
   localparam int RANKS = 4;
-  localparam logic [9:0] RECENT_LOAD = 10'd512;
+  localparam logic [9:0] RECENT_LOAD = 10'd448;
   localparam logic signed [9:0] MIN_SPACING = 10'sd127;
 
   // ranking of the open window of each antenna, strongest first
@@ -388,15 +388,13 @@ module cfr_sched #(
   // bookings of the window and the generators near them
   logic [NUM_GEN-1:0] window_booked [2];
   logic [NUM_GEN-1:0] window_near [2];
-  logic [NUM_GEN-1:0] final_booked;
-  logic [NUM_GEN-1:0] final_near;
-  logic [NUM_GEN-1:0] earlier_row;
+  logic [1:0]         form_pending;
+  logic [1:0]         form_now;
+  logic [1:0]         hold_valid;
 
   always_comb begin
-    final_booked = window_booked[choose_ant] | (book ? pick : '0);
-    final_near = window_near[choose_ant] | (book ? choose_near : '0);
-    for (int g = 0; g < NUM_GEN; g++) begin
-      earlier_row[g] = ~final_booked[g] & final_near[g] & (recent[g][choose_ant] != '0) & last_open[g*2+choose_ant];
+    for (int a = 0; a < 2; a++) begin
+      form_now[a] = form_pending[a] & ~hold_valid[a];
     end
   end
 
@@ -406,12 +404,18 @@ module cfr_sched #(
         window_booked[a] <= '0;
         window_near[a] <= '0;
       end
+      form_pending <= '0;
       book_drop <= '0;
     end else begin
       for (int a = 0; a < 2; a++) begin
         if (choose_valid && choose_ant == 1'(a)) begin
-          window_booked[a] <= choose_last ? '0 : final_booked;
-          window_near[a] <= choose_last ? '0 : final_near;
+          window_booked[a] <= window_booked[a] | (book ? pick : '0);
+          window_near[a] <= window_near[a] | (book ? choose_near : '0);
+          form_pending[a] <= choose_last;
+        end else if (form_now[a]) begin
+          window_booked[a] <= '0;
+          window_near[a] <= '0;
+          form_pending[a] <= 1'b0;
         end
       end
       book_drop <= {choose_valid & choose_ant & ~book, choose_valid & ~choose_ant & ~book};
@@ -448,26 +452,81 @@ module cfr_sched #(
     bk_idx <= choose_n;
   end
 
-  // cluster of the window, formed with its last candidate
+  // Each window's close is time-stamped, and its cluster is formed from the
+  // booking state after its last candidate and presented exactly 50 cycles
+  // after the close reached this unit, which is 56 after the port cycle of
+  // the close. Rows keep their index and target until then, because no later
+  // candidate within 127 samples can book them.
+  localparam logic [7:0] PRESENT_AFTER = 8'd49;
+
+  logic [7:0]         now;
+  logic [7:0]         stamp [2][2];
+  logic [1:0]         form_slot;
+  logic [NUM_GEN-1:0] earlier_row [2];
+  logic [NUM_GEN-1:0] hold_active [2];
+  logic [7:0]         hold_stamp [2];
+  logic [1:0]         due;
+  logic               present_ant;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int g = 0; g < NUM_GEN; g++) begin
+        earlier_row[a][g] = ~window_booked[a][g] & window_near[a][g] & (recent[g][a] != '0) & last_open[g*2+a];
+      end
+      due[a] = hold_valid[a] & (8'(now - hold_stamp[a]) >= PRESENT_AFTER);
+    end
+  end
+
+  assign present_ant = ~due[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+    end else begin
+      now <= now + 8'd1;
+    end
+    for (int a = 0; a < 2; a++) begin
+      if (close[a]) begin
+        stamp[a][write_slot[a]] <= now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      form_slot <= '0;
+      hold_valid <= '0;
+    end else begin
+      for (int a = 0; a < 2; a++) begin
+        if (form_now[a]) begin
+          form_slot[a] <= ~form_slot[a];
+          hold_valid[a] <= |window_booked[a];
+        end else if (due[a] && present_ant == 1'(a)) begin
+          hold_valid[a] <= 1'b0;
+        end
+      end
+    end
+    for (int a = 0; a < 2; a++) begin
+      if (form_now[a]) begin
+        hold_active[a] <= window_booked[a] | earlier_row[a];
+        hold_stamp[a] <= stamp[a][form_slot[a]];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       cl_valid <= 1'b0;
     end else begin
-      cl_valid <= choose_valid & choose_last & (|final_booked);
+      cl_valid <= |due;
     end
-    if (choose_valid && choose_last) begin
-      cl_ant <= choose_ant;
-      cl_active <= final_booked | earlier_row;
+    if (|due) begin
+      cl_ant <= present_ant;
+      cl_active <= hold_active[present_ant];
       for (int g = 0; g < NUM_GEN; g++) begin
-        if (book && pick[g]) begin
-          cl_idx[g*10 +: 10] <= choose_n;
-          cl_c_re[g*20 +: 20] <= choose_c_re;
-          cl_c_im[g*20 +: 20] <= choose_c_im;
-        end else begin
-          cl_idx[g*10 +: 10] <= last_idx[g][choose_ant];
-          cl_c_re[g*20 +: 20] <= last_c_re[g][choose_ant];
-          cl_c_im[g*20 +: 20] <= last_c_im[g][choose_ant];
-        end
+        cl_idx[g*10 +: 10] <= last_idx[g][present_ant];
+        cl_c_re[g*20 +: 20] <= last_c_re[g][present_ant];
+        cl_c_im[g*20 +: 20] <= last_c_im[g][present_ant];
       end
     end
   end
@@ -505,6 +564,9 @@ module cfr_sched #(
         end
         if (close[a]) begin
           assert (!slot_unissued[a][write_slot[a]]);
+        end
+        if (choose_valid && choose_ant == 1'(a)) begin
+          assert (!form_pending[a]);
         end
       end
     end

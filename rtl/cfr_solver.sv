@@ -38,138 +38,145 @@ module cfr_solver #(
   localparam int ROW_SPAN = 18;
   localparam int RHS_LEAD = 1;
 
-  // static schedule
-  typedef struct packed {
-    logic [PAIRS-1:0][9:0] rotation_at;
-    logic [OPS-1:0][9:0]   op_at;
-    logic [OPS-1:0][2:0]   op_row;
-    logic [OPS-1:0][2:0]   op_column;
-    logic [OPS-1:0]        op_final;
-    logic [OPS-1:0]        op_product;
-    logic [OPS-1:0][3:0]   op_tap;
-    logic [9:0]            latency;
-    logic [3:0]            taps;
-    logic                  fits;
-  } plan_t;
+  // static schedule, kept in flat vectors so that every simulator can evaluate
+  // it at elaboration
+  localparam int ROTATION_AT = 0;
+  localparam int OP_AT = ROTATION_AT + PAIRS * 10;
+  localparam int OP_ROW = OP_AT + OPS * 10;
+  localparam int OP_COLUMN = OP_ROW + OPS * 3;
+  localparam int OP_FINAL = OP_COLUMN + OPS * 3;
+  localparam int OP_PRODUCT = OP_FINAL + OPS;
+  localparam int OP_TAP = OP_PRODUCT + OPS;
+  localparam int PLAN_LATENCY = OP_TAP + OPS * 4;
+  localparam int PLAN_TAPS = PLAN_LATENCY + 10;
+  localparam int PLAN_FITS = PLAN_TAPS + 4;
+  localparam int PLAN_W = PLAN_FITS + 1;
 
   function automatic int pair_first(input int pair);
     int count;
+    int result;
     count = 0;
+    result = 0;
     for (int a = 0; a < N; a++) begin
       for (int b = a + 1; b < N; b++) begin
         if (count == pair) begin
-          return a;
+          result = a;
         end
         count++;
       end
     end
-    return 0;
+    return result;
   endfunction
 
   function automatic int pair_second(input int pair);
     int count;
+    int result;
     count = 0;
+    result = 0;
     for (int a = 0; a < N; a++) begin
       for (int b = a + 1; b < N; b++) begin
         if (count == pair) begin
-          return b;
+          result = b;
         end
         count++;
       end
     end
-    return 0;
+    return result;
   endfunction
 
-  // Rotations follow the sequential column order as soon as both rows are
-  // written back; every lane takes each cycle modulo 32 at most once, so the
-  // clusters of different frames never meet in a lane.
-  function automatic plan_t make_plan();
-    plan_t plan;
-    int ready [N];
-    int weight_at [N];
-    int final_at [N];
-    logic [31:0] rotation_busy;
-    logic [31:0] op_busy;
+  // rotations keep the sequential column order and issue once both rows are
+  // written back. Each lane takes a cycle modulo 32 at most once, so clusters
+  // started in different frames never meet in a lane.
+  function automatic logic [PLAN_W-1:0] make_plan();
+    logic [PLAN_W-1:0] plan;
+    logic [N*10-1:0]   ready;
+    logic [N*10-1:0]   weight_at;
+    logic [N*10-1:0]   final_at;
+    logic [31:0]       rotation_busy;
+    logic [31:0]       op_busy;
     int at;
     int entry;
     int op;
     int taps;
+    int row;
 
     plan = '0;
-    plan.fits = 1'b1;
+    plan[PLAN_FITS] = 1'b1;
     rotation_busy = '0;
     op_busy = '0;
     taps = 1;
+    weight_at = '0;
+    final_at = '0;
 
-    for (int row = 0; row < N; row++) begin
-      ready[row] = LOAD_SPAN;
+    for (int r = 0; r < N; r++) begin
+      ready[r*10 +: 10] = 10'(LOAD_SPAN);
     end
     for (int pair = 0; pair < PAIRS; pair++) begin
-      ready[pair_first(pair)] = pair + 1 + LOAD_SPAN;
-      ready[pair_second(pair)] = pair + 1 + LOAD_SPAN;
+      ready[pair_first(pair)*10 +: 10] = 10'(pair + 1 + LOAD_SPAN);
+      ready[pair_second(pair)*10 +: 10] = 10'(pair + 1 + LOAD_SPAN);
     end
 
     entry = 0;
     for (int k = 0; k < N - 1; k++) begin
       for (int i = k + 1; i < N; i++) begin
-        at = (ready[k] > ready[i]) ? ready[k] : ready[i];
+        at = (ready[k*10 +: 10] > ready[i*10 +: 10]) ? int'(ready[k*10 +: 10]) : int'(ready[i*10 +: 10]);
         while (rotation_busy[at % 32]) begin
           at++;
         end
         rotation_busy[at % 32] = 1'b1;
-        plan.rotation_at[entry] = 10'(at);
-        ready[k] = at + ROTATION_SPAN;
-        ready[i] = at + ROTATION_SPAN;
+        plan[ROTATION_AT + entry*10 +: 10] = 10'(at);
+        ready[k*10 +: 10] = 10'(at + ROTATION_SPAN);
+        ready[i*10 +: 10] = 10'(at + ROTATION_SPAN);
         entry++;
       end
     end
 
     // back-substitution: one final op per row, the others update a right-hand side
     op = 0;
-    at = ready[N-1] - RHS_LEAD;
+    at = int'(ready[(N-1)*10 +: 10]) - RHS_LEAD;
     while (op_busy[at % 32]) begin
       at++;
     end
     op_busy[at % 32] = 1'b1;
-    plan.op_at[op] = 10'(at);
-    plan.op_row[op] = 3'(N - 1);
-    plan.op_final[op] = 1'b1;
-    final_at[N-1] = at;
-    weight_at[N-1] = at + ROW_SPAN;
+    plan[OP_AT + op*10 +: 10] = 10'(at);
+    plan[OP_ROW + op*3 +: 3] = 3'(N - 1);
+    plan[OP_FINAL + op] = 1'b1;
+    final_at[(N-1)*10 +: 10] = 10'(at);
+    weight_at[(N-1)*10 +: 10] = 10'(at + ROW_SPAN);
     op++;
 
     for (int j = N - 1; j > 0; j--) begin
-      at = weight_at[j];
+      at = int'(weight_at[j*10 +: 10]);
       while (op_busy[at % 32]) begin
         at++;
       end
       op_busy[at % 32] = 1'b1;
-      plan.op_at[op] = 10'(at);
-      plan.op_row[op] = 3'(j - 1);
-      plan.op_column[op] = 3'(j);
-      plan.op_final[op] = 1'b1;
-      plan.op_product[op] = 1'b1;
-      plan.op_tap[op] = 4'(at - weight_at[j]);
-      if (at - weight_at[j] + 1 > taps) begin
-        taps = at - weight_at[j] + 1;
+      plan[OP_AT + op*10 +: 10] = 10'(at);
+      plan[OP_ROW + op*3 +: 3] = 3'(j - 1);
+      plan[OP_COLUMN + op*3 +: 3] = 3'(j);
+      plan[OP_FINAL + op] = 1'b1;
+      plan[OP_PRODUCT + op] = 1'b1;
+      plan[OP_TAP + op*4 +: 4] = 4'(at - int'(weight_at[j*10 +: 10]));
+      if (at - int'(weight_at[j*10 +: 10]) + 1 > taps) begin
+        taps = at - int'(weight_at[j*10 +: 10]) + 1;
       end
-      final_at[j-1] = at;
-      weight_at[j-1] = at + ROW_SPAN;
+      final_at[(j-1)*10 +: 10] = 10'(at);
+      weight_at[(j-1)*10 +: 10] = 10'(at + ROW_SPAN);
       op++;
 
       for (int i = j - 2; i >= 0; i--) begin
-        at = weight_at[j] + 1;
+        at = int'(weight_at[j*10 +: 10]) + 1;
         while (op_busy[at % 32]) begin
           at++;
         end
         op_busy[at % 32] = 1'b1;
-        plan.op_at[op] = 10'(at);
-        plan.op_row[op] = 3'(i);
-        plan.op_column[op] = 3'(j);
-        plan.op_product[op] = 1'b1;
-        plan.op_tap[op] = 4'(at - weight_at[j]);
-        if (at - weight_at[j] + 1 > taps) begin
-          taps = at - weight_at[j] + 1;
+        plan[OP_AT + op*10 +: 10] = 10'(at);
+        plan[OP_ROW + op*3 +: 3] = 3'(i);
+        plan[OP_COLUMN + op*3 +: 3] = 3'(j);
+        plan[OP_PRODUCT + op] = 1'b1;
+        plan[OP_TAP + op*4 +: 4] = 4'(at - int'(weight_at[j*10 +: 10]));
+        if (at - int'(weight_at[j*10 +: 10]) + 1 > taps) begin
+          taps = at - int'(weight_at[j*10 +: 10]) + 1;
         end
         op++;
       end
@@ -177,93 +184,122 @@ module cfr_solver #(
 
     // every update must land before its row is read again
     for (int first = 0; first < OPS; first++) begin
-      if (!plan.op_final[first]) begin
-        if (int'(plan.op_at[first]) + UPDATE_SPAN > final_at[int'(plan.op_row[first])] + RHS_LEAD) begin
-          plan.fits = 1'b0;
+      if (!plan[OP_FINAL + first]) begin
+        row = int'(plan[OP_ROW + first*3 +: 3]);
+        if (int'(plan[OP_AT + first*10 +: 10]) + UPDATE_SPAN > int'(final_at[row*10 +: 10]) + RHS_LEAD) begin
+          plan[PLAN_FITS] = 1'b0;
         end
         for (int second = 0; second < OPS; second++) begin
-          if (second != first && plan.op_row[second] == plan.op_row[first]
-              && int'(plan.op_at[second]) > int'(plan.op_at[first])
-              && int'(plan.op_at[second]) + RHS_LEAD < int'(plan.op_at[first]) + UPDATE_SPAN) begin
-            plan.fits = 1'b0;
+          if (second != first && int'(plan[OP_ROW + second*3 +: 3]) == row
+              && plan[OP_AT + second*10 +: 10] > plan[OP_AT + first*10 +: 10]
+              && int'(plan[OP_AT + second*10 +: 10]) + RHS_LEAD < int'(plan[OP_AT + first*10 +: 10]) + UPDATE_SPAN) begin
+            plan[PLAN_FITS] = 1'b0;
           end
         end
       end
     end
     if (taps > 15) begin
-      plan.fits = 1'b0;
+      plan[PLAN_FITS] = 1'b0;
     end
 
-    plan.latency = 10'(weight_at[0]);
-    plan.taps = 4'((taps < 2) ? 2 : taps);
+    plan[PLAN_LATENCY +: 10] = weight_at[9:0];
+    plan[PLAN_TAPS +: 4] = 4'((taps < 2) ? 2 : taps);
     return plan;
   endfunction
 
-  localparam plan_t PLAN = make_plan();
-  localparam int L_SOLVE = int'(PLAN.latency);
+  localparam logic [PLAN_W-1:0] PLAN = make_plan();
+  localparam int L_SOLVE = int'(PLAN[PLAN_LATENCY +: 10]);
   localparam int SETS = (L_SOLVE + 31) / 32;
   localparam int SET_W = (SETS > 1) ? $clog2(SETS) : 1;
-  localparam int TAPS = int'(PLAN.taps);
+  localparam int TAPS = int'(PLAN[PLAN_TAPS +: 4]);
   localparam int TAP_W = $clog2(TAPS);
   localparam int TAG_W = SET_W + ROW_W;
 
-  // issue tables by cycle of the frame
-  typedef struct packed {
-    logic [31:0]           hit;
-    logic [31:0][3:0]      lag;
-    logic [31:0][2:0]      first;
-    logic [31:0][2:0]      second;
-    logic [31:0]           final_op;
-    logic [31:0]           product;
-    logic [31:0][3:0]      tap;
-  } table_t;
+  // issue tables by cycle of the frame: hit, frame lag, rows, op kind and tap
+  function automatic logic [31:0] rotation_hits();
+    logic [31:0] result;
+    result = '0;
+    for (int entry = 0; entry < PAIRS; entry++) begin
+      result[PLAN[ROTATION_AT + entry*10 +: 10] % 32] = 1'b1;
+    end
+    return result;
+  endfunction
 
-  function automatic table_t rotation_table();
-    table_t result;
+  function automatic logic [32*4-1:0] rotation_lags();
+    logic [32*4-1:0] result;
+    result = '0;
+    for (int entry = 0; entry < PAIRS; entry++) begin
+      result[(PLAN[ROTATION_AT + entry*10 +: 10] % 32)*4 +: 4] = 4'(PLAN[ROTATION_AT + entry*10 +: 10] / 32);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [32*3-1:0] rotation_rows(input logic second);
+    logic [32*3-1:0] result;
     int entry;
     result = '0;
     entry = 0;
     for (int k = 0; k < N - 1; k++) begin
       for (int i = k + 1; i < N; i++) begin
-        result.hit[PLAN.rotation_at[entry] % 32] = 1'b1;
-        result.lag[PLAN.rotation_at[entry] % 32] = 4'(PLAN.rotation_at[entry] / 32);
-        result.first[PLAN.rotation_at[entry] % 32] = 3'(k);
-        result.second[PLAN.rotation_at[entry] % 32] = 3'(i);
+        result[(PLAN[ROTATION_AT + entry*10 +: 10] % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
         entry++;
       end
     end
     return result;
   endfunction
 
-  function automatic table_t op_table();
-    table_t result;
+  function automatic logic [31:0] op_hits(input int field);
+    logic [31:0] result;
     result = '0;
     for (int op = 0; op < OPS; op++) begin
-      result.hit[PLAN.op_at[op] % 32] = 1'b1;
-      result.lag[PLAN.op_at[op] % 32] = 4'(PLAN.op_at[op] / 32);
-      result.first[PLAN.op_at[op] % 32] = PLAN.op_row[op];
-      result.second[PLAN.op_at[op] % 32] = PLAN.op_column[op];
-      result.final_op[PLAN.op_at[op] % 32] = PLAN.op_final[op];
-      result.product[PLAN.op_at[op] % 32] = PLAN.op_product[op];
-      result.tap[PLAN.op_at[op] % 32] = PLAN.op_tap[op];
+      if (field < 0) begin
+        result[PLAN[OP_AT + op*10 +: 10] % 32] = 1'b1;
+      end else if (PLAN[field + op]) begin
+        result[PLAN[OP_AT + op*10 +: 10] % 32] = 1'b1;
+      end
     end
     return result;
   endfunction
 
-  function automatic table_t load_table();
-    table_t result;
+  function automatic logic [32*4-1:0] op_fields(input int field, input int width);
+    logic [32*4-1:0] result;
+    int slot;
+    result = '0;
+    for (int op = 0; op < OPS; op++) begin
+      slot = int'(PLAN[OP_AT + op*10 +: 5]);
+      for (int bit_index = 0; bit_index < width; bit_index++) begin
+        if (field < 0) begin
+          result[slot*4 + bit_index] = PLAN[OP_AT + op*10 + 5 + bit_index];
+        end else begin
+          result[slot*4 + bit_index] = PLAN[field + op*width + bit_index];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [32*3-1:0] load_rows(input logic second);
+    logic [32*3-1:0] result;
     result = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      result.hit[pair+1] = 1'b1;
-      result.first[pair+1] = 3'(pair_first(pair));
-      result.second[pair+1] = 3'(pair_second(pair));
+      result[(pair+1)*3 +: 3] = second ? 3'(pair_second(pair)) : 3'(pair_first(pair));
     end
     return result;
   endfunction
 
-  localparam table_t ROTATIONS = rotation_table();
-  localparam table_t OPS_TABLE = op_table();
-  localparam table_t LOADS = load_table();
+  localparam logic [31:0]     ROTATION_HIT = rotation_hits();
+  localparam logic [32*4-1:0] ROTATION_LAG = rotation_lags();
+  localparam logic [32*3-1:0] ROTATION_K = rotation_rows(1'b0);
+  localparam logic [32*3-1:0] ROTATION_I = rotation_rows(1'b1);
+  localparam logic [31:0]     OP_HIT = op_hits(-1);
+  localparam logic [31:0]     OP_IS_FINAL = op_hits(OP_FINAL);
+  localparam logic [31:0]     OP_HAS_PRODUCT = op_hits(OP_PRODUCT);
+  localparam logic [32*4-1:0] OP_LAG = op_fields(-1, 4);
+  localparam logic [32*4-1:0] OP_ROW_TABLE = op_fields(OP_ROW, 3);
+  localparam logic [32*4-1:0] OP_COLUMN_TABLE = op_fields(OP_COLUMN, 3);
+  localparam logic [32*4-1:0] OP_TAP_TABLE = op_fields(OP_TAP, 4);
+  localparam logic [32*3-1:0] LOAD_FIRST = load_rows(1'b0);
+  localparam logic [32*3-1:0] LOAD_SECOND = load_rows(1'b1);
 
   function automatic logic [SET_W-1:0] set_after(input logic [SET_W-1:0] set);
     return (32'(set) == SETS - 1) ? '0 : set + 1'b1;
@@ -355,7 +391,7 @@ module cfr_solver #(
     frame_set_hot[frame_set] = 1'b1;
   end
 
-  // tap reads of the new cluster in cycles 0 .. READS-1 of its first frame
+  // tap reads of a new cluster, p(0) in cycle 0 of its first frame and one pair per cycle after it
   logic [N-1:0]    loader_active;
   logic [N*10-1:0] loader_index;
 
@@ -379,9 +415,9 @@ module cfr_solver #(
   logic [5:0] load_address;
 
   assign load_diagonal = frame_start;
-  assign load_run = frame_start ? start : (LOADS.hit[phase] && started[frame_set]);
-  assign load_first = LOADS.first[phase];
-  assign load_second = LOADS.second[phase];
+  assign load_run = frame_start ? start : (32'(phase) <= PAIRS && started[frame_set]);
+  assign load_first = LOAD_FIRST[phase*3 +: 3];
+  assign load_second = LOAD_SECOND[phase*3 +: 3];
   assign first_index = loader_index[32'(load_first)*10 +: 10];
   assign second_index = loader_index[32'(load_second)*10 +: 10];
   assign forward = first_index - second_index;
@@ -471,8 +507,8 @@ module cfr_solver #(
 
   assign next_phase = phase + 1'b1;
   assign next_base = (phase == 5'd31) ? set_after(frame_set) : frame_set;
-  assign rotation_set_next = set_before(next_base, ROTATIONS.lag[next_phase]);
-  assign rotation_run_next = ROTATIONS.hit[next_phase] && started[rotation_set_next] && !clear;
+  assign rotation_set_next = set_before(next_base, ROTATION_LAG[next_phase*4 +: 4]);
+  assign rotation_run_next = ROTATION_HIT[next_phase] && started[rotation_set_next] && !clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -487,8 +523,8 @@ module cfr_solver #(
     rotation_k_hot <= '0;
     rotation_i_hot <= '0;
     rotation_set_hot[rotation_set_next] <= 1'b1;
-    rotation_k_hot[ROW_W'(ROTATIONS.first[next_phase])] <= 1'b1;
-    rotation_i_hot[ROW_W'(ROTATIONS.second[next_phase])] <= 1'b1;
+    rotation_k_hot[ROW_W'(ROTATION_K[next_phase*3 +: 3])] <= 1'b1;
+    rotation_i_hot[ROW_W'(ROTATION_I[next_phase*3 +: 3])] <= 1'b1;
   end
 
   // write-back control, 16 cycles after the read
@@ -526,8 +562,8 @@ module cfr_solver #(
 
   assign later_phase = phase + 5'd2;
   assign later_base = (phase >= 5'd30) ? set_after(frame_set) : frame_set;
-  assign op_set_next = set_before(later_base, OPS_TABLE.lag[later_phase]);
-  assign op_run_next = OPS_TABLE.hit[later_phase] && started[op_set_next] && !clear;
+  assign op_set_next = set_before(later_base, OP_LAG[later_phase*4 +: 4]);
+  assign op_run_next = OP_HIT[later_phase] && started[op_set_next] && !clear;
 
   logic             early_run;
   logic [SET_W-1:0] early_set;
@@ -549,16 +585,16 @@ module cfr_solver #(
 
   always_ff @(posedge clk) begin
     early_set <= op_set_next;
-    early_row <= ROW_W'(OPS_TABLE.first[later_phase]);
+    early_row <= ROW_W'(OP_ROW_TABLE[later_phase*4 +: 3]);
     early_set_hot <= '0;
     early_row_hot <= '0;
     early_column_hot <= '0;
     early_set_hot[op_set_next] <= 1'b1;
-    early_row_hot[ROW_W'(OPS_TABLE.first[later_phase])] <= 1'b1;
-    early_column_hot[ROW_W'(OPS_TABLE.second[later_phase])] <= 1'b1;
-    early_final <= OPS_TABLE.final_op[later_phase];
-    early_product <= OPS_TABLE.product[later_phase];
-    early_tap <= TAP_W'(OPS_TABLE.tap[later_phase]);
+    early_row_hot[ROW_W'(OP_ROW_TABLE[later_phase*4 +: 3])] <= 1'b1;
+    early_column_hot[ROW_W'(OP_COLUMN_TABLE[later_phase*4 +: 3])] <= 1'b1;
+    early_final <= OP_IS_FINAL[later_phase];
+    early_product <= OP_HAS_PRODUCT[later_phase];
+    early_tap <= TAP_W'(OP_TAP_TABLE[later_phase*4 +: 4]);
   end
 
   logic             op_run;
@@ -592,11 +628,11 @@ module cfr_solver #(
 
   // working sets: Gram and R entries, right-hand sides widened to the 24-bit
   // accumulator, row indices, activity and antenna
-  logic [N-1:0][19:0] gram_view [SETS][N];
-  logic [1:0][23:0]   rhs_view [SETS][N];
-  logic [9:0]         index_view [SETS][N];
-  logic               active_view [SETS][N];
-  logic               antenna_view [SETS];
+  logic [SETS*N*N*20-1:0] gram_view;
+  logic [SETS*N*2*24-1:0] rhs_view;
+  logic [SETS*N*10-1:0]   index_view;
+  logic [SETS*N-1:0]      active_view;
+  logic [SETS-1:0]        antenna_view;
 
   logic [19:0]             rotation_x;
   logic [(N+1)*20-1:0]     rotation_u;
@@ -724,10 +760,10 @@ module cfr_solver #(
         end
       end
 
-      assign gram_view[set][row] = gram_q;
-      assign rhs_view[set][row] = rhs_q;
-      assign index_view[set][row] = index_q;
-      assign active_view[set][row] = active_q;
+      assign gram_view[(set*N+row)*N*20 +: N*20] = gram_q;
+      assign rhs_view[(set*N+row)*48 +: 48] = rhs_q;
+      assign index_view[(set*N+row)*10 +: 10] = index_q;
+      assign active_view[set*N+row] = active_q;
 
       if (row == 0) begin : g_antenna
         logic antenna_q;
@@ -757,12 +793,12 @@ module cfr_solver #(
     for (int set = 0; set < SETS; set++) begin
       for (int row = 0; row < N; row++) begin
         for (int column = 0; column < N; column++) begin
-          row_k_values[column] |= gram_view[set][row][column] & {20{rotation_set_hot[set] && rotation_k_hot[row]}};
-          row_i_values[column] |= gram_view[set][row][column] & {20{rotation_set_hot[set] && rotation_i_hot[row]}};
+          row_k_values[column] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{rotation_set_hot[set] && rotation_k_hot[row]}};
+          row_i_values[column] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{rotation_set_hot[set] && rotation_i_hot[row]}};
         end
         for (int part = 0; part < 2; part++) begin
-          row_k_values[N+part] |= rhs_view[set][row][part][19:0] & {20{rotation_set_hot[set] && rotation_k_hot[row]}};
-          row_i_values[N+part] |= rhs_view[set][row][part][19:0] & {20{rotation_set_hot[set] && rotation_i_hot[row]}};
+          row_k_values[N+part] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{rotation_set_hot[set] && rotation_k_hot[row]}};
+          row_i_values[N+part] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{rotation_set_hot[set] && rotation_i_hot[row]}};
         end
       end
     end
@@ -806,11 +842,11 @@ module cfr_solver #(
     for (int set = 0; set < SETS; set++) begin
       for (int row = 0; row < N; row++) begin
         for (int column = 0; column < N; column++) begin
-          coefficient |= gram_view[set][row][column] & {20{early_set_hot[set] && early_row_hot[row] && early_column_hot[column]}};
+          coefficient |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{early_set_hot[set] && early_row_hot[row] && early_column_hot[column]}};
         end
-        rhs_re |= rhs_view[set][row][0] & {24{rhs_set_hot[set] && rhs_row_hot[row]}};
-        rhs_im |= rhs_view[set][row][1] & {24{rhs_set_hot[set] && rhs_row_hot[row]}};
-        diagonal |= gram_view[set][row][row] & {20{rhs_set_hot[set] && rhs_row_hot[row]}};
+        rhs_re |= rhs_view[(set*N+row)*48 +: 24] & {24{rhs_set_hot[set] && rhs_row_hot[row]}};
+        rhs_im |= rhs_view[(set*N+row)*48+24 +: 24] & {24{rhs_set_hot[set] && rhs_row_hot[row]}};
+        diagonal |= gram_view[((set*N+row)*N+row)*20 +: 20] & {20{rhs_set_hot[set] && rhs_row_hot[row]}};
       end
     end
   end
@@ -851,7 +887,7 @@ module cfr_solver #(
 
   assign weight_set = weight_next_tag[TAG_W-1:ROW_W];
   assign weight_row = weight_next_tag[ROW_W-1:0];
-  assign weight_active = active_view[weight_set][weight_row];
+  assign weight_active = active_view[32'(weight_set)*N + 32'(weight_row)];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -864,7 +900,7 @@ module cfr_solver #(
 
   always_ff @(posedge clk) begin
     wt_ant <= antenna_view[weight_set];
-    wt_idx <= index_view[weight_set][weight_row];
+    wt_idx <= index_view[(32'(weight_set)*N + 32'(weight_row))*10 +: 10];
   end
 
   assign ev_solve[0] = (wt_valid != '0) && weight_event && !wt_ant;
@@ -880,7 +916,7 @@ module cfr_solver #(
     int count;
     count = 0;
     for (int entry = 0; entry < PAIRS; entry++) begin
-      if (int'(PLAN.rotation_at[entry]) == offset) begin
+      if (int'(PLAN[ROTATION_AT + entry*10 +: 10]) == offset) begin
         count++;
       end
     end
@@ -891,7 +927,7 @@ module cfr_solver #(
     int count;
     count = 0;
     for (int op = 0; op < OPS; op++) begin
-      if (int'(PLAN.op_at[op]) == offset) begin
+      if (int'(PLAN[OP_AT + op*10 +: 10]) == offset) begin
         count++;
       end
     end
@@ -902,7 +938,7 @@ module cfr_solver #(
     int count;
     count = 0;
     for (int op = 0; op < OPS; op++) begin
-      if (PLAN.op_final[op] && int'(PLAN.op_at[op]) + ROW_SPAN == offset) begin
+      if (PLAN[OP_FINAL + op] && int'(PLAN[OP_AT + op*10 +: 10]) + ROW_SPAN == offset) begin
         count++;
       end
     end
@@ -944,18 +980,24 @@ module cfr_solver #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) PLAN.fits)
-    else $error("solver schedule does not fit its pipelines");
-  assert property (@(posedge clk) disable iff (rst) rotations_due <= 1 && ops_due <= 1 && weights_due <= 1)
-    else $error("two clusters issue to one lane in the same cycle");
-  assert property (@(posedge clk) disable iff (rst) rotation_run == (rotations_due == 1) && op_run == (ops_due == 1))
-    else $error("issue tables disagree with the schedule");
-  assert property (@(posedge clk) disable iff (rst) in_flight <= SETS)
-    else $error("more clusters in flight than working sets");
-  assert property (@(posedge clk) disable iff (rst) !(start && alive[frame_set] && int'(age[frame_set]) < L_SOLVE))
-    else $error("cluster started in a working set that is still in use");
-  assert property (@(posedge clk) disable iff (rst || clear) !(cl_valid && slot_valid[cl_ant] && !(start && chosen == cl_ant)))
-    else $error("cluster arrived while its antenna's slot was full");
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (PLAN[PLAN_FITS])
+        else $error("solver schedule does not fit its pipelines");
+      assert (rotations_due <= 1 && ops_due <= 1 && weights_due <= 1)
+        else $error("two clusters issue to one lane in the same cycle");
+      assert (rotation_run == (rotations_due == 1) && op_run == (ops_due == 1))
+        else $error("issue tables disagree with the schedule");
+      assert (in_flight <= SETS)
+        else $error("more clusters in flight than working sets");
+      assert (!(start && alive[frame_set] && int'(age[frame_set]) < L_SOLVE))
+        else $error("cluster started in a working set that is still in use");
+    end
+    if (!rst && !clear) begin
+      assert (!(cl_valid && slot_valid[cl_ant] && !(start && chosen == cl_ant)))
+        else $error("cluster arrived while its antenna's slot was full");
+    end
+  end
 `endif
 
 endmodule
