@@ -1,16 +1,17 @@
 module cfr_excess #(
-  parameter int NUM_GEN = 4
+  parameter int NUM_GEN = 4,
+  parameter int TAG_W = 2
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        clear,
   input  logic        in_valid,
-  input  logic [1:0]  in_tag,
+  input  logic [TAG_W-1:0] in_tag,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
   input  logic [11:0] in_t,
   output logic        out_valid,
-  output logic [1:0]  out_tag,
+  output logic [TAG_W-1:0] out_tag,
   output logic        out_pos,
   output logic [19:0] out_c_re,
   output logic [19:0] out_c_im
@@ -44,7 +45,7 @@ module cfr_excess #(
   // stages: v0 quadrant turn, v1 .. v15 vectoring, v16 excess, v17 ES in
   // carry-save form, v18 .. v33 rotating
   logic [LATENCY-1:0] valid;
-  logic [1:0] tag [LATENCY];
+  logic [TAG_W-1:0] tag [LATENCY];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin

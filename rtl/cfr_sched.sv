@@ -212,23 +212,57 @@ module cfr_sched #(
     end
   end
 
-  for (genvar a = 0; a < 2; a++) begin : g_excess
-    cfr_excess #(.NUM_GEN(NUM_GEN)) u_excess (
-      .clk      (clk),
-      .rst      (rst),
-      .clear    (clear),
-      .in_valid (excess_in_valid[a]),
-      .in_tag   (excess_in_tag[a]),
-      .in_i     (excess_in_i[a]),
-      .in_q     (excess_in_q[a]),
-      .in_t     (excess_in_t[a]),
-      .out_valid(excess_out_valid[a]),
-      .out_tag  (excess_out_tag[a]),
-      .out_pos  (excess_out_pos[a]),
-      .out_c_re (excess_out_c_re[a]),
-      .out_c_im (excess_out_c_im[a])
-    );
+  // One lane serves both antennas: they issue in alternate cycles, and the
+  // antenna travels with the tag.
+  logic [2:0]  lane_in_tag;
+  logic [15:0] lane_in_i;
+  logic [15:0] lane_in_q;
+  logic [11:0] lane_in_t;
+  logic        lane_out_valid;
+  logic [2:0]  lane_out_tag;
+  logic        lane_out_pos;
+  logic [19:0] lane_out_c_re;
+  logic [19:0] lane_out_c_im;
+
+  always_comb begin
+    if (excess_in_valid[1]) begin
+      lane_in_tag = {1'b1, excess_in_tag[1]};
+      lane_in_i = excess_in_i[1];
+      lane_in_q = excess_in_q[1];
+      lane_in_t = excess_in_t[1];
+    end else begin
+      lane_in_tag = {1'b0, excess_in_tag[0]};
+      lane_in_i = excess_in_i[0];
+      lane_in_q = excess_in_q[0];
+      lane_in_t = excess_in_t[0];
+    end
   end
+
+  cfr_excess #(.NUM_GEN(NUM_GEN), .TAG_W(3)) u_excess (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (clear),
+    .in_valid (|excess_in_valid),
+    .in_tag   (lane_in_tag),
+    .in_i     (lane_in_i),
+    .in_q     (lane_in_q),
+    .in_t     (lane_in_t),
+    .out_valid(lane_out_valid),
+    .out_tag  (lane_out_tag),
+    .out_pos  (lane_out_pos),
+    .out_c_re (lane_out_c_re),
+    .out_c_im (lane_out_c_im)
+  );
+
+  for (genvar a = 0; a < 2; a++) begin : g_lane_out
+    assign excess_out_valid[a] = lane_out_valid && (lane_out_tag[2] == 1'(a));
+    assign excess_out_tag[a] = lane_out_tag[1:0];
+    assign excess_out_pos[a] = lane_out_pos;
+    assign excess_out_c_re[a] = lane_out_c_re;
+    assign excess_out_c_im[a] = lane_out_c_im;
+  end
+
+  issue_alternates: assert property (@(posedge clk) disable iff (rst) !(excess_in_valid[0] && excess_in_valid[1]));
 
   // Results return in issue order, so the index and last flag of the next
   // result of each antenna are looked up a cycle ahead.
