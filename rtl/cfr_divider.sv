@@ -88,11 +88,14 @@ module cfr_divider (
   end
 
   for (genvar step = 1; step < 14; step++) begin : g_step
+    logic [20:0] shifted;
     logic [20:0] next;
+
+    assign shifted = {1'b0, divisor_stage[step]} >> step;
 
     cfr_prefix_add #(.W(21)) adder (
       .a  (remainder[step]),
-      .b  ({1'b0, divisor_stage[step]} >> step),
+      .b  (shifted),
       .sub(!remainder[step][20]),
       .sum(next)
     );
@@ -107,14 +110,17 @@ module cfr_divider (
   end
 
   // q = sum of +/-2^(15-i) = {~b0, ~b0, b1 .. b15, 1}
+  logic [20:0] last_shifted;
   logic        last_negative;
   logic [19:0] unused_last_bits;
+
+  assign last_shifted = {1'b0, divisor_stage[14]} >> 14;
   logic [15:0] last_bits;
   logic [17:0] result;
 
   cfr_prefix_add #(.W(21)) last_adder (
     .a  (remainder[14]),
-    .b  ({1'b0, divisor_stage[14]} >> 14),
+    .b  (last_shifted),
     .sub(!remainder[14][20]),
     .sum({last_negative, unused_last_bits})
   );

@@ -114,6 +114,9 @@ module cfr_excess #(
     logic [19:0] x_sum;
     logic [19:0] y_sum;
     logic [19:0] z_sum;
+    logic [19:0] angle;
+
+    assign angle = atan(step);
 
     cfr_cordic_step #(.W(20), .SHIFT(step)) iteration (
       .minus (vec_y[step][19]),
@@ -125,7 +128,7 @@ module cfr_excess #(
 
     cfr_prefix_add #(.W(20)) z_adder (
       .a  (vec_z[step]),
-      .b  (atan(step)),
+      .b  (angle),
       .sub(vec_y[step][19]),
       .sum(z_sum)
     );
@@ -200,6 +203,7 @@ module cfr_excess #(
   logic [19:0] excess;
   logic [19:0] phi;
   logic        excess_pos;
+  logic [19:0] last_angle;
 
   assign last_minus = vec_y[15][19];
   assign last_shifted = 20'($signed(vec_y[15]) >>> 15) ^ {20{last_minus}};
@@ -213,9 +217,11 @@ module cfr_excess #(
     .sum(excess_sum)
   );
 
+  assign last_angle = atan(15);
+
   cfr_prefix_add #(.W(20)) phi_adder (
     .a  (vec_z[15]),
-    .b  (atan(15)),
+    .b  (last_angle),
     .sub(last_minus),
     .sum(phi_sum)
   );
@@ -354,11 +360,14 @@ module cfr_excess #(
     end
 
     if (step < 15) begin : g_angle
+      logic [19:0] angle;
       logic [19:0] z_sum;
+
+      assign angle = atan(step);
 
       cfr_prefix_add #(.W(20)) z_adder (
         .a  (rot_z[step]),
-        .b  (atan(step)),
+        .b  (angle),
         .sub(!rot_z[step][19]),
         .sum(z_sum)
       );

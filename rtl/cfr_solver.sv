@@ -248,31 +248,39 @@ module cfr_solver #(
     return result;
   endfunction
 
-  function automatic logic [31:0] op_hits(input int field);
+  function automatic logic [31:0] op_hits();
     logic [31:0] result;
     result = '0;
     for (int op = 0; op < OPS; op++) begin
-      if (field < 0) begin
-        result[PLAN[OP_AT + op*10 +: 10] % 32] = 1'b1;
-      end else if (PLAN[field + op]) begin
-        result[PLAN[OP_AT + op*10 +: 10] % 32] = 1'b1;
-      end
+      result[PLAN[OP_AT + op*10 +: 5]] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] op_flags(input int field);
+    logic [31:0] result;
+    result = '0;
+    for (int op = 0; op < OPS; op++) begin
+      result[PLAN[OP_AT + op*10 +: 5]] = PLAN[field + op];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [32*4-1:0] op_lags();
+    logic [32*4-1:0] result;
+    result = '0;
+    for (int op = 0; op < OPS; op++) begin
+      result[PLAN[OP_AT + op*10 +: 5]*4 +: 4] = PLAN[OP_AT + op*10 + 5 +: 4];
     end
     return result;
   endfunction
 
   function automatic logic [32*4-1:0] op_fields(input int field, input int width);
     logic [32*4-1:0] result;
-    int slot;
     result = '0;
     for (int op = 0; op < OPS; op++) begin
-      slot = int'(PLAN[OP_AT + op*10 +: 5]);
       for (int bit_index = 0; bit_index < width; bit_index++) begin
-        if (field < 0) begin
-          result[slot*4 + bit_index] = PLAN[OP_AT + op*10 + 5 + bit_index];
-        end else begin
-          result[slot*4 + bit_index] = PLAN[field + op*width + bit_index];
-        end
+        result[PLAN[OP_AT + op*10 +: 5]*4 + bit_index] = PLAN[field + op*width + bit_index];
       end
     end
     return result;
@@ -291,10 +299,10 @@ module cfr_solver #(
   localparam logic [32*4-1:0] ROTATION_LAG = rotation_lags();
   localparam logic [32*3-1:0] ROTATION_K = rotation_rows(1'b0);
   localparam logic [32*3-1:0] ROTATION_I = rotation_rows(1'b1);
-  localparam logic [31:0]     OP_HIT = op_hits(-1);
-  localparam logic [31:0]     OP_IS_FINAL = op_hits(OP_FINAL);
-  localparam logic [31:0]     OP_HAS_PRODUCT = op_hits(OP_PRODUCT);
-  localparam logic [32*4-1:0] OP_LAG = op_fields(-1, 4);
+  localparam logic [31:0]     OP_HIT = op_hits();
+  localparam logic [31:0]     OP_IS_FINAL = op_flags(OP_FINAL);
+  localparam logic [31:0]     OP_HAS_PRODUCT = op_flags(OP_PRODUCT);
+  localparam logic [32*4-1:0] OP_LAG = op_lags();
   localparam logic [32*4-1:0] OP_ROW_TABLE = op_fields(OP_ROW, 3);
   localparam logic [32*4-1:0] OP_COLUMN_TABLE = op_fields(OP_COLUMN, 3);
   localparam logic [32*4-1:0] OP_TAP_TABLE = op_fields(OP_TAP, 4);
