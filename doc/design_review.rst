@@ -3,7 +3,7 @@ PAIMPOL-CFR design review
 =========================
 
 The first plan of the block was reviewed against the requirements before
-design work began, by reviewers who had no part in writing it. Each finding
+design work began. Each finding
 below gives the case that fails, its severity, the change made to the plan or
 the reason for making none, and what covers it. Rows R13 to R15 record later
 changes of the plan made in the specification, each with the case that made it
@@ -142,8 +142,11 @@ their script, and placement runs by their records in ``runs/``.
        pulses 119 samples apart.
      - medium
      - The free test compares the candidate's own index with ``LAST`` modulo
-       1,024 (``|delta(n, LAST)| >= 127``). The countdown is loaded with 512
-       and only marks ``LAST`` as recent enough to compare.
+       1,024 (``|delta(n, LAST)| >= 127``). The countdown is loaded with 448
+       and only marks ``LAST`` as recent enough to compare. A load of 512 still
+       let a candidate lie up to about 570 samples after ``LAST`` while the
+       countdown ran, so its difference wrapped and the oldest generator was
+       taken for the latest.
      - ``test=review``
    * - R15
      - The plan booked a peak before its excess was known and released the
