@@ -1,0 +1,98 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+FLOW_BUILD := $(abspath $(BUILD))
+THREADS := 8
+NUM_GEN ?= 4
+
+# the platform's list, and DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# synthesis maps to RVT alone, so that LVT and SLVT are left to timing repair
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(FLOW_BUILD)/results LOG_DIR=$(FLOW_BUILD)/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/reports OBJECTS_DIR=$(FLOW_BUILD)/objects \
+  NUM_CORES=$(THREADS) NUM_GEN=$(NUM_GEN) RTL_FILES="$(RTL_FILES)"
+OPENROAD = FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -threads $(THREADS)
+
+# A stage runs again only when the content of its inputs or its settings has changed, and it records the
+# hash of what it was built from beside its result.
+define stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@hash=$$({ cat $(2); echo "$(NUM_GEN) $(DONT_USE) $(RTL_FILES)"; } | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).hash 2>/dev/null)" ]; then \
+	  echo "$(notdir $(1)) is up to date"; \
+	else \
+	  rm -f $(1) $(1).hash; \
+	  { $(3); } 2>&1 | tee $(FLOW_BUILD)/logs/$(basename $(notdir $(1))).log; \
+	  test -f $(1); \
+	  echo "$$hash" > $(1).hash; \
+	fi
+endef
+
+RESULTS = $(FLOW_BUILD)/results
+SETTINGS = $(FLOW_BUILD)/objects/vars.tcl
+
+.PHONY: all synth settings floorplan pdn scan_swap global_place place early check_floorplan ci-flow ci clean model-check function xcheck
+
+all: place
+
+# synthesis
+synth:
+	$(call stage,$(RESULTS)/1_synth.v,$(RTL_FILES) flow/config.mk constraints/cfr_func.sdc,$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys && cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v)
+
+# the flow's settings for the Tcl stages, written by ORFS from flow/config.mk
+settings:
+	$(call stage,$(SETTINGS),flow/config.mk,$(ORFS) DONT_USE_CELLS="$(DONT_USE)" vars)
+
+# floorplan, power grid and scan flops
+floorplan: synth settings
+	$(call stage,$(FLOW_BUILD)/2_1_floorplan.odb,$(RESULTS)/1_synth.v $(SETTINGS) flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,$(FLOW_BUILD)/2_2_pdn.odb,$(FLOW_BUILD)/2_1_floorplan.odb $(SETTINGS) flow/pdn.tcl,$(OPENROAD) flow/pdn.tcl)
+
+scan_swap: pdn
+	$(call stage,$(FLOW_BUILD)/2_3_scan_swap.odb,$(FLOW_BUILD)/2_2_pdn.odb $(SETTINGS) flow/scan_swap.tcl,$(OPENROAD) flow/scan_swap.tcl)
+
+# placement
+# Scan chains are stitched by location on the globally placed database, ahead of timing repair.
+global_place: scan_swap
+	$(call stage,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_BUILD)/2_3_scan_swap.odb $(SETTINGS) flow/load.tcl flow/global_place.tcl constraints/cfr_func.sdc,$(OPENROAD) flow/global_place.tcl)
+
+place: global_place
+	$(call stage,$(FLOW_BUILD)/3_place.odb,$(FLOW_BUILD)/3_1_global_place.odb $(SETTINGS) flow/load.tcl flow/place.tcl constraints/cfr_func.sdc,$(OPENROAD) flow/place.tcl)
+
+# checks on the globally placed database, which CI builds
+check_floorplan: global_place
+	CHECK_ODB=$(FLOW_BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+
+early: global_place
+	signoff run signoff/cfr.toml -j $(THREADS) --early $(FLOW_BUILD)/3_1_global_place.odb --out $(FLOW_BUILD)/early
+
+ci-flow: check_floorplan early
+
+# model self-checks, and the committed cases equal those the model writes now
+model-check:
+	python3 model/cfr_numeric.py
+	python3 model/check_growth.py
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# testbench on the RTL, coverage and mutants
+function:
+	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# four-state simulation after reset
+xcheck:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/xcheck.sh
+
+ci: model-check function xcheck ci-flow
+
+clean:
+	rm -rf $(FLOW_BUILD)
