@@ -61,10 +61,10 @@ scan_swap: pdn
 	$(call stage,$(FLOW_BUILD)/2_3_scan_swap.odb,$(FLOW_BUILD)/2_2_pdn.odb $(SETTINGS) flow/scan_swap.tcl,$(OPENROAD) flow/scan_swap.tcl)
 
 # placement
-# Scan chains are stitched by location on the globally placed database, ahead of timing repair.
 global_place: scan_swap
 	$(call stage,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_BUILD)/2_3_scan_swap.odb $(SETTINGS) flow/load.tcl flow/global_place.tcl constraints/cfr_func.sdc,$(OPENROAD) flow/global_place.tcl)
 
+# Scan chains are stitched by location on the globally placed database, between these two stages.
 place: global_place
 	$(call stage,$(FLOW_BUILD)/3_place.odb,$(FLOW_BUILD)/3_1_global_place.odb $(SETTINGS) flow/load.tcl flow/place.tcl constraints/cfr_func.sdc,$(OPENROAD) flow/place.tcl)
 

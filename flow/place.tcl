@@ -15,6 +15,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
 global_connect
+write_db $::env(FLOW_BUILD)/3_place.odb
 
 # timing
 estimate_parasitics -placement
@@ -25,7 +26,7 @@ set setup_tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow]
 set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
 puts [format "setup at slow: WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 puts [format "hold at fast: WNS %.1f ps" $hold_wns]
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout} > $reports/3_place_setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout} > $reports/3_place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/3_place_hold.rpt
 
 # failing setup endpoints by unit, from the first name of their instance path
@@ -36,8 +37,8 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   if {![dict exists $units $unit]} {
     dict set units $unit [list 0 0.0]
   }
-  lassign [dict get $units $unit] count worst
-  dict set units $unit [list [incr count] [expr {min($worst, $slack)}]]
+  lassign [dict get $units $unit] misses worst
+  dict set units $unit [list [incr misses] [expr {min($worst, $slack)}]]
 }
 dict for {unit figures} $units {
   puts [format "setup misses in %-12s %6d endpoints, worst %.1f ps" $unit {*}$figures]
@@ -75,5 +76,3 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 puts [format "utilization %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
-
-write_db $::env(FLOW_BUILD)/3_place.odb

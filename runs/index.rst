@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full-size design at ``NUM_GEN = 4``.
+Slack is at the SS corner for setup and the FF corner for hold, in ps, with
+estimated placement parasitics. Area is the standard-cell area in um\ :sup:`2`
+without the seven macros (1,713 um\ :sup:`2`). A dash marks a figure that the
+stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - cells
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - synthesis
+     - 176,475
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23,138
+     - ``synthesis-1.rst``
+   * - synth-2
+     - synthesis
+     - 163,803
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,626
+     - ``synthesis-1.rst``
+   * - ci-1
+     - global placement, commit ``4dac771``
+     - 164,022
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,577
+     - ``function-1.rst``
+   * - place-1
+     - placement with repair
+     - 166,301
+     - -181.8
+     - -891,925
+     - +9.6
+     - \-
+     - \-
+     - see record
+     - ``placement-1.rst``
