@@ -57,10 +57,13 @@ installs the Debian packages that are missing.
 
     bash .ci/run
 
-It runs `make ci`: the model's own checks, `signoff run signoff/cfr.toml --only
-lock,design,bench` on the RTL, the flow through global placement with its
-checks, the floorplan check and `signoff run signoff/cfr.toml --early` on the
-placed database.
+It runs the steps of `make ci` one by one and ends with a line `N passed, N
+failed`: the model's own checks (`model-check`), `signoff run signoff/cfr.toml
+--only lock,design,bench,coverage,mutants` on the RTL (`function`), the
+four-state simulation (`xcheck`), the flow through global placement with its
+floorplan check (`check_floorplan`) and `signoff run signoff/cfr.toml --early`
+on the placed database (`early`). It took 42 minutes on commit `4dac771`.
+`make place` continues to placement with timing repair, outside CI.
 
 ## Status
 
