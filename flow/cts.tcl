@@ -9,7 +9,7 @@ file mkdir $reports
 # after placement sees no slew on it and leaves it unbuffered. It is buffered with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # The tree is routed on M5 and M6, whose resistance is a third of the platform's clock estimate.
@@ -86,6 +86,7 @@ foreach inst $macros {
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name $name -net_name ${name}_net
 }
+join_fence
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -138,6 +139,7 @@ for {set round 0} {$round < 4} {incr round} {
       -buffer_name clkbuf_gate_delay_$delays -net_name clkbuf_gate_delay_${delays}_net
     incr delays
   }
+  join_fence
   detailed_placement
   estimate_parasitics -placement
 }
@@ -211,9 +213,10 @@ puts [format "port registers: %d, at most %.1f ps from the mean arrival of their
 write_db $::env(FLOW_BUILD)/4_1_tree.odb
 
 # repair at both corners, setup then hold
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin 15
+join_fence
 detailed_placement
 check_placement
 global_connect

@@ -68,38 +68,24 @@ foreach inst [$block getInsts] {
 puts [format "synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # outline
-# Macros stand flush with the core's north and south edges with their M4 pins on track. The pins sit at
-# 0.060 um + k * 0.192 um in the macro and the M4 tracks at 0.012 um + k * 0.048 um. A south edge at a
-# multiple of 0.048 um puts R0 and MY macros on track, and a north edge 0.024 um above one puts MX macros
-# on track, so the core is a multiple of 0.048 um high plus 0.024 um, which is 4 rows modulo 8.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT)
-set margin $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# The outline is fixed at RTL freeze: the frozen synthesis at 53% utilization over a 4:1 core. A later
+# netlist keeps it. Macros stand flush with the core's north and south edges with their M4 pins on track.
+# The pins sit at 0.060 um + k * 0.192 um in the macro and the M4 tracks at 0.012 um + k * 0.048 um. A
+# south edge at a multiple of 0.048 um puts R0 and MY macros on track, and a north edge 0.024 um above one
+# puts MX macros on track, so the core is a multiple of 0.048 um high plus 0.024 um, which is 4 rows
+# modulo 8.
+set die_width 411.804
+set die_height 102.951
+lassign {2.16 2.16 409.644 98.28} core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set row 0.27
 set site 0.054
 set track 0.048
-set core_x0 $margin
-set core_y0 $margin
-set rows [expr {int(sqrt($core_target / $aspect) / $row) + 16}]
-set rows [expr {$rows - ($rows % 8) + 4}]
-
-# the top margin takes up the step of 8 rows, so the die stays exactly 4 to 1 at the planned utilization
-while 1 {
-  set core_height [expr {$rows * $row}]
-  set core_sites [expr {round($core_target / $core_height / $site)}]
-  set core_sites [expr {$core_sites + ($core_sites % 2)}]
-  set core_width [expr {$core_sites * $site}]
-  set die_width [expr {$core_width + 2.0 * $margin}]
-  set die_height [expr {$die_width / $aspect}]
-  set top_margin [expr {$die_height - $core_height - $margin}]
-  if {$top_margin >= $margin / 2.0} {
-    break
-  }
-  incr rows -8
+set rows [expr {round($core_height / $row)}]
+if {abs($rows * $row - $core_height) > 1e-6 || $rows % 8 != 4} {
+  error "the core is not 4 rows modulo 8 high"
 }
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -221,6 +207,41 @@ foreach inst [$block getInsts] {
   }
   $inst setHalo [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo] 0
 }
+
+# slot ring fence
+# The delay line's slot ring holds 2,048 flops whose only outside nets are two data bits, a few controls,
+# the clock and the scan enable, so nothing ties it to its unit and the placer left it in the solver's
+# region. It is fenced into the north of the spine on both sides of the sample channel, with room for
+# the scan flops and the repair.
+set ring_cells {}
+set ring_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_delay[./]ring[./]} [string map {\\ ""} [$inst getName]]]} {
+    lappend ring_cells $inst
+    set master [$inst getMaster]
+    set ring_area [expr {$ring_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set fence_boxes [list \
+  [list [snap [lindex $span(spine) 0] $site $core_x0] [snap $channel_x0 $site $core_x0]] \
+  [list [snap $channel_x1 $site $core_x0] [snap [lindex $span(spine) 1] $site $core_x0]]]
+set fence_width [expr {[lindex $fence_boxes 0 1] - [lindex $fence_boxes 0 0] + [lindex $fence_boxes 1 1] - [lindex $fence_boxes 1 0]}]
+set fence_rows [expr {int(ceil(1.4 * $ring_area / $::env(PLACE_DENSITY) / $fence_width / $row))}]
+set fence_y0 [expr {$core_y1 - $fence_rows * $row}]
+if {$fence_y0 < $core_y0 + [um [$delay_master getHeight]] + $halo} {
+  error "the slot ring fence reaches the delay-line macros"
+}
+set region [odb::dbRegion_create $block slot_ring]
+$region setRegionType EXCLUSIVE
+foreach box $fence_boxes {
+  odb::dbBox_create $region [dbu [lindex $box 0]] [dbu $fence_y0] [dbu [lindex $box 1]] [dbu $core_y1]
+}
+set group [odb::dbGroup_create $region slot_ring]
+foreach inst $ring_cells {
+  $group addInst $inst
+}
+puts [format "slot ring fence: %d cells, %.1f um2, in %.1f um2 from y %.2f um" [llength $ring_cells] $ring_area \
+  [expr {$fence_width * $fence_rows * $row}] $fence_y0]
 
 # sample pins over the channel, inputs north and outputs south in the same x order
 set sample_order {valid ant}

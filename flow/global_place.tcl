@@ -2,6 +2,13 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_design $::env(FLOW_BUILD)/2_3_scan_swap.odb
 
+# ABC's fanout buffers would reach placement with the sizes that synthesis guessed. They are removed and
+# the nets buffered again by gain before placement. Left to the repair after placement, the nets that
+# lost their buffers got chains of one load group after another (the worst path of placement-3 ran through
+# seven in series).
+remove_buffers
+repair_design -pre_placement
+
 # a tie cell of its own for every constant input, placed beside it
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   lassign $tie cell port

@@ -13,6 +13,17 @@ proc report_slack {step} {
     $setup_wns $setup_tns $hold_wns]
 }
 
+# setup and hold repair at both corners, with the changed nets routed again
+proc repair_on_routes {report} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  repair_timing -hold -hold_margin 15
+  global_route -start_incremental
+  join_fence
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+  check_placement
+}
+
 # layers and capacity
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -27,17 +38,21 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # electrical and timing repair on the global routes, at both corners
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
+join_fence
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin 15
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
-check_placement
+repair_on_routes $reports/5_1_congestion_timing.rpt
+
+# Routes that incremental global routing updated after each repair read 68 ps better than a fresh global
+# route of the same netlist (correlation-1), and the fresh one was within 22 ps of extraction. The design
+# is routed again from scratch, and what that shows is repaired once more.
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion_fresh.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "fresh global route"
+repair_on_routes $reports/5_1_congestion_final.rpt
 
 # ASAP7's LEFs carry no antenna rules, so this finds nothing unless the technology LEF gains them.
 repair_antennas -iterations 5 -ratio_margin 10

@@ -29,5 +29,76 @@ proc load_design {odb} {
   }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # Against the extraction of the routed signoff-1 database, nets over 10 fF carried 8 to 21% more
+  # capacitance than their global routes estimated, and 24 to 36% more than placement estimated, with
+  # resistance within 5% (runs/correlation-1.rst). The estimates are raised to match.
+  foreach {layer resistance capacitance} {
+    M2 4.62311E-02 1.84542E-01
+    M3 3.63251E-02 1.53955E-01
+    M4 2.03083E-02 1.89434E-01
+    M5 1.93005E-02 1.71593E-01
+    M6 1.18619E-02 1.76146E-01
+    M7 1.25311E-02 1.47030E-01
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.15 * $capacitance}]
+  }
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.25 * 1.73323E-01}]
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Buffers that the tree and the repair add join no group, and the legalizer would push them out of the
+# slot ring's fence. A buffer whose every neighbour is in the fence's group joins it.
+proc join_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup slot_ring]
+  if {$group eq "NULL"} {
+    return
+  }
+  set joined 0
+  while 1 {
+    set members [dict create]
+    foreach inst [$group getInsts] {
+      dict set members [$inst getName] 1
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $members [$inst getName]] || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set inside 1
+      set neighbours 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+          break
+        }
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {$name ne [$inst getName]} {
+            incr neighbours
+            if {![dict exists $members $name]} {
+              set inside 0
+              break
+            }
+          }
+        }
+        if {!$inside} {
+          break
+        }
+      }
+      if {$inside && $neighbours > 0} {
+        $group addInst $inst
+        incr added
+      }
+    }
+    incr joined $added
+    if {$added == 0} {
+      break
+    }
+  }
+  puts "buffers joining the slot ring fence: $joined"
 }

@@ -3,15 +3,32 @@ source [file join [file dirname [info script]] load.tcl]
 load_design $::env(FLOW_BUILD)/3_2_scan_stitch.odb
 set block [ord::get_db_block]
 
-# electrical repair and legalization
+# port buffers
+# buffer_ports leaves out the inputs under case analysis (scan_en, test_mode), which get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  set bterm [$block findBTerm $port]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# electrical repair and legalization, with a slew margin for the gap to the routed extraction
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
+join_fence
 detailed_placement
 
 # timing repair at both corners, setup then hold
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_fence
 detailed_placement
 check_placement
 global_connect

@@ -79,3 +79,7 @@ min = 983.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1040
+
+[[goal]]
+figure = "die_area_um2"
+max = 42396
