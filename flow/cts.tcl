@@ -86,7 +86,6 @@ foreach inst $macros {
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name $name -net_name ${name}_net
 }
-join_fence
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -139,7 +138,6 @@ for {set round 0} {$round < 4} {incr round} {
       -buffer_name clkbuf_gate_delay_$delays -net_name clkbuf_gate_delay_${delays}_net
     incr delays
   }
-  join_fence
   detailed_placement
   estimate_parasitics -placement
 }
@@ -216,7 +214,6 @@ write_db $::env(FLOW_BUILD)/4_1_tree.odb
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin 15
-join_fence
 detailed_placement
 check_placement
 global_connect

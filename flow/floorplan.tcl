@@ -208,41 +208,6 @@ foreach inst [$block getInsts] {
   $inst setHalo [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo] 0
 }
 
-# slot ring fence
-# The delay line's slot ring holds 2,048 flops whose only outside nets are two data bits, a few controls,
-# the clock and the scan enable, so nothing ties it to its unit and the placer left it in the solver's
-# region. It is fenced into the north of the spine on both sides of the sample channel, with room for
-# the scan flops and the repair.
-set ring_cells {}
-set ring_area 0.0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_delay[./]ring[./]} [string map {\\ ""} [$inst getName]]]} {
-    lappend ring_cells $inst
-    set master [$inst getMaster]
-    set ring_area [expr {$ring_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-}
-set fence_boxes [list \
-  [list [snap [lindex $span(spine) 0] $site $core_x0] [snap $channel_x0 $site $core_x0]] \
-  [list [snap $channel_x1 $site $core_x0] [snap [lindex $span(spine) 1] $site $core_x0]]]
-set fence_width [expr {[lindex $fence_boxes 0 1] - [lindex $fence_boxes 0 0] + [lindex $fence_boxes 1 1] - [lindex $fence_boxes 1 0]}]
-set fence_rows [expr {int(ceil(1.4 * $ring_area / $::env(PLACE_DENSITY) / $fence_width / $row))}]
-set fence_y0 [expr {$core_y1 - $fence_rows * $row}]
-if {$fence_y0 < $core_y0 + [um [$delay_master getHeight]] + $halo} {
-  error "the slot ring fence reaches the delay-line macros"
-}
-set region [odb::dbRegion_create $block slot_ring]
-$region setRegionType EXCLUSIVE
-foreach box $fence_boxes {
-  odb::dbBox_create $region [dbu [lindex $box 0]] [dbu $fence_y0] [dbu [lindex $box 1]] [dbu $core_y1]
-}
-set group [odb::dbGroup_create $region slot_ring]
-foreach inst $ring_cells {
-  $group addInst $inst
-}
-puts [format "slot ring fence: %d cells, %.1f um2, in %.1f um2 from y %.2f um" [llength $ring_cells] $ring_area \
-  [expr {$fence_width * $fence_rows * $row}] $fence_y0]
-
 # sample pins over the channel, inputs north and outputs south in the same x order
 set sample_order {valid ant}
 for {set bit 15} {$bit >= 0} {incr bit -1} {

@@ -18,7 +18,6 @@ proc repair_on_routes {report} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
   repair_timing -hold -hold_margin 15
   global_route -start_incremental
-  join_fence
   detailed_placement
   global_route -end_incremental -congestion_report_file $report
   check_placement
@@ -40,7 +39,6 @@ report_slack "global route"
 # electrical and timing repair on the global routes, at both corners
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
-join_fence
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing

@@ -21,14 +21,12 @@ foreach port {scan_en test_mode} {
 # electrical repair and legalization, with a slew margin for the gap to the routed extraction
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
-join_fence
 detailed_placement
 
 # timing repair at both corners, setup then hold
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-join_fence
 detailed_placement
 check_placement
 global_connect

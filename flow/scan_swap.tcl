@@ -9,7 +9,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Every plain flop becomes its scan twin (DFFHQN to SDFH, DFFLQN to SDFL, same drive and Vt). The masters
 # differ in their pins, so swapMaster refuses them and each flop is made again under its own name. SE is
 # tied to scan_en, and SI to the flop's own D, which keeps the function in either state of scan_en until
-# the chains are stitched. A flop in a fence stays in its group.
+# the chains are stitched.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -32,12 +32,8 @@ foreach inst [$block getInsts] {
     }
   }
   set inst_name [$inst getName]
-  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $twin $inst_name]
-  if {$group ne "NULL"} {
-    $group addInst $scan
-  }
   dict for {pin net} $nets {
     [$scan findITerm $pin] connect $net
   }
