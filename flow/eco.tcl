@@ -14,7 +14,6 @@ proc report_slack {step} {
     $setup_wns $setup_tns $hold_wns]
 }
 
-# The connections of a net, to find the nets that the repair touches.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -26,21 +25,45 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Outline and pin shapes of a master. A Vt swap keeps them, so its wires still fit and it is neither
+# moved nor routed again.
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [list [$wire length] [$wire count]]
+}
+
 # Parasitics extracted after routing, for both corners. The placement estimate comes first, so that the
 # nets that the repair changes get estimates in place of the extracted values it drops.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
 }
-report_slack "routed"
+report_slack "routed, extracted"
 
-# places and connections before the repair
+# cells, connections and wires before the repair
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set pins([$net getName]) [net_pins $net]
+    set wires([$net getName]) [wire_signature $net]
   }
 }
 
@@ -48,60 +71,139 @@ foreach net [$block getNets] {
 # stopped the first setup repair with GRT-0703. Changed nets are timed on placement estimates instead.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin 15
+report_slack "repaired, estimated"
 
-# Only new and resized cells are legalized, so that the rest keep their wires.
+# new cells and cells of another footprint
+set db [ord::get_db]
+set placed {}
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
   }
+  if {[info exists before($name)]} {
+    set old_master [lindex $before($name) 0]
+    if {$old_master eq [[$inst getMaster] getName]
+        || [footprint [$db findMaster $old_master]] eq [footprint [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+      continue
+    }
+  }
+  lappend placed $inst
+  set is_placed($name) 1
+}
+puts "cells placed by the repair: [llength $placed]"
+
+# Legalize only those, each with a free site on both sides. Without the gap, a hold buffer went against
+# the D side of an unchanged flop whose wire was kept, and detailed routing stopped on that pin (DRT-1231).
+foreach inst $placed {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
+foreach inst $placed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
 
-# nets whose pins changed or moved
-set touched 0
+# nets whose pins changed or whose cells were placed again
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   set changed [expr {![info exists pins($name)] || $pins($name) ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[lrange $before([$inst getName]) 1 2] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
+  foreach iterm [$net getITerms] {
+    if {[info exists is_placed([[$iterm getInst] getName])]} {
+      set changed 1
     }
   }
-  incr touched $changed
+  if {$changed} {
+    lappend touched $net
+    set is_touched($name) 1
+  }
 }
-puts "nets changed by the repair: $touched"
+puts "nets changed by the repair: [llength $touched]"
 
-# With only the changed nets routed again, detailed routing stopped in its third pass with DRT-1231 on a
-# pin of a net that the repair had not touched. Every signal net is routed again from new guides instead.
-if {$touched > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Only the changed nets lose their wires and get new guides. The router leaves the other wires alone in
+# its first passes, but later passes can still rip up a neighbour at a violation. The global router takes
+# the kept wires as blockages, so in crowded rows a guide can run several times the length of its net's
+# bounding box (eco-1: 420.7 um for 64.9 um).
+if {[llength $touched] > 0} {
+  set routed 0
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    grt::add_net_to_route $net
+    incr routed
   }
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.3
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
   global_route -congestion_iterations 30 -congestion_report_file $reports/5_eco_congestion.rpt -verbose
-  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    error "detailed routing stopped: $result"
+  }
+
+  # A pin that the router cannot reach stops the stage, whether the router stopped or went on.
+  if {[regexp {\[(WARNING|ERROR) DRT-\d+\][^\n]*access point[^\n]*} $messages problem]} {
+    error "detailed routing left a pin without access: $problem"
+  }
+  if {![regexp {.*Number of violations = (\d+)\.} $messages -> violations]} {
+    error "detailed routing reported no violation count"
+  }
+  set open {}
+  foreach net $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    error "nets left without wires: [lrange $open 0 9]"
+  }
+
+  # untouched nets whose wires the router changed all the same
+  set moved_wires 0
+  set moved_clock_wires 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [info exists is_touched($name)] || ![info exists wires($name)]} {
+      continue
+    }
+    if {$wires($name) ne [wire_signature $net]} {
+      incr moved_wires
+      if {[$net getSigType] eq "CLOCK"} {
+        incr moved_clock_wires
+      }
+    }
+  }
+  puts "nets routed again: $routed"
+  puts "DRC violations left by detailed routing: $violations"
+  puts "unchanged nets whose wires the router changed: $moved_wires, clock nets among them: $moved_clock_wires"
+} else {
+  puts "The repair changed no net, so the routing is kept as it is."
 }
 global_connect
 write_db $::env(FLOW_BUILD)/5_eco.odb
+
+# Extracted after the database is written, because extraction rewrites the routing it measures.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FLOW_BUILD)/5_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/5_eco.spef
+}
+report_slack "eco, extracted"

@@ -22,6 +22,8 @@ Changes
   capacitance at every stage, so that the slow corner's 320 ps limit has
   room for the gap to extraction.
 * The delay line's slot ring is fenced into the north of the spine (below).
+  The fence was taken out again after route-2, whose global route
+  overflowed inside it.
 
 The slot ring
 =============
@@ -35,12 +37,15 @@ pointer controls, ``ring_delay``, the clock and the scan enable, so nothing
 holds it near the delay line: the two largest nets it has lead to the west
 edge, where the ports of ``clk_dsp`` and ``scan_en`` are, and the placer left
 it in free space in the solver's region, 250 to 300 um from the delay-line
-macros. The flow now puts the ring in an exclusive region over the spine's
+macros. These placements put the ring in an exclusive region over the spine's
 north half on both sides of the sample channel (``flow/floorplan.tcl``, 64
 rows from y = 48.06 um, 2,115 um\ :sup:`2`), sized for 1.4 times the ring's
 synthesized area at the placement density. The scan flop swap keeps each
 flop in its group, and buffers whose every neighbour is in the ring (leaf
 clock buffers and hold buffers) join the group before each legalization.
+That rule was too strict: in cts-2 no buffer joined, because the leaf
+buffers under one clock gate share their input net with each other, and they
+were legalized outside the fence (up to 13.6 um away).
 
 Results
 =======
