@@ -132,3 +132,103 @@ stage does not give.
      - 0
      - 23,350
      - ``signoff-1.rst``
+   * - ci-6
+     - CI on a fresh clone of ``91d2757``, 26 minutes, 5 passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``signoff-1.rst``
+   * - correlation-1
+     - estimates against extraction on signoff-1's routed netlist
+     - \-
+     - -129.5 (fresh global route), -151.5 extracted
+     - -935, -21,177
+     - -20.5, +1.9
+     - \-
+     - \-
+     - \-
+     - ``correlation-1.rst``
+   * - placement-3
+     - placement without synthesis buffers, slot ring fenced
+     - 145,411
+     - -49.0
+     - -19,714
+     - +9.8
+     - \-
+     - \-
+     - 21,568
+     - ``placement-3.rst``
+   * - placement-4
+     - as placement-3 with gain buffering before placement
+     - 165,778
+     - -0.2
+     - -0.2
+     - +10.1
+     - \-
+     - \-
+     - 23,649
+     - ``placement-3.rst``
+   * - placement-5
+     - as placement-4 with timing-driven global placement, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``placement-3.rst``
+   * - placement-6
+     - flow of ``af507df``: placement-4 with the wire capacitance of correlation-1
+     - 166,153
+     - -1.2
+     - -1.7
+     - +9.9
+     - \-
+     - \-
+     - 23,725
+     - ``placement-3.rst``
+   * - cts-2
+     - clock trees and repair on placement-6
+     - \-
+     - -0.1
+     - -0.1
+     - +10.7
+     - \-
+     - \-
+     - \-
+     - ``cts-2.rst``
+   * - route-2
+     - global route on cts-2, stopped with overflow in the fence
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,823
+     - \-
+     - \-
+     - ``route-2.rst``
+   * - eco-1
+     - ECO of changed nets only, on signoff-1's routed database
+     - \-
+     - -391.8 extracted
+     - -39,492
+     - +12.1
+     - \-
+     - 0
+     - \-
+     - ``eco-1.rst``
+   * - ci-7
+     - CI on a fresh clone of ``e20745e``, 30 minutes, 5 passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``signoff-2.rst``
