@@ -71,12 +71,15 @@ foreach net [$block getNets] {
 # stopped the first setup repair with GRT-0703. Changed nets are timed on placement estimates instead.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-repair_design -slew_margin 20 -cap_margin 10
+# The margins are smaller than at global route, because these parasitics are extracted. Each new cell
+# costs two nets that are routed again, and with a hold margin of 15 ps the repair of route-3 placed 745
+# cells for a database whose worst hold slack was already +4.8 ps.
+repair_design -slew_margin 10 -cap_margin 5
 
 # Vt swaps first, because they keep every wire. What they leave is repaired with every move.
 repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 report_slack "repaired, estimated"
 
 # new cells and cells of another footprint
