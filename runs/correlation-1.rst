@@ -93,3 +93,51 @@ resistance unchanged. The margins are on the capacitance because that is
 where the gap is, and they are set near the middle of the long nets' range.
 The correlation after the change is measured again on the next routed
 database (route-2).
+
+After the change
+================
+
+The same measurement on route-3 (``5_1_global_route.odb`` of signoff-2 and
+the extraction of its detailed route), with the raised estimates of
+``flow/load.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - setup WNS at SS
+     - setup TNS
+     - hold WNS at FF
+   * - fresh global route
+     - -35.3 ps
+     - -164 ps
+     - +7.8 ps
+   * - extraction of the routed database
+     - -30.0 ps
+     - -89.7 ps
+     - +4.8 ps
+
+.. list-table:: extracted over estimated, by estimated net capacitance
+   :header-rows: 1
+
+   * - nets
+     - placement: capacitance
+     - global route: capacitance
+     - global route: resistance
+   * - 5 to 10 fF
+     - 0.86
+     - 0.83
+     - 0.91
+   * - 10 to 20 fF
+     - 0.86
+     - 0.77
+     - 0.83
+   * - over 20 fF
+     - 0.93
+     - 0.94
+     - 1.01
+
+The global route now reads 5 ps worse than extraction at the worst endpoint
+instead of 22 ps better, and the long nets' capacitance is overestimated by
+about 6%, so the margins err on the safe side. Hold at FF reads 3 ps better
+on the global routes than extracted.

@@ -92,6 +92,16 @@ routed, full-size GDS of the flow of `91d2757`) passes every check but slack,
 electrical and clocks, whose misses stand in `signoff/pending`; the own
 checks (`make own-checks`) all pass on the same database.
 
+Closure of timing is under way on the flow of commits `af507df` to `d15ff15`
+(outline fixed as the limits' goal, synthesis buffers replaced by gain
+buffering before placement, port buffers, slew margins, wire estimates
+raised to match extraction, a fresh global route before detailed routing,
+and an ECO stage that keeps its wires). Its routed database (route-3 in
+`runs/signoff-2.rst`) reads -30.0 ps of setup at SS on 7 endpoints (TNS
+-89.7 ps) and +4.8 ps of hold at FF after extraction, against -151.5 ps on
+786 endpoints for signoff-1's; the table above still gives the last whole
+sign-off run, signoff-1.
+
 Closed:
 
 - specification, interface and microarchitecture manuals, and the review table
@@ -131,8 +141,8 @@ Open (`signoff/pending` has each with its figure):
 - cell count: 145,479 at synthesis against about 50,000 in the requirements
 - two mutant survivors that no port can see (`runs/function-2.rst`)
 
-Figures in this file come from the CI runs of commits `9031654` (27 minutes)
-and `91d2757` (26 minutes, with `signoff/pending` in place), each 5 passed and
-0 failed, and from the run records named in the table. The last commit with
-flow or constraint changes is `91d2757`; later commits change records and
-documents only.
+Figures in this file come from the CI runs of commits `9031654` (27 minutes),
+`91d2757` (26 minutes, with `signoff/pending` in place) and `e20745e` (ci-7,
+30 minutes), each 5 passed and 0 failed, and from the run records named in
+the table. The last commit with flow changes is `d15ff15`; signoff-1's
+figures come from the flow of `91d2757`.
