@@ -71,15 +71,14 @@ foreach net [$block getNets] {
 # stopped the first setup repair with GRT-0703. Changed nets are timed on placement estimates instead.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# The margins are smaller than at global route, because these parasitics are extracted. Each new cell
-# costs two nets that are routed again, and with a hold margin of 15 ps the repair of route-3 placed 745
-# cells for a database whose worst hold slack was already +4.8 ps.
-repair_design -slew_margin 10 -cap_margin 5
-
-# Vt swaps first, because they keep every wire. What they leave is repaired with every move.
+# Vt swaps first, because they keep every wire, so a setup miss that they close costs no routing. Slew,
+# hold and what the swaps leave are repaired after them with every move and without margin, because
+# these parasitics are extracted and each new cell brings two nets to route again. With a hold margin
+# of 15 ps the first ECO on route-3 placed 745 cells, on a database whose worst hold was +4.8 ps.
 repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 report_slack "repaired, estimated"
 
 # new cells and cells of another footprint
@@ -155,13 +154,40 @@ if {[llength $touched] > 0} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.3
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
-  global_route -congestion_iterations 30 -congestion_report_file $reports/5_eco_congestion.rpt -verbose
 
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
-  set messages [utl::teeStringEnd]
-  if {$failed} {
-    error "detailed routing stopped: $result"
+  # The detailed router can stop on a pin of a net that the repair did not touch (DRT-1231, on the SE pin
+  # of a rotation unit flop in the second ECO on route-3). That instance's nets lose their wires too, and
+  # routing starts again, three times at most.
+  set attempts 0
+  while 1 {
+    global_route -congestion_iterations 30 -congestion_report_file $reports/5_eco_congestion.rpt -verbose
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} "$messages\n$result" -> pin] || [incr attempts] > 3} {
+      error "detailed routing stopped: $result"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed routing stopped on $pin, whose instance is not found"
+    }
+    puts "routing again with the nets of [$inst getName]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [info exists is_touched([$net getName])]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      grt::add_net_to_route $net
+      lappend touched $net
+      set is_touched([$net getName]) 1
+      incr routed
+    }
   }
 
   # A pin that the router cannot reach stops the stage, whether the router stopped or went on.
