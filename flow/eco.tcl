@@ -71,12 +71,13 @@ foreach net [$block getNets] {
 # stopped the first setup repair with GRT-0703. Changed nets are timed on placement estimates instead.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Vt swaps first, because they keep every wire, so a setup miss that they close costs no routing. Slew,
-# hold and what the swaps leave are repaired after them with every move and without margin, because
-# these parasitics are extracted and each new cell brings two nets to route again. With a hold margin
-# of 15 ps the first ECO on route-3 placed 745 cells, on a database whose worst hold was +4.8 ps.
-repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# No margin here, because these parasitics are extracted and each new cell brings two nets to route
+# again. With a hold margin of 15 ps the first ECO on route-3 placed 745 cells, on a database whose worst
+# hold was +4.8 ps. Setup repair tries Vt swaps first, because they keep every wire. A Vt swap ahead of
+# any other repair in the session crashed in the global router's callback (signal 11 in addDirtyNet), so
+# the electrical repair comes first.
 repair_design
+repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin 2
 report_slack "repaired, estimated"
