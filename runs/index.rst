@@ -232,3 +232,56 @@ stage does not give.
      - \-
      - \-
      - ``signoff-2.rst``
+   * - placement-7
+     - flow of ``e20745e``: placement-6 without the fence, port buffers
+     - 166,059
+     - -37.0
+     - -39.2
+     - +10.1
+     - \-
+     - \-
+     - \-
+     - ``signoff-2.rst``
+   * - cts-3
+     - clock trees and repair on placement-7
+     - \-
+     - -3.0
+     - -4.2
+     - +14.1
+     - \-
+     - \-
+     - \-
+     - ``signoff-2.rst``
+   * - route-3
+     - global route, repair, fresh route, repair and detailed route on cts-3;
+       setup and hold after extraction
+     - \-
+     - -30.0 extracted
+     - -89.7
+     - +4.8
+     - 0
+     - 0
+     - \-
+     - ``signoff-2.rst``
+   * - eco-2
+     - ECO stage of ``d15ff15`` on route-3, stopped by DRT-1231 on an
+       untouched scan pin after 12.5 minutes of pin access
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``signoff-2.rst``
+   * - eco-3
+     - ECO stage of ``7a3748f`` on route-3, lost in detailed routing when the
+       machine stopped
+     - \-
+     - +2.2 estimated
+     - \-
+     - +4.8
+     - \-
+     - \-
+     - \-
+     - ``signoff-2.rst``

@@ -133,3 +133,16 @@ reached +0.8 ps setup and +15.0 ps hold on estimates with 5 Vt swaps, 52
 slew buffers and the hold buffers, but placed 745 cells and changed 1,485
 nets, each to be routed again. It was stopped before routing, and the stage
 was rerun with smaller margins (``d15ff15``).
+
+A second ECO (eco-2, stage of ``d15ff15``) stopped after 12.5 minutes of pin
+access with DRT-1231 on ``u_solver/rotation_unit/lane_u[2][118]``'s scan
+enable, a pin whose net it had not touched. The stage of ``e462068`` and
+``7a3748f`` then destroys the wires of the stopped pin's instance and routes
+again, at most three times, and runs the electrical repair before the Vt
+swaps, since a Vt swap as the session's first change crashed in the global
+router's callback. Its run on route-3 (eco-3) made 4 slew buffers and 6 Vt
+swaps and no hold buffer, placed 4 cells and changed 8 nets, and estimated
++2.2 ps of setup and +4.8 ps of hold; the machine stopped during its
+detailed routing, so nothing of it was timed after extraction. The build
+folder was lost with the machine, and the next run (signoff-3) starts from
+an empty one.
