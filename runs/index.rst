@@ -285,3 +285,25 @@ stage does not give.
      - \-
      - \-
      - ``signoff-2.rst``
+   * - select-1
+     - RTL with the solver's row selects copied for each input word
+       (``select-1.patch``), through global route
+     - 182,962
+     - -1.1 (-20.8 on a fresh route)
+     - -1.5 (-638.8)
+     - +15.0
+     - 0
+     - \-
+     - \-
+     - ``select-1.rst``
+   * - ring-1
+     - spine fenced for global placement only (``ring-1.patch``), through
+       the first global route
+     - 166,129 placed
+     - -14.7 placed, -49.5 first route
+     - -484.5, -8,021
+     - +10.0, -10.5
+     - 0
+     - \-
+     - \-
+     - ``ring-1.rst``
