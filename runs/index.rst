@@ -307,3 +307,36 @@ stage does not give.
      - \-
      - \-
      - ``ring-1.rst``
+   * - signoff-3
+     - ``make signoff`` from an empty build folder with the flow of
+       ``7a3748f``; repeats placement-7, cts-3 and route-3 exactly
+     - 182,418 routed
+     - -30.0 extracted
+     - -89.7
+     - +4.8
+     - 0
+     - 0
+     - \-
+     - ``signoff-3.rst``
+   * - eco-4
+     - its ECO stage, stopped by hand after DRT-1231 on three scan enable
+       pins in four routing attempts
+     - \-
+     - +2.2 estimated
+     - \-
+     - +4.8
+     - \-
+     - 649 open
+     - \-
+     - ``signoff-3.rst``
+   * - signoff-3r
+     - fill, GDS, views and a whole ``signoff run`` on signoff-3's routed
+       database without the ECO
+     - 182,418 final
+     - -30.0
+     - -89.7
+     - met
+     - 0
+     - see record
+     - 25,545
+     - ``signoff-3.rst``

@@ -49,3 +49,82 @@ free access point, and when a later pass rips up a neighbouring scan enable
 net at a violation it cannot be routed again. Routing the nets of one
 stopped instance at a time chases the next pin, so the stage's retry (three
 times at most) is not a fix.
+
+The third routing attempt stopped again on ``rhs_q[37]``, the second pin
+of the line above, with 649 violations open. Across the attempts the open
+violations grew (125, 316, 443, 649 at the last progress line before each
+stop), so the stage was stopped by hand during its fourth and last attempt,
+after 110 minutes, and ``make signoff`` did not reach the final database.
+
+Three ECO attempts on this routed database have now failed to route
+(eco-2, eco-3 when the machine stopped, eco-4), and eco-1 routed only with
+detours that cost 240 ps. The next attempt should follow the tool notes for
+this trap: destroy every signal wire, keep the global guides, and route the
+whole block again (about 45 minutes here), or hold the untouched nets as
+special nets in a scratch session from the DEF and route only the changed
+ones.
+
+Sign-off on the routed database (signoff-3r)
+============================================
+
+To measure every check on the best routed database, a copy of the build
+folder took ``5_route.odb`` as its ECO result (``5_eco.odb``, with the hash
+that the ECO stage's inputs give, so that make skips the stage), and ran
+``make final gds views`` and ``signoff run`` on it with four threads, with a
+scratch copy of ``signoff/cfr.toml`` whose three file paths point into that
+folder. It is the route-3 database with fill: 182,418 cells, RVT 81.1%,
+LVT 17.9%, SLVT 1.0%, 69.6% utilization, setup -30.0 ps and hold +4.8 ps
+in the final stage's own timing.
+
+.. list-table:: ``signoff run`` on signoff-3r, against signoff-1
+   :header-rows: 1
+
+   * - check
+     - signoff-1
+     - signoff-3r
+   * - setup at SS, ``func``
+     - -148.4 ps, 183 endpoints
+     - -30.0 ps, 7 of 46,811 endpoints (TNS -0.090 ns)
+   * - hold at TT and FF, both modes
+     - -5.9 ps (TT), -19.5 ps (FF)
+     - met
+   * - slew over 320 ps, SS / TT / FF
+     - 319 / 20 / 2 pins
+     - 50 / 41 / 61 pins, worst 369.6 / 370.0 / 380.1 ps
+   * - port buffers
+     - 10 ports without a buffer
+     - met
+   * - clock slew at TT
+     - 68.8 ps on 4 pins (limit 60)
+     - met, every clock item
+   * - RTL match of the final netlist
+     - met
+     - 2,317 of 19,487 registers' next states differ
+
+.. code-block:: none
+
+   FAIL  electrical   7 of 13 items passed, 2537 s
+           fail slew/func/SS: 50 pins over; worst u_solver/_52766_/C 0.3696 ns (at most 0.32), u_solver/_52761_/C 0.3691 ns (at most 0.32)
+           fail slew/func/FF: 61 pins over; worst u_solver/_52766_/C 0.3801 ns (at most 0.32), u_solver/_52761_/C 0.3795 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 2564 s
+           fail setup/func/SS: -0.030029 ns (at least 0), u_solver/pick_k[4]$_DFFE_PP_/QN to u_solver/rotation_unit/vector_x[0][15]$_DFF_P_/D; 7 of 46811 endpoints miss, by 0.08968 ns in all
+   FAIL  rtl          5 of 6 items passed, 3029 s
+           fail registers: 2317 of 19487 registers' next states differ from the RTL: u_sched.u_excess.rot_turn[3], u_sched.u_excess.rot_turn[5], u_sched.u_excess.rot_turn[7], u_sched.u_excess.rot_x[1][0], u_sched.u_excess.rot_z[7][1] and 2312 more
+           note: 4434 registers of the RTL have no partner: u_solver.load_value[18], u_solver.load_value[17], ...
+           note: 4278 registers of the final netlist have no partner: u_apb.req_wdata[20], u_apb.req_wdata[21], ...
+
+Setup matches the flow's own extraction to the tenth of a picosecond. The
+slew misses sit on the long select nets whose four ECO buffers did not get
+routed; at FF the fast corner's sharper driver edges do not help the long
+RC tails, so FF has the most pins over. The scratch configuration carries
+another design name, so the rows of ``signoff/pending`` did not apply and the
+misses read FAIL rather than OPEN.
+
+The RTL match is new: it passed on signoff-1's final netlist of the same
+synthesis, and equivalence (synthesized netlist against the RTL) and the
+bench on the final netlist from four starts (24 runs) passed in this run.
+The unmatched registers include ones that synthesis merges (sign bits such
+as ``weight_in_re[17]``), as before. Its cause was not found in this
+session. The flow changes since signoff-1 that touch the netlist are the
+removal of the synthesis buffers and gain buffering ahead of placement,
+port buffers, and the buffers on ``scan_en`` and ``test_mode``.

@@ -16,10 +16,13 @@ delayed stream. It is hardened flat in ASAP7 at 1.0625 GHz (941 ps) as
 Figures name the run that made them; `runs/index.rst` has the run table and
 a record of each run. The RTL, bench and CI figures come from the CI run of
 commit `9031654` (ci-5). The layout and sign-off figures come from
-signoff-1, `make signoff` from an empty build folder on the frozen RTL with
-the flow of commit `91d2757` (`runs/signoff-1.rst`); its whole `signoff run`
-fails on setup, hold, slew, port buffers and clock slew, each listed in
-`signoff/pending`.
+signoff-3r (`runs/signoff-3.rst`): `make signoff` from an empty build folder
+with the flow of commit `7a3748f` reached the routed database, its ECO stage
+stopped on DRT-1231, and `signoff run` then ran on the routed database
+without the ECO, with fill, GDS and views made by the flow's own stages. It
+fails on setup at SS (-30.0 ps on 7 endpoints), slew and the RTL match, each
+listed in `signoff/pending`. Rows still marked signoff-1 were not measured
+again.
 
 RTL freeze: the RTL is frozen as of commit `c32c49f`, and `rtl/` has not
 changed since. At 53% utilization its synthesis gives a die of 411.804 x
@@ -28,10 +31,10 @@ changed since. At 53% utilization its synthesis gives a die of 411.804 x
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
-| clk_dsp 941 ps at SS, setup | WNS -148.4 ps, 183 endpoints, TNS -4.27 ns (extracted, 5% OCV); shift mode met | signoff-1, `signoff` slack | open (pending) |
-| hold at FF (and TT), 8 ps uncertainty | -19.5 ps at FF on 59 scan shift endpoints, -5.9 ps at TT on 7 | signoff-1, `signoff` slack | open (pending) |
-| slew, capacitance and port buffers | 319 pins over 320 ps at SS (worst 506 ps); 10 input ports without a buffer | signoff-1, `signoff` electrical | open (pending) |
-| clock trees | LVT buffers; clk_dsp insertion at SS 472 / 495 / 541 ps (min / mean / max), skew 69 ps; port registers near the mean (passes); clock slew 68.8 ps against 60 ps on 4 pins at TT | signoff-1, `scripts/clock_skew.tcl` with extracted parasitics, `signoff` clocks | open (pending) |
+| clk_dsp 941 ps at SS, setup | WNS -30.0 ps, 7 of 46,811 endpoints, TNS -0.090 ns (extracted, 5% OCV), all on the solver's row selects into the rotation unit; shift mode met | signoff-3r, `signoff` slack | open (pending) |
+| hold at FF (and TT), 8 ps uncertainty | met at SS, TT and FF in `func` and `shift` | signoff-3r, `signoff` slack | met |
+| slew, capacitance and port buffers | slew over 320 ps on 50 pins at SS, 41 at TT and 61 at FF (worst 380.1 ps at FF), on long solver select nets; capacitance and port buffers pass | signoff-3r, `signoff` electrical | open (pending) |
+| clock trees | LVT buffers; clk_dsp mean insertion 491.3 ps at SS after the tree (estimate), latency 433.8 to 571.1 ps; port registers at most 27.4 ps from the mean (limit 30); clock slew and every clock item pass | cts-3 in signoff-3, signoff-3r `signoff` clocks | met |
 | output rate, two antennas at 491.52 Msps (goal: at least 983.0 Msps) | 983.04 Msps | bench `test=workload` | met |
 | input-to-output latency at most 1,040 cycles, constant | 1,040 cycles on every sample | bench `test=workload` | met |
 | every output sample equal to the bit-exact model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-1, `signoff` bench and gatesim | met |
@@ -86,21 +89,16 @@ hours. `make overlap-check` shows the listed miss of R17 and R18.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (commit `c32c49f`). The
-first whole `signoff run` in both modes at SS, TT and FF (signoff-1, on the
-routed, full-size GDS of the flow of `91d2757`) passes every check but slack,
-electrical and clocks, whose misses stand in `signoff/pending`; the own
-checks (`make own-checks`) all pass on the same database.
-
-Closure of timing is under way on the flow of commits `af507df` to `d15ff15`
-(outline fixed as the limits' goal, synthesis buffers replaced by gain
-buffering before placement, port buffers, slew margins, wire estimates
-raised to match extraction, a fresh global route before detailed routing,
-and an ECO stage that keeps its wires). Its routed database (route-3 in
-`runs/signoff-2.rst`) reads -30.0 ps of setup at SS on 7 endpoints (TNS
--89.7 ps) and +4.8 ps of hold at FF after extraction, against -151.5 ps on
-786 endpoints for signoff-1's; the table above still gives the last whole
-sign-off run, signoff-1.
+The design is not signed off. The RTL is frozen (commit `c32c49f`).
+signoff-3r, the whole `signoff run` in both modes at SS, TT and FF on the
+routed database of the closure flow (`7a3748f`) without its ECO, fails on
+setup at SS in `func` (-30.0 ps on 7 endpoints), on slew at every corner
+(50 to 61 pins, worst 380.1 ps) and on the RTL match of the final netlist;
+hold, port buffers, clock slew and every other check pass. The ECO stage,
+which met setup and slew on estimates with four buffers and six Vt swaps,
+could not route them: detailed routing stopped on DRT-1231 at the scan
+enable pins of untouched flops in three ECO attempts, so `make signoff`
+stops at the ECO stage today.
 
 Closed:
 
@@ -113,10 +111,10 @@ Closed:
   sample and counter, on the RTL and on the synthesized and final netlists
 - the flow from RTL to GDS and hand-off views (`make signoff`): synthesis,
   floorplan, power grid, scan, placement, LVT clock trees, global and detailed
-  routing, a scripted ECO round, fill, GDS, Liberty at SS, TT and FF each in a
-  session of its own, abstract LEF, netlist, SPEF and SDC
+  routing, fill, GDS, Liberty at SS, TT and FF each in a session of its own,
+  abstract LEF, netlist, SPEF and SDC (the scripted ECO round is open, below)
 - constraints for `func` and `shift`; sdc, constrained, exceptions, crossings,
-  equivalence, RTL match, structure, LVS, DRC, grid, IR drop and power pass
+  equivalence, structure, LVS, grid and power pass (signoff-3r)
 - own checks for the scan-shift simulation, the four-state simulation, the Vt
   mix, utilization and outline, clock insertion and skew, and TT leakage
 - the divider mutant survivor (proved equivalent), and a bench case that
@@ -124,17 +122,25 @@ Closed:
 
 Open (`signoff/pending` has each with its figure):
 
-- setup at SS, -148.4 ps on 183 endpoints: the solver's working-set selects
-  reach the rotation unit through `BUFx2` fanout chains from synthesis and
-  `OR5x1` cells that drive long wires
-- hold at FF and TT, -19.5 ps on 59 scan shift endpoints between working sets
-  behind different clock gates, after the ECO routed the clock nets again
-- slew over 320 ps on 319 pins at SS, on the same solver wires; ten input
-  ports without a buffer (the flow has no `buffer_ports` step); clock slew of
-  68.8 ps against 60 ps on four clock pins at TT
-- the ECO round routes every signal net again, clock nets included, because
-  routing only the changed nets stopped on DRT-1231; its repair did not
-  survive the new wires (`runs/signoff-1.rst`)
+- setup at SS, -30.0 ps on 7 endpoints: the solver's row selects reach the
+  rotation unit through about 250 ps of gain buffers and `OR5x1` cells on
+  long wires; copying the selects per input word (`runs/select-1.rst`, not
+  on the main line) gives those paths over 100 ps of slack at global route,
+  and the waiting slot's choice into the working sets leads next
+- slew over 320 ps on 41 to 61 pins at each corner, on the same solver nets
+- the RTL match fails on the final netlist of signoff-3r (2,317 of 19,487
+  registers' next states differ), while equivalence and the bench on the
+  same netlist pass; its cause is not yet found
+- the ECO stage cannot route its changes: DRT-1231 at scan enable pins of
+  untouched flops, one pin at a time (`runs/signoff-3.rst`); routing every
+  signal net again with the global guides kept is the next attempt
+- clock insertion of about 491 ps mean at SS after the tree, against the
+  reset input's budget, with a chain of latency-balancing delay buffers
+  ahead of the register tree (`runs/signoff-2.rst`)
+- the slot ring is placed beside the register block, 200 um from its unit;
+  a fence for global placement alone puts it in the spine without overflow
+  (`runs/ring-1.rst`, not on the main line), but the repairs after it were
+  not run to the end
 - a re-solve ignores booked pulses outside its cluster, so such peaks are
   over-cancelled (R17, R18 in `doc/design_review.rst`; `make overlap-check`
   fails by design until the fix in the specification is built)
@@ -144,5 +150,5 @@ Open (`signoff/pending` has each with its figure):
 Figures in this file come from the CI runs of commits `9031654` (27 minutes),
 `91d2757` (26 minutes, with `signoff/pending` in place) and `e20745e` (ci-7,
 30 minutes), each 5 passed and 0 failed, and from the run records named in
-the table. The last commit with flow changes is `d15ff15`; signoff-1's
-figures come from the flow of `91d2757`.
+the table. The last commit with flow changes is `7a3748f`, whose flow made
+signoff-3 and signoff-3r; later commits change records and documents only.
