@@ -340,3 +340,14 @@ stage does not give.
      - see record
      - 25,545
      - ``signoff-3.rst``
+   * - ci-8
+     - CI on a fresh clone of ``210eeeb``, 51 minutes beside the sign-off
+       run and two other checks, 5 passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``signoff-3.rst``

@@ -115,8 +115,7 @@ in the final stage's own timing.
 
 Setup matches the flow's own extraction to the tenth of a picosecond. The
 slew misses sit on the long select nets whose four ECO buffers did not get
-routed; at FF the fast corner's sharper driver edges do not help the long
-RC tails, so FF has the most pins over. The scratch configuration carries
+routed. FF has the most pins over, which was not looked into. The scratch configuration carries
 another design name, so the rows of ``signoff/pending`` did not apply and the
 misses read FAIL rather than OPEN.
 
@@ -124,7 +123,12 @@ The RTL match is new: it passed on signoff-1's final netlist of the same
 synthesis, and equivalence (synthesized netlist against the RTL) and the
 bench on the final netlist from four starts (24 runs) passed in this run.
 The unmatched registers include ones that synthesis merges (sign bits such
-as ``weight_in_re[17]``), as before. Its cause was not found in this
-session. The flow changes since signoff-1 that touch the netlist are the
-removal of the synthesis buffers and gain buffering ahead of placement,
-port buffers, and the buffers on ``scan_en`` and ``test_mode``.
+as ``weight_in_re[17]``), as before. ``signoff run --only rtl`` with the
+scratch configuration's database set to earlier stages of the same build
+passed on the database after the flop swap (``2_3_scan_swap.odb``, 6 of 6
+items, 1,462 s) and after global placement (``3_1_global_place.odb``, 6 of 6,
+1,460 s), so the removal of the synthesis buffers and the gain buffering
+ahead of placement are not the cause. Its cause was not found in this
+session. The flow changes since signoff-1 that touch the netlist after global
+placement are the port buffers and the buffers on ``scan_en`` and
+``test_mode`` in the placement stage, and the margins of the repairs.

@@ -148,7 +148,8 @@ Open (`signoff/pending` has each with its figure):
 - two mutant survivors that no port can see (`runs/function-2.rst`)
 
 Figures in this file come from the CI runs of commits `9031654` (27 minutes),
-`91d2757` (26 minutes, with `signoff/pending` in place) and `e20745e` (ci-7,
-30 minutes), each 5 passed and 0 failed, and from the run records named in
+`91d2757` (26 minutes, with `signoff/pending` in place), `e20745e` (ci-7,
+30 minutes) and `210eeeb` (ci-8, 51 minutes on a machine busy with other
+runs), each 5 passed and 0 failed, and from the run records named in
 the table. The last commit with flow changes is `7a3748f`, whose flow made
 signoff-3 and signoff-3r; later commits change records and documents only.
