@@ -132,3 +132,19 @@ ahead of placement are not the cause. Its cause was not found in this
 session. The flow changes since signoff-1 that touch the netlist after global
 placement are the port buffers and the buffers on ``scan_en`` and
 ``test_mode`` in the placement stage, and the margins of the repairs.
+
+Every other check passed: lock, size, design, structure, bench (16 items),
+equivalence, coverage, grid, crossings, LVS, parasitics, corners,
+placement, macros, gatesim (24 runs on the final netlist), the constraint
+checks, clocks (16 items), power (84.4 mW), DRC, IR drop, routing and
+mutants (the three known survivors), with antenna, frozen, rebuilt, levels
+and faults not applicable. The run took 97 minutes with four jobs beside
+other work, and ended:
+
+.. code-block:: none
+
+   SIGNOFF FAIL scratch-s5a (not signed off): 25 passed; failed: rtl, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check fails only because ``runs/signoff.csv`` has no row for the
+scratch configuration's name; ``runs/signoff.csv`` was not renewed, since no
+``make signoff`` reached its sign-off step.
