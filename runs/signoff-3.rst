@@ -128,10 +128,15 @@ scratch configuration's database set to earlier stages of the same build
 passed on the database after the flop swap (``2_3_scan_swap.odb``, 6 of 6
 items, 1,462 s) and after global placement (``3_1_global_place.odb``, 6 of 6,
 1,460 s), so the removal of the synthesis buffers and the gain buffering
-ahead of placement are not the cause. Its cause was not found in this
-session. The flow changes since signoff-1 that touch the netlist after global
-placement are the port buffers and the buffers on ``scan_en`` and
-``test_mode`` in the placement stage, and the margins of the repairs.
+ahead of placement are not the cause. The same check fails, with the same 2,317
+registers, on the database after placement (``3_place.odb``, 1,457 s) and
+on the routed one (``5_route.odb``, 1,478 s). The cause therefore lies in
+the chain stitching or in the placement stage, which since signoff-1 adds
+port buffers, one buffer each on ``scan_en`` and ``test_mode`` whose loads
+are found by pin name, and repairs with margins. The check holds only
+``scan_en`` at 0, and the bench runs with ``test_mode`` low, so a load moved
+between those two nets would show here and nowhere else; that is the first
+thing to check. It was not found in this session.
 
 Every other check passed: lock, size, design, structure, bench (16 items),
 equivalence, coverage, grid, crossings, LVS, parasitics, corners,

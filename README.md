@@ -130,7 +130,8 @@ Open (`signoff/pending` has each with its figure):
 - slew over 320 ps on 41 to 61 pins at each corner, on the same solver nets
 - the RTL match fails on the final netlist of signoff-3r (2,317 of 19,487
   registers' next states differ), while equivalence and the bench on the
-  same netlist pass; its cause is not yet found
+  same netlist pass; it passes on the database after global placement and
+  fails from the placement stage on, whose cause is not yet found
 - the ECO stage cannot route its changes: DRT-1231 at scan enable pins of
   untouched flops, one pin at a time (`runs/signoff-3.rst`); routing every
   signal net again with the global guides kept is the next attempt
