@@ -135,8 +135,11 @@ the chain stitching or in the placement stage, which since signoff-1 adds
 port buffers, one buffer each on ``scan_en`` and ``test_mode`` whose loads
 are found by pin name, and repairs with margins. The check holds only
 ``scan_en`` at 0, and the bench runs with ``test_mode`` low, so a load moved
-between those two nets would show here and nowhere else; that is the first
-thing to check. It was not found in this session.
+between those two nets would show here and nowhere else. A scratch session
+on ``3_place.odb`` traced both ports through their buffers: ``scan_en``
+still reaches exactly its 23,304 ``SE`` pins and ``test_mode`` its four
+pins, as in the stitched database, so that is not it. The cause was not
+found in this session.
 
 Every other check passed: lock, size, design, structure, bench (16 items),
 equivalence, coverage, grid, crossings, LVS, parasitics, corners,
