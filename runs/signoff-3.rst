@@ -156,3 +156,14 @@ other work, and ended:
 The record check fails only because ``runs/signoff.csv`` has no row for the
 scratch configuration's name; ``runs/signoff.csv`` was not renewed, since no
 ``make signoff`` reached its sign-off step.
+
+Own checks
+==========
+
+``make own-checks`` on the same folder ran after the sign-off run. The
+four-state simulation passed (no X or Z on the control outputs in 1,489
+``clk_dsp`` and 351 ``pclk`` cycles after reset). The scan shift simulation
+of the final netlist was still running when the session ended, and the Vt
+mix, utilization, clock insertion and leakage scripts had not started, so
+none of them counts for signoff-3r. The Vt mix and utilization above come
+from the final stage's own log.
