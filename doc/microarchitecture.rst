@@ -259,3 +259,25 @@ cluster uses a fixed table of issue cycles, relative to its start, whose values
 are distinct modulo 32, so that two clusters never issue in the same cycle.
 The back-substitution lanes follow the same rule. The tables are constants of
 the RTL, derived for the value of ``N``.
+
+The rotation unit reads its two rows from the working sets through AND-OR
+multiplexers, one per input word, whose row selects are registered in the
+cycle before the read and hold between issues. A select register drives the
+20 bits of one word alone, so row k and row i have one register for each word
+that the multiplexers take from that row. Synthesis must keep these copies.
+
+.. list-table:: Row select registers (``N = 4``, six working sets)
+   :header-rows: 1
+
+   * - select
+     - words of one row
+     - registers
+   * - ``pick_k`` (row k)
+     - ``x``, the columns right of the row, both right-hand sides
+     - 90
+   * - ``pick_i`` (row i)
+     - columns 1 to ``N - 1``, both right-hand sides
+     - 90
+   * - ``pick_y`` (entry below the pivot)
+     - ``y``, one register for each row and column
+     - 36

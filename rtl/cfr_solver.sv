@@ -573,16 +573,21 @@ module cfr_solver #(
     end
   end
 
-  // Row selects of the issue, one per working set and row, hold between
-  // issues so that the lanes see no new data. Each select drives one row of
-  // the read multiplexers alone.
-  logic             rotation_run;
-  logic [SETS*N-1:0] pick_k;
-  logic [SETS*N-1:0] pick_i;
-  logic [SETS*PAIRS-1:0] pick_y;
-  logic [SET_W-1:0] rotation_set;
-  logic [ROW_W-1:0] rotation_k;
-  logic [ROW_W-1:0] rotation_i;
+  // Row selects of the issue hold between issues so that the lanes see no new
+  // data. Row k and row i each have a copy of their select for every word of
+  // the rotation unit's inputs (x, the N - 1 matrix columns and the two
+  // right-hand sides), so that no select register drives more than the 20 bits
+  // of one word. The copies are kept, or synthesis would merge them, and only
+  // those that the read multiplexers use are built.
+  localparam int WORDS = N + 2;
+
+  logic                         rotation_run;
+  logic [WORDS*SETS*N-1:0]      pick_k;
+  logic [WORDS*SETS*N-1:SETS*N] pick_i;
+  logic [SETS*PAIRS-1:0]        pick_y;
+  logic [SET_W-1:0]             rotation_set;
+  logic [ROW_W-1:0]             rotation_k;
+  logic [ROW_W-1:0]             rotation_i;
 
   always_ff @(posedge clk) begin
     if (reset || idle) begin
@@ -599,12 +604,41 @@ module cfr_solver #(
       rotation_i <= issue_i;
       for (int set = 0; set < SETS; set++) begin
         for (int row = 0; row < N; row++) begin
-          pick_k[set*N+row] <= (issue_set == SET_W'(set)) && (issue_k == ROW_W'(row));
-          pick_i[set*N+row] <= (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row));
           for (int column = 0; column < N; column++) begin
             if (column < row) begin
               pick_y[set*PAIRS + row*(row-1)/2 + column] <= (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row))
                                                             && (issue_k == ROW_W'(column));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // word 0 is x or y, words 1 to N - 1 are the matrix columns, N and N + 1 the
+  // right-hand sides
+  for (genvar set = 0; set < SETS; set++) begin : g_pick_set
+    for (genvar row = 0; row < N; row++) begin : g_pick_row
+      logic hit_k;
+      logic hit_i;
+
+      assign hit_k = (issue_set == SET_W'(set)) && (issue_k == ROW_W'(row));
+      assign hit_i = (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row));
+
+      for (genvar word = 0; word < WORDS; word++) begin : g_word
+        if (row < N - 1 && (word == 0 || word > row)) begin : g_k
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run) begin
+              pick_k[(word*SETS+set)*N+row] <= hit_k;
+            end
+          end
+        end
+        if (row > 0 && word > 0) begin : g_i
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run) begin
+              pick_i[(word*SETS+set)*N+row] <= hit_i;
             end
           end
         end
@@ -910,11 +944,11 @@ module cfr_solver #(
           read_x |= gram_view[((set*N+row)*N+row)*20 +: 20] & {20{pick_k[set*N+row]}};
           for (int column = 1; column < N; column++) begin
             if (column > row) begin
-              read_u[(column-1)*20 +: 20] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_k[set*N+row]}};
+              read_u[(column-1)*20 +: 20] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_k[(column*SETS+set)*N+row]}};
             end
           end
           for (int part = 0; part < 2; part++) begin
-            read_u[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[set*N+row]}};
+            read_u[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[((N+part)*SETS+set)*N+row]}};
           end
         end
         if (row > 0) begin
@@ -924,10 +958,10 @@ module cfr_solver #(
             end
           end
           for (int column = 1; column < N; column++) begin
-            read_v[(column-1)*20 +: 20] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_i[set*N+row]}};
+            read_v[(column-1)*20 +: 20] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_i[(column*SETS+set)*N+row]}};
           end
           for (int part = 0; part < 2; part++) begin
-            read_v[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[set*N+row]}};
+            read_v[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[((N+part)*SETS+set)*N+row]}};
           end
         end
       end
