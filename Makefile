@@ -106,19 +106,21 @@ ci: model-check function xcheck ci-flow
 clean:
 	rm -rf $(FLOW_BUILD)
 
-# own checks on the final database, of the targets that signoff does not judge; every one runs, and the
-# target fails if any of them does
+# Own checks, of the targets that signoff does not judge and of the scan wiring that the RTL match leans on
+# (scan_enable, scan_stitch_diff). Every one runs, and the target fails if any of them does.
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(FLOW_BUILD)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
-	for check in vt_mix utilization clock_skew leakage; do \
+	for check in vt_mix utilization clock_skew leakage scan_enable; do \
 	  CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) scripts/$$check.tcl 2>&1 | \
 	    tee $(FLOW_BUILD)/logs/$$check.log || status=1; \
 	done; \
+	CHECK_BEFORE=$(FLOW_BUILD)/3_1_global_place.odb CHECK_AFTER=$(FLOW_BUILD)/3_2_scan_stitch.odb \
+	  $(OPENROAD) scripts/scan_stitch_diff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/scan_stitch_diff.log || status=1; \
 	exit $$status
 
 # re-solved peaks against booked pulses outside their cluster, a known miss

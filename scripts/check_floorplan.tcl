@@ -1,15 +1,6 @@
 source $::env(FLOW_BUILD)/objects/vars.tcl
 
-set failures 0
-proc check {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "PASS  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]

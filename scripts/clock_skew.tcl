@@ -1,13 +1,4 @@
-set failures 0
-proc check {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "PASS  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 proc stop {} {
   global failures

@@ -1,22 +1,6 @@
-set failures 0
-proc check {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "PASS  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] checks.tcl]
 
-if {![info exists ::env(CHECK_ODB)] || ![file isfile $::env(CHECK_ODB)]} {
-  puts "FAIL  read: CHECK_ODB names no database file"
-  exit 1
-}
-if {[catch {read_db $::env(CHECK_ODB)} message]} {
-  puts "FAIL  read: $message"
-  exit 1
-}
+read_check_db CHECK_ODB
 set block [ord::get_db_block]
 
 # standard cells by Vt, fill, decap, taps, ties and macros aside
