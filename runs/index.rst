@@ -351,3 +351,14 @@ stage does not give.
      - \-
      - \-
      - ``signoff-3.rst``
+   * - rtl-match-1
+     - ``signoff run --only rtl`` on signoff-3's stage databases: passes up
+       to global placement, fails from scan stitching on
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``rtl-match-1.rst``

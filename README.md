@@ -24,8 +24,10 @@ fails on setup at SS (-30.0 ps on 7 endpoints), slew and the RTL match, each
 listed in `signoff/pending`. Rows still marked signoff-1 were not measured
 again.
 
-RTL freeze: the RTL is frozen as of commit `c32c49f`, and `rtl/` has not
-changed since. At 53% utilization its synthesis gives a die of 411.804 x
+RTL freeze: the RTL was frozen as of commit `c32c49f`. Since then `rtl/` has
+changed once, in `77ddea0`, which copies the solver's row selects for each
+input word of the rotation unit to meet setup at its cause
+(`runs/select-1.rst`); no latency moved. At 53% utilization its synthesis gives a die of 411.804 x
 102.951 um (42,395.6 um2) and a core of 407.484 x 96.120 um (39,167.4 um2),
 4.000:1 (floorplan of signoff-1, equal to place-2's).
 
@@ -51,7 +53,8 @@ changed since. At 53% utilization its synthesis gives a die of 411.804 x
 | TT leakage recorded | 957.7 uW, 55.4 uW of it in standard cells | signoff-1, `scripts/leakage.tcl` | recorded |
 | coverage 90% of lines and branches | 98.9% lines, 98.0% branches | signoff-1, `signoff` coverage | met |
 | mutants: 85% of 30 and 70% of 20 caught | 29 of 30, 18 of 20; the divider survivor is proved equivalent, two more no port can see (`runs/function-2.rst`) | signoff-1, `signoff` mutants | met |
-| equivalence, RTL match, structure, crossings, LVS, DRC | all items pass | signoff-1, `signoff` | met |
+| equivalence, structure, crossings, LVS, DRC | all items pass | signoff-3r, `signoff` | met |
+| RTL match of the final netlist | 2,317 of 19,487 registers differ; passes before scan stitching, fails from the stitched database on, which differs only in scan wiring (`runs/rtl-match-1.rst`) | signoff-3r and rtl-match-1, `signoff` rtl; `scripts/scan_stitch_diff.tcl`, `scripts/scan_enable.tcl` | open (pending, tool) |
 
 ## Documents
 
@@ -89,7 +92,8 @@ hours. `make overlap-check` shows the listed miss of R17 and R18.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (commit `c32c49f`).
+The design is not signed off. The RTL is that of commit `77ddea0` (the
+frozen RTL of `c32c49f` with the row-select copies of select-1).
 signoff-3r, the whole `signoff run` in both modes at SS, TT and FF on the
 routed database of the closure flow (`7a3748f`) without its ECO, fails on
 setup at SS in `func` (-30.0 ps on 7 endpoints), on slew at every corner
@@ -116,7 +120,8 @@ Closed:
 - constraints for `func` and `shift`; sdc, constrained, exceptions, crossings,
   equivalence, structure, LVS, grid and power pass (signoff-3r)
 - own checks for the scan-shift simulation, the four-state simulation, the Vt
-  mix, utilization and outline, clock insertion and skew, and TT leakage
+  mix, utilization and outline, clock insertion and skew, TT leakage, the
+  scan-enable wiring and the changes made by scan stitching
 - the divider mutant survivor (proved equivalent), and a bench case that
   drives the back-substitution pivot to 524,283 (`large_pivot`)
 
@@ -128,10 +133,13 @@ Open (`signoff/pending` has each with its figure):
   on the main line) gives those paths over 100 ps of slack at global route,
   and the waiting slot's choice into the working sets leads next
 - slew over 320 ps on 41 to 61 pins at each corner, on the same solver nets
-- the RTL match fails on the final netlist of signoff-3r (2,317 of 19,487
-  registers' next states differ), while equivalence and the bench on the
-  same netlist pass; it passes on the database after global placement and
-  fails from the placement stage on, whose cause is not yet found
+- the RTL match (`signoff` rtl) fails from the scan-stitched database on,
+  and passes on the database before it, although stitching changes only the
+  scan inputs and outputs that `scan_en = 0` leaves unread
+  (`runs/rtl-match-1.rst`). It stays open as a tool item, and two own checks
+  stand in: `scripts/scan_stitch_diff.tcl` (stitching changed nothing else)
+  and `scripts/scan_enable.tcl` (every scan flop's `SE` follows `scan_en`
+  through buffers), both in `make own-checks`
 - the ECO stage cannot route its changes: DRT-1231 at scan enable pins of
   untouched flops, one pin at a time (`runs/signoff-3.rst`); routing every
   signal net again with the global guides kept is the next attempt
