@@ -14,7 +14,7 @@ registers, with 73 ps of clock skew against the path.
 Change
 ======
 
-The change (``select-1.patch``, against ``7a3748f``; it is not on the main line) gives row k and row i one select register for each word
+The change (``select-1.patch``, against ``7a3748f``; on the main line as ``77ddea0``) gives row k and row i one select register for each word
 of the rotation unit's inputs that the multiplexers take from that row
 (``x``, the matrix columns right of the row, the two right-hand sides for
 row k, and the columns and right-hand sides for row i). Every copy drives the

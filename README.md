@@ -127,11 +127,12 @@ Closed:
 
 Open (`signoff/pending` has each with its figure):
 
-- setup at SS, -30.0 ps on 7 endpoints: the solver's row selects reach the
-  rotation unit through about 250 ps of gain buffers and `OR5x1` cells on
-  long wires; copying the selects per input word (`runs/select-1.rst`, not
-  on the main line) gives those paths over 100 ps of slack at global route,
-  and the waiting slot's choice into the working sets leads next
+- setup at SS, -30.0 ps on 7 endpoints in signoff-3r: the solver's row
+  selects reach the rotation unit through about 250 ps of gain buffers and
+  `OR5x1` cells on long wires. Copying the selects per input word
+  (`runs/select-1.rst`, now on the main line as `77ddea0`) gives those paths
+  over 100 ps of slack at global route, and the waiting slot's choice into
+  the working sets leads next
 - slew over 320 ps on 41 to 61 pins at each corner, on the same solver nets
 - the RTL match (`signoff` rtl) fails from the scan-stitched database on,
   and passes on the database before it, although stitching changes only the
