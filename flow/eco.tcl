@@ -139,93 +139,93 @@ foreach net [$block getNets] {
 }
 puts "nets changed by the repair: [llength $touched]"
 
-# Only the changed nets lose their wires and get new guides. The router leaves the other wires alone in
-# its first passes, but later passes can still rip up a neighbour at a violation. The global router takes
-# the kept wires as blockages, so in crowded rows a guide can run several times the length of its net's
-# bounding box (eco-1: 420.7 um for 64.9 um).
+# Every signal net loses its wires and is routed again along the global guides that the database keeps
+# from the route stage. Routing only the changed nets among the kept wires stopped on DRT-1231 at scan
+# enable pins of untouched flops (eco-2, eco-4), and it did so on the routed database with no cell
+# changed as well (eco-5), so the repair is not the cause. Clock nets keep their wires unless the repair
+# changed them.
 if {[llength $touched] > 0} {
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {![info exists is_touched([$net getName])] && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets have no global guides: [lrange $unguided 0 9]"
+  }
+
   set routed 0
-  foreach net $touched {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![info exists is_touched([$net getName])]} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    grt::add_net_to_route $net
     incr routed
+  }
+
+  # New guides for the changed nets only. The other signal wires are gone by now, so these guides take
+  # no detours around them (eco-1).
+  foreach net $touched {
+    grt::add_net_to_route $net
   }
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.3
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
+  global_route -congestion_iterations 30 -congestion_report_file $reports/5_eco_congestion.rpt -verbose
 
-  # The detailed router can stop on a pin of a net that the repair did not touch (DRT-1231, on the SE pin
-  # of a rotation unit flop in the second ECO on route-3). That instance's nets lose their wires too, and
-  # routing starts again, three times at most.
-  set attempts 0
-  while 1 {
-    global_route -congestion_iterations 30 -congestion_report_file $reports/5_eco_congestion.rpt -verbose
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} "$messages\n$result" -> pin] || [incr attempts] > 3} {
-      error "detailed routing stopped: $result"
-    }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "detailed routing stopped on $pin, whose instance is not found"
-    }
-    puts "routing again with the nets of [$inst getName]"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [info exists is_touched([$net getName])]} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      grt::add_net_to_route $net
-      lappend touched $net
-      set is_touched([$net getName]) 1
-      incr routed
-    }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    error "detailed routing stopped: $result"
   }
 
-  # A pin that the router cannot reach stops the stage, whether the router stopped or went on.
+  # routing checks
   if {[regexp {\[(WARNING|ERROR) DRT-\d+\][^\n]*access point[^\n]*} $messages problem]} {
     error "detailed routing left a pin without access: $problem"
   }
   if {![regexp {.*Number of violations = (\d+)\.} $messages -> violations]} {
     error "detailed routing reported no violation count"
   }
+  if {$violations > 0} {
+    error "detailed routing left $violations violations"
+  }
   set open {}
-  foreach net $touched {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
       lappend open [$net getName]
     }
   }
   if {[llength $open] > 0} {
-    error "nets left without wires: [lrange $open 0 9]"
+    error "[llength $open] nets left without wires: [lrange $open 0 9]"
   }
 
-  # untouched nets whose wires the router changed all the same
-  set moved_wires 0
+  # kept clock wires that the router changed all the same
+  set clock_nets 0
   set moved_clock_wires 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net isSpecial] || [info exists is_touched($name)] || ![info exists wires($name)]} {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [info exists is_touched($name)]
+        || ![info exists wires($name)]} {
       continue
     }
+    incr clock_nets
     if {$wires($name) ne [wire_signature $net]} {
-      incr moved_wires
-      if {[$net getSigType] eq "CLOCK"} {
-        incr moved_clock_wires
-      }
+      incr moved_clock_wires
     }
   }
   puts "nets routed again: $routed"
-  puts "DRC violations left by detailed routing: $violations"
-  puts "unchanged nets whose wires the router changed: $moved_wires, clock nets among them: $moved_clock_wires"
+  puts "clock nets whose wires the router changed: $moved_clock_wires of $clock_nets"
 } else {
   puts "The repair changed no net, so the routing is kept as it is."
 }
