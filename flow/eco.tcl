@@ -185,6 +185,21 @@ if {[llength $touched] > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
   set messages [utl::teeStringEnd]
+
+  # A kept clock wire can leave a pin without access in the same way. Should that stop the router, the
+  # clock nets lose their wires too and the block is routed once more, along the same guides.
+  if {$failed && [regexp {DRT-1231} "$messages\n$result"]} {
+    puts "detailed routing stopped with the clock wires kept, so they are routed again: $result"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr routed
+      }
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
+    set messages [utl::teeStringEnd]
+  }
   if {$failed} {
     error "detailed routing stopped: $result"
   }

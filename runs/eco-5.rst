@@ -56,6 +56,10 @@ nets as before. Then:
 * the whole block is routed in detail along the guides, once, without the
   retry loop of eco-4.
 
+If the router stops with DRT-1231 all the same, the clock nets lose their
+wires too and the block is routed once more along the same guides. This
+fallback was added after the run below and has not yet run.
+
 The stage stops if the router stops, reports a pin without access, gives no
 violation count or leaves any violation, or if any net is left without wires.
 It reports the number of nets routed again and how many of the kept clock
