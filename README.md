@@ -141,9 +141,13 @@ Open (`signoff/pending` has each with its figure):
   stand in: `scripts/scan_stitch_diff.tcl` (stitching changed nothing else)
   and `scripts/scan_enable.tcl` (every scan flop's `SE` follows `scan_en`
   through buffers), both in `make own-checks`
-- the ECO stage cannot route its changes: DRT-1231 at scan enable pins of
-  untouched flops, one pin at a time (`runs/signoff-3.rst`); routing every
-  signal net again with the global guides kept is the next attempt
+- the ECO stage could not route its changes among the kept wires: DRT-1231
+  at scan enable pins of untouched flops, which the routed database gives
+  with no cell changed too (`runs/eco-5.rst`). The stage now routes every
+  signal net again along the stored guides, with the clock wires kept (and
+  routed too if DRT-1231 stops the router all the same). eco-5's test passed
+  the old stopping point in the first pass but was stopped for memory, so
+  the stage has not yet run to the end
 - clock insertion of about 491 ps mean at SS after the tree, against the
   reset input's budget, with a chain of latency-balancing delay buffers
   ahead of the register tree (`runs/signoff-2.rst`)
