@@ -362,3 +362,15 @@ stage does not give.
      - \-
      - \-
      - ``rtl-match-1.rst``
+   * - eco-5
+     - ECO stage on signoff-3's routed database, every signal net routed
+       again along the guides; stopped by hand at 70% of the first pass
+       (memory), no DRT-1231 up to there
+     - \-
+     - +2.2 estimated
+     - \-
+     - +4.8
+     - \-
+     - \-
+     - \-
+     - ``eco-5.rst``
