@@ -374,3 +374,14 @@ stage does not give.
      - \-
      - \-
      - ``eco-5.rst``
+   * - slot-1
+     - slot choice copied per row and word (``slot-1.patch``, not on the
+       main line), through global routing
+     - 183,692 routed globally
+     - -6.2 placed, -48.3 fresh route
+     - -44.0, -680.2
+     - +10.1, +10.0
+     - 0
+     - \-
+     - \-
+     - ``slot-1.rst``
