@@ -385,3 +385,14 @@ stage does not give.
      - \-
      - \-
      - ``slot-1.rst``
+   * - ci-9
+     - CI on a fresh clone of ``57ef9dd`` with an empty HOME, 46 minutes
+       beside the sign-off run, 5 passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
