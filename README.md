@@ -163,7 +163,11 @@ Open (`signoff/pending` has each with its figure):
 
 Figures in this file come from the CI runs of commits `9031654` (27 minutes),
 `91d2757` (26 minutes, with `signoff/pending` in place), `e20745e` (ci-7,
-30 minutes) and `210eeeb` (ci-8, 51 minutes on a machine busy with other
-runs), each 5 passed and 0 failed, and from the run records named in
-the table. The last commit with flow changes is `7a3748f`, whose flow made
-signoff-3 and signoff-3r; later commits change records and documents only.
+30 minutes), `210eeeb` (ci-8, 51 minutes on a machine busy with other
+runs) and `57ef9dd` (ci-9, 46 minutes beside a sign-off run, with the RTL of
+`77ddea0`), each 5 passed and 0 failed, and from the run records named in
+the table. The flow of `7a3748f` made signoff-3 and signoff-3r. Since then
+the RTL has the row-select copies (`77ddea0`), the ECO stage routes every
+signal net again (`123b7ef`, `c0a83a6`) and two own checks were added
+(`acfc5c3`); a `make signoff` run on those (signoff-4) is going on and its
+figures are not in this file yet.
