@@ -396,3 +396,25 @@ stage does not give.
      - \-
      - \-
      - \-
+   * - signoff-4
+     - ``make signoff`` from an empty build folder on ``c0a83a6``; repeats
+       select-1 through global routing, then detailed routing
+     - \-
+     - -44.2 extracted
+     - -1,362.7
+     - +6.5
+     - 0
+     - 0
+     - \-
+     - ``signoff-4.rst``
+   * - eco-6
+     - its ECO stage: 2 buffers, 15 resized, every signal net routed again
+       along the guides with clock wires kept
+     - \-
+     - -24.6 extracted
+     - -375.4
+     - +6.4
+     - \-
+     - 0
+     - \-
+     - ``signoff-4.rst``

@@ -1,0 +1,98 @@
+=========================================
+Release run on the select copies, signoff-4
+=========================================
+
+``make signoff SIGNOFF_ARGS=--record`` from an empty build folder with 8
+threads, started on ``77ddea0`` (the row-select copies of select-1 on the
+main line). The ECO stage's routing change (``123b7ef``, ``c0a83a6``) and the
+two own checks (``acfc5c3``) were committed while the run was in its early
+stages, before the stages that read them began, so every stage's inputs hash
+equal to the committed files of ``c0a83a6``.
+
+Synthesis through global routing
+================================
+
+Synthesis, placement, clock trees and global routing repeated select-1's
+figures exactly (``runs/select-1.rst``): 145,518 cells after synthesis,
+placement -1.1 / -2.6 ps after repair with hold +10.0 ps, clock trees
+-0.1 / -0.1 ps with hold +14.1 ps, no overflow, and after the second repair
+on the global route -1.1 / -1.5 ps with hold +15.0 ps. The clock trees added
+10,200 hold buffers, and ``clk_dsp`` latency at SS after the tree ran from
+417.6 to 539.8 ps.
+
+Detailed routing and extraction
+===============================
+
+Detailed routing ended with 0 violations after six passes, 98 minutes beside
+other runs. Extracted, setup at SS is -44.2 ps with a TNS of -1,362.7 ps,
+worse than signoff-3's -30.0 / -89.7 ps, and hold at FF is +6.5 ps. The gap
+between the last global-route figure and the extraction grew from 24.1 ps
+(signoff-3) to 43.1 ps. The ten worst paths all start at the solver's frame
+counter and end at right-hand sides of the working sets:
+
+::
+
+  Startpoint: u_solver/phase[4]$_SDFF_PP0_
+  Endpoint: u_solver/g_set[0].g_row[0].rhs_q[31]$_DFFE_PP_        -44.16 (VIOLATED)
+
+  Fanout     Cap    Slew   Delay    Time   Description
+                        477.71  477.71   clock network delay (propagated)
+     17   57.02   36.84   36.18  781.01 v u_solver/gain1491/Y (BUFx24_ASAP7_75t_SL)
+     13   28.82   27.97   35.50  871.97 v u_solver/gain1194/Y (BUFx24_ASAP7_75t_L)
+     21   56.44   25.80   54.12  926.09 v u_solver/gain1193/Y (BUFx24_ASAP7_75t_L)
+     39   66.83   28.07  121.19 1047.27 v u_solver/gain1192/Y (BUFx24_ASAP7_75t_L)
+      1    0.70   27.42  275.34 1322.62 v u_solver/_49148_/Y (AO21x1_ASAP7_75t_R)
+                        415.12 1356.12   clock network delay (propagated)
+
+The frame start (``phase == 0``) and the waiting slots give ``start``, which
+each row of each working set decodes into the select of its data
+multiplexers. Four BUFx24 gain buffers carry it, the last wire to an
+``AO21x1`` input takes about 240 ps, and the start point is clocked 62.6 ps
+after the capture flop. The row selects have the same shape as the read
+selects that select-1 copied: one decode drives every bit of a row.
+
+ECO round
+=========
+
+The ECO stage repaired the routed database on its extracted parasitics:
+2 buffers for slew on 4 nets, then 15 cells resized (14 of them Vt swaps), for
++0.8 ps of setup and +6.5 ps of hold on those parasitics with the changed
+nets estimated. It placed 3 cells and changed 6 nets. As eco-5 set it up,
+every signal net then lost its wires and was routed again along the stored
+guides with the clock wires kept:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 0.
+   nets routed again: 178249
+   clock nets whose wires the router changed: 35 of 2958
+   eco, extracted: setup at slow WNS -24.6 ps, TNS -375.4 ps, hold at fast WNS 6.4 ps
+
+No DRT-1231 came up, so the fallback that routes the clock nets too did not
+run. The stage took 1 h 54 min, most of it in detailed routing (0 violations
+after six passes). It is the first ECO round on this block that routed to
+the end.
+
+The repair had aimed at +0.8 ps, and the new routing of every net reads
+-24.6 ps after extraction. The whole block's wires moved, so the parasitics
+that the repair used no longer hold. Setup improved by 19.6 ps over the
+routed database, and TNS from -1,362.7 to -375.4 ps, but it is not met.
+
+.. list-table:: func constraints, setup at SS and hold at FF, in ps
+   :header-rows: 1
+
+   * - step
+     - signoff-3
+     - signoff-4
+   * - global route after the second repair (estimated)
+     - -5.9 / -5.9, +13.1
+     - -1.1 / -1.5, +15.0
+   * - routed, extracted
+     - -30.0 / -89.7, +4.8
+     - -44.2 / -1,362.7, +6.5
+   * - ECO repair (estimated)
+     - +2.2, +4.8 (eco-4)
+     - +0.8, +6.5
+   * - ECO routed, extracted
+     - not routed (DRT-1231)
+     - -24.6 / -375.4, +6.4

@@ -130,9 +130,13 @@ Open (`signoff/pending` has each with its figure):
 - setup at SS, -30.0 ps on 7 endpoints in signoff-3r: the solver's row
   selects reach the rotation unit through about 250 ps of gain buffers and
   `OR5x1` cells on long wires. Copying the selects per input word
-  (`runs/select-1.rst`, now on the main line as `77ddea0`) gives those paths
-  over 100 ps of slack at global route, and the waiting slot's choice into
-  the working sets leads next
+  (`runs/select-1.rst`, now on the main line as `77ddea0`) took those paths
+  off the list. signoff-4 on that RTL reads -44.2 ps routed and -24.6 ps
+  (TNS -375.4 ps) after its ECO round, both extracted, now led by the frame
+  start into the working sets' row selects, which drive every bit of a row
+  (`runs/signoff-4.rst`). Copies of the slot choice alone (`runs/slot-1.rst`,
+  not on the main line) moved the lead to the write-back row decode. The
+  global-route estimate also reads 24 to 43 ps better than the extraction
 - slew over 320 ps on 41 to 61 pins at each corner, on the same solver nets
 - the RTL match (`signoff` rtl) fails from the scan-stitched database on,
   and passes on the database before it, although stitching changes only the
@@ -144,10 +148,10 @@ Open (`signoff/pending` has each with its figure):
 - the ECO stage could not route its changes among the kept wires: DRT-1231
   at scan enable pins of untouched flops, which the routed database gives
   with no cell changed too (`runs/eco-5.rst`). The stage now routes every
-  signal net again along the stored guides, with the clock wires kept (and
-  routed too if DRT-1231 stops the router all the same). eco-5's test passed
-  the old stopping point in the first pass but was stopped for memory, so
-  the stage has not yet run to the end
+  signal net again along the stored guides with the clock wires kept, and in
+  signoff-4 it routed to 0 violations (35 of 2,958 clock nets changed by the
+  router, 1 h 54 min). Its repair aimed at +0.8 ps, but the new routing of
+  every net reads -24.6 ps, so a round does not yet converge on its target
 - clock insertion of about 491 ps mean at SS after the tree, against the
   reset input's budget, with a chain of latency-balancing delay buffers
   ahead of the register tree (`runs/signoff-2.rst`)
@@ -169,5 +173,7 @@ runs) and `57ef9dd` (ci-9, 46 minutes beside a sign-off run, with the RTL of
 the table. The flow of `7a3748f` made signoff-3 and signoff-3r. Since then
 the RTL has the row-select copies (`77ddea0`), the ECO stage routes every
 signal net again (`123b7ef`, `c0a83a6`) and two own checks were added
-(`acfc5c3`); a `make signoff` run on those (signoff-4) is going on and its
-figures are not in this file yet.
+(`acfc5c3`). `make signoff` on those (signoff-4, `runs/signoff-4.rst`)
+has passed its ECO stage with setup at -24.6 ps extracted; its sign-off run
+had not finished when this file was last written, so the table above still
+gives signoff-3r's sign-off figures.
