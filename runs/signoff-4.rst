@@ -73,6 +73,12 @@ run. The stage took 1 h 54 min, most of it in detailed routing (0 violations
 after six passes). It is the first ECO round on this block that routed to
 the end.
 
+A scratch session timed ``5_eco.odb`` with ``5_eco.spef`` at SS: 41
+endpoints miss, all at right-hand sides of the working sets. 33 of them start
+at the frame counter (29 at ``phase[4]``, 4 at ``phase[0]``) and 8 at
+``back_run[17]``, the write-back stage that gives ``rotate_k`` and
+``rotate_i``. Both reach the rows through their row selects.
+
 The repair had aimed at +0.8 ps, and the new routing of every net reads
 -24.6 ps after extraction. The whole block's wires moved, so the parasitics
 that the repair used no longer hold. Setup improved by 19.6 ps over the
