@@ -418,3 +418,14 @@ stage does not give.
      - 0
      - \-
      - ``signoff-4.rst``
+   * - rows-1
+     - row write selects registered a cycle ahead, on slot-1
+       (``rows-1.patch``, not on the main line), through the clock trees
+     - 165,731 placed
+     - -4.3 placed, -1.0 after the tree
+     - -7.1, -1.0
+     - +10.0, +7.3
+     - \-
+     - \-
+     - \-
+     - ``rows-1.rst``
