@@ -16,13 +16,13 @@ delayed stream. It is hardened flat in ASAP7 at 1.0625 GHz (941 ps) as
 Figures name the run that made them; `runs/index.rst` has the run table and
 a record of each run. The RTL, bench and CI figures come from the CI run of
 commit `9031654` (ci-5). The layout and sign-off figures come from
-signoff-3r (`runs/signoff-3.rst`): `make signoff` from an empty build folder
-with the flow of commit `7a3748f` reached the routed database, its ECO stage
-stopped on DRT-1231, and `signoff run` then ran on the routed database
-without the ECO, with fill, GDS and views made by the flow's own stages. It
-fails on setup at SS (-30.0 ps on 7 endpoints), slew and the RTL match, each
-listed in `signoff/pending`. Rows still marked signoff-1 were not measured
-again.
+signoff-4 (`runs/signoff-4.rst`): `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder, with every stage's inputs equal to the committed files
+of `c0a83a6`, through the ECO round, GDS, views and the whole `signoff run`.
+Its verdict is SIGNOFF OPEN: 25 checks pass, and setup at SS (-24.6 ps on 41
+endpoints), slew and the RTL match are open, each listed in
+`signoff/pending`. Rows still marked signoff-1 or signoff-3r were not
+measured again.
 
 RTL freeze: the RTL was frozen as of commit `c32c49f`. Since then `rtl/` has
 changed once, in `77ddea0`, which copies the solver's row selects for each
@@ -33,10 +33,10 @@ input word of the rotation unit to meet setup at its cause
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
-| clk_dsp 941 ps at SS, setup | WNS -30.0 ps, 7 of 46,811 endpoints, TNS -0.090 ns (extracted, 5% OCV), all on the solver's row selects into the rotation unit; shift mode met | signoff-3r, `signoff` slack | open (pending) |
-| hold at FF (and TT), 8 ps uncertainty | met at SS, TT and FF in `func` and `shift` | signoff-3r, `signoff` slack | met |
-| slew, capacitance and port buffers | slew over 320 ps on 50 pins at SS, 41 at TT and 61 at FF (worst 380.1 ps at FF), on long solver select nets; capacitance and port buffers pass | signoff-3r, `signoff` electrical | open (pending) |
-| clock trees | LVT buffers; clk_dsp mean insertion 491.3 ps at SS after the tree (estimate), latency 433.8 to 571.1 ps; port registers at most 27.4 ps from the mean (limit 30); clock slew and every clock item pass | cts-3 in signoff-3, signoff-3r `signoff` clocks | met |
+| clk_dsp 941 ps at SS, setup | WNS -24.6 ps, 41 of 47,099 endpoints, TNS -0.375 ns (extracted, 5% OCV), all from the frame counter and the write-back stage into the working sets' row selects; shift mode met (+261.6 ps) | signoff-4, `signoff` slack | open (pending) |
+| hold at FF (and TT), 8 ps uncertainty | met in `func` and `shift`: +14.9 ps at SS, +12.3 ps at TT, +6.4 ps at FF | signoff-4, `signoff` slack | met |
+| slew, capacitance and port buffers | slew over 320 ps on 41 pins at SS, 40 at TT and 50 at FF (worst 354.3 ps at FF), on gain nets behind the solver's row decodes; capacitance and port buffers pass | signoff-4, `signoff` electrical | open (pending) |
+| clock trees | LVT buffers; clk_dsp latency 417.6 to 539.8 ps at SS after the tree (estimate); signoff's clock latency 438.2 ps and skew 65.5 ps at SS, port registers within 25.6 ps (limit 30), clock slew 48.8 ps; every clock item passes | signoff-4, cts stage and `signoff` clocks | met |
 | output rate, two antennas at 491.52 Msps (goal: at least 983.0 Msps) | 983.04 Msps | bench `test=workload` | met |
 | input-to-output latency at most 1,040 cycles, constant | 1,040 cycles on every sample | bench `test=workload` | met |
 | every output sample equal to the bit-exact model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-1, `signoff` bench and gatesim | met |
@@ -53,8 +53,8 @@ input word of the rotation unit to meet setup at its cause
 | TT leakage recorded | 957.7 uW, 55.4 uW of it in standard cells | signoff-1, `scripts/leakage.tcl` | recorded |
 | coverage 90% of lines and branches | 98.9% lines, 98.0% branches | signoff-1, `signoff` coverage | met |
 | mutants: 85% of 30 and 70% of 20 caught | 29 of 30, 18 of 20; the divider survivor is proved equivalent, two more no port can see (`runs/function-2.rst`) | signoff-1, `signoff` mutants | met |
-| equivalence, structure, crossings, LVS, DRC | all items pass | signoff-3r, `signoff` | met |
-| RTL match of the final netlist | 2,317 of 19,487 registers differ; passes before scan stitching, fails from the stitched database on, which differs only in scan wiring (`runs/rtl-match-1.rst`) | signoff-3r and rtl-match-1, `signoff` rtl; `scripts/scan_stitch_diff.tcl`, `scripts/scan_enable.tcl` | open (pending, tool) |
+| equivalence, structure, crossings, LVS, DRC | all items pass | signoff-4, `signoff` | met |
+| RTL match of the final netlist | 2,317 of 19,631 registers differ; passes before scan stitching, fails from the stitched database on, which differs only in scan wiring (`runs/rtl-match-1.rst`) | signoff-4 and rtl-match-1, `signoff` rtl; `scripts/scan_stitch_diff.tcl`, `scripts/scan_enable.tcl` | open (pending, tool) |
 
 ## Documents
 
@@ -94,15 +94,12 @@ hours. `make overlap-check` shows the listed miss of R17 and R18.
 
 The design is not signed off. The RTL is that of commit `77ddea0` (the
 frozen RTL of `c32c49f` with the row-select copies of select-1).
-signoff-3r, the whole `signoff run` in both modes at SS, TT and FF on the
-routed database of the closure flow (`7a3748f`) without its ECO, fails on
-setup at SS in `func` (-30.0 ps on 7 endpoints), on slew at every corner
-(50 to 61 pins, worst 380.1 ps) and on the RTL match of the final netlist;
-hold, port buffers, clock slew and every other check pass. The ECO stage,
-which met setup and slew on estimates with four buffers and six Vt swaps,
-could not route them: detailed routing stopped on DRT-1231 at the scan
-enable pins of untouched flops in three ECO attempts, so `make signoff`
-stops at the ECO stage today.
+signoff-4, `make signoff` from an empty build folder on the flow of
+`c0a83a6`, ran every stage to the end for the first time since signoff-1,
+the ECO round included, and its `signoff run` in both modes at SS, TT and FF
+gives SIGNOFF OPEN: setup at SS in `func` (-24.6 ps on 41 endpoints), slew at
+every corner (40 to 50 pins, worst 354.3 ps) and the RTL match (a tool item)
+are open; hold, port buffers, clocks and every other check pass.
 
 Closed:
 
@@ -118,7 +115,7 @@ Closed:
   routing, fill, GDS, Liberty at SS, TT and FF each in a session of its own,
   abstract LEF, netlist, SPEF and SDC (the scripted ECO round is open, below)
 - constraints for `func` and `shift`; sdc, constrained, exceptions, crossings,
-  equivalence, structure, LVS, grid and power pass (signoff-3r)
+  equivalence, structure, LVS, grid and power pass (signoff-4)
 - own checks for the scan-shift simulation, the four-state simulation, the Vt
   mix, utilization and outline, clock insertion and skew, TT leakage, the
   scan-enable wiring and the changes made by scan stitching
@@ -127,17 +124,18 @@ Closed:
 
 Open (`signoff/pending` has each with its figure):
 
-- setup at SS, -30.0 ps on 7 endpoints in signoff-3r: the solver's row
-  selects reach the rotation unit through about 250 ps of gain buffers and
-  `OR5x1` cells on long wires. Copying the selects per input word
-  (`runs/select-1.rst`, now on the main line as `77ddea0`) took those paths
-  off the list. signoff-4 on that RTL reads -44.2 ps routed and -24.6 ps
-  (TNS -375.4 ps) after its ECO round, both extracted, now led by the frame
-  start into the working sets' row selects, which drive every bit of a row
-  (`runs/signoff-4.rst`). Copies of the slot choice alone (`runs/slot-1.rst`,
-  not on the main line) moved the lead to the write-back row decode. The
-  global-route estimate also reads 24 to 43 ps better than the extraction
-- slew over 320 ps on 41 to 61 pins at each corner, on the same solver nets
+- setup at SS, -24.6 ps on 41 endpoints in signoff-4, from the frame
+  counter (33) and the write-back stage (8) into the working sets' row
+  selects, each decoded once per row and driving every bit of it
+  (`runs/signoff-4.rst`). Copying the rotation unit's read selects per input
+  word (`77ddea0`) took the paths of signoff-3r (-30.0 ps) off the list.
+  Registering the row selects a cycle ahead per word (`runs/rows-1.rst`, on
+  top of the slot-choice copies of `runs/slot-1.rst`, neither on the main
+  line) leaves every row select path over 200 ps of slack after the tree; it
+  has not yet been routed. The global-route estimate reads 24 to 43 ps better
+  than the extraction
+- slew over 320 ps on 40 to 50 pins at each corner (worst 354.3 ps), on the
+  gain nets behind the same row decodes
 - the RTL match (`signoff` rtl) fails from the scan-stitched database on,
   and passes on the database before it, although stitching changes only the
   scan inputs and outputs that `scan_en = 0` leaves unread
@@ -170,10 +168,7 @@ Figures in this file come from the CI runs of commits `9031654` (27 minutes),
 30 minutes), `210eeeb` (ci-8, 51 minutes on a machine busy with other
 runs) and `57ef9dd` (ci-9, 46 minutes beside a sign-off run, with the RTL of
 `77ddea0`), each 5 passed and 0 failed, and from the run records named in
-the table. The flow of `7a3748f` made signoff-3 and signoff-3r. Since then
-the RTL has the row-select copies (`77ddea0`), the ECO stage routes every
-signal net again (`123b7ef`, `c0a83a6`) and two own checks were added
-(`acfc5c3`). `make signoff` on those (signoff-4, `runs/signoff-4.rst`)
-has passed its ECO stage with setup at -24.6 ps extracted; its sign-off run
-had not finished when this file was last written, so the table above still
-gives signoff-3r's sign-off figures.
+the table. The last commit with flow changes is `c0a83a6`, whose files made
+signoff-4 (`runs/signoff-4.rst`, `runs/signoff.csv`); later commits change
+records and documents only. The own checks of signoff-4 (`make own-checks`)
+were still running when this file was last written.
