@@ -102,3 +102,60 @@ routed database, and TNS from -1,362.7 to -375.4 ps, but it is not met.
    * - ECO routed, extracted
      - not routed (DRT-1231)
      - -24.6 / -375.4, +6.4
+
+Sign-off
+========
+
+``signoff run signoff/cfr.toml -j 8 --record`` on the final database gave
+SIGNOFF OPEN: 25 checks pass, and the three open checks are the rows of
+``signoff/pending``.
+
+.. code-block:: none
+
+   OPEN  electrical   7 of 13 items passed, 2016 s
+   OPEN  slack        41 of 42 items passed, 2037 s
+           fail setup/func/SS: -0.02456 ns (at least 0), u_solver/phase[4]$_SDFF_PP0_/QN to
+           u_solver/g_set[3].g_row[0].rhs_q[31]$_DFFE_PP_/D; 41 of 47099 endpoints miss, by 0.3754 ns in all
+   OPEN  rtl          5 of 6 items passed, 2207 s
+           fail registers: 2317 of 19631 registers' next states differ from the RTL
+   SIGNOFF OPEN cfr (not signed off): 25 passed; open: rtl, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-3r
+     - signoff-4
+   * - setup at SS, ``func``
+     - -30.0 ps, 7 endpoints
+     - -24.6 ps, 41 endpoints, TNS -375.4 ps
+   * - setup at SS, ``shift``
+     - +225.7 ps
+     - +261.6 ps
+   * - hold at SS / TT / FF
+     - +25.5 / +15.3 / +4.8 ps
+     - +14.9 / +12.3 / +6.4 ps
+   * - slew pins over 320 ps at SS / TT / FF
+     - 50 / 41 / 61 (worst 380.1 ps)
+     - 41 / 40 / 50 (worst 354.3 ps)
+   * - clock latency, skew, port registers, clock slew at SS
+     - \-
+     - 438.2 ps, 65.5 ps, 25.6 ps, 48.8 ps
+   * - placed cells, utilization
+     - 182,418, 69.6%
+     - 182,964, 69.8%
+   * - power (bench workload, TT), leakage
+     - 84.4 mW, 1.02 mW
+     - 84.0 mW, 1.02 mW
+   * - IR drop
+     - 2.08%
+     - 2.08%
+   * - routed wire length
+     - 893,800 um
+     - 892,693 um
+
+The slew pins lie on BUFx24 gain nets of 42 to 55 loads behind AND2x4 row
+decodes of the solver; one of them is fed through ``gain1491``, which is on the
+worst setup path. The equivalence check, the bench on the final netlist
+(gatesim, 24 of 24), LVS, DRC, IR, routing, power, clocks and the mutants pass.
