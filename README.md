@@ -9,7 +9,7 @@ delayed stream. It is hardened flat in ASAP7 at 1.0625 GHz (941 ps) as
 `cfr_top`, with two `fakeram_256x64` delay-line macros and `NUM_GEN + 1`
 `fakeram7_64x21` pulse macros.
 
-![Routed database of signoff-3 (route-3 with fill, without the ECO): standard cells shaded by unit (solver red, scheduler orange, generators light blue, delay line blue, registers green), macros dark](runs/routed.png)
+![Final database of signoff-4 (after the ECO round, with fill): standard cells shaded by unit (solver red, scheduler orange, generators light blue, delay line blue, registers green), macros dark](runs/routed.png)
 
 ## Targets and results
 
