@@ -159,3 +159,31 @@ The slew pins lie on BUFx24 gain nets of 42 to 55 loads behind AND2x4 row
 decodes of the solver; one of them is fed through ``gain1491``, which is on the
 worst setup path. The equivalence check, the bench on the final netlist
 (gatesim, 24 of 24), LVS, DRC, IR, routing, power, clocks and the mutants pass.
+
+Own checks
+==========
+
+``make own-checks`` started after the sign-off run. Beside it, its OpenROAD
+scripts were run with the same commands on the final database (and, for the
+stitch check, the databases before and after stitching). All pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/vt_mix.tcl``
+     - RVT 81.02%, LVT 17.9%, SLVT 1.10% of 182,920 cells
+   * - ``scripts/utilization.tcl``
+     - 69.8% (25,617.6 um\ :sup:`2` of cells, 1,713.0 um\ :sup:`2` of macros), die 4.000 to 1
+   * - ``scripts/clock_skew.tcl``
+     - ``clk_dsp`` at SS 440.5 / 469.6 / 512.2 ps (min / mean / max) over 23,304 flops, skew 71.6 ps; at FF 232.8 / 248.5 / 273.4 ps; macro clock pins within the flops' range
+   * - ``scripts/leakage.tcl``
+     - 1,005.37 uW at TT, 103.07 uW of it in standard cells
+   * - ``scripts/scan_enable.tcl``
+     - 23,391 of 23,391 SE pins follow ``scan_en`` through 538 buffers
+   * - ``scripts/scan_stitch_diff.tcl``
+     - 23,391 scan inputs and 8 scan outputs rewired, nothing else
+
+The four-state simulation and the scan-shift simulation were still running
+in ``make own-checks`` when this record was written.

@@ -42,15 +42,15 @@ input word of the rotation unit to meet setup at its cause
 | every output sample equal to the bit-exact model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from four starts each | signoff-1, `signoff` bench and gatesim | met |
 | a four-peak cluster from each antenna every 32 cycles without stalling | six working sets for an `L_SOLVE` of 179 cycles; no loss with windows closing every 64 cycles per antenna | bench `test=burst` | met |
 | peaks solved exactly to the threshold where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out an overlapping pulse (R17, R18) | `make overlap-check` | open |
-| outline 4:1, 53% starting utilization | die 411.8 x 103.0 um, 4.000:1, 53.0% at the floorplan, 64.0% final | signoff-1, `scripts/utilization.tcl` | met |
+| outline 4:1, 53% starting utilization | die 411.8 x 103.0 um, 4.000:1, 53.0% at the floorplan, 69.8% final | signoff-4, `scripts/utilization.tcl` | met |
 | pins: samples in north, out south in matching order, rest west, none east | all checks pass | `scripts/check_floorplan.tcl`, ci-5 | met |
 | signals on M2 to M7, supply on M8 and M9 | routed on M2 to M7 with no DRC marker outside the stock classes, supply pins on M9 | signoff-1, `signoff` routing and drc | met |
 | about 50,000 placed cells, seven SRAM macros | 145,479 cells at synthesis, 164,171 in the final database (fill, taps and ties aside), seven macros | signoff-1 | open: over three times the estimate, within signoff's size bar (1.5 x 100,000) |
 | full scan, eight chains | 23,247 scan flops in seven `clk_dsp` chains of 3,308 or 3,309 and one `pclk` chain of 89; every chain shifts with its length and polarity in the final netlist | signoff-1, `make scan-sim` | met |
 | four-state check after reset | no X or Z on the control outputs in 1,489 `clk_dsp` cycles | `make xcheck` | met |
 | static IR drop at most 3% per rail | 1.72% and 2.05% | signoff-1, `signoff` ir | met |
-| Vt mix: SLVT at most 25%, RVT at least 35% | RVT 95.2%, LVT 3.7%, SLVT 1.1% of 164,171 cells | signoff-1, `scripts/vt_mix.tcl` | met (database not yet timing-clean) |
-| TT leakage recorded | 957.7 uW, 55.4 uW of it in standard cells | signoff-1, `scripts/leakage.tcl` | recorded |
+| Vt mix: SLVT at most 25%, RVT at least 35% | RVT 81.0%, LVT 17.9%, SLVT 1.1% of 182,920 cells | signoff-4, `scripts/vt_mix.tcl` | met (database not yet timing-clean) |
+| TT leakage recorded | 1,005.4 uW, 103.1 uW of it in standard cells | signoff-4, `scripts/leakage.tcl` | recorded |
 | coverage 90% of lines and branches | 98.9% lines, 98.0% branches | signoff-1, `signoff` coverage | met |
 | mutants: 85% of 30 and 70% of 20 caught | 29 of 30, 18 of 20; the divider survivor is proved equivalent, two more no port can see (`runs/function-2.rst`) | signoff-1, `signoff` mutants | met |
 | equivalence, structure, crossings, LVS, DRC | all items pass | signoff-4, `signoff` | met |
@@ -170,5 +170,8 @@ runs) and `57ef9dd` (ci-9, 46 minutes beside a sign-off run, with the RTL of
 `77ddea0`), each 5 passed and 0 failed, and from the run records named in
 the table. The last commit with flow changes is `c0a83a6`, whose files made
 signoff-4 (`runs/signoff-4.rst`, `runs/signoff.csv`); later commits change
-records and documents only. The own checks of signoff-4 (`make own-checks`)
-were still running when this file was last written.
+records and documents only. Of signoff-4's own checks, the Vt mix,
+utilization, clock insertion, leakage, scan-enable and stitch checks were run
+on its databases with the commands of `make own-checks` and pass; the
+four-state and scan-shift simulations of its `make own-checks` were still
+running when this file was last written, so their rows keep earlier runs.
