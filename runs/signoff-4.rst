@@ -185,5 +185,7 @@ stitch check, the databases before and after stitching). All pass:
    * - ``scripts/scan_stitch_diff.tcl``
      - 23,391 scan inputs and 8 scan outputs rewired, nothing else
 
-The four-state simulation and the scan-shift simulation were still running
-in ``make own-checks`` when this record was written.
+In ``make own-checks`` the four-state simulation passed (no X or Z on
+``out_valid``, ``out_ant``, ``pready``, ``pslverr`` and ``scan_out`` in 1,489
+``clk_dsp`` and 351 ``pclk`` cycles after reset). The scan-shift simulation
+was still running when this record was written.
