@@ -47,7 +47,7 @@ input word of the rotation unit to meet setup at its cause
 | signals on M2 to M7, supply on M8 and M9 | routed on M2 to M7 with no DRC marker outside the stock classes, supply pins on M9 | signoff-1, `signoff` routing and drc | met |
 | about 50,000 placed cells, seven SRAM macros | 145,479 cells at synthesis, 164,171 in the final database (fill, taps and ties aside), seven macros | signoff-1 | open: over three times the estimate, within signoff's size bar (1.5 x 100,000) |
 | full scan, eight chains | 23,247 scan flops in seven `clk_dsp` chains of 3,308 or 3,309 and one `pclk` chain of 89; every chain shifts with its length and polarity in the final netlist | signoff-1, `make scan-sim` | met |
-| four-state check after reset | no X or Z on the control outputs in 1,489 `clk_dsp` and 351 `pclk` cycles | signoff-4, `make xcheck` | met |
+| four-state check after reset | no X or Z on the control outputs in 1,489 `clk_dsp` and 351 `pclk` cycles | signoff-4 on the RTL of `77ddea0`, `make xcheck` | met |
 | static IR drop at most 3% per rail | 1.72% and 2.05% | signoff-1, `signoff` ir | met |
 | Vt mix: SLVT at most 25%, RVT at least 35% | RVT 81.0%, LVT 17.9%, SLVT 1.1% of 182,920 cells | signoff-4, `scripts/vt_mix.tcl` | met (database not yet timing-clean) |
 | TT leakage recorded | 1,005.4 uW, 103.1 uW of it in standard cells | signoff-4, `scripts/leakage.tcl` | recorded |
