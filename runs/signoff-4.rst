@@ -188,4 +188,5 @@ stitch check, the databases before and after stitching). All pass:
 In ``make own-checks`` the four-state simulation passed (no X or Z on
 ``out_valid``, ``out_ant``, ``pready``, ``pslverr`` and ``scan_out`` in 1,489
 ``clk_dsp`` and 351 ``pclk`` cycles after reset). The scan-shift simulation
-was still running when this record was written.
+of the final netlist passed on all eight chains (seven ``clk_dsp`` chains of
+3,328 or 3,329 flops and the ``pclk`` chain of 89, 23,391 flops in all).

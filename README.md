@@ -46,7 +46,7 @@ input word of the rotation unit to meet setup at its cause
 | pins: samples in north, out south in matching order, rest west, none east | all checks pass | `scripts/check_floorplan.tcl`, ci-5 | met |
 | signals on M2 to M7, supply on M8 and M9 | routed on M2 to M7 with no DRC marker outside the stock classes, supply pins on M9 | signoff-1, `signoff` routing and drc | met |
 | about 50,000 placed cells, seven SRAM macros | 145,479 cells at synthesis, 164,171 in the final database (fill, taps and ties aside), seven macros | signoff-1 | open: over three times the estimate, within signoff's size bar (1.5 x 100,000) |
-| full scan, eight chains | 23,247 scan flops in seven `clk_dsp` chains of 3,308 or 3,309 and one `pclk` chain of 89; every chain shifts with its length and polarity in the final netlist | signoff-1, `make scan-sim` | met |
+| full scan, eight chains | 23,391 scan flops in seven `clk_dsp` chains of 3,328 or 3,329 and one `pclk` chain of 89; every chain shifts with its length and polarity in the final netlist | signoff-4, `make scan-sim` | met |
 | four-state check after reset | no X or Z on the control outputs in 1,489 `clk_dsp` and 351 `pclk` cycles | signoff-4 on the RTL of `77ddea0`, `make xcheck` | met |
 | static IR drop at most 3% per rail | 1.72% and 2.05% | signoff-1, `signoff` ir | met |
 | Vt mix: SLVT at most 25%, RVT at least 35% | RVT 81.0%, LVT 17.9%, SLVT 1.1% of 182,920 cells | signoff-4, `scripts/vt_mix.tcl` | met (database not yet timing-clean) |
@@ -173,6 +173,4 @@ signoff-4 (`runs/signoff-4.rst`, `runs/signoff.csv`); later commits change
 records and documents only. Of signoff-4's own checks, the Vt mix,
 utilization, clock insertion, leakage, scan-enable and stitch checks were run
 on its databases with the commands of `make own-checks` and pass; the
-four-state simulation of its `make own-checks` passes, and its scan-shift
-simulation was still running when this file was last written, so that row
-keeps signoff-1's run.
+four-state and scan-shift simulations of its `make own-checks` pass too.
