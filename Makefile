@@ -39,7 +39,7 @@ endef
 RESULTS = $(FLOW_BUILD)/results
 SETTINGS = $(FLOW_BUILD)/objects/vars.tcl
 
-.PHONY: all synth settings floorplan pdn scan_swap global_place scan_stitch place early check_floorplan ci-flow ci clean model-check function xcheck scan-sim
+.PHONY: all synth settings floorplan pdn scan_swap global_place scan_stitch place early check_grid check_floorplan ci-flow ci clean model-check function xcheck scan-sim
 
 all: gds views
 
@@ -76,10 +76,25 @@ place: scan_stitch
 check_floorplan: scan_stitch
 	CHECK_ODB=$(FLOW_BUILD)/3_2_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
 
+# each supply net of the power grid whole, VDD and VSS side by side
+check_grid: pdn
+	@status=0; \
+	pids=(); \
+	for net in VDD VSS; do \
+	  CHECK_ODB=$(FLOW_BUILD)/2_2_pdn.odb CHECK_NET=$$net $(OPENROAD) scripts/check_grid.tcl \
+	    > $(FLOW_BUILD)/logs/check_grid_$$net.log 2>&1 & \
+	  pids+=($$!); \
+	done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	cat $(FLOW_BUILD)/logs/check_grid_VDD.log $(FLOW_BUILD)/logs/check_grid_VSS.log; \
+	grep -q '^PASS  grid VDD' $(FLOW_BUILD)/logs/check_grid_VDD.log || status=1; \
+	grep -q '^PASS  grid VSS' $(FLOW_BUILD)/logs/check_grid_VSS.log || status=1; \
+	exit $$status
+
 early: scan_stitch
 	signoff run signoff/cfr.toml -j $(THREADS) --early $(FLOW_BUILD)/3_2_scan_stitch.odb --out $(FLOW_BUILD)/early
 
-ci-flow: check_floorplan early
+ci-flow: check_grid check_floorplan early
 
 # model self-checks, and the committed cases equal those the model writes now
 model-check:
@@ -193,15 +208,20 @@ views-check: views
 	python3 scripts/views_check.py $(foreach corner,ss tt ff,$(VIEWS)/cfr_top_$(corner).lib $(VIEWS)/check/$(corner).txt) 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/views_check.log
 
-# Every stage is brought up to date, then sign-off runs, then the project's own checks, named as make targets
-# in OWN_CHECKS. Both always run, and the target fails if either does.
+# Every stage is brought up to date, then sign-off runs, and beside it the project's own checks, named as
+# make targets in OWN_CHECKS, one after another on OWN_THREADS threads. Both always run, and the target fails
+# if either does. The own checks' output is kept in logs/own_checks.log and printed after sign-off's.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 OWN_CHECKS ?= own-checks views-check
+OWN_THREADS ?= 3
 SIGNOFF_ARGS ?=
 signoff: gds views
 	@status=0; \
+	( own=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory THREADS=$(OWN_THREADS) $$check || own=1; \
+	  done; exit $$own ) > $(FLOW_BUILD)/logs/own_checks.log 2>&1 & \
 	signoff run signoff/cfr.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	wait $$! || status=1; \
+	echo "== own checks: $(OWN_CHECKS)"; \
+	cat $(FLOW_BUILD)/logs/own_checks.log; \
 	exit $$status

@@ -55,9 +55,8 @@ if {$unconnected > 0} {
   error "$unconnected supply pins are not on their net"
 }
 
-# every supply net whole
-check_power_grid -net VDD
-check_power_grid -net VSS
+# Whether each supply net is whole is checked on this database by scripts/check_grid.tcl (make check_grid),
+# outside the stage, so that the single-threaded check runs beside placement in CI.
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the later stages (PSM-0021).
 # The extraction rules' values are stored with the grid.
