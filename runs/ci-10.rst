@@ -236,3 +236,75 @@ there. ``function`` and ``xcheck`` end more than six minutes before it.
 ``early`` runs at most seven tool sessions at once, so more threads would not
 shorten it; the next saving lies in the single-threaded synthesis and in the
 power grid stage's supply check.
+
+Power grid check out of the flow lane (ci-13, ci-14)
+=====================================================
+
+The power grid stage spent most of its time in ``check_power_grid`` on VDD
+and then on VSS, one core each. ``9d7112a`` takes the two checks out of
+``flow/pdn.tcl`` into ``scripts/check_grid.tcl`` (``make check_grid``, one
+session a net, side by side), which reads the power grid database and fails on
+an unreadable database, an unknown net or a grid that is not whole. On
+signoff-5's power grid database it passed both nets in 50 s each. On a copy
+with the 18 VSS straps on M6 removed it failed:
+
+.. code-block:: none
+
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+   FAIL  grid VSS: PSM-0069
+
+The database that the power grid stage writes is bit-identical with the check
+in it and without (the release run's and signoff-5's ``2_2_pdn.odb`` have the
+same SHA-256). ``.ci/run`` runs ``check_grid`` as a sixth step in the flow
+lane, started once this run has written the power grid database's hash, so it
+runs beside scan flop insertion and global placement. ``final.tcl`` still
+checks the grid of the final database.
+
+ci-13 ran on a fresh clone of ``9d7112a`` with an empty HOME and
+``FLOW_THREADS=4 FUNCTION_THREADS=2``, beside the release run's synthesis and
+placement; ci-14 with the default split, beside the release run's clock tree
+and global routing stages (load average 5 to 7 from that run alone):
+
+.. list-table:: step times in s, threads in parentheses
+   :header-rows: 1
+
+   * - step
+     - ci-12, ``be4fd61``, alone
+     - ci-13, ``9d7112a``
+     - ci-14, ``9d7112a``
+   * - model-check
+     - 28 (1)
+     - 22 (1)
+     - 24 (1)
+   * - function
+     - 541 (6)
+     - 1,226 (2)
+     - 565 (6)
+   * - xcheck
+     - 676 (1)
+     - 779 (1)
+     - 841 (1)
+   * - check_grid
+     - in the power grid stage
+     - 66 (1)
+     - 61 (1)
+   * - check_floorplan
+     - 1,072 (8)
+     - 958 (4)
+     - 1,037 (8)
+   * - early
+     - 196 (8)
+     - 281 (4)
+     - 217 (8)
+   * - whole run
+     - 20 min 18 s
+     - 20 min 48 s
+     - 20 min 25 s
+
+Both passed all six steps. In ci-14 the power grid stage took 15 s (125 to
+162 s before), but synthesis took about 570 s (505 s alone in signoff-5's
+build) and global placement 384 s, both slowed by the release run beside
+them, so the whole run is not shorter than ci-12. On an idle machine the flow
+lane's stages sum to about 1,100 s (synthesis 505, floorplan 17, power grid
+19, scan flops 10, global placement 340, stitching 8, ``early`` 196); that is
+an estimate from the stage times, not a measured run.

@@ -113,19 +113,22 @@ installs the Debian packages that are missing.
 It runs the steps of `make ci` in three lanes side by side and ends with each
 step's time and a line `N passed, N failed`: the flow through global placement
 and scan chain stitching with its floorplan and chain check
-(`check_floorplan`), then `signoff run signoff/cfr.toml --early` on the
-stitched database (`early`); the model's own checks (`model-check`), then
+(`check_floorplan`), the power grid check of the power grid database
+(`check_grid`, VDD and VSS side by side, started once that database is
+written, beside placement), then `signoff run signoff/cfr.toml --early` on
+the stitched database (`early`); the model's own checks (`model-check`), then
 `signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants` on
 the RTL (`function`); and the four-state simulation (`xcheck`). Eight threads
-go to the flow and six to `function`. Alone on the 15-core machine it took
-20 min 18 s on `be4fd61` (ci-12, `runs/ci-10.rst`), against 49 minutes for the
-serial form on four cores (ci-10), so the aim of under 20 minutes is missed by
-about 20 s. `make
-signoff` continues outside CI through placement, clock trees, global and
-detailed routing, the ECO round, the Vt recovery, fill, GDS and the hand-off views, then runs
-`signoff run signoff/cfr.toml` and the own checks (`make own-checks
-views-check`); it takes
-hours. `make overlap-check` shows the listed miss of R17 and R18.
+go to the flow and six to `function`. On `9d7112a` it took 20 min 25 s
+beside the clock tree and global routing stages of the release run (ci-14,
+`runs/ci-10.rst`); alone on the 15-core machine it took 20 min 18 s on
+`be4fd61` (ci-12), before the power grid check left the power grid stage.
+`make signoff` continues outside CI through placement, clock trees, global
+and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
+hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
+beside it on three, the own checks (`make own-checks views-check`); from an
+empty build folder it takes about six hours. `make overlap-check` shows the
+listed miss of R17 and R18.
 
 ## Status
 
@@ -177,9 +180,11 @@ Open:
 - cell count: 144,009 at synthesis against about 50,000 in the requirements;
   the specification's Size section gives the count per unit with the reason
   for each difference (`runs/size-1.rst`)
-- CI took 20 min 18 s alone on the 15-core machine (ci-12, `runs/ci-10.rst`),
-  against the aim of under 20; the flow lane (synthesis to the stitched
-  database, then `early`) sets the time
+- CI took 20 min 18 s alone on the 15-core machine (ci-12, `runs/ci-10.rst`)
+  and 20 min 25 s beside the release run with the power grid check out of the
+  power grid stage (ci-14), against the aim of under 20; the flow lane
+  (single-threaded synthesis, about 505 s, and global placement, about 340 s,
+  to the stitched database, then `early`) sets the time
 - clock insertion of about 483 ps mean at SS, half the period, which the port
   budgets take up (`doc/integration.rst`)
 - the slot ring is placed beside the register block, 200 um from its unit
