@@ -9,9 +9,9 @@ upsampler to the north and the DPD to the south. Samples enter on the north
 edge and leave on the south edge at the same x, and the register interface,
 clocks, resets and test ports are on the west edge. The east edge has no pin.
 
-The block is not yet signed off. Every layout figure below comes from the
-release run signoff-5 unless another run is named, and its sign-off state is
-given under Known limits.
+The block is signed off (release 1.0). Every layout figure below comes from
+signoff-5 unless another run is named, and the release run signoff-6, from an
+empty build folder, gave the same databases and figures (see Known limits).
 
 Outline and abutment
 ====================
@@ -606,15 +606,18 @@ on its final database for these notes.
 Known limits
 ============
 
-The block is not yet signed off. The first ``signoff run`` on the final
-database (signoff-5a) passed every check and failed only because
-``signoff/pending`` still held the setup and slew rows, under which nothing
-failed any more. Those rows are removed and ``signoff/pending`` is empty. The block is signed off once the repeated
-``signoff run`` on the same database (signoff-5b) reports SIGNOFF PASS, and
-release 1.0 also waits for ``make signoff`` from an empty build folder, which
-has not been run on this RTL.
+The block is signed off. ``make signoff`` with ``--release`` from an empty
+build folder (signoff-6, release 1.0) reported SIGNOFF PASS with
+``signoff/pending`` empty, and its databases and figures equal signoff-5's,
+on which these notes were written. ``signoff/pending`` holds only the
+project's own row for the re-solve miss below.
 
-.. list-table:: Timing and electrical figures of signoff-5a
+The hold slack at FF is small (+3.2 ps), and the chip's flat timing, with the
+block's SPEF read under its instance and the chip's own clock driver, can read
+hold inside the block a few picoseconds worse than the block's own timing.
+Check the block's hold endpoints in the chip's flat timing at FF.
+
+.. list-table:: Timing and electrical figures of signoff-6 (equal to signoff-5a's)
    :header-rows: 1
 
    * - check

@@ -471,6 +471,18 @@ stage does not give.
      - 0
      - 25,734
      - ``signoff-5.rst``
+   * - signoff-6
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder
+       on ``9d7112a``: SIGNOFF PASS, 29 checks, every database and figure
+       equal to signoff-5's
+     - 182,746 placed
+     - +10.0 extracted
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 25,734
+     - ``signoff-6.rst``
 
 Other records, of checks and measurements rather than flow runs:
 

@@ -9,24 +9,21 @@ delayed stream. It is hardened flat in ASAP7 at 1.0625 GHz (941 ps) as
 `cfr_top`, with two `fakeram_256x64` delay-line macros and `NUM_GEN + 1`
 `fakeram7_64x21` pulse macros.
 
-![Final database of signoff-5 (after the Vt recovery, with fill): standard cells shaded by unit (solver red, scheduler orange, generators light blue, delay line blue, registers green), macros dark](runs/routed.png)
+![Final database of release 1.0, signoff-6, whose DEF is identical to signoff-5's (after the Vt recovery, with fill): standard cells shaded by unit (solver red, scheduler orange, generators light blue, delay line blue, registers green), macros dark](runs/routed.png)
 
 ## Targets and results
 
 Figures name the run that made them; `runs/index.rst` has the run table and
-a record of each run. The layout and sign-off figures come from signoff-5
-(`runs/signoff-5.rst`) on the RTL of `81a1894`: the clock trees of rows-1's
-build folder (four threads), then global and detailed routing, the ECO round,
-the Vt recovery, fill, GDS, the views, `signoff run` and the own checks with
-eight threads. Every stage's inputs hash equal to the committed files of
-`be4fd61` (`make gds views` at that commit finds every stage up to date); the
-run did not start from an empty build folder. Its first `signoff run`
-(signoff-5a) passed every check and failed only because `signoff/pending`
-still held the setup and slew rows, under which nothing failed any more. With
-the rows removed, `signoff run signoff/cfr.toml -j 8 --record` on the same
-database (signoff-5b) gave SIGNOFF PASS: 28 checks pass, and frozen, antenna,
-rebuilt, levels, faults and record have nothing to judge. `make signoff` from
-an empty build folder has not yet been run on this RTL.
+a record of each run. The layout and sign-off figures are those of release
+1.0: signoff-6 (`runs/signoff-6.rst`), `make signoff SIGNOFF_ARGS=--release`
+from an empty build folder on a fresh clone of `9d7112a`, eight threads,
+5 h 24 min. It gave `SIGNOFF PASS cfr` with 29 checks passed (frozen,
+antenna, rebuilt, levels and faults have nothing to judge), its record check
+found every main figure within 2% of `runs/signoff.csv`, and all 103 figures
+of its report equal those of signoff-5b (`runs/signoff-5.rst`) but the RTL
+simulation time. Every database from synthesis through the clock trees is
+bit-identical with signoff-5's, and the final DEF and netlist too, so the
+figures first measured in signoff-5 stand for both runs.
 
 RTL freeze: the RTL was frozen as of commit `c32c49f`. Since then `rtl/` has
 changed twice to meet setup at its cause, with no latency moved: `77ddea0`
@@ -40,30 +37,30 @@ keeps as the block's outline.
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
-| clk_dsp 941 ps at SS, setup | +10.0 ps at SS after the Vt recovery (+42.0 ps before it), +180.1 ps at TT, +269.4 ps at FF, extracted with 5% OCV; shift mode +159.2 ps at SS | signoff-5a and 5b, `signoff` slack | met |
-| hold at FF (and TT), 8 ps uncertainty | +3.2 ps at FF, +12.8 ps at TT, +24.7 ps at SS, equal in `func` and `shift` | signoff-5a and 5b, `signoff` slack | met |
-| slew, capacitance and port buffers | no pin over 320 ps at any corner (worst 304.2 ps at FF), worst load 8.6 of 23.0 fF, every port buffered | signoff-5a and 5b, `signoff` electrical | met |
-| clock trees | LVT buffers; signoff's clock latency 450.9 ps and skew 56.8 ps at SS, port registers within 13.7 ps of the mean (limit 47.05 ps, 5% of the period), clock slew 40.1 ps at TT (limit 60); every clock item passes | signoff-5a and 5b, `signoff` clocks | met |
-| output rate, two antennas at 491.52 Msps (goal: at least 983.0 Msps) | 983.04 Msps | signoff-5a and 5b, bench `test=workload` | met |
-| input-to-output latency at most 1,040 cycles, constant | 1,040 cycles on every sample | signoff-5a and 5b, bench `test=workload` | met |
-| every output sample equal to the bit-exact model | 16 of 16 bench items on the RTL, including the `dense` run at full rate with no window quietened; 24 of 24 gate-level runs on the synthesized and final netlists | signoff-5a and 5b, `signoff` bench and gatesim | met |
+| clk_dsp 941 ps at SS, setup | +10.0 ps at SS after the Vt recovery (+42.0 ps before it), +180.1 ps at TT, +269.4 ps at FF, extracted with 5% OCV; shift mode +159.2 ps at SS | signoff-6, `signoff` slack | met |
+| hold at FF (and TT), 8 ps uncertainty | +3.2 ps at FF, +12.8 ps at TT, +24.7 ps at SS, equal in `func` and `shift` | signoff-6, `signoff` slack | met |
+| slew, capacitance and port buffers | no pin over 320 ps at any corner (worst 304.2 ps at FF), worst load 8.6 of 23.0 fF, every port buffered | signoff-6, `signoff` electrical | met |
+| clock trees | LVT buffers; signoff's clock latency 450.9 ps and skew 56.8 ps at SS, port registers within 13.7 ps of the mean (limit 47.05 ps, 5% of the period), clock slew 40.1 ps at TT (limit 60); every clock item passes | signoff-6, `signoff` clocks | met |
+| output rate, two antennas at 491.52 Msps (goal: at least 983.0 Msps) | 983.04 Msps | signoff-6, bench `test=workload` | met |
+| input-to-output latency at most 1,040 cycles, constant | 1,040 cycles on every sample | signoff-6, bench `test=workload` | met |
+| every output sample equal to the bit-exact model | 16 of 16 bench items on the RTL, including the `dense` run at full rate with no window quietened; 24 of 24 gate-level runs on the synthesized and final netlists | signoff-6, `signoff` bench and gatesim | met |
 | a four-peak cluster from each antenna every 32 cycles without stalling | six working sets for an `L_SOLVE` of 179 cycles; no loss with windows closing every 64 cycles per antenna | bench `test=burst` | met |
 | peaks solved exactly to the threshold where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out an overlapping pulse (R17, R18) | `make overlap-check` | open |
-| outline 4:1, 53% starting utilization | die 411.8 x 103.0 um, 4.000:1, 53.2% at the floorplan, 70.4% final (fill and decap aside) | signoff-5, `scripts/utilization.tcl` | met |
+| outline 4:1, 53% starting utilization | die 411.8 x 103.0 um, 4.000:1, 53.2% at the floorplan, 70.4% final (fill and decap aside) | signoff-6, `scripts/utilization.tcl` | met |
 | pins: samples in north, out south in matching order, rest west, none east | all checks pass | `scripts/check_floorplan.tcl`, ci-11 | met |
-| signals on M2 to M7, supply on M8 and M9 | routed on M2 to M7 (856,902 um, 0 router violations), no DRC marker outside the stock classes, supply pins on M9 | signoff-5a and 5b, `signoff` routing and drc | met |
-| about 50,000 placed cells, seven SRAM macros | 144,009 cells at synthesis (per unit in the specification's Size section), 182,746 placed, seven macros | signoff-5a and 5b, `make cell-count` (`runs/size-1.rst`) | open: over the estimate, within signoff's size bar (1.5 x 100,000) |
-| full scan, eight chains | 23,803 scan flops in seven `clk_dsp` chains of 3,387 or 3,388 and one `pclk` chain of 89; every chain shifts with its length and polarity in the final netlist | signoff-5, `make scan-sim` | met |
-| four-state check after reset | no X or Z on the control outputs in 1,489 `clk_dsp` and 351 `pclk` cycles | signoff-5, `make xcheck` | met |
-| static IR drop at most 3% per rail | 1.75% (VDD) and 2.09% (VSS) | signoff-5a and 5b, `signoff` ir | met |
-| Vt mix: SLVT at most 25%, RVT at least 35% | RVT 96.7%, LVT 2.7%, SLVT 0.6% of 182,702 cells after the Vt recovery (79.9 / 18.3 / 1.8% before it) | signoff-5, `scripts/vt_mix.tcl` and the `vt` stage | met |
-| TT leakage recorded | 956.3 uW after the Vt recovery, 54.0 uW of it in standard cells; 1,016.8 uW (114.5 uW) on the first timing-clean routed database; the macros' 902.3 uW rest on typical-only models and are an estimate | signoff-5, `scripts/leakage.tcl` | recorded |
-| coverage 90% of lines and branches | 98.97% lines, 98.13% branches | signoff-5a and 5b, `signoff` coverage | met |
-| mutants: 85% of 30 and 70% of 20 caught | 29 of 30, 16 of 20 (survivors in `runs/rows-1.rst` and `runs/function-2.rst`) | signoff-5a and 5b, `signoff` mutants | met |
-| equivalence, structure, crossings, LVS, DRC | all items pass | signoff-5a and 5b, `signoff` | met |
-| RTL match of the final netlist | 24,838 of 24,838 registers and 68 of 68 outputs proved equal to the RTL | signoff-5a and 5b, `signoff` rtl | met |
-| power | 86.9 mW on the bench workload at TT | signoff-5a and 5b, `signoff` power | recorded |
-| hand-off views | GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC for `func` and `shift`, Vt mix report; each Liberty model within 3 ps of the block's own timing on 46 figures per corner | signoff-5, `make views`, `make views-check` | built |
+| signals on M2 to M7, supply on M8 and M9 | routed on M2 to M7 (856,902 um, 0 router violations), no DRC marker outside the stock classes, supply pins on M9 | signoff-6, `signoff` routing and drc | met |
+| about 50,000 placed cells, seven SRAM macros | 144,009 cells at synthesis (per unit in the specification's Size section), 182,746 placed, seven macros | signoff-6, `make cell-count` (`runs/size-1.rst`) | open: over the estimate, within signoff's size bar (1.5 x 100,000) |
+| full scan, eight chains | 23,803 scan flops in seven `clk_dsp` chains of 3,387 or 3,388 and one `pclk` chain of 89; every chain shifts with its length and polarity in the final netlist | signoff-6, `make scan-sim` | met |
+| four-state check after reset | no X or Z on the control outputs in 1,489 `clk_dsp` and 351 `pclk` cycles | signoff-6, `make xcheck` | met |
+| static IR drop at most 3% per rail | 1.75% (VDD) and 2.09% (VSS) | signoff-6, `signoff` ir | met |
+| Vt mix: SLVT at most 25%, RVT at least 35% | RVT 96.7%, LVT 2.7%, SLVT 0.6% of 182,702 cells after the Vt recovery (79.9 / 18.3 / 1.8% before it) | signoff-6, `scripts/vt_mix.tcl` and the `vt` stage | met |
+| TT leakage recorded | 956.3 uW after the Vt recovery, 54.0 uW of it in standard cells; 1,016.8 uW (114.5 uW) on the first timing-clean routed database; the macros' 902.3 uW rest on typical-only models and are an estimate | signoff-6, `scripts/leakage.tcl` | recorded |
+| coverage 90% of lines and branches | 98.97% lines, 98.13% branches | signoff-6, `signoff` coverage | met |
+| mutants: 85% of 30 and 70% of 20 caught | 29 of 30, 16 of 20 (survivors in `runs/rows-1.rst` and `runs/function-2.rst`) | signoff-6, `signoff` mutants | met |
+| equivalence, structure, crossings, LVS, DRC | all items pass | signoff-6, `signoff` | met |
+| RTL match of the final netlist | 24,838 of 24,838 registers and 68 of 68 outputs proved equal to the RTL | signoff-6, `signoff` rtl | met |
+| power | 86.9 mW on the bench workload at TT | signoff-6, `signoff` power | recorded |
+| hand-off views | GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC for `func` and `shift`, Vt mix report; each Liberty model within 3 ps of the block's own timing on 46 figures per corner | signoff-6, `make views`, `make views-check` | built |
 
 ## Workloads
 
@@ -132,12 +129,13 @@ listed miss of R17 and R18.
 
 ## Status
 
-The block is signed off on signoff-5's database: signoff-5b gave `SIGNOFF
-PASS cfr` in `func` and `shift` at SS, TT and FF with `signoff/pending`
-empty, and every own check passes on the same databases. Release 1.0 is not
-tagged yet, because `make signoff` from a clean checkout (an empty build
-folder) has not been run on this commit; signoff-5 took its stages through
-the clock trees from rows-1's build folder, made with four threads.
+Release 1.0 is tagged `v1.0`. The block is signed off: signoff-6, `make
+signoff` with `--release` from a clean checkout and an empty build folder,
+gave `SIGNOFF PASS cfr` in `func` and `shift` at SS, TT and FF with
+`signoff/pending` empty, and every own check passed on the same databases.
+`signoff/pending` now holds one row of the project's own, for the listed
+miss of `make overlap-check` (R17, R18), added after that run; it names no
+check of `signoff`.
 
 Closed:
 
@@ -161,19 +159,18 @@ Closed:
   model with the block's own timing
 - setup, hold, slew, capacitance, port buffers and every clock item at SS,
   TT and FF in `func` and `shift`, and the RTL match of the final netlist
-  (signoff-5a and signoff-5b)
-- own checks, all passing on signoff-5's databases: scan shift through all
+  (signoff-6, as in signoff-5a and signoff-5b)
+- own checks, all passing on signoff-6's databases: scan shift through all
   eight chains, the four-state simulation, the Vt mix, utilization and
   outline, clock insertion and skew (SS 461.6 / 482.5 / 524.9 ps, skew
   63.3 ps over 23,716 flops), TT leakage, the scan-enable wiring, the changes
   made by scan stitching and the views check
 - Vt recovery and the leakage record: 30,771 cells back to RVT, standard-cell
   leakage at TT from 114.5 to 54.0 uW (`runs/signoff-5.rst`, `runs/vt-1.rst`)
+- `make signoff` from a clean checkout (signoff-6, `runs/signoff-6.rst`)
 
 Open:
 
-- `make signoff` from a clean checkout, which release 1.0 needs, and the
-  `v1.0` tag
 - a re-solve ignores booked pulses outside its cluster, so such peaks are
   over-cancelled (R17, R18 in `doc/design_review.rst`; `make overlap-check`
   fails by design until the fix in the specification is built)
@@ -206,7 +203,7 @@ Open:
   `flow/floorplan.tcl` unchanged, so positions must be taken from each run's
   DEF or LEF (`doc/integration.rst`)
 
-Figures in this file come from signoff-5 (`runs/signoff-5.rst`,
-`runs/signoff.csv`), from the CI runs ci-10 to ci-12 (`runs/ci-10.rst`), and
-from the records named in the table. Earlier figures (signoff-1 to
-signoff-4) stand in their records.
+Figures in this file come from signoff-6 (`runs/signoff-6.rst`), equal to
+signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI runs ci-10
+to ci-14 (`runs/ci-10.rst`), and from the records named in the table. Earlier
+figures (signoff-1 to signoff-4) stand in their records.
