@@ -308,3 +308,26 @@ them, so the whole run is not shorter than ci-12. On an idle machine the flow
 lane's stages sum to about 1,100 s (synthesis 505, floorplan 17, power grid
 19, scan flops 10, global placement 340, stitching 8, ``early`` 196); that is
 an estimate from the stage times, not a measured run.
+
+ci-15
+=====
+
+``.ci/run`` on a fresh clone of ``62c4f7a`` (release 1.0) with an empty HOME
+and the default split, alone on the 15-core machine: 6 passed, 0 failed. The
+start marker was written at 09:17:32 and the last status at 09:37:45, 20 min
+13 s, so the aim of under 20 minutes is still missed, by about 13 s.
+
+.. code-block:: none
+
+   model-check      passed     29 s  threads 1
+   function         passed    554 s  threads 6
+   xcheck           passed    602 s  threads 1
+   check_grid       passed     61 s  threads 1
+   check_floorplan  passed   1019 s  threads 8
+   early            passed    226 s  threads 8
+
+The power grid stage took 22 s (125 to 162 s with its checks in it), but
+synthesis took about 555 s beside the other lanes, against 505 s alone, and
+global placement 383 s, so the flow lane (1,213 s) saved less than the power
+grid checks' time. The flow lane is now synthesis, global placement and
+``early``, each a fixed piece of single-threaded or tool-bound work.

@@ -116,10 +116,8 @@ written, beside placement), then `signoff run signoff/cfr.toml --early` on
 the stitched database (`early`); the model's own checks (`model-check`), then
 `signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants` on
 the RTL (`function`); and the four-state simulation (`xcheck`). Eight threads
-go to the flow and six to `function`. On `9d7112a` it took 20 min 25 s
-beside the clock tree and global routing stages of the release run (ci-14,
-`runs/ci-10.rst`); alone on the 15-core machine it took 20 min 18 s on
-`be4fd61` (ci-12), before the power grid check left the power grid stage.
+go to the flow and six to `function`. Alone on the 15-core machine it took
+20 min 13 s on `62c4f7a`, release 1.0 (ci-15, `runs/ci-10.rst`).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
@@ -177,9 +175,8 @@ Open:
 - cell count: 144,009 at synthesis against about 50,000 in the requirements;
   the specification's Size section gives the count per unit with the reason
   for each difference (`runs/size-1.rst`)
-- CI took 20 min 18 s alone on the 15-core machine (ci-12, `runs/ci-10.rst`)
-  and 20 min 25 s beside the release run with the power grid check out of the
-  power grid stage (ci-14), against the aim of under 20; the flow lane
+- CI took 20 min 13 s alone on the 15-core machine on release 1.0 (ci-15,
+  `runs/ci-10.rst`), against the aim of under 20; the flow lane
   (single-threaded synthesis, about 505 s, and global placement, about 340 s,
   to the stitched database, then `early`) sets the time
 - clock insertion of about 483 ps mean at SS, half the period, which the port
@@ -205,5 +202,5 @@ Open:
 
 Figures in this file come from signoff-6 (`runs/signoff-6.rst`), equal to
 signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI runs ci-10
-to ci-14 (`runs/ci-10.rst`), and from the records named in the table. Earlier
+to ci-15 (`runs/ci-10.rst`), and from the records named in the table. Earlier
 figures (signoff-1 to signoff-4) stand in their records.
