@@ -331,3 +331,40 @@ synthesis took about 555 s beside the other lanes, against 505 s alone, and
 global placement 383 s, so the flow lane (1,213 s) saved less than the power
 grid checks' time. The flow lane is now synthesis, global placement and
 ``early``, each a fixed piece of single-threaded or tool-bound work.
+
+ci-16, on a replaced machine
+============================
+
+The machine was replaced after ci-15: the new one has 15 cores of an AMD
+EPYC model, 48 GB, and the same tool versions (Yosys 0.69, OpenROAD 26Q2,
+signoff 1.6d, Icarus 13, Verilator 5.046). ``.ci/run`` ran on a fresh clone
+of ``a3e5163`` (release 1.0's flow, test command and bench; later commits
+change records and documents only), with an empty HOME, the default split and
+no other job: 6 passed, 0 failed. The start marker was written at 14:17:29
+and the last status at 14:25:57, 8 min 28 s.
+
+.. code-block:: none
+
+   model-check      passed     10 s  threads 1
+   function         passed    413 s  threads 6
+   xcheck           passed    212 s  threads 1
+   check_grid       passed     31 s  threads 1
+   check_floorplan  passed    422 s  threads 8
+   early            passed     96 s  threads 8
+   ci: 8 minutes
+   6 passed, 0 failed
+
+The flow lane still sets the time: synthesis 225 s (Yosys 215 s, against
+505 s alone on the former machine), floorplan 11 s, power grid 8 s, scan
+flops 4 s, global placement 158 s (340 s), stitching 4 s, then ``early``
+96 s (196 s). The figures are the former runs': ``function`` gives 98.97% of
+lines, 98.13% of branches, mutants 96.7% and 80.0% in control logic, and
+983.04 Msps at 1,040 cycles; ``early`` times 96,015 endpoints with 16
+exceptions over 1,084 endpoints; the floorplan check passes every item with
+chains of 3,387 and 3,388 flops and the ``pclk`` chain of 89. The netlist
+and databases of the former machine are gone with it, so they were not
+compared byte for byte.
+
+The aim of under 20 minutes is met on this machine, by the machine and not by
+a change of the project: the same steps took 20 min 13 s on the former one
+(ci-15).

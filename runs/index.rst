@@ -494,6 +494,7 @@ Other records, of checks and measurements rather than flow runs:
 * ``vt-1.rst``: the Vt recovery stage on signoff-4's ECO database.
 * ``views-1.rst``: the hand-off views and their Liberty models against the
   block's own timing (``make views-check``).
-* ``ci-10.rst``: CI in three lanes.
+* ``ci-10.rst``: CI in three lanes (ci-10 to ci-16; ci-16, 8 min 28 s,
+  on the replaced machine).
 * ``rtl-match-1.rst``: the RTL match on each stage's database, and its retry
   with signoff 1.6d.

@@ -116,8 +116,10 @@ written, beside placement), then `signoff run signoff/cfr.toml --early` on
 the stitched database (`early`); the model's own checks (`model-check`), then
 `signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants` on
 the RTL (`function`); and the four-state simulation (`xcheck`). Eight threads
-go to the flow and six to `function`. Alone on the 15-core machine it took
-20 min 13 s on `62c4f7a`, release 1.0 (ci-15, `runs/ci-10.rst`).
+go to the flow and six to `function`. Alone on the present 15-core machine
+it took 8 min 28 s on `a3e5163` (ci-16, `runs/ci-10.rst`); on the machine
+it replaced, the same steps took 20 min 13 s on `62c4f7a`, release 1.0
+(ci-15).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
@@ -166,6 +168,10 @@ Closed:
 - Vt recovery and the leakage record: 30,771 cells back to RVT, standard-cell
   leakage at TT from 114.5 to 54.0 uW (`runs/signoff-5.rst`, `runs/vt-1.rst`)
 - `make signoff` from a clean checkout (signoff-6, `runs/signoff-6.rst`)
+- CI under 20 minutes: 8 min 28 s on the present machine (ci-16); this was
+  reached by the replacement of the machine, not by a change of the project,
+  and on the former machine the same steps took 20 min 13 s (ci-15), with the
+  flow lane (synthesis, global placement, then `early`) setting the time
 
 Open:
 
@@ -175,10 +181,6 @@ Open:
 - cell count: 144,009 at synthesis against about 50,000 in the requirements;
   the specification's Size section gives the count per unit with the reason
   for each difference (`runs/size-1.rst`)
-- CI took 20 min 13 s alone on the 15-core machine on release 1.0 (ci-15,
-  `runs/ci-10.rst`), against the aim of under 20; the flow lane
-  (single-threaded synthesis, about 505 s, and global placement, about 340 s,
-  to the stitched database, then `early`) sets the time
 - clock insertion of about 483 ps mean at SS, half the period, which the port
   budgets take up (`doc/integration.rst`)
 - the slot ring is placed beside the register block, 200 um from its unit
