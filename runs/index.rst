@@ -498,3 +498,5 @@ Other records, of checks and measurements rather than flow runs:
   on the replaced machine).
 * ``rtl-match-1.rst``: the RTL match on each stage's database, and its retry
   with signoff 1.6d.
+* ``mutants-1.rst``: the solver's surviving control mutants applied by hand,
+  and why the sign-off bench can't observe them inside the design.
