@@ -483,6 +483,18 @@ stage does not give.
      - 0
      - 25,734
      - ``signoff-6.rst``
+   * - signoff-7
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder
+       on ``a3e5163`` on the replaced machine: SIGNOFF PASS, 29 checks,
+       figures equal to signoff-6's
+     - 182,746 placed
+     - +10.0 extracted
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 25,734
+     - ``signoff-7.rst``
 
 Other records, of checks and measurements rather than flow runs:
 

@@ -124,7 +124,7 @@ it replaced, the same steps took 20 min 13 s on `62c4f7a`, release 1.0
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
 beside it on three, the own checks (`make own-checks views-check`); from an
-empty build folder it takes about six hours. `make overlap-check` shows the
+empty build folder it took 2 h 38 min on the present machine (signoff-7) and 5 h 24 min on the former one (signoff-6). `make overlap-check` shows the
 listed miss of R17 and R18.
 
 ## Status
@@ -167,7 +167,10 @@ Closed:
   made by scan stitching and the views check
 - Vt recovery and the leakage record: 30,771 cells back to RVT, standard-cell
   leakage at TT from 114.5 to 54.0 uW (`runs/signoff-5.rst`, `runs/vt-1.rst`)
-- `make signoff` from a clean checkout (signoff-6, `runs/signoff-6.rst`)
+- `make signoff` from a clean checkout (signoff-6, `runs/signoff-6.rst`),
+  repeated on the replaced machine from a clean checkout of `a3e5163`
+  (release 1.0's flow) with the same figures and SIGNOFF PASS in 2 h 38 min
+  (signoff-7, `runs/signoff-7.rst`)
 - CI under 20 minutes: 8 min 28 s on the present machine (ci-16); this was
   reached by the replacement of the machine, not by a change of the project,
   and on the former machine the same steps took 20 min 13 s (ci-15), with the
@@ -186,7 +189,10 @@ Open:
 - the slot ring is placed beside the register block, 200 um from its unit
   (`runs/ring-1.rst`, not on the main line)
 - mutant survivors: five, each listed with its reason (`runs/rows-1.rst`,
-  `runs/function-2.rst`); the new control survivor in `rotation_write_next`
+  `runs/function-2.rst`, `runs/mutants-1.rst`); a bench monitor inside the
+  design, which would catch the control survivors, fails signoff's design
+  check, and applied by hand only the `rotation_write_next` one fails a run,
+  on the solver's own assertion; the new control survivor in `rotation_write_next`
   is undecided
 - hold at FF has 3.2 ps of slack after the uncertainty, on a scan input of
   the delay line; the Vt recovery leaves every endpoint that began under its
