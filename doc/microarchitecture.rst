@@ -283,6 +283,107 @@ these latencies when it is given ``RTL_TIMING``.
 ``cfr_regs`` adds the generators' events of one antenna in one cycle, so a
 counter can step by more than one.
 
+Outside pulses
+==============
+
+The signals below carry the cluster rule and the outside pulses (specification,
+Clusters and Weight solver). ``K`` is ``NUM_OUT``, 3 at ``N = 4``.
+
+.. list-table:: Horizon from ``cfr_slot_ring`` through ``cfr_delay``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``hz_valid``, ``hz_ant``
+     - 1 each
+     - the slot at the ring's second read point, ``L_HORIZON`` cycles before it reaches L0
+   * - ``hz_inside``
+     - 1
+     - the read point lies inside the ring for the ``D`` in force; when low no sample is timely
+
+``cfr_sched`` counts the samples of each antenna at the read point into
+``hz_idx[a]``, cleared by ``restart``, and takes a peak as timely when its
+start sample ``n_P - 63`` has not passed the read point. ``L_HORIZON`` is set
+so that this equals the rule's test against ``H`` in the cycle in which the
+scheduler takes its rows.
+
+.. list-table:: Queue view from each generator to ``cfr_sched``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``gen_entry_valid``
+     - N x 2 x 5
+     - the entry of the generator, antenna and queue position exists
+   * - ``gen_entry_idx``
+     - N x 2 x 5 x 10
+     - its index
+
+``gen_last_open`` keeps its meaning. The view is registered where it enters
+``cfr_sched`` like ``gen_room``.
+
+.. list-table:: Refusal and replacement
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, meaning
+   * - ``lv_valid``, ``lv_ant``, ``lv_idx``
+     - 1, 1, 10
+     - ``cfr_delay``: the sample at L0, for the last index that has reached the generators
+   * - ``acc_idx``
+     - 10
+     - ``cfr_input``: with ``acc_valid``, for the wrap flag of each antenna
+   * - ``ev_refuse``
+     - 2
+     - ``cfr_sched`` to ``cfr_regs``: a candidate refused at booking, added to ``LATE``
+   * - ``slot_held``
+     - 2
+     - ``cfr_solver`` to ``cfr_sched``: the antenna's slot holds a cluster that has not started
+   * - ``cl_hold``
+     - 2
+     - ``cfr_sched`` to ``cfr_solver``: the antenna's waiting cluster will be replaced; the solver does not start it
+
+The scheduler decides in the cycle in which it takes the rows whether its new
+cluster replaces the waiting one, from ``slot_held``, and raises ``cl_hold``
+from that cycle until ``cl_valid``, so the waiting cluster cannot start in
+between.
+
+.. list-table:: Outside pulses from ``cfr_sched`` to ``cfr_solver``, with the cluster
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cl_out_valid``
+     - K
+     - outside pulse ``k`` exists
+   * - ``cl_out_gen``
+     - K x ``clog2(N)``
+     - its generator
+   * - ``cl_out_idx``
+     - K x 10
+     - its index
+
+.. list-table:: Weight read from ``cfr_solver`` to the generators
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``rd_valid``
+     - N
+     - one-hot: read this generator (at most one read per cycle)
+   * - ``rd_ant``, ``rd_idx``
+     - 1, 10
+     - the entry to read
+   * - ``rd_re``, ``rd_im``
+     - N x 18 each
+     - from each generator, two cycles after ``rd_valid``: the entry's weight, 0 when it does not exist or has no valid weight
+
+
 Solver
 ======
 

@@ -277,37 +277,92 @@ Booking sets ``LAST = n``, ``TGT = c``, loads ``RECENT`` and appends a queue
 entry with the index and no valid weight. A candidate with ``E <= 0`` or with
 no qualifying generator increments ``DROP``.
 
+A candidate with ``E > 0`` whose start sample ``n - 63`` has already reached
+the generators, or was never accepted, is refused before the generators are
+tried. It is not booked, leaves ``LAST``, ``TGT`` and ``RECENT`` unchanged and
+increments ``LATE``. The start sample was never accepted when ``n < 63`` and
+the antenna's index has not wrapped since the last restart. Its pulse could
+not start, so no cluster counts on its weight.
+
 Clusters
 --------
 
-The cluster of a window holds its newly booked peaks and, for each generator
-not booked in this window, its last booked peak on the same antenna when
+A cluster is the set of booked peaks whose weights one solve sets, its rows,
+together with the other booked pulses that reach them, its outside pulses.
+Row ``g`` belongs to generator ``g``, so a cluster holds at most one row per
+generator. A window that booked no peak forms no cluster.
 
-* ``RECENT[g][a] != 0``,
-* ``1 <= delta(n_new, LAST[g][a]) <= 63`` for at least one new peak ``n_new``,
-  and
-* that peak's queue entry has not started its pulse.
+A booked peak ``P = LAST[g][a]`` is *open* while ``RECENT[g][a] != 0``, its
+queue entry exists and its pulse has not started. It is *timely* when its
+start sample ``n_P - 63`` reaches the generators (stage L0) more than
+``H = L_SOLVE + 64`` cycles after the cluster's ``cl_valid``. The last weight
+of a cluster reaches its generator at most ``63 + L_SOLVE + 1`` cycles after
+``cl_valid`` (the wait for a frame, the solve and the generator's update), so
+a timely peak always gets the weight of the solve in time.
 
-No generator books two pulses within 127 samples of each other and every
-cluster lies within 95 samples, so a cluster holds at most one peak per
-generator. Row ``g`` of the cluster belongs to generator ``g``. A window that
-booked no peak forms no cluster. The earlier peaks are solved again together
-with the new ones, and their queued weights are replaced.
+The rows are taken in three steps, each only for generators that have no row
+yet:
 
-A re-solve takes no account of booked pulses outside its cluster. Such a pulse
-reaches a row but no new peak (an earlier peak more than 63 samples before
-every new peak), or has already started. Its contribution adds to the row's
-cancellation on top of the solved weights, so the row is over-cancelled by
-that amount. An earlier peak whose pulse starts before the joint solve ends
-keeps its older weight, while the weights of the new peaks assume its new one.
-The exact rule subtracts from each row's target the contribution
-``W_P p(dist)`` of every outside pulse ``P`` at its final weight. That weight
-comes from the previous cluster of the antenna, which can finish up to
-``L_SOLVE`` cycles after this cluster starts, while the antenna closes a window
-every 64 cycles. The subtraction therefore has to follow the solve, as
-``w = G^-1 c - sum over P of W_P G^-1 u_P`` with one real right-hand side
-``u_P`` per outside pulse, up to ``2 NUM_GEN`` of them. This is not built, and
-the error is listed as open in the design review (R17, R18).
+1. the peaks booked in the window, the new peaks, which are rows whether they
+   are timely or not;
+2. when the cluster replaces a waiting one (Weight solver), every row of the
+   replaced cluster that is still ``LAST`` of its generator, open and timely;
+3. repeatedly, until no more join, ``LAST[g][a]`` of every generator without a
+   row, when it is open, timely and within 63 samples of a row
+   (``|delta(n_P, n_i)| <= 63`` for some row ``i``).
+
+Only the last booking of a generator can join. An older booking lies at least
+127 samples before the last one, and the last one lies before the new peaks, so
+any chain of rows with steps of at most 63 samples that comes within 63 samples
+of the older booking passes within 63 samples of the last one first. The last
+one then joins, or it cannot because it has started or is not timely, and then
+neither can the older one, which starts earlier. Each round of step 3 adds at
+least one row, so at most ``N - 1`` rounds are needed, and with one candidate
+per generator the rows do not depend on the order in which generators are
+tried.
+
+Every other queue entry of the antenna whose index lies within 63 samples of a
+row is an outside pulse: a pulse that has started, a peak that is not timely,
+or an older booking of a generator that has a row. Its weight is not solved
+again and no weight is sent for it. Its contribution at each row enters the
+solve at the weight that it will play (Weight solver, Outside pulses). At
+``NUM_GEN = 4`` at most ``NUM_OUT = 3`` outside pulses reach one cluster, as
+``model/check_outside.py`` proves over every arrangement of bookings; the
+figures for other values of ``NUM_GEN`` are under Sizes and margins.
+
+An outside pulse never becomes a row of a later cluster. A pulse that has
+started stays started, a later cluster has a later horizon, so a peak that is
+not timely here is not timely later, and an older booking never becomes
+``LAST`` again. This is what makes the weight of an outside pulse final before
+the solve ends.
+
+Remaining error
+---------------
+
+Where the rule admits every booked peak within reach as a row, every row ends
+at the threshold amplitude to within the numerics (Weight solver, Tolerance).
+A peak ``P`` that is an outside pulse of a later cluster ``C`` keeps the
+weight of its own last solve, which counted on the weights that the rows of
+``C`` had then, and on 0 for the new peaks of ``C``. Its amplitude therefore
+moves by
+
+.. code-block:: none
+
+   e_P = sum over rows i of C of (W_i - W'_i) p(dist(n_P, n_i)) / 2^14   (sample units, SH = 0)
+
+with ``W_i`` the weight that row ``i`` plays and ``W'_i`` the weight that
+``P``'s last solve assumed for it (0 for a row that was not booked then). For a
+single new peak ``N`` this is the share ``W_N p(dist) / p(0)`` of ``N``'s own
+correction, or ``p W`` of its excess in the terms of the review. At 245.76
+Msps and ``D = 800`` a peak ``E`` whose pulse starts before the earliest
+weight of a new neighbour ``N`` is fixed, and with ``p(56) = 0.5 p(0)`` and
+both peaks at 1.3 A it ends at about 0.925 A. ``make overlap-check`` checks at every
+fixed peak of its cases that the output misses ``A`` by no more than
+``|e_P|``, computed from the model's trace, plus the tolerance.
+
+Such a peak arises only when ``D`` is below the budget of the peak's position
+in the chain (Timing budget), or when its generator already holds a row of the
+cluster through a later booking.
 
 Weight solver
 =============
@@ -322,12 +377,48 @@ The 64-cycle spacing does not hold after a stream stops. A window closed by
 the timeout can be followed within a few cycles by the close of the next
 window, when the restart begins just before an index with ``n mod 32 = 31``.
 Both windows then lie in one aligned block of 32 indices, and their two
-clusters are formed a few cycles apart. A cluster formed while its antenna's
-slot still holds one that has not started replaces it. Every new peak of the
-replaced cluster lies within 31 samples of the newer cluster's new peaks, so
-the cluster rule takes it in as an earlier peak unless its pulse has
-started. An earlier peak of the replaced cluster that the rule leaves out
-keeps the weight queued by its last solve.
+clusters are formed a few cycles apart. A cluster whose ``cl_valid`` comes
+while its antenna's slot holds one that has not started replaces it. The
+replaced cluster sends no weight, so the newer one takes over its rows
+(Clusters, step 2). A row of the replaced cluster that is not taken over
+because it has started or is no longer timely is an outside pulse of the newer
+cluster when it reaches one of its rows.
+
+Outside pulses
+--------------
+
+An outside pulse ``P`` reaches row ``i`` with ``W_P p(dist(n_i, n_P))``, where
+``W_P`` is the weight that ``P`` plays: the last weight that reached its
+generator before its pulse started, or 0 when its entry was removed as late.
+The rows' targets are therefore ``c_i - sum over P of W_P u_P[i] / 2^15`` with
+``u_P[i] = p(dist(n_i, n_P))``, and by linearity
+
+.. code-block:: none
+
+   w = G^-1 c - sum over P of W_P G^-1 u_P
+
+``W_P`` may come from a cluster of the same antenna that started up to one
+frame earlier and finishes up to ``L_SOLVE - 32`` cycles after this one
+starts, so it is not known when the solve starts. The solver carries each
+``u_P`` as a real column of its working set through the rotations and the
+back-substitution, which gives ``z_P = 2^15 G^-1 u_P``, and takes the weighted
+sum at the end of the solve, before any weight is sent. No outside weight is
+subtracted before the solve. Doing so for the weights that are already final
+at the start would need their own read and multiply at the start, and would
+not shorten the working sets, because all ``NUM_OUT`` outside pulses of a
+cluster can still be waiting for their weights: at 245.76 Msps and
+``D = 800``, the three new peaks of one window are outside pulses of the next
+window's cluster, because their pulses start before its horizon, while their
+own solve is still running.
+
+Every ``W_P`` is final when the solver reads it. A weight for ``P`` can only
+come from a cluster in which ``P`` is a row, which started before this one
+(Clusters), and every such cluster has sent its last weight ``L_SOLVE - 32``
+cycles after this one started. The solver reads ``W_P`` from ``P``'s
+generator ``L_READ`` cycles after the start (Schedule): the weight of the
+entry with index ``n_P`` on the cluster's antenna if the entry exists and its
+weight is valid, else 0. An entry's weight no longer changes once its pulse
+has started, and an entry removed as late reads 0.
 
 Numerics
 --------
@@ -401,19 +492,81 @@ that was zeroed by the floor or saturated in either component increments
 ``SH = 0`` one unit of ``W`` is two sample units, and the correction that the
 pulse applies at sample ``n`` is ``W p(|n - n_i|) / 2^14``.
 
+*Outside columns.* Column ``N + 2 + k`` holds ``u_P`` of the cluster's outside
+pulse ``k`` (``k = 0 .. NUM_OUT - 1``): ``M[i][N+2+k] = p(dist(n_i, n_P)) >>>
+SH`` for an active row, and 0 for an inactive row and in every row of an
+unused column. The rotations apply to it as to the right-hand sides.
+Back-substitution runs on it as on one component of a right-hand side, with
+its own solved values ``z_j`` in the products, except that the sum is kept in
+20 bits, saturated after each product in the order ``j = N-1`` down to
+``i + 1``:
+
+.. code-block:: none
+
+   acc = M[i][N+2+k]
+   for j = N-1 down to i+1:
+       acc = acc - ((R[i][j] * z_j) >>> 15)   saturated to 20 bits
+   y = acc
+
+The pivot floor and the division are those of the weights, so ``z_i`` is 0
+where ``w_i`` is 0 and lies within ``+-65535``.
+
+*Correction.* For each active row ``i`` and each component, with ``W_k`` the
+outside weight read for column ``k`` (0 for an unused column):
+
+.. code-block:: none
+
+   acc = w_i - sum over k of ((W_k * z_k,i) >>> 15)   exact, 21-bit
+   W_i = acc saturated to +-65535
+
+``SOLVE`` increments once for a row whose weight was zeroed by the floor, or
+saturated in either component by the division or by the correction.
+
+*Tolerance.* Where every peak within reach is a row, each peak ends at the
+threshold amplitude ``A`` to within 1% of ``A``. The error comes from the
+truncating shifts of the CORDIC iterations in the QR and the division, the
+15 fractional bits of the weights and the rounding of the output. One unit of
+a weight component moves its peak by ``p(0) / 2^14``, about 2 sample units or
+0.012% of ``A`` at ``T = 1024``. The QR truncates two terms in each of its 16
+iterations per rotation, at most one unit each, while the CORDIC gain of
+``N - 1`` rotations raises every entry by ``K^(N-1)``, so the error relative
+to an entry stays near ``2 x 16 (N - 1) / (K^(N-1) 2^15)``, 0.07% for an
+entry of ``2^15`` at ``N = 4``, and the Gram matrices of the review's cases
+raise it by at most their condition number, below 3. That gives about 0.2% of
+``A`` in the worst case, and ``model/check_growth.py`` measures the largest
+miss over random clusters with and without outside pulses (Sizes and margins).
+
 Schedule
 --------
 
-A cluster reads ``N (N-1) / 2 + 1`` distinct taps from the solver's own
-``fakeram7_64x21`` pulse copy. The rotation steps follow the dependencies of the
-sequential order: rotation ``(k, i)`` needs ``(k, i-1)`` and ``(k-1, i)``, so the
-QR takes ``2N - 3`` dependent steps. Each cluster issues row pairs to the
-rotation unit in cycles that are distinct modulo 32, so that clusters started in
-different frames never meet in a lane. The same rule holds for the division and
-multiplier lanes of the back-substitution. The latency from the start of a
-cluster to its last weight, ``L_SOLVE``, is a fixed number of cycles, at most
-216 for ``NUM_GEN <= 4``, and the solver holds ``ceil(L_SOLVE / 32)`` working sets,
-one for each cluster in flight.
+A cluster reads ``N (N-1) / 2 + 1 + N NUM_OUT`` taps from the solver's own
+``fakeram7_64x21`` pulse copy, 19 at ``N = 4``, one per cycle in the first
+cycles of its frame. The taps of rows 0 and 1 come first, the matrix taps and
+then the outside taps, because the first rotation takes these two rows.
+
+The rotation steps follow the dependencies of the sequential order: rotation
+``(k, i)`` needs ``(k, i-1)`` and ``(k-1, i)``, so the QR takes ``2N - 3``
+dependent steps. Each rotation is issued twice to the rotation unit: once for
+the matrix and the right-hand sides, and a fixed ``L_SECOND`` cycles later for
+the outside columns of rows ``k`` and ``i``, which take the first ``NUM_OUT``
+rotation lanes. Each stage's direction bit reaches the second issue through
+``L_SECOND`` more registers, so the vectoring lane runs once. The
+back-substitution issues each step for the two components of ``c`` and, in
+two more cycles, for the outside columns, two at a time in the two lanes.
+Each cluster issues to a lane only in cycles that are distinct modulo 32, so
+that clusters started in different frames never meet: at ``N = 4`` a cluster
+takes 12 of 32 cycles of the rotation unit, 21 of 32 of the
+back-substitution lanes and 19 of 32 of the pulse copy.
+
+The solver reads the outside weights from the generators ``L_READ`` cycles
+after the start, once every cluster started before has sent its last weight,
+forms the corrections of all rows as their back-substitution ends and sends
+the ``N`` weights in the last ``N`` cycles of the solve. ``L_SOLVE``, the
+latency from the start of a cluster to its last weight on the weight port, is
+a constant of the RTL's issue tables, and the solver holds
+``ceil(L_SOLVE / 32)`` working sets, one for each cluster in flight. At
+``N = 4`` the tables aim at 192 cycles, six working sets, and the timing
+budget allows up to 217.
 
 Pulse generators
 ================
@@ -436,6 +589,16 @@ the entry is removed.
 A weight from the solver updates the entry of its generator, antenna and index
 and sets weight-valid. A weight whose entry has started, or no longer exists, is
 discarded and increments ``DISCARD``.
+
+Each generator answers the solver's weight read (Weight solver, Outside
+pulses): given an antenna and an index, it returns the weight of that
+context's entry with that index if the entry exists and its weight is valid,
+and 0 otherwise. It also shows the scheduler, for every entry of both
+contexts, whether the entry exists, its index and whether its pulse has
+started.
+
+``LATE`` counts both the entries removed at their start without a valid
+weight and the candidates refused at booking (Booking).
 
 Combine
 =======
@@ -466,37 +629,77 @@ Timing budget
 
 Let ``t(n)`` be the port cycle of sample ``n``. The last sample of a window is
 tested when the next sample arrives. A cluster is formed exactly ``L_FORM = 56``
-cycles after the close (excess, target and booking), waits up to 63 cycles for a
-frame, and its last weight reaches its generator at most ``L_SOLVE + 4 = 220``
-cycles after the start.
+cycles after the close (excess, target, booking and rows), waits up to 63
+cycles for a frame, and its last weight reaches its generator at most
+``L_SOLVE + 4`` cycles after the start, 196 for the target ``L_SOLVE = 192``.
 A pulse starts when its start sample reaches the generators, ``L_LEAD = 8``
 cycles before it leaves the port.
+
+A booked peak ``k`` steps of at most 63 samples before the window start ``w``
+starts its pulse with sample ``w - 63 (k + 1)``, so the window's look-ahead to
+it spans ``95 + 63 k`` samples.
 
 .. list-table:: Look-ahead at each rate (cycles, with 8 cycles of jitter)
    :header-rows: 1
 
    * - case
+     - samples
      - 491.52 Msps
      - 245.76 Msps
-   * - new peak at window start ``w``: ``t(w+32) - t(w-63)``, 95 samples
+   * - new peak (``k = 0``): ``t(w+32) - t(w-63)``
+     - 95
      - 214
      - 419
-   * - earlier peak at ``w - 63``: ``t(w+32) - t(w-126)``, 158 samples
+   * - earlier peak within 63 of a new one (``k = 1``)
+     - 158
      - 350
      - 692
+   * - peak joined through one earlier row (``k = 2``)
+     - 221
+     - 486
+     - 964
+   * - peak joined through two earlier rows (``k = 3``)
+     - 284
+     - 622
+     - 1,236
    * - close to last weight: ``L_FORM + 63 + L_SOLVE + 4``
-     - 339
-     - 339
+     -
+     - 315
+     - 315
    * - pulse lead ``L_LEAD``
+     -
      - 8
      - 8
 
-Every booked peak is cancelled when ``D >= 214 + 339 + 8 = 561`` at 491.52 Msps
-and ``D >= 419 + 339 + 8 = 766`` at 245.76 Msps. Earlier peaks re-solved with
-a new window keep their new weights when ``D >= 350 + 347 = 697`` at 491.52
-Msps and ``D >= 692 + 347 = 1,039`` at 245.76 Msps, so at ``D = 1,040`` both
-rates are fully cancelled. Below those values the late weights are counted,
-never applied out of place.
+A peak at step ``k`` is timely at every ``D`` at or above its look-ahead plus
+323 cycles:
+
+.. list-table:: Smallest ``D`` at which a peak is timely
+   :header-rows: 1
+
+   * - step
+     - 491.52 Msps
+     - 245.76 Msps
+   * - ``k = 0`` (new peak)
+     - 537
+     - 742
+   * - ``k = 1``
+     - 673
+     - 1,015
+   * - ``k = 2``
+     - 809
+     - 1,287
+   * - ``k = 3``
+     - 945
+     - 1,559
+
+At ``D = 1,040`` every peak of a cluster is timely at 491.52 Msps, and at
+245.76 Msps every new peak and every earlier peak within 63 samples of a new
+one, with 25 cycles to spare. The review's cases (R17, R18 and R19) lie
+within these steps, so their peaks end at the threshold amplitude. A peak that
+is not timely is an outside pulse with its weight fixed (Clusters, Remaining
+error), and a new peak that is not timely is still solved but its weight
+arrives late and is counted, never applied out of place.
 
 Sizes and margins
 =================
@@ -514,20 +717,32 @@ register: tap address, tap, two multiplier stages and four combine stages.
 ``D_MIN = 16`` keeps five cycles in hand for registers that timing closure may
 add on the holding-word read or on the generator sums.
 
-The timing budget gives the smallest ``D`` at which no weight arrives late. The
-reset value of DELAY, 1,040, meets it for re-solved earlier peaks at both
-rates, with one cycle to spare at 245.76 Msps (1,039 needed). A register added
-between the input port and the peak detector, or a fifth register on the weight
-broadcast, must therefore be paid for within ``L_FORM`` or ``L_SOLVE``.
+The timing budget gives the smallest ``D`` at which each kind of peak is
+timely. The reset value of DELAY, 1,040, meets it for earlier peaks within 63
+samples of a new one at both rates, with 25 cycles to spare at 245.76 Msps
+(1,015 needed at ``L_SOLVE = 192``). A register added between the input port
+and the peak detector, or a fifth register on the weight broadcast, must
+therefore be paid for within ``L_FORM`` or ``L_SOLVE``, and ``L_FORM +
+L_SOLVE`` may not exceed 273.
 
 Look-ahead
 ----------
 
-A window that starts at sample ``w`` can re-solve a booked peak as early as
-``w - 63``, whose pulse starts with sample ``w - 126``. The window closes when
-sample ``w + 32`` arrives, so the look-ahead spans 158 samples. That is at most
-342 cycles at 491.52 Msps and 684 cycles at 245.76 Msps, or 350 and 692 with the
-8 cycles of jitter used in the timing budget.
+A window that starts at sample ``w`` re-solves a booked peak within 63
+samples of a new peak as early as ``w - 63``, whose pulse starts with sample
+``w - 126``, and a peak joined through ``k - 1`` earlier rows as early as
+``w - 63 k``. The window closes when sample ``w + 32`` arrives, so the
+look-ahead spans ``95 + 63 k`` samples, 158 for ``k = 1``. That is at most 342
+cycles at 491.52 Msps and 684 cycles at 245.76 Msps for ``k = 1``, or 350 and
+692 with the 8 cycles of jitter used in the timing budget. Whether a deeper
+peak joins is decided at each cluster by its horizon (Clusters), not by ``k``.
+
+The horizon needs the index of the sample that reaches the generators ``H``
+cycles later. The slot ring has a second read point ``H`` slots ahead of its
+output for this, and the scheduler counts the samples of each antenna that pass
+it. When ``D`` is too short for the point to lie inside the ring, every sample
+in flight reaches the generators within ``H`` cycles, so no earlier peak is
+timely and only new peaks are rows.
 
 Slot ring
 ---------
@@ -575,40 +790,66 @@ Working sets and solver latency
 
    * - step
      - cycles
-   * - Gram setup: seven tap reads from the solver's pulse copy, distances
-     - about 10
+   * - tap reads: the ten taps of rows 0 and 1 first, then the rest of the 19
+     - about 10 to the first rotation
    * - QR: ``2N - 3 = 5`` dependent rotations of about 18 cycles (input stage, 16 iterations, write-back)
      - about 90
-   * - back-substitution: four rows of about 21 cycles (product, accumulate and saturate, pivot checks, 16 iterations, conversion)
+   * - outside columns: second issue of each rotation ``L_SECOND`` cycles later, set by the last outside taps of rows 0 and 1
+     - about 7
+   * - back-substitution: four rows of about 21 cycles (product, accumulate and saturate, pivot checks, 16 iterations, conversion), the outside columns behind the weights
      - about 84
+   * - correction: product of the read weights, sum, saturation, weights sent
+     - about 5
    * - total
-     - about 184
+     - about 196
+   * - target of the issue tables
+     - 192
    * - bound ``L_SOLVE``
-     - 216
+     - 217
 
-The margin up to 216 covers the shifts that the modulo-32 issue rule imposes on
-the issue tables and any register added during timing closure. The solver
-starts at most one cluster per frame and keeps each one for ``L_SOLVE`` cycles,
-so it needs ``ceil(L_SOLVE / 32)`` working sets, seven for ``L_SOLVE <= 216``.
-The issue tables of the RTL give ``L_SOLVE = 179`` cycles at ``NUM_GEN = 4``,
-so six working sets are built. The same tables give 120 cycles (four sets)
-at ``NUM_GEN = 3``, 238 (eight) at 5 and 297 (ten) at 6.
+The outside weights are read ``L_READ`` cycles after the start, at least
+``L_SOLVE - 30`` so that the cluster started one frame earlier has sent its
+last weight and the generator has taken it, and the read is over before the
+last outside values of row 0 are ready, so it adds nothing to the path. At
+``L_SOLVE <= 192`` six working sets suffice, as in release 1.0, and every
+cycle above 192 costs a seventh set of about 836 bits. The solver starts at
+most one cluster per frame and keeps each one for ``L_SOLVE`` cycles.
 
-New peaks at both rates and re-solved peaks at 491.52 Msps stay within ``D = 1,040`` at
-every ``NUM_GEN``. Re-solved earlier peaks at 245.76 Msps need ``D`` of
-``692 + 56 + 63 + L_SOLVE + 4 + 8``, 1,061 at ``NUM_GEN = 5`` and 1,120
-at 6, so some of their replaced weights arrive late and are counted.
+A working set holds, for each of the ``N`` rows, the ``N`` matrix words and
+the ``NUM_OUT`` outside columns of 20 bits, the two 24-bit right-hand sides,
+and the row's index and active bit, and for each outside column the pulse's
+generator, index and a used bit, ``N (20 (N + NUM_OUT) + 59) + 1 + 13 NUM_OUT``
+bits in all, 836 at ``N = 4``. The weights and the outside values ``z``
+replace the right-hand sides and the outside columns as they are solved, so
+the correction needs no storage of its own.
+
+Outside pulses
+--------------
+
+.. list-table:: Outside pulses that can reach one cluster (``model/check_outside.py``)
+   :header-rows: 1
+
+   * - ``NUM_GEN``
+     - ``NUM_OUT``
+   * - 3
+     - OUT3
+   * - 4
+     - 3
+   * - 5
+     - OUT5
+   * - 6
+     - OUT6
 
 Rotation unit occupancy
 -----------------------
 
-A cluster issues ``N (N - 1) / 2`` row pairs to the rotation unit, six at
-``N = 4``, in table cycles that are distinct modulo 32. All clusters use the
-same table and start on frame boundaries, so in any 32 consecutive cycles the
-unit takes at most ``N (N - 1) / 2`` row pairs, however many clusters are in
-flight. This is 19% of its cycles at ``N = 4`` and 47% at 6. The same count
-bounds the products that each multiplier lane of the back-substitution takes
-per frame, and each division lane takes ``N``.
+A cluster issues ``N (N - 1) / 2`` row pairs to the rotation unit twice, 12
+issues at ``N = 4``, in table cycles that are distinct modulo 32. All
+clusters use the same table and start on frame boundaries, so in any 32
+consecutive cycles the unit takes at most ``N (N - 1)`` issues, however many
+clusters are in flight: 38% of its cycles at ``N = 4``. The back-substitution
+lanes take ``3 (N (N - 1) / 2 + 1)`` issues per frame, 21 at ``N = 4``, and the
+pulse copy 19 reads.
 
 Formats and guard bits
 ----------------------
@@ -634,6 +875,12 @@ Formats and guard bits
    * - ``R`` and right-hand sides after QR, ``N = 4``
      - 20
      - about 292,700 for ``G`` and 207,000 for ``c`` by the bound below
+   * - outside column ``u_P`` after QR, ``N = 4``
+     - 20
+     - about 292,700, as a Gram column
+   * - outside value ``z`` and corrected weight component
+     - 18
+     - 65,535
    * - back-substitution accumulator
      - 24
      - below ``2^22``
@@ -930,6 +1177,96 @@ The solver holds 66,606 cells, 46% of the netlist, and its rotation unit
 alone 18%. Of the 39,522 cells above the plan, the working sets with their
 reads and selects, the scheduler and the generators account for 32,527,
 and the slot ring is 1,536 below its plan.
+
+Estimate with outside pulses
+----------------------------
+
+The outside pulses (Clusters, Weight solver) were sized per unit before their
+RTL was written, from the figures of run size-1 and the rules of thumb above,
+with the working sets at 7.6 cells a bit including their reads and selects.
+
+.. list-table:: Estimated standard cells at synthesis with outside pulses, ``NUM_GEN = 4``
+   :header-rows: 1
+
+   * - unit
+     - size-1
+     - estimate
+     - what is added
+   * - delay line
+     - 1,777
+     - 1,850
+     - the index at L0 and a wrap flag per antenna, for the refusal at booking
+   * - slot ring
+     - 4,624
+     - 6,300
+     - a second read row of 64 bits with its own row pick, a 32-to-1 AND-OR
+       multiplexer of 64 bits, and the horizon's sample counters
+   * - scheduler
+     - 14,587
+     - 18,500
+     - the refusal, three rounds of the joining rule (16 distance and 4
+       horizon tests), the distance tests of the 20 queue entries against the
+       rows over four cycles, the choice of three outside pulses, the carried
+       rows
+   * - solver control
+     - 3,366
+     - 4,300
+     - the outside pulses in the waiting slots (78 bits), the weight read and
+       the correction's control
+   * - working sets with their reads and selects
+     - 25,382
+     - 38,100
+     - six sets of 836 bits instead of 557: twelve outside words of 20 bits
+       and three pulse references of 13 bits in each
+   * - rotation unit
+     - 25,973
+     - 26,600
+     - 112 direction-bit registers for the second issue, and its inputs
+   * - back-substitution
+     - 11,753
+     - 12,500
+     - the issue control of the outside columns and their 20-bit saturation
+   * - correction
+     - 0
+     - 3,600
+     - two 18 x 18 multipliers, the sums and the saturation
+   * - pulse generators (four)
+     - 30,608
+     - 32,600
+     - the weight read, five index comparisons a context and a 36-bit select
+   * - other units
+     - 25,932
+     - 25,932
+     - unchanged
+   * - total
+     - 144,002
+     - 170,282
+     -
+
+The estimate, about 170,300 cells, is 18% above size-1 and under the size bar of 180,000 cells,
+with 23,000 of the 26,300 added cells in the solver. At the placement growth
+of release 1.0 (Placement growth) the standard cells would take about
+30,600 µm² placed, and with the macros about 82% of the fixed core against
+70.4% in release 1.0, so the form was chosen for the least storage:
+
+* The outside pulses are real columns, one per pulse, and only ``NUM_OUT =
+  N - 1`` of them, the proven largest number.
+* The outside weights are read from the generators at the end of the solve,
+  not kept in the solver, and the read overlaps the last back-substitution, so
+  that ``L_SOLVE`` stays within the six working sets of release 1.0. A
+  seventh set would cost about 6,400 cells.
+* The outside columns are kept in 20 bits, with the back-substitution sums
+  saturated at each step, which saves 288 bits against 24-bit columns.
+* No outside weight is subtracted before the solve, because that would add a
+  read and a multiplier at the start and save no column (Weight solver).
+* The values ``z`` and the weights replace the columns from which they are
+  solved, so the correction has no storage of its own.
+
+Two further reductions are held in reserve for placement: the correction's
+products can use the two multiplier lanes of the back-substitution, which
+have 5 free cycles a frame at ``N = 4`` (about 2,300 cells), and the three
+sub-diagonal words of column 0 can be read again from the pulse copy at their
+rotation instead of being kept (360 bits, about 2,700 cells).
 
 Placement growth
 ----------------
