@@ -59,8 +59,11 @@ Data flow
      - ``cfr_sync``, ``cfr_reset_sync``, ``cfr_clock_gate``
      - synchronizers, reset synchronizers, clock gates
 
-``NUM_GEN`` is a parameter of ``cfr_top`` (range 3 to 6). Its value is set from
-the cell count of the first full synthesis, as recorded in ``runs/``.
+``NUM_GEN`` is a parameter of ``cfr_top``. Its value, 4, was set from the cell
+count of the first full synthesis, as recorded in ``runs/``. The solver with
+outside pulses supports 3 and 4 only: at 5 its back-substitution lanes would
+need 33 issues in a 32-cycle frame, so an elaboration check refuses larger
+values (Sizes and margins).
 
 Sample stream
 =============
@@ -277,12 +280,23 @@ Booking sets ``LAST = n``, ``TGT = c``, loads ``RECENT`` and appends a queue
 entry with the index and no valid weight. A candidate with ``E <= 0`` or with
 no qualifying generator increments ``DROP``.
 
-A candidate with ``E > 0`` whose start sample ``n - 63`` has already reached
-the generators, or was never accepted, is refused before the generators are
+A candidate with ``E > 0`` that is not timely (Clusters) or whose start
+sample ``n - 63`` was never accepted is refused before the generators are
 tried. It is not booked, leaves ``LAST``, ``TGT`` and ``RECENT`` unchanged and
-increments ``LATE``. The start sample was never accepted when ``n < 63`` and
-the antenna's index has not wrapped since the last restart. Its pulse could
-not start, so no cluster counts on its weight.
+increments ``LATE``. A candidate whose start sample has already reached the
+generators is one case of a peak that is not timely. The start sample was
+never accepted when ``n < 63`` and the antenna's index has not wrapped since
+the last restart. A refused peak could not get its weight before its pulse
+starts, so no cluster counts on it, and every new peak of a cluster gets its
+weight in time.
+
+The test is made for the four kept candidates of the closing window and for
+``LAST[g][a]`` of every generator in one cycle, ``L_TEST`` cycles after the
+close, against the horizon of the cluster's own ``cl_valid``, which comes
+exactly ``L_FORM`` cycles after the close. The scheduler keeps the results for
+the booking and for the rows. The index of the last sample of each antenna
+that has passed the horizon's read point is 1,023 after a reset or restart,
+so that a sample 0 that has not passed reads as such.
 
 Clusters
 --------
@@ -295,16 +309,20 @@ generator. A window that booked no peak forms no cluster.
 A booked peak ``P = LAST[g][a]`` is *open* while ``RECENT[g][a] != 0``, its
 queue entry exists and its pulse has not started. It is *timely* when its
 start sample ``n_P - 63`` reaches the generators (stage L0) more than
-``H = L_SOLVE + 64`` cycles after the cluster's ``cl_valid``. The last weight
-of a cluster reaches its generator at most ``63 + L_SOLVE + 1`` cycles after
-``cl_valid`` (the wait for a frame, the solve and the generator's update), so
-a timely peak always gets the weight of the solve in time.
+``H = 63 + L_SOLVE + 4`` cycles after the cluster's ``cl_valid``, 259 at
+``L_SOLVE = 192``. The last weight of a cluster is on the solver's port at most
+``63 + L_SOLVE`` cycles after ``cl_valid`` (the wait for a frame and the
+solve), and it updates its generator's entry ``L_TAKE`` cycles later, in
+time if that is earlier than the pulse's start. ``L_TAKE`` is 1 in the RTL,
+and the rule allows 4, as the timing budget does, so that up to three
+registers can be added to the weight broadcast during timing closure without
+a change of the rule.
 
 The rows are taken in three steps, each only for generators that have no row
 yet:
 
-1. the peaks booked in the window, the new peaks, which are rows whether they
-   are timely or not;
+1. the peaks booked in the window, the new peaks, which are timely because
+   the others were refused at booking;
 2. when the cluster replaces a waiting one (Weight solver), every row of the
    replaced cluster that is still ``LAST`` of its generator, open and timely;
 3. repeatedly, until no more join, ``LAST[g][a]`` of every generator without a
@@ -341,17 +359,18 @@ Remaining error
 
 Where the rule admits every booked peak within reach as a row, every row ends
 at the threshold amplitude to within the numerics (Weight solver, Tolerance).
-A peak ``P`` that is an outside pulse of a later cluster ``C`` keeps the
-weight of its own last solve, which counted on the weights that the rows of
-``C`` had then, and on 0 for the new peaks of ``C``. Its amplitude therefore
-moves by
+A peak ``P`` that is an outside pulse of later clusters keeps the weight of
+its own last solve, which counted on the weights that its neighbours had then
+and on 0 for pulses booked later. Its amplitude therefore moves by
 
 .. code-block:: none
 
-   e_P = sum over rows i of C of (W_i - W'_i) p(dist(n_P, n_i)) / 2^14   (sample units, SH = 0)
+   e_P = sum over pulses i within 63 samples of P of (W_i - W'_i) p(dist(n_P, n_i)) / 2^14
 
-with ``W_i`` the weight that row ``i`` plays and ``W'_i`` the weight that
-``P``'s last solve assumed for it (0 for a row that was not booked then). For a
+in sample units at ``SH = 0``, with ``W_i`` the weight that pulse ``i`` plays
+and ``W'_i`` the weight that ``P``'s last solve assumed for it (0 for a pulse
+that was not booked then). The sum runs over every later cluster that has
+``P`` as an outside pulse. For a
 single new peak ``N`` this is the share ``W_N p(dist) / p(0)`` of ``N``'s own
 correction, or ``p W`` of its excess in the terms of the review. At 245.76
 Msps and ``D = 800`` a peak ``E`` whose pulse starts before the earliest
@@ -362,7 +381,8 @@ fixed peak of its cases that the output misses ``A`` by no more than
 
 Such a peak arises only when ``D`` is below the budget of the peak's position
 in the chain (Timing budget), or when its generator already holds a row of the
-cluster through a later booking.
+cluster through a later booking. A peak that was refused at booking plays no
+pulse and keeps its full excess.
 
 Weight solver
 =============
@@ -401,8 +421,8 @@ The rows' targets are therefore ``c_i - sum over P of W_P u_P[i] / 2^15`` with
 frame earlier and finishes up to ``L_SOLVE - 32`` cycles after this one
 starts, so it is not known when the solve starts. The solver carries each
 ``u_P`` as a real column of its working set through the rotations and the
-back-substitution, which gives ``z_P = 2^15 G^-1 u_P``, and takes the weighted
-sum at the end of the solve, before any weight is sent. No outside weight is
+back-substitution, which gives ``z_P = 2^(15 - S_U) G^-1 u_P``, and takes the
+weighted sum at the end of the solve, before any weight is sent. No outside weight is
 subtracted before the solve. Doing so for the weights that are already final
 at the start would need their own read and multiply at the start, and would
 not shorten the working sets, because all ``NUM_OUT`` outside pulses of a
@@ -413,12 +433,17 @@ own solve is still running.
 
 Every ``W_P`` is final when the solver reads it. A weight for ``P`` can only
 come from a cluster in which ``P`` is a row, which started before this one
-(Clusters), and every such cluster has sent its last weight ``L_SOLVE - 32``
-cycles after this one started. The solver reads ``W_P`` from ``P``'s
-generator ``L_READ`` cycles after the start (Schedule): the weight of the
-entry with index ``n_P`` on the cluster's antenna if the entry exists and its
-weight is valid, else 0. An entry's weight no longer changes once its pulse
-has started, and an entry removed as late reads 0.
+(Clusters), and every such cluster has updated its generators by
+``L_SOLVE - 32 + L_TAKE`` cycles after this one started. A read issued in
+cycle ``r`` returns, two cycles later, the weight that the entry holds in
+cycle ``r + 1``, after any update of that cycle, so the first read is issued
+``L_READ >= L_SOLVE - 28`` cycles after the start, which allows the same 4
+cycles for ``L_TAKE`` as the horizon (Schedule). The read goes to every
+generator with the antenna and the index, and the one generator that holds
+the entry answers, because a peak is booked in one generator only. It
+returns the weight of the entry with index ``n_P`` on the cluster's antenna if
+the entry exists and its weight is valid, else 0. An entry's weight no longer
+changes once its pulse has started, and an entry removed as late reads 0.
 
 Numerics
 --------
@@ -494,8 +519,12 @@ pulse applies at sample ``n`` is ``W p(|n - n_i|) / 2^14``.
 
 *Outside columns.* Column ``N + 2 + k`` holds ``u_P`` of the cluster's outside
 pulse ``k`` (``k = 0 .. NUM_OUT - 1``): ``M[i][N+2+k] = p(dist(n_i, n_P)) >>>
-SH`` for an active row, and 0 for an inactive row and in every row of an
-unused column. The rotations apply to it as to the right-hand sides.
+(SH + S_U)`` for an active row, and 0 for an inactive row and in every row of
+an unused column. ``S_U = 3`` gives the outside values ``z`` a range of
+``+-16`` times the ratio of a pulse to a row, against ``+-2`` for a weight:
+rows that are close together make ``G^-1`` large, and two rows 2 samples
+apart already give ``z`` of about 10 while their weights, solved from targets
+of at most 0.7 ``p(0)``, stay in range. The rotations apply to it as to the right-hand sides.
 Back-substitution runs on it as on one component of a right-hand side, with
 its own solved values ``z_j`` in the products, except that the sum is kept in
 20 bits, saturated after each product in the order ``j = N-1`` down to
@@ -509,40 +538,42 @@ its own solved values ``z_j`` in the products, except that the sum is kept in
    y = acc
 
 The pivot floor and the division are those of the weights, so ``z_i`` is 0
-where ``w_i`` is 0 and lies within ``+-65535``.
+where ``w_i`` is 0 and lies within ``+-65535``, that is ``+-16`` in units of
+``2^(15 - S_U)``.
 
 *Correction.* For each active row ``i`` and each component, with ``W_k`` the
 outside weight read for column ``k`` (0 for an unused column):
 
 .. code-block:: none
 
-   acc = w_i - sum over k of ((W_k * z_k,i) >>> 15)   exact, 21-bit
+   acc = w_i - sum over k of ((W_k * z_k,i) >>> (15 - S_U))   exact, 24-bit
    W_i = acc saturated to +-65535
 
 ``SOLVE`` increments once for a row whose weight was zeroed by the floor, or
-saturated in either component by the division or by the correction.
+saturated in either component by the division or by the correction, or one of
+whose outside values ``z`` was saturated by the division or had a partial sum
+saturated while its column is used.
 
 *Tolerance.* Where every peak within reach is a row, each peak ends at the
-threshold amplitude ``A`` to within 1% of ``A``. The error comes from the
-truncating shifts of the CORDIC iterations in the QR and the division, the
-15 fractional bits of the weights and the rounding of the output. One unit of
-a weight component moves its peak by ``p(0) / 2^14``, about 2 sample units or
-0.012% of ``A`` at ``T = 1024``. The QR truncates two terms in each of its 16
-iterations per rotation, at most one unit each, while the CORDIC gain of
-``N - 1`` rotations raises every entry by ``K^(N-1)``, so the error relative
-to an entry stays near ``2 x 16 (N - 1) / (K^(N-1) 2^15)``, 0.07% for an
-entry of ``2^15`` at ``N = 4``, and the Gram matrices of the review's cases
-raise it by at most their condition number, below 3. That gives about 0.2% of
-``A`` in the worst case, and ``model/check_growth.py`` measures the largest
-miss over random clusters with and without outside pulses (Sizes and margins).
+threshold amplitude ``A`` to within 1% of ``A`` or 24 sample units, whichever
+is larger. The error comes from the truncating shifts of the CORDIC iterations
+in the QR and the division, the 15 fractional bits of the weights, the 12 of
+the outside values and the rounding of the output, and it is roughly
+constant in sample units: about 16 at worst over random clusters of two to
+four rows with up to three outside pulses, which is 0.1% of ``A`` at
+``T = 1024`` and 1.6% at ``T = 64``. One unit of a weight component moves its
+peak by ``p(0) / 2^14``, about 2 sample units. ``model/check_growth.py``
+measures the largest miss over random clusters against the tolerance.
 
 Schedule
 --------
 
 A cluster reads ``N (N-1) / 2 + 1 + N NUM_OUT`` taps from the solver's own
 ``fakeram7_64x21`` pulse copy, 19 at ``N = 4``, one per cycle in the first
-cycles of its frame. The taps of rows 0 and 1 come first, the matrix taps and
-then the outside taps, because the first rotation takes these two rows.
+cycles of its frame, and ``N - 1`` more for the words below the diagonal of
+column 0 in the cycles of the rotations ``(0, i)``, 22 in all. The taps of
+rows 0 and 1 come first, the matrix taps and then the outside taps, because
+the first rotation takes these two rows.
 
 The rotation steps follow the dependencies of the sequential order: rotation
 ``(k, i)`` needs ``(k, i-1)`` and ``(k-1, i)``, so the QR takes ``2N - 3``
@@ -556,7 +587,8 @@ two more cycles, for the outside columns, two at a time in the two lanes.
 Each cluster issues to a lane only in cycles that are distinct modulo 32, so
 that clusters started in different frames never meet: at ``N = 4`` a cluster
 takes 12 of 32 cycles of the rotation unit, 21 of 32 of the
-back-substitution lanes and 19 of 32 of the pulse copy.
+back-substitution lanes and 22 of 32 of the pulse copy. An elaboration check
+of the RTL refuses a ``NUM_GEN`` for which any of these exceeds 32.
 
 The solver reads the outside weights from the generators ``L_READ`` cycles
 after the start, once every cluster started before has sent its last weight,
@@ -790,7 +822,7 @@ Working sets and solver latency
 
    * - step
      - cycles
-   * - tap reads: the ten taps of rows 0 and 1 first, then the rest of the 19
+   * - tap reads: the six matrix taps of rows 0 and 1 first, then their six outside taps, then the rest of the 19
      - about 10 to the first rotation
    * - QR: ``2N - 3 = 5`` dependent rotations of about 18 cycles (input stage, 16 iterations, write-back)
      - about 90
@@ -808,18 +840,23 @@ Working sets and solver latency
      - 217
 
 The outside weights are read ``L_READ`` cycles after the start, at least
-``L_SOLVE - 30`` so that the cluster started one frame earlier has sent its
-last weight and the generator has taken it, and the read is over before the
-last outside values of row 0 are ready, so it adds nothing to the path. At
-``L_SOLVE <= 192`` six working sets suffice, as in release 1.0, and every
-cycle above 192 costs a seventh set of about 836 bits. The solver starts at
+``L_SOLVE - 28`` so that the cluster started one frame earlier has updated its
+generators (Weight solver, Outside pulses), and the read is over before the
+last outside values of row 0 are ready, so it adds nothing to the path. The
+steps above add up to about 196 cycles, so the issue tables must save about
+four cycles on them to reach 192. At ``L_SOLVE <= 192`` six working sets
+suffice, as in release 1.0, and every cycle above 192 costs a seventh set. The solver starts at
 most one cluster per frame and keeps each one for ``L_SOLVE`` cycles.
 
 A working set holds, for each of the ``N`` rows, the ``N`` matrix words and
 the ``NUM_OUT`` outside columns of 20 bits, the two 24-bit right-hand sides,
 and the row's index and active bit, and for each outside column the pulse's
-generator, index and a used bit, ``N (20 (N + NUM_OUT) + 59) + 1 + 13 NUM_OUT``
-bits in all, 836 at ``N = 4``. The weights and the outside values ``z``
+index and a used bit. The ``N - 1`` words below the diagonal of column 0 are
+not kept: they are taps that no rotation changes before ``(0, i)`` uses them,
+so the pulse copy is read again for each of them in the cycle that the
+rotation needs it. A set therefore holds
+``N (20 (N + NUM_OUT) + 59) + 1 + 11 NUM_OUT - 20 (N - 1)`` bits, 770 at
+``N = 4``. The weights and the outside values ``z``
 replace the right-hand sides and the outside columns as they are solved, so
 the correction needs no storage of its own.
 
@@ -832,13 +869,9 @@ Outside pulses
    * - ``NUM_GEN``
      - ``NUM_OUT``
    * - 3
-     - OUT3
+     - 2
    * - 4
      - 3
-   * - 5
-     - OUT5
-   * - 6
-     - OUT6
 
 Rotation unit occupancy
 -----------------------
@@ -848,8 +881,8 @@ issues at ``N = 4``, in table cycles that are distinct modulo 32. All
 clusters use the same table and start on frame boundaries, so in any 32
 consecutive cycles the unit takes at most ``N (N - 1)`` issues, however many
 clusters are in flight: 38% of its cycles at ``N = 4``. The back-substitution
-lanes take ``3 (N (N - 1) / 2 + 1)`` issues per frame, 21 at ``N = 4``, and the
-pulse copy 19 reads.
+lanes take ``3 (N (N - 1) / 2 + 1)`` issues per frame, 21 at ``N = 4`` and 33
+at 5, which is why ``NUM_GEN`` is limited to 4, and the pulse copy 22 reads.
 
 Formats and guard bits
 ----------------------
@@ -878,7 +911,13 @@ Formats and guard bits
    * - outside column ``u_P`` after QR, ``N = 4``
      - 20
      - about 292,700, as a Gram column
-   * - outside value ``z`` and corrected weight component
+   * - outside value ``z``
+     - 18
+     - 65,535, which is 16 units of ``2^12``
+   * - correction sum, before saturation
+     - 24
+     - 65,535 + 3 x 65,535 x 65,535 / 2^12, below 2^22
+   * - corrected weight component
      - 18
      - 65,535
    * - back-substitution accumulator
@@ -1215,9 +1254,10 @@ with the working sets at 7.6 cells a bit including their reads and selects.
        the correction's control
    * - working sets with their reads and selects
      - 25,382
-     - 38,100
-     - six sets of 836 bits instead of 557: twelve outside words of 20 bits
-       and three pulse references of 13 bits in each
+     - 35,100
+     - six sets of 770 bits instead of 557: twelve outside words of 20 bits
+       and three pulse references of 11 bits in each, less the three words
+       below the diagonal of column 0
    * - rotation unit
      - 25,973
      - 26,600
@@ -1240,33 +1280,36 @@ with the working sets at 7.6 cells a bit including their reads and selects.
      - unchanged
    * - total
      - 144,002
-     - 170,282
+     - 167,282
      -
 
-The estimate, about 170,300 cells, is 18% above size-1 and under the size bar of 180,000 cells,
-with 23,000 of the 26,300 added cells in the solver. At the placement growth
-of release 1.0 (Placement growth) the standard cells would take about
-30,600 µm² placed, and with the macros about 82% of the fixed core against
+The estimate, about 167,300 cells, is 16% above size-1 and under the size
+bar of 180,000 cells, with 15,600 of the 23,300 added cells in the solver. A
+seventh working set, if the issue tables cannot reach ``L_SOLVE = 192``, adds
+about 5,900 cells, to about 173,200. At the placement growth of release 1.0
+(Placement growth) the standard cells of six sets would take about
+30,000 µm² placed, and with the macros about 81% of the fixed core against
 70.4% in release 1.0, so the form was chosen for the least storage:
 
 * The outside pulses are real columns, one per pulse, and only ``NUM_OUT =
   N - 1`` of them, the proven largest number.
 * The outside weights are read from the generators at the end of the solve,
   not kept in the solver, and the read overlaps the last back-substitution, so
-  that ``L_SOLVE`` stays within the six working sets of release 1.0. A
-  seventh set would cost about 6,400 cells.
+  that ``L_SOLVE`` can stay within the six working sets of release 1.0.
+* An outside pulse is referred to by its index alone, since the generator
+  that holds it answers the read.
 * The outside columns are kept in 20 bits, with the back-substitution sums
   saturated at each step, which saves 288 bits against 24-bit columns.
+* The words below the diagonal of column 0 are read again from the pulse
+  copy instead of being kept, which saves 360 bits.
 * No outside weight is subtracted before the solve, because that would add a
   read and a multiplier at the start and save no column (Weight solver).
 * The values ``z`` and the weights replace the columns from which they are
   solved, so the correction has no storage of its own.
 
-Two further reductions are held in reserve for placement: the correction's
-products can use the two multiplier lanes of the back-substitution, which
-have 5 free cycles a frame at ``N = 4`` (about 2,300 cells), and the three
-sub-diagonal words of column 0 can be read again from the pulse copy at their
-rotation instead of being kept (360 bits, about 2,700 cells).
+The correction keeps two multipliers of its own. Its 24 products a cluster
+would need 12 cycles of both multiplier lanes of the back-substitution, which
+have 11 free cycles a frame at ``N = 4``.
 
 Placement growth
 ----------------
