@@ -538,8 +538,11 @@ its own solved values ``z_j`` in the products, except that the sum is kept in
    y = acc
 
 The pivot floor and the division are those of the weights, so ``z_i`` is 0
-where ``w_i`` is 0 and lies within ``+-65535``, that is ``+-16`` in units of
-``2^(15 - S_U)``.
+where the floor zeroes ``w_i``, and it lies within ``+-65535``, that is
+``+-16`` in units of ``2^(15 - S_U)``. An unused column gives a ``z`` of one
+unit from the division of 0, and its weight is taken as 0, so it adds
+nothing. The outside pulses fill the columns in generator order and, within
+a generator, in queue order; the weights do not depend on the order.
 
 *Correction.* For each active row ``i`` and each component, with ``W_k`` the
 outside weight read for column ``k`` (0 for an unused column):
@@ -555,15 +558,17 @@ whose outside values ``z`` was saturated by the division or had a partial sum
 saturated while its column is used.
 
 *Tolerance.* Where every peak within reach is a row, each peak ends at the
-threshold amplitude ``A`` to within 1% of ``A`` or 24 sample units, whichever
+threshold amplitude ``A`` to within 1% of ``A`` or 48 sample units, whichever
 is larger. The error comes from the truncating shifts of the CORDIC iterations
-in the QR and the division, the 15 fractional bits of the weights, the 12 of
-the outside values and the rounding of the output, and it is roughly
-constant in sample units: about 16 at worst over random clusters of two to
-four rows with up to three outside pulses, which is 0.1% of ``A`` at
-``T = 1024`` and 1.6% at ``T = 64``. One unit of a weight component moves its
-peak by ``p(0) / 2^14``, about 2 sample units. ``model/check_growth.py``
-measures the largest miss over random clusters against the tolerance.
+in the excess, the QR and the division, the 15 fractional bits of the weights,
+the 12 of the outside values and the rounding of the output. It is roughly
+constant in sample units and largest for a single row, where the truncations
+add up on a small target: the model's sweep of 30,000 random clusters of one
+to four rows with up to three outside pulses gives 31.2 sample units at worst
+(0.19% of ``A`` at ``T = 1024``), excluding clusters with a ``SOLVE`` event.
+One unit of a weight component moves its peak by ``p(0) / 2^14``, about 2
+sample units. ``model/check_growth.py`` repeats the sweep against the
+tolerance.
 
 Schedule
 --------
