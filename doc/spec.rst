@@ -294,7 +294,13 @@ The test is made for the four kept candidates of the closing window and for
 ``LAST[g][a]`` of every generator in one cycle, ``L_TEST`` cycles after the
 close, against the horizon of the cluster's own ``cl_valid``, which comes
 exactly ``L_FORM`` cycles after the close. The scheduler keeps the results for
-the booking and for the rows. The index of the last sample of each antenna
+the booking and for the rows. The rows are taken from ``LAST`` as it was in that
+cycle, so a booking made after it for a later window of the antenna does not
+change them. That happens only when a window closed by the timeout is
+followed within a few cycles by the next close: the earlier cluster may then
+take a peak as a row whose generator the later window books again, and the
+later cluster, which replaces it or follows it, has that peak as an outside
+pulse. The index of the last sample of each antenna
 that has passed the horizon's read point is 1,023 after a reset or restart,
 so that a sample 0 that has not passed reads as such.
 
@@ -519,23 +525,26 @@ pulse applies at sample ``n`` is ``W p(|n - n_i|) / 2^14``.
 
 *Outside columns.* Column ``N + 2 + k`` holds ``u_P`` of the cluster's outside
 pulse ``k`` (``k = 0 .. NUM_OUT - 1``): ``M[i][N+2+k] = p(dist(n_i, n_P)) >>>
-(SH + S_U)`` for an active row, and 0 for an inactive row and in every row of
-an unused column. ``S_U = 3`` gives the outside values ``z`` a range of
-``+-16`` times the ratio of a pulse to a row, against ``+-2`` for a weight:
-rows that are close together make ``G^-1`` large, and two rows 2 samples
-apart already give ``z`` of about 10 while their weights, solved from targets
-of at most 0.7 ``p(0)``, stay in range. The rotations apply to it as to the right-hand sides.
+SH`` for an active row, and 0 for an inactive row and in every row of an
+unused column. The rotations apply to it as to the right-hand sides.
 Back-substitution runs on it as on one component of a right-hand side, with
-its own solved values ``z_j`` in the products, except that the sum is kept in
-20 bits, saturated after each product in the order ``j = N-1`` down to
-``i + 1``:
+its own solved values ``z_j``, in units of ``2^(15 - S_U)``, ``S_U = 3``:
 
 .. code-block:: none
 
    acc = M[i][N+2+k]
    for j = N-1 down to i+1:
-       acc = acc - ((R[i][j] * z_j) >>> 15)   saturated to 20 bits
-   y = acc
+       acc = acc - ((R[i][j] * z_j) >>> (15 - S_U))   exact, 24-bit
+   y = (acc >>> S_U) saturated to 20 bits
+
+and ``y`` divides as for a weight. ``S_U`` gives the outside values a range
+of ``+-16`` times the ratio of a pulse to a row, against ``+-2`` for a weight:
+rows that are close together make ``G^-1`` large, and two rows 2 samples
+apart already give ``z`` of about 10 while their weights, solved from targets
+of at most 0.7 ``p(0)``, stay in range. The shift is taken only at the
+division, so that the QR and the sums keep the precision of the taps; taken
+at the input instead it raised the worst miss of the model's sweep from
+about 36 to 135 sample units.
 
 The pivot floor and the division are those of the weights, so ``z_i`` is 0
 where the floor zeroes ``w_i``, and it lies within ``+-65535``, that is
@@ -554,8 +563,8 @@ outside weight read for column ``k`` (0 for an unused column):
 
 ``SOLVE`` increments once for a row whose weight was zeroed by the floor, or
 saturated in either component by the division or by the correction, or one of
-whose outside values ``z`` was saturated by the division or had a partial sum
-saturated while its column is used.
+whose outside values ``z`` was saturated by the division or at the division's
+input while its column is used.
 
 *Tolerance.* Where every peak within reach is a row, each peak ends at the
 threshold amplitude ``A`` to within 1% of ``A`` or 48 sample units, whichever
@@ -735,8 +744,8 @@ At ``D = 1,040`` every peak of a cluster is timely at 491.52 Msps, and at
 one, with 25 cycles to spare. The review's cases (R17, R18 and R19) lie
 within these steps, so their peaks end at the threshold amplitude. A peak that
 is not timely is an outside pulse with its weight fixed (Clusters, Remaining
-error), and a new peak that is not timely is still solved but its weight
-arrives late and is counted, never applied out of place.
+error), and a new peak that is not timely is refused at booking and counted
+as ``LATE`` (Booking).
 
 Sizes and margins
 =================
@@ -860,8 +869,8 @@ index and a used bit. The ``N - 1`` words below the diagonal of column 0 are
 not kept: they are taps that no rotation changes before ``(0, i)`` uses them,
 so the pulse copy is read again for each of them in the cycle that the
 rotation needs it. A set therefore holds
-``N (20 (N + NUM_OUT) + 59) + 1 + 11 NUM_OUT - 20 (N - 1)`` bits, 770 at
-``N = 4``. The weights and the outside values ``z``
+``N (20 N + 24 NUM_OUT + 59) + 1 + 11 NUM_OUT - 20 (N - 1)`` bits, 818 at
+``N = 4``, with the outside columns in 24 bits like the right-hand sides. The weights and the outside values ``z``
 replace the right-hand sides and the outside columns as they are solved, so
 the correction needs no storage of its own.
 
@@ -1259,8 +1268,8 @@ with the working sets at 7.6 cells a bit including their reads and selects.
        the correction's control
    * - working sets with their reads and selects
      - 25,382
-     - 35,100
-     - six sets of 770 bits instead of 557: twelve outside words of 20 bits
+     - 37,300
+     - six sets of 818 bits instead of 557: twelve outside words of 24 bits
        and three pulse references of 11 bits in each, less the three words
        below the diagonal of column 0
    * - rotation unit
@@ -1285,15 +1294,15 @@ with the working sets at 7.6 cells a bit including their reads and selects.
      - unchanged
    * - total
      - 144,002
-     - 167,282
+     - 169,482
      -
 
-The estimate, about 167,300 cells, is 16% above size-1 and under the size
-bar of 180,000 cells, with 15,600 of the 23,300 added cells in the solver. A
+The estimate, about 169,500 cells, is 18% above size-1 and under the size
+bar of 180,000 cells, with 17,800 of the 25,500 added cells in the solver. A
 seventh working set, if the issue tables cannot reach ``L_SOLVE = 192``, adds
-about 5,900 cells, to about 173,200. At the placement growth of release 1.0
+about 6,200 cells, to about 175,700. At the placement growth of release 1.0
 (Placement growth) the standard cells of six sets would take about
-30,000 µm² placed, and with the macros about 81% of the fixed core against
+30,400 µm² placed, and with the macros about 82% of the fixed core against
 70.4% in release 1.0, so the form was chosen for the least storage:
 
 * The outside pulses are real columns, one per pulse, and only ``NUM_OUT =
@@ -1303,8 +1312,6 @@ about 5,900 cells, to about 173,200. At the placement growth of release 1.0
   that ``L_SOLVE`` can stay within the six working sets of release 1.0.
 * An outside pulse is referred to by its index alone, since the generator
   that holds it answers the read.
-* The outside columns are kept in 20 bits, with the back-substitution sums
-  saturated at each step, which saves 288 bits against 24-bit columns.
 * The words below the diagonal of column 0 are read again from the pulse
   copy instead of being kept, which saves 360 bits.
 * No outside weight is subtracted before the solve, because that would add a
