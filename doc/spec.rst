@@ -403,10 +403,14 @@ The 64-cycle spacing does not hold after a stream stops. A window closed by
 the timeout can be followed within a few cycles by the close of the next
 window, when the restart begins just before an index with ``n mod 32 = 31``.
 Both windows then lie in one aligned block of 32 indices, and their two
-clusters are formed a few cycles apart. A cluster whose ``cl_valid`` comes
-while its antenna's slot holds one that has not started replaces it. The
-replaced cluster sends no weight, so the newer one takes over its rows
-(Clusters, step 2). A row of the replaced cluster that is not taken over
+clusters are formed a few cycles apart. A cluster replaces its antenna's
+waiting cluster when that one was formed less than 64 cycles earlier and has
+not started in the cycle in which the new cluster's rows are taken, 5 cycles
+before its ``cl_valid``. From that cycle on the waiting cluster is not
+started, even if a frame begins before the new ``cl_valid``. Clusters formed
+64 cycles or more apart never replace one another, because the earlier one
+has started by then. The replaced cluster sends no weight, so the newer one
+takes over its rows (Clusters, step 2). A row of the replaced cluster that is not taken over
 because it has started or is no longer timely is an outside pulse of the newer
 cluster when it reaches one of its rows.
 
