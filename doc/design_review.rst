@@ -8,7 +8,10 @@ below gives the case that fails, its severity, the change made to the plan or
 the reason for making none, and what covers it. Rows R13 to R15 record later
 changes of the plan made in the specification, each with the case that made it
 necessary. Rows R16 to R18 come from a second review of the plan, whose other
-cases were already answered by R13 to R15.
+cases were already answered by R13 to R15. Rows R19 to R21 come from the review of the
+plan for release 1.1, which puts the outside pulses into the solve, and rows
+R22 to R32 from the review of its specification, held before its RTL was
+written, by reviewers who had only the requirements and the plan.
 
 A finding is high when it corrupts the output or loses peaks in normal traffic,
 and medium when it does so at a limit, after a mode change or in a rare
@@ -178,11 +181,11 @@ their script, and placement runs by their records in ``runs/``.
        whose pulse still reaches 40. Peaks of 1.3 A end at 0.95 A (at 20) and
        0.90 A (at 40) instead of A.
      - high
-     - Open. The target of each row must lose the contribution of every
-       outside pulse at its final weight, which is known only after the
-       previous cluster of the antenna ends. The specification gives the
-       form of the fix. Not built.
-     - ``make overlap-check`` (fails)
+     - Release 1.1: a cluster takes as rows, until no more join, the last
+       booked peak of every free generator within 63 samples of a row whose
+       pulse starts after the cluster's latest weight, and the solve takes
+       the other pulses that reach its rows at the weights they play.
+     - ``make overlap-check``, ``test=r17``
    * - R18
      - At 245.76 Msps and ``D = 800``, an earlier peak 56 samples before a new
        one, with ``p(56) = 0.5 p(0)``. The earlier peak joins the new cluster,
@@ -191,6 +194,123 @@ their script, and placement runs by their records in ``runs/``.
        1.3 A end at 0.90 A (earlier) and 0.95 A (new), and ``DISCARD``
        counts the late weight.
      - medium
-     - Open, with the same fix as R17, under which the earlier peak is taken
-       as fixed when its pulse starts before the solve's latest end.
-     - ``make overlap-check`` (fails)
+     - Release 1.1: the earlier peak is not timely at ``D = 800`` and stays
+       an outside pulse at its played weight, so the new peak ends at A and
+       the earlier one at its stated bound (R20). At ``D = 1,040`` both are
+       rows and end at A.
+     - ``make overlap-check``, ``test=r18``
+   * - R19
+     - Peaks at 20, 40 and 84 with ``p(20) = 0.5 p(0)``, ``p(44) = 0.2 p(0)``
+       and ``p(64) = 0``. The cluster of 84 takes 40 but not 20, which is 64
+       samples away. Under a rule that only subtracts outside pulses, 40 and
+       84 end at A, but 20 was solved against the old weight of 40 and ends
+       at 1.027 A.
+     - high
+     - Rows join by closure, and a cluster replaced after a timeout passes
+       its rows to the newer one. Where a peak cannot join, the
+       specification states its remaining error and bound (Clusters,
+       Remaining error).
+     - ``test=r19`` (at 491.52 Msps, ``D = 1,040``), ``make overlap-check``
+   * - R20
+     - The R18 case at 245.76 Msps and ``D = 800`` cannot end at A: the
+       earlier pulse starts before the new peak's earliest weight, so it is
+       fixed and ends at 0.925 A whatever the new peak gets.
+     - medium
+     - Exact cancellation is required only where the rule admits every peak;
+       a fixed peak is held to the share ``p W`` of a later correction.
+     - ``test=r18`` (``D = 800`` bound and ``D = 1,040`` exact), ``make overlap-check``
+   * - R21
+     - The correction used a pulse's solved weight, not the weight it plays.
+       After a restart a peak whose start sample had left was solved and
+       removed as late, yet subtracted at its neighbour, which ended at
+       1.105 A.
+     - medium
+     - The solve uses the weight each pulse plays, read from its generator
+       after every earlier cluster has updated it, and 0 for an entry removed
+       as late. A peak whose start sample has left or never existed is
+       refused at booking and counted as ``LATE``.
+     - ``test=r21`` (stop and restart, first samples after reset and after a
+       DELAY write, low ``D``), ``test=enable``
+   * - R22
+     - The horizon and the weight read counted one cycle from the weight
+       port to the generator, while the budget allowed four. With three
+       broadcast registers, a row whose pulse starts 257 cycles after
+       ``cl_valid`` would be timely but get its weight at 259, and a cluster
+       started one frame after another would read an outside weight two
+       cycles before it arrives.
+     - high
+     - The rule allows four cycles in both places: ``H = 63 + L_SOLVE + 4``
+       and ``L_READ >= L_SOLVE - 28``.
+     - ``test=carry``, ``test=r18``, the model's check of its latencies
+   * - R23
+     - Outside values ``z`` were limited like weights to ``+-2``, while close
+       rows need more: 1.3 A peaks at 104, 132 and 140 at ``D = 800`` gave a
+       true ``z`` of 2.8 and rows ending at 0.84 A with nothing counted.
+     - high
+     - ``z`` is solved in units of ``2^12`` (range ``+-16``) with the shift
+       taken at the division, and any saturation of ``z`` counts ``SOLVE``.
+     - ``model/check_growth.py``, ``model/cfr_numeric.py``
+   * - R24
+     - A new peak whose pulse starts before the horizon was still a row.
+       With peaks at 130 and 158 at ``D = 500`` and a long wait for a frame,
+       130 got no weight and 158, solved with it, ended at 1.1 A.
+     - medium
+     - A candidate that is not timely is refused at booking and counted as
+       ``LATE``, so every new peak gets its weight.
+     - ``test=r21`` (low ``D`` segment)
+   * - R25
+     - At ``NUM_GEN = 6`` six outside pulses can reach a cluster, and at 5
+       the back-substitution lanes would need 33 issues in a 32-cycle frame.
+     - medium
+     - Release 1.1 supports ``NUM_GEN`` 3 and 4 only, refused otherwise at
+       elaboration. The largest number of outside pulses is proven: 2 at
+       ``NUM_GEN = 3`` and 3 at 4.
+     - ``model/check_outside.py``
+   * - R26
+     - A fixed peak can be an outside pulse of several later clusters (97,
+       130 and 160 at ``D = 800``), so a bound taken per cluster misses a
+       term.
+     - medium
+     - The remaining error is summed over every pulse within 63 samples of
+       the fixed peak.
+     - ``make overlap-check``
+   * - R27
+     - Review cases at indices below 63 are refused after a reset, so runs
+       written at those indices would test the refusal instead.
+     - low
+     - Every case is placed at 64 or later after a reset or DELAY write.
+     - ``test=r17``, ``test=r19``, ``test=review``
+   * - R28
+     - R17's chain at 245.76 Msps has its far peak outside the horizon at
+       ``D = 1,040``.
+     - low
+     - The specification states which steps of a chain are timely at each
+       rate, and the far peak is checked against its bound there.
+     - ``make overlap-check``
+   * - R29
+     - A last-index register reset to 0 would treat sample 0 as already
+       passed and refuse a peak at 63.
+     - low
+     - The horizon's index resets to 1,023.
+     - ``test=r21`` (indices 62 and 63 after a reset)
+   * - R30
+     - The steps of the solve add up to about 196 cycles, which needs seven
+       working sets, not six.
+     - medium
+     - The issue tables must save four cycles; the estimate gives both
+       sizes.
+     - the solver's issue tables (``L_SOLVE``), ``make cell-count``
+   * - R31
+     - The chosen form did not have the least storage: the sub-diagonal words
+       of column 0 are unchanged taps until their rotation, and the read
+       needs no generator number.
+     - low
+     - Both taken: the words are read again from the pulse copy, and the
+       read goes to every generator by antenna and index.
+     - ``make cell-count``
+   * - R32
+     - A tolerance of 1% of A fails at low thresholds, because the error is
+       about constant in sample units.
+     - low
+     - The tolerance is 1% of A or 48 sample units, whichever is larger.
+     - ``model/check_growth.py``

@@ -227,12 +227,12 @@ accepted.
      - DROP_a
      - RO
      - 0x0
-     - [15:0] candidates not booked
+     - [15:0] candidates not booked for want of a positive excess, a rank or a generator
    * - 0x028 + 0x20 a
      - LATE_a
      - RO
      - 0x0
-     - [15:0] pulses skipped because the weight was not valid at the start, or because the start sample had already left when the entry reached the head
+     - [15:0] candidates refused at booking because their pulse would start before their weight could arrive, or because their start sample was never accepted; and pulses skipped because the weight was not valid at the start, or because the start sample had already left when the entry reached the head
    * - 0x02C + 0x20 a
      - DISCARD_a
      - RO
