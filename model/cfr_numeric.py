@@ -2,12 +2,14 @@
 """Bit-exact integer arithmetic of PAIMPOL-CFR.
 
 Excess and target CORDICs, the Givens QR and back-substitution of the weight
-solver, the pulse lookup and the combine of one sample, as given in the
-specification (Scheduler and Weight solver sections). Every function works on
+solver with its outside columns and correction, the pulse lookup and the
+combine of one sample, as given in the specification (Scheduler and Weight
+solver sections). Every function works on
 plain Python integers. Run it to check a few hand cases.
 """
 
 import argparse
+import math
 import sys
 
 ATAN = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
@@ -111,11 +113,14 @@ def excess(i, q, t, num_gen):
     return e > 0, e, x >> (4 + sh), y >> (4 + sh)
 
 
-def gram(active, idx, c_re, c_im, taps, num_gen):
-    """The N x (N+2) solver matrix: Gram rows followed by both targets."""
+def gram(active, idx, c_re, c_im, taps, num_gen, out_idx=()):
+    """The solver matrix: Gram rows, both targets, then one column per outside pulse.
+
+    out_idx holds the index of outside pulse k, or None for an unused column.
+    """
     n = num_gen
     sh = shift_of(num_gen)
-    m = [[0] * (n + 2) for _ in range(n)]
+    m = [[0] * (n + 2 + len(out_idx)) for _ in range(n)]
     for row in range(n):
         for col in range(n):
             if active[row] and active[col]:
@@ -125,14 +130,17 @@ def gram(active, idx, c_re, c_im, taps, num_gen):
         if active[row]:
             m[row][n] = c_re[row]
             m[row][n + 1] = c_im[row]
+            for k, n_p in enumerate(out_idx):
+                if n_p is not None:
+                    m[row][n + 2 + k] = tap(taps, abs(delta(idx[row], n_p))) >> sh
     return m
 
 
-def givens_rotation(m, k, i, peak):
+def givens_rotation(m, k, i, peak, column_peak=None):
     """Rotation (k, i) of the QR: zeroes m[i][k] against m[k][k].
 
     peak is a one-element list that keeps the largest magnitude met before
-    any 20-bit wrap.
+    any 20-bit wrap, and column_peak, when given, the same for each column.
     """
     width = len(m[0])
     if m[k][k] < 0:
@@ -147,6 +155,8 @@ def givens_rotation(m, k, i, peak):
         signs.append(s)
         x, y = x + s * (y >> step), y - s * (x >> step)
         peak[0] = max(peak[0], abs(x), abs(y))
+        if column_peak is not None:
+            column_peak[k] = max(column_peak[k], abs(x), abs(y))
         x, y = wrap(x, 20), wrap(y, 20)
     m[k][k] = x
     m[i][k] = 0
@@ -156,15 +166,17 @@ def givens_rotation(m, k, i, peak):
         for step, s in enumerate(signs):
             u, v = u + s * (v >> step), v - s * (u >> step)
             peak[0] = max(peak[0], abs(u), abs(v))
+            if column_peak is not None:
+                column_peak[col] = max(column_peak[col], abs(u), abs(v))
             u, v = wrap(u, 20), wrap(v, 20)
         m[k][col], m[i][col] = u, v
 
 
-def qr(m, num_gen, peak):
+def qr(m, num_gen, peak, column_peak=None):
     """Givens QR in the fixed column order, in place."""
     for k in range(num_gen - 1):
         for i in range(k + 1, num_gen):
-            givens_rotation(m, k, i, peak)
+            givens_rotation(m, k, i, peak, column_peak)
 
 
 def divide(y, d, pivot_floor):
@@ -212,28 +224,136 @@ def back_substitute(r, num_gen, pivot_floor, peak_acc):
     return weights
 
 
-def solve(active, idx, c_re, c_im, taps, pivot_floor, num_gen, stats=None):
-    """Weights of one cluster.
+def back_substitute_outside(r, num_gen, pivot_floor, column, peak=None):
+    """Back-substitution of outside column number column of r.
 
-    Returns (weights, qr_peak): weights holds (w_re, w_im, event) for every
-    active row in row order, and qr_peak is the largest magnitude met in
-    QR. stats, when given, is a dict that receives qr_peak, acc_peak, the
-    full weight list and the triangular matrix.
+    The sum is kept in 20 bits and saturated after each product, from row
+    N-1 down. Returns (z, y, saturated): z and the divider input y of every
+    row, inactive rows included, and which rows saturated either the sum or
+    the division. peak, when given, keeps the largest sum before saturation.
     """
+    n = num_gen
+    z = [0] * n
+    y = [0] * n
+    saturated = [False] * n
+    for i in range(n - 1, -1, -1):
+        acc = r[i][column]
+        for j in range(n - 1, i, -1):
+            acc -= (r[i][j] * z[j]) >> 15
+            if peak is not None:
+                peak[0] = max(peak[0], abs(acc))
+            clipped = saturate(acc, 20)
+            saturated[i] = saturated[i] or clipped != acc
+            acc = clipped
+        y[i] = acc
+        z[i], event = divide(acc, r[i][i], pivot_floor)
+        if event and abs(r[i][i]) >= pivot_floor:
+            saturated[i] = True
+    return z, y, saturated
+
+
+def correct(w_re, w_im, z_row, out_weights):
+    """Corrected weight of one row: w - sum over k of (W_k z_k) >>> 15.
+
+    z_row holds z of the row in each outside column, out_weights the read
+    weight (re, im) of each column. Returns (W_re, W_im, saturated).
+    """
+    result = []
+    saturated = False
+    for part, w in enumerate((w_re, w_im)):
+        acc = w
+        for z, weight in zip(z_row, out_weights):
+            acc -= (weight[part] * z) >> 15
+        if not -(1 << 20) <= acc < (1 << 20):
+            raise ValueError("correction sum %d exceeds 21 bits" % acc)
+        clipped = max(-WEIGHT_MAX, min(WEIGHT_MAX, acc))
+        saturated = saturated or clipped != acc
+        result.append(clipped)
+    return result[0], result[1], saturated
+
+
+def solve(active, idx, c_re, c_im, taps, pivot_floor, num_gen, stats=None,
+          out_idx=(), out_weights=()):
+    """Weights of one cluster, with its outside pulses.
+
+    out_idx holds the index of each outside column (None when unused) and
+    out_weights the weight (re, im) read for it; an unused column reads 0.
+    Returns (weights, qr_peak): weights holds (W_re, W_im, event) for every
+    active row in row order after the correction, where event is the SOLVE
+    event of the row, and qr_peak is the largest magnitude met in QR.
+
+    stats, when given, is a dict that receives
+      qr_peak, acc_peak  largest QR value and weight sum before any wrap
+      out_peak           largest outside sum before its 20-bit saturation
+      out_qr_peak        largest QR value in the outside columns
+      r                  the matrix after QR, outside columns included
+      weights            uncorrected (w_re, w_im, event) of every row
+      y                  divider inputs (y_re, y_im) of every row
+      z, z_y             z and divider input of every row, per outside column
+      z_saturated        per outside column, the rows whose sum or division saturated
+      corrected          (W_re, W_im, event) of every row, None when inactive
+    """
+    n = num_gen
+    out_idx = list(out_idx)
+    out_weights = list(out_weights) + [(0, 0)] * (len(out_idx) - len(out_weights))
+    if len(out_weights) != len(out_idx):
+        raise ValueError("more outside weights than outside columns")
+    for k, n_p in enumerate(out_idx):
+        if n_p is None:
+            out_weights[k] = (0, 0)
+        elif not all(abs(value) <= WEIGHT_MAX for value in out_weights[k]):
+            raise ValueError("outside weight %s out of range" % (out_weights[k],))
+
     peak = [0]
     peak_acc = [0]
-    m = gram(active, idx, c_re, c_im, taps, num_gen)
-    for row in m:
-        for value in row:
-            peak[0] = max(peak[0], abs(value))
-    qr(m, num_gen, peak)
+    peak_out = [0]
+    m = gram(active, idx, c_re, c_im, taps, num_gen, out_idx)
+    column_peak = [max(abs(m[row][col]) for row in range(n)) for col in range(len(m[0]))]
+    peak[0] = max(column_peak)
+    qr(m, num_gen, peak, column_peak)
     weights = back_substitute(m, num_gen, pivot_floor, peak_acc)
+
+    z = []
+    z_y = []
+    z_saturated = []
+    for k in range(len(out_idx)):
+        values, inputs, saturated = back_substitute_outside(m, num_gen, pivot_floor,
+                                                            n + 2 + k, peak_out)
+        z.append(values)
+        z_y.append(inputs)
+        z_saturated.append(saturated)
+
+    corrected = [None] * n
+    for row in range(n):
+        if not active[row]:
+            continue
+        w_re, w_im, event = weights[row]
+        z_row = [values[row] for values in z]
+        big_re, big_im, saturated = correct(w_re, w_im, z_row, out_weights)
+        corrected[row] = (big_re, big_im, event or saturated)
+
     if stats is not None:
+        y = []
+        for i in range(n):
+            pair = []
+            for part in (0, 1):
+                acc = m[i][n + part]
+                for j in range(i + 1, n):
+                    acc -= (m[i][j] * weights[j][part]) >> 15
+                pair.append(saturate(wrap(acc, 24), 20))
+            y.append(tuple(pair))
         stats["qr_peak"] = peak[0]
         stats["acc_peak"] = peak_acc[0]
-        stats["weights"] = weights
+        stats["out_peak"] = peak_out[0]
+        stats["out_qr_peak"] = max(column_peak[n + 2:], default=0)
         stats["r"] = m
-    result = [weights[row] for row in range(num_gen) if active[row]]
+        stats["weights"] = weights
+        stats["y"] = y
+        stats["z"] = z
+        stats["z_y"] = z_y
+        stats["z_saturated"] = z_saturated
+        stats["corrected"] = corrected
+    result = [corrected[row] for row in range(num_gen) if active[row]]
     return result, peak[0]
 
 
@@ -251,6 +371,23 @@ def combine(x, products):
     y = (s + (1 << 13)) >> 14
     clipped = saturate(y, 16)
     return clipped, clipped != y
+
+
+def solve_float(matrix, rhs):
+    """Gaussian elimination with partial pivoting, for the hand cases."""
+    size = len(rhs)
+    a = [list(row) + [value] for row, value in zip(matrix, rhs)]
+    for col in range(size):
+        pivot = max(range(col, size), key=lambda row: abs(a[row][col]))
+        a[col], a[pivot] = a[pivot], a[col]
+        for row in range(col + 1, size):
+            factor = a[row][col] / a[col][col]
+            for k in range(col, size + 1):
+                a[row][k] -= factor * a[col][k]
+    x = [0.0] * size
+    for row in range(size - 1, -1, -1):
+        x[row] = (a[row][size] - sum(a[row][k] * x[k] for k in range(row + 1, size))) / a[row][row]
+    return x
 
 
 def self_check():
@@ -299,6 +436,60 @@ def self_check():
     w2 = (29491 * 2000 - 22000 * 3000) / det * 32768
     assert abs(weights[0][0] - w0) <= 40, (weights, w0)
     assert abs(weights[1][0] - w2) <= 40, (weights, w2)
+
+    # unused outside columns leave the weights as they are
+    c_re = [3000, 0, 2000, -1500]
+    c_im = [-700, 0, 900, 400]
+    plain, _ = solve([True, False, True, True], [30, 0, 32, 90], c_re, c_im, taps, 512, 4)
+    unused, _ = solve([True, False, True, True], [30, 0, 32, 90], c_re, c_im, taps, 512, 4,
+                      out_idx=[None, None, None], out_weights=[(5000, 5000)] * 3)
+    assert plain == unused, (plain, unused)
+
+    # outside pulses against G^-1 (c - sum W_P u_P / 2^15) in floating point
+    smooth = [int(round(29491 * math.cos(math.pi * k / 128) ** 2)) for k in range(64)]
+    rows = [100, 120, 150]
+    targets = [(3000, -1500), (-1000, 800), (2500, 2000)]
+    outside = [(40, (9000, -4000)), (170, (-6000, 7000)), (205, (5000, 0))]
+    active = [True, True, True, False]
+    idx = rows + [0]
+    stats = {}
+    weights, _ = solve(active, idx, [c[0] for c in targets] + [0],
+                       [c[1] for c in targets] + [0], smooth, 512, 4, stats,
+                       out_idx=[n_p for n_p, _ in outside],
+                       out_weights=[w for _, w in outside])
+    gram_float = [[float(tap(smooth, abs(delta(a, b)))) for b in rows] for a in rows]
+    for part in (0, 1):
+        rhs = [targets[i][part] - sum(w[part] * tap(smooth, abs(delta(rows[i], n_p)))
+                                      for n_p, w in outside) / 32768.0
+               for i in range(3)]
+        exact = [value * 32768 for value in solve_float(gram_float, rhs)]
+        for i in range(3):
+            assert abs(weights[i][part] - exact[i]) <= 40, (part, weights, exact)
+            assert not weights[i][2]
+    for k, (n_p, _) in enumerate(outside):
+        u = [float(tap(smooth, abs(delta(a, n_p)))) for a in rows]
+        exact = [value * 32768 for value in solve_float(gram_float, u)]
+        for i in range(3):
+            assert abs(stats["z"][k][i] - exact[i]) <= 40, (k, stats["z"], exact)
+    uncorrected = [stats["weights"][i][:2] for i in range(3)]
+    assert uncorrected != [w[:2] for w in weights]
+
+    # an inactive row keeps its z, and a row without a pulse in reach reads 1
+    assert divide(0, 29491, 512) == (1, False)
+    assert stats["corrected"][3] is None
+
+    # the correction saturates and counts
+    weights, _ = solve([True, False, False, False], [100, 0, 0, 0], [20000, 0, 0, 0],
+                       [0, 0, 0, 0], smooth, 512, 4,
+                       out_idx=[101, None, None], out_weights=[(-65535, 0)])
+    assert weights[0][0] == WEIGHT_MAX and weights[0][2], weights
+
+    # a floored pivot zeroes both the weight and its z
+    stats = {}
+    weights, _ = solve([True, False, False, False], [100, 0, 0, 0], [2000, 0, 0, 0],
+                       [0, 0, 0, 0], smooth, 300000, 4, stats,
+                       out_idx=[110, None, None], out_weights=[(9000, 9000)])
+    assert weights == [(0, 0, True)] and stats["z"][0][0] == 0, (weights, stats["z"])
 
     # pivot floor and saturation events
     assert divide(100, 300, 512) == (0, True)
