@@ -2,12 +2,17 @@
 """Cycle-level stream model of PAIMPOL-CFR in port cycles.
 
 The model follows the sample stream through the input stage, delay line,
-peak detector, scheduler, weight solver, pulse generators and combine. The
-specification gives the internal latencies only as ranges (Timing budget
-section), so every decision that depends on one is taken at both ends of its
-range. A decision that differs between the ends is reported as ambiguous, and
-a test case must not contain one. Given RTL_TIMING, the model takes each
-decision in the cycle in which the RTL takes it instead.
+peak detector, scheduler, weight solver, pulse generators and combine. Given
+RTL_TIMING, it takes each decision in the cycle in which the RTL takes it.
+
+Without it, the model takes the decisions of release 1.0 that depend on an
+internal latency at both ends of the specification's range, and reports a
+decision that differs between the ends as ambiguous: the booking and the
+refusal, the rows and outside pulses of a cluster with their horizon test,
+whether a cluster replaces the waiting one, and whether a weight arrives
+before its pulse starts. The weight that an outside pulse plays is then taken
+as the one its entry holds once every earlier cluster has sent its weights,
+which the specification guarantees but this mode does not time.
 """
 
 import argparse
@@ -25,6 +30,8 @@ FORM_MAX = 56
 WAIT_MAX = 63
 WEIGHT_MIN = 120
 WEIGHT_MAX = 220
+SOLVE_MIN = 160
+SOLVE_MAX = 217
 LEAD = 8
 TIMEOUT = 160
 RECENT_LOAD = 448
@@ -40,6 +47,8 @@ FRAME = 32
 # instead of over the ranges above. The two phases tie case cycle 0 to the
 # scheduler's antenna alternation and to the solver's frames, and the
 # testbench starts such a case in that alignment.
+#
+# Entries marked as placeholders are not yet fixed by the RTL of release 1.1.
 RTL_TIMING = {
     "issue": 7,              # close on the port to its ranking's first issue slot
     "issue_step": 2,         # one issue per antenna every second cycle
@@ -47,9 +56,15 @@ RTL_TIMING = {
     "status_lag": 1,         # generator status registered in the scheduler
     "load": 1,               # decision to RECENT and LAST loaded
     "queued": 3,             # decision to the entry counted in its queue
-    "form": 2,               # last decision to the cluster's earlier rows
-    "present": 56,           # close on the port to the cluster at the solver
-    "weight": (179, 159, 139, 119),  # cluster start to each row's weight port
+    "refuse": 0,             # decision to the refusal test (placeholder)
+    "refuse_view": 1,        # the refusal test sees the index at L0 this many cycles earlier (placeholder)
+    "rows": 52,              # close on the port to the cycle in which the rows are taken (placeholder)
+    "rows_view": 1,          # the rows see the generator status this many cycles earlier (placeholder)
+    "hold": 52,              # close on the port to the replacement decision and cl_hold (placeholder)
+    "present": 56,           # close on the port to the cluster at the solver (cl_valid)
+    "solve": 192,            # L_SOLVE, cluster start to its last weight port cycle (placeholder)
+    "read": 162,             # L_READ, cluster start to the outside weight read (placeholder)
+    "weight": (192, 191, 190, 189),  # cluster start to each row's weight port (placeholder)
     "take": 1,               # weight port to the generator's update
     "issue_phase": 0,        # antenna 0 issues in even case cycles
     "frame_phase": 0,        # frames start at case cycles 0 mod 32
@@ -139,7 +154,8 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
 
     trace = {"closes": [], "bookings": [], "clusters": [], "ambiguous": [], "replaced": [],
              "outputs": {}, "inputs": {}, "both_refusals": 0,
-             "late": [], "discard": [], "max_queue": 0}
+             "late": [], "discard": [], "max_queue": 0, "refused": [],
+             "outside_mismatch": [], "played": []}
 
     def ambiguous(time, antenna, text, close_time=None):
         trace["ambiguous"].append({"time": time, "ant": antenna, "close": close_time,
@@ -163,7 +179,12 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
     epoch = 0
     if timing is not None and num_gen != len(timing["weight"]):
         raise ValueError("exact timing is given for %d generators" % len(timing["weight"]))
+    if timing is not None and timing["hold"] != timing["rows"]:
+        raise ValueError("the replacement is decided in the cycle in which the rows are taken")
     waiting = [None, None]
+    wrapped = [False, False]
+    num_out = num_gen - 1
+    reads = []
 
     def clear_datapath():
         for a in range(2):
@@ -193,7 +214,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         rows = []
         for g in range(num_gen):
             context = contexts[g][antenna]
-            occupancy = sum(1 for entry in context["queue"] if present(entry, time))
+            live = [entry for entry in context["queue"] if present(entry, time)]
             recent = False
             if context["booked"] is not None:
                 booked_lo, booked_hi = context["booked"]
@@ -202,21 +223,24 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             last_entry = context["last_entry"]
             last_open = (last_entry is not None and present(last_entry, time)
                          and not_started(last_entry, time))
-            rows.append({"occupancy": occupancy, "recent": recent,
+            rows.append({"occupancy": len(live), "recent": recent,
                          "last": context["last"], "target": context["target"],
-                         "last_open": last_open})
+                         "last_open": last_open, "last_entry": last_entry,
+                         "entries": [(entry, not not_started(entry, time)) for entry in live]})
         return rows
 
-    def plan(rows, kept):
-        """Bookings and cluster rows of one window against a generator view."""
+    def plan(rows, kept, refused):
+        """Bookings of one window against a generator view."""
         occupancy = [row["occupancy"] for row in rows]
         recent = [row["recent"] for row in rows]
         last = [row["last"] for row in rows]
-        booked_now = {}
         decisions = []
         for position, cand in enumerate(kept):
             if not cand["e_pos"]:
                 decisions.append(None)
+                continue
+            if refused[position]:
+                decisions.append("refused")
                 continue
             n = cand["idx"]
             qualifying = [g for g in range(num_gen)
@@ -234,19 +258,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             occupancy[chosen] += 1
             recent[chosen] = True
             last[chosen] = n
-            booked_now[chosen] = position
-
-        earlier = []
-        new_indices = [kept[p]["idx"] for p in booked_now.values()]
-        for g in range(num_gen):
-            if g in booked_now:
-                continue
-            row = rows[g]
-            if not (row["recent"] and row["last_open"]):
-                continue
-            if any(1 <= delta(n_new, row["last"]) <= CLUSTER_SPAN for n_new in new_indices):
-                earlier.append(g)
-        return tuple(decisions), tuple(earlier)
+        return tuple(decisions)
 
     # generator status at exact cycles
 
@@ -265,8 +277,24 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         return {"room": len(live) < QUEUE_DEPTH, "recent": recent, "last": context["last"],
                 "last_open": bool(live) and not started}
 
+    def exact_view(antenna, status):
+        """Queue view and LAST of every generator as the state of cycle status."""
+        rows = []
+        for g in range(num_gen):
+            context = contexts[g][antenna]
+            live = live_entries(context, status)
+            entries = [(entry, entry["started"] is not None and entry["started"] < status)
+                       for entry in live]
+            last_entry = context["last_entry"]
+            recent = (context["load"] is not None and context["load"] <= status
+                      and samples_between(antenna, context["load"] - 1, status - 1) < RECENT_LOAD)
+            last_open = any(entry is last_entry and not started for entry, started in entries)
+            rows.append({"recent": recent, "last": context["last"], "target": context["target"],
+                         "last_entry": last_entry, "last_open": last_open, "entries": entries})
+        return rows
+
     def exact_plan(antenna, kept, decide):
-        """Bookings and cluster rows with each decision at its own cycle."""
+        """Bookings with each decision and refusal at its own cycle."""
         booked_now = {}
         decisions = []
         for position, cand in enumerate(kept):
@@ -274,6 +302,9 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                 decisions.append(None)
                 continue
             n = cand["idx"]
+            if refused_at(antenna, n, decide[position] + timing["refuse"] - timing["refuse_view"]):
+                decisions.append("refused")
+                continue
             rows = [exact_row(antenna, g, decide[position]) for g in range(num_gen)]
             for g, earlier_position in booked_now.items():
                 rows[g]["recent"] = True
@@ -291,34 +322,91 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                 chosen = qualifying[0]
             decisions.append(chosen)
             booked_now[chosen] = position
+        return tuple(decisions)
 
-        earlier = []
-        new_indices = [kept[p]["idx"] for p in booked_now.values()]
-        form = decide[len(kept) - 1] + timing["form"]
+    # start samples: refusal and horizon
+
+    def start_l0(antenna, n):
+        """Cycle in which the start sample n - 63 reaches L0, None if never accepted."""
+        if n < 63 and not wrapped[antenna]:
+            return None
+        accepted = index_time[antenna].get((n - 63) % 1024)
+        if accepted is None:
+            return None
+        return accepted + settings["delay"] - LEAD
+
+    def refused_at(antenna, n, seen):
+        """The start sample of n has reached L0 by cycle seen, or never existed."""
+        start = start_l0(antenna, n)
+        return start is None or start <= seen
+
+    def timely(antenna, n, horizon):
+        start = start_l0(antenna, n)
+        return start is not None and start > horizon
+
+    # cluster rows and outside pulses
+
+    def take_rows(antenna, new_rows, carried, status, horizon):
+        """Rows and outside pulses of a cluster against one generator view.
+
+        new_rows maps a generator to the entry of its new peak, carried lists
+        the (generator, entry) rows of a replaced cluster. Returns the rows as
+        a dict generator -> (entry, kind, round) and the outside pulses as a
+        list of (generator, entry), both in generator order.
+        """
+        rows = {g: (entry, "new", 0) for g, entry in new_rows.items()}
+
+        def can_join(g, entry):
+            row = status[g]
+            return (row["recent"] and row["last_open"] and entry is row["last_entry"]
+                    and timely(antenna, entry["idx"], horizon))
+
+        for g, entry in carried:
+            if g not in rows and can_join(g, entry):
+                rows[g] = (entry, "carried", 0)
+        joining = 1
+        while True:
+            indices = [entry["idx"] for entry, _, _ in rows.values()]
+            joined = [g for g in range(num_gen) if g not in rows
+                      and status[g]["last_entry"] is not None
+                      and can_join(g, status[g]["last_entry"])
+                      and any(abs(delta(status[g]["last_entry"]["idx"], n)) <= CLUSTER_SPAN
+                              for n in indices)]
+            if not joined:
+                break
+            for g in joined:
+                rows[g] = (status[g]["last_entry"], "joined", joining)
+            joining += 1
+
+        row_entries = [entry for entry, _, _ in rows.values()]
+        indices = [entry["idx"] for entry in row_entries]
+        outside = []
         for g in range(num_gen):
-            if g in booked_now:
-                continue
-            row = exact_row(antenna, g, form)
-            if not (row["recent"] and row["last_open"]):
-                continue
-            if any(1 <= delta(n_new, row["last"]) <= CLUSTER_SPAN for n_new in new_indices):
-                earlier.append(g)
-        return tuple(decisions), tuple(earlier)
+            for entry, _ in status[g]["entries"]:
+                if any(entry is row for row in row_entries):
+                    continue
+                if any(abs(delta(entry["idx"], n)) <= CLUSTER_SPAN for n in indices):
+                    outside.append((g, entry))
+        return dict(sorted(rows.items())), outside
+
+    def rows_key(taken):
+        rows, outside = taken
+        return (tuple((g, id(entry), kind) for g, (entry, kind, _) in rows.items()),
+                tuple((g, id(entry)) for g, entry in outside))
+
+    # waiting slots
 
     def start_cluster(time):
         """Frame start: the cluster that has waited longest leaves its slot."""
-        ready = [c for c in waiting if c is not None and c["formed"] < time]
+        ready = [c for c in waiting if c is not None and c["formed"] < time
+                 and not (c["held"] is not None and c["held"] <= time)]
         if not ready:
             return
         cluster = min(ready, key=lambda c: (c["formed"], c["ant"]))
         waiting[cluster["ant"]] = None
         cluster["trace"]["start"] = time
-        for result in cluster["results"]:
-            arrive = time + timing["weight"][result[0]] + timing["take"]
-            events[arrive].append(("weights", cluster["ant"], arrive, arrive, [result],
-                                   cluster["close"]))
-
-    # waiting slots
+        cluster["start"] = time
+        events[time + timing["read"]].append(("read", cluster))
 
     def formation(cluster):
         """Cycle in which a cluster reaches the solver.
@@ -362,7 +450,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             answers.add(waiting_at_newest)
         return answers
 
-    # window close: excess, booking, cluster, solve
+    # window close: excess, refusal, booking, rows and outside pulses
 
     def close_event(antenna, close_time, kept, record, now):
         if not settings["enable"]:
@@ -379,22 +467,31 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             cand.update(e_pos=e_pos, e=e, c_re=c_re, c_im=c_im)
 
         if timing is None:
-            plan_low = plan(view(antenna, low, True), kept)
-            plan_high = plan(view(antenna, high, False), kept)
+            refused_low = [refused_at(antenna, cand["idx"], low) for cand in kept]
+            refused_high = [refused_at(antenna, cand["idx"], high) for cand in kept]
+            plan_low = plan(view(antenna, low, True), kept, refused_low)
+            plan_high = plan(view(antenna, high, False), kept, refused_high)
             if plan_low != plan_high:
-                ambiguous(close_time, antenna, "booking or cluster differs between "
+                ambiguous(close_time, antenna, "booking or refusal differs between "
                           "formation at +%d and +%d" % (FORM_MIN, FORM_MAX), close_time)
-            decisions, earlier = plan_high
+            decisions = plan_high
             decide = [now] * len(kept)
         else:
             first = close_time + timing["issue"] + record["shared"]
             if (first + timing["issue_phase"]) % 2 != antenna:
                 first += 1
             decide = [first + timing["issue_step"] * k + timing["decide"] for k in range(len(kept))]
-            decisions, earlier = exact_plan(antenna, kept, decide)
+            if now <= decide[-1]:
+                raise ValueError("the rows are taken before the last booking decision")
+            decisions = exact_plan(antenna, kept, decide)
 
-        rows = {}
+        new_rows = {}
+        targets = {}
         for position, (cand, chosen) in enumerate(zip(kept, decisions)):
+            if chosen == "refused":
+                count(antenna, "LATE")
+                trace["refused"].append((decide[position], antenna, cand["idx"], cand["serial"]))
+                continue
             if chosen is None:
                 count(antenna, "DROP")
                 record["dropped"] += 1
@@ -402,7 +499,8 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             context = contexts[chosen][antenna]
             entry = {"idx": cand["idx"], "weight": (0, 0), "valid": False,
                      "started": None, "removed": None, "running": False,
-                     "booked": now, "late": None, "queued": now}
+                     "booked": now, "late": None, "queued": now, "history": [],
+                     "epoch": epoch, "source": None}
             if timing is not None:
                 entry["queued"] = decide[position] + timing["queued"]
                 context["load"] = decide[position] + timing["load"]
@@ -413,97 +511,177 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             context["target"] = (cand["c_re"], cand["c_im"])
             context["booked"] = (low, high)
             context["last_entry"] = entry
-            rows[chosen] = (cand["idx"], cand["c_re"], cand["c_im"], True, entry)
+            new_rows[chosen] = entry
+            targets[id(entry)] = (cand["c_re"], cand["c_im"])
             trace["bookings"].append({"time": close_time, "ant": antenna,
                                       "idx": cand["idx"], "gen": chosen,
                                       "serial": cand["serial"],
                                       "epoch": epoch, "m": cand["m"],
                                       "c": (cand["c_re"], cand["c_im"])})
 
-            start_index = (cand["idx"] - 63) % 1024
-            start_in = index_time[antenna].get(start_index)
-            if start_in is not None:
-                start = start_in + settings["delay"] - LEAD
-                if timing is None and low <= start <= high:
-                    ambiguous(close_time, antenna, "pulse of %d starts while it is "
-                              "being booked" % cand["idx"], close_time)
-                if timing is not None and start <= now and samples_between(
-                        antenna, entry["queued"] - settings["delay"] + LEAD - 1,
-                        now - settings["delay"] + LEAD):
-                    ambiguous(close_time, antenna, "pulse of %d starts before the model "
-                              "books it" % cand["idx"], close_time)
+            start = start_l0(antenna, cand["idx"])
+            if timing is None and start is not None and low <= start <= high:
+                ambiguous(close_time, antenna, "pulse of %d starts while it is "
+                          "being booked" % cand["idx"], close_time)
 
-        for g in earlier:
-            context = contexts[g][antenna]
-            target = context["target"]
-            rows[g] = (context["last"], target[0], target[1], False,
-                       context["last_entry"])
-
-        record["booked"] = sum(1 for d in decisions if d is not None)
-        record["rows"] = len(rows)
-        if not rows:
+        record["booked"] = len(new_rows)
+        if not new_rows:
             return
 
+        cluster = {"ant": antenna, "close": close_time, "event": None, "held": None,
+                   "start": None, "trace": None}
+
         # a cluster replaces its antenna's waiting one that has not started
-        cluster = {"ant": antenna, "close": close_time, "event": None,
-                   "solve": 0, "counts": counts, "trace": None}
-        previous = last_cluster[antenna]
+        previous = None
         if timing is not None:
-            if waiting[antenna] is not None:
-                replace(waiting[antenna], close_time)
-            cluster["formed"] = now
-            waiting[antenna] = cluster
-        elif previous is not None and close_time - previous["close"] < SLOT_SPACING:
-            answers = still_waiting(previous, cluster)
-            if answers == {True}:
-                replace(previous, close_time)
-            elif answers != {False}:
-                ambiguous(close_time, antenna, "cluster of %d may replace the one of "
-                          "%d or follow it" % (close_time, previous["close"]), close_time)
+            held = waiting[antenna]
+            if held is not None and held["held"] is None:
+                held["held"] = now
+                previous = held
+            valid_cycle = close_time + timing["present"] + record["shared"]
+            horizons = [valid_cycle + timing["solve"] + 64]
+        else:
+            last = last_cluster[antenna]
+            if last is not None and close_time - last["close"] < SLOT_SPACING:
+                answers = still_waiting(last, cluster)
+                if answers == {True}:
+                    previous = last
+                elif answers != {False}:
+                    ambiguous(close_time, antenna, "cluster of %d may replace the one of "
+                              "%d or follow it" % (close_time, last["close"]), close_time)
+            horizons = [close_time + FORM_MIN - margin + SOLVE_MIN + 64,
+                        close_time + FORM_MAX + margin + 1 + SOLVE_MAX + 64]
+        carried = []
+        if previous is not None:
+            carried = [(g, entry) for g, entry in previous["rows"].items()]
+            for entry in previous["rows"].values():
+                targets.setdefault(id(entry), previous["targets"][id(entry)])
+
+        if timing is not None:
+            status = now - timing["rows_view"]
+            rows, outside = take_rows(antenna, new_rows, carried, exact_view(antenna, status),
+                                      horizons[0])
+        else:
+            taken = [take_rows(antenna, new_rows, carried, view(antenna, time, early), horizon)
+                     for time, early, horizon in ((low, True, horizons[0]), (high, False, horizons[1]))]
+            if rows_key(taken[0]) != rows_key(taken[1]):
+                ambiguous(close_time, antenna, "rows or outside pulses differ between the "
+                          "ends of the formation and horizon ranges", close_time)
+            rows, outside = taken[1]
+        if len(outside) > num_out:
+            raise RuntimeError("cycle %d antenna %d: %d outside pulses reach the cluster of %s" % (
+                now, antenna, len(outside), [entry["idx"] for entry, _, _ in rows.values()]))
+        for g, (entry, kind, _) in rows.items():
+            if kind != "new":
+                targets[id(entry)] = contexts[g][antenna]["target"]
+
+        record["rows"] = len(rows)
+        cluster.update(rows={g: entry for g, (entry, _, _) in rows.items()}, outside=outside,
+                       targets=targets)
+        cluster["trace"] = {"time": close_time, "ant": antenna, "epoch": epoch,
+                            "rows": [(g, entry["idx"], targets[id(entry)][0],
+                                      targets[id(entry)][1], kind == "new")
+                                     for g, (entry, kind, _) in rows.items()],
+                            "kinds": [(g, kind, joining) for g, (_, kind, joining) in rows.items()],
+                            "outside": [(g, entry["idx"]) for g, entry in outside],
+                            "read": [], "weights": [], "uncorrected": [], "z": [],
+                            "qr_peak": None, "acc_peak": None, "replaced": False,
+                            "start": None}
+        trace["clusters"].append(cluster["trace"])
+        if previous is not None:
+            replace(previous, close_time)
         last_cluster[antenna] = cluster
         formed.append(cluster)
 
-        active = [g in rows for g in range(num_gen)]
-        idx = [rows[g][0] if g in rows else 0 for g in range(num_gen)]
-        c_re = [rows[g][1] if g in rows else 0 for g in range(num_gen)]
-        c_im = [rows[g][2] if g in rows else 0 for g in range(num_gen)]
-        stats = {}
-        weights, qr_peak = solve(active, idx, c_re, c_im, settings["taps"],
-                                 settings["pivot_floor"], num_gen, stats)
-        active_rows = [g for g in range(num_gen) if active[g]]
-        results = []
-        for g, (w_re, w_im, event) in zip(active_rows, weights):
-            if event:
-                count(antenna, "SOLVE")
-                cluster["solve"] += 1
-            results.append((g, rows[g][4], rows[g][0], w_re, w_im, event))
-
-        cluster["results"] = results
-        if timing is None:
+        if timing is not None:
+            events[close_time + timing["present"] + record["shared"]].append(("form", cluster))
+        else:
             arrive_low = close_time + FORM_MIN + WEIGHT_MIN - margin
             arrive_high = close_time + FORM_MAX + WAIT_MAX + WEIGHT_MAX + margin
-            cluster["event"] = (arrive_high, ("weights", antenna, arrive_low, arrive_high,
-                                              results, close_time))
+            cluster["event"] = (arrive_high, ("solve", cluster, arrive_low, arrive_high))
             events[arrive_high].append(cluster["event"][1])
-        cluster["trace"] = {"time": close_time, "ant": antenna,
-                            "epoch": epoch,
-                            "rows": [(g, rows[g][0], rows[g][1], rows[g][2], rows[g][3])
-                                     for g in active_rows],
-                            "weights": [(r[0], r[3], r[4], r[5]) for r in results],
-                            "qr_peak": qr_peak,
-                            "acc_peak": stats["acc_peak"],
-                            "replaced": False}
-        trace["clusters"].append(cluster["trace"])
+
+    def form_event(cluster):
+        """cl_valid: the cluster enters its slot, in place of a held one."""
+        if not settings["enable"]:
+            return
+        held = waiting[cluster["ant"]]
+        if held is not None and held["held"] is None:
+            raise RuntimeError("cycle %d antenna %d: a cluster arrives at a slot that "
+                               "holds one not due to be replaced" % (
+                                   cluster["close"], cluster["ant"]))
+        cluster["formed"] = cluster["close"] + timing["present"]
+        waiting[cluster["ant"]] = cluster
+
+    def weight_at(entry, time):
+        """Weight of an entry as a read in cycle time sees it, 0 if none."""
+        weight = (0, 0)
+        for arrive, value in entry["history"]:
+            if arrive < time:
+                weight = value
+        return weight
+
+    def played(entry):
+        return entry["weight"] if entry["started"] is not None else (0, 0)
+
+    def solve_cluster(cluster, read_time, count_events=True):
+        """Solve a cluster with the outside weights read in cycle read_time
+        (the weights held once earlier clusters have sent theirs when None)."""
+        antenna = cluster["ant"]
+        active = [g in cluster["rows"] for g in range(num_gen)]
+        idx = [cluster["rows"][g]["idx"] if active[g] else 0 for g in range(num_gen)]
+        c_re = [cluster["targets"][id(cluster["rows"][g])][0] if active[g] else 0
+                for g in range(num_gen)]
+        c_im = [cluster["targets"][id(cluster["rows"][g])][1] if active[g] else 0
+                for g in range(num_gen)]
+        out_idx = [entry["idx"] for _, entry in cluster["outside"]]
+        if read_time is None:
+            out_weights = [entry["weight"] if entry["valid"] else (0, 0)
+                           for _, entry in cluster["outside"]]
+        else:
+            out_weights = [weight_at(entry, read_time) for _, entry in cluster["outside"]]
+        out_idx += [None] * (num_out - len(out_idx))
+        stats = {}
+        weights, qr_peak = solve(active, idx, c_re, c_im, settings["taps"],
+                                 settings["pivot_floor"], num_gen, stats, out_idx, out_weights)
+        results = []
+        for g, (w_re, w_im, event) in zip(sorted(cluster["rows"]), weights):
+            if event and count_events:
+                count(antenna, "SOLVE")
+            results.append((g, cluster["rows"][g], idx[g], w_re, w_im, event))
+        record = cluster["trace"]
+        record["read"] = [(g, entry["idx"], weight[0], weight[1])
+                          for (g, entry), weight in zip(cluster["outside"], out_weights)]
+        record["weights"] = [(r[0], r[3], r[4], r[5]) for r in results]
+        record["uncorrected"] = [(g,) + tuple(stats["weights"][g]) for g in sorted(cluster["rows"])]
+        record["z"] = stats["z"][:len(cluster["outside"])]
+        record["qr_peak"] = qr_peak
+        record["acc_peak"] = stats["acc_peak"]
+        if count_events:
+            reads.append((cluster, out_weights))
+        return results
+
+    def read_event(cluster, time):
+        if not settings["enable"]:
+            return
+        results = solve_cluster(cluster, time)
+        for result in results:
+            arrive = cluster["start"] + timing["weight"][result[0]] + timing["take"]
+            events[arrive].append(("weights", cluster["ant"], arrive, arrive, [result],
+                                   cluster["close"]))
 
     def replace(previous, close_time):
-        """Drop a cluster that never started: no weights and no SOLVE events."""
+        """Drop a cluster that never started: no weights and no SOLVE events.
+
+        Its weights are still worked out for the trace."""
         if previous["event"] is not None:
             arrive_high, record = previous["event"]
             events[arrive_high].remove(record)
             if not events[arrive_high]:
                 del events[arrive_high]
-        if previous["counts"] is counts:
-            counts[previous["ant"]][COUNTERS.index("SOLVE")] -= previous["solve"]
+        if waiting[previous["ant"]] is previous:
+            waiting[previous["ant"]] = None
+        solve_cluster(previous, None, count_events=False)
         previous["trace"]["replaced"] = True
         trace["replaced"].append({"time": close_time, "ant": previous["ant"],
                                   "previous": previous["close"]})
@@ -525,6 +703,8 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             if usable_high:
                 entry["weight"] = (w_re, w_im)
                 entry["valid"] = True
+                entry["history"].append((arrive_high, (w_re, w_im)))
+                entry["source"] = close_time
             else:
                 count(antenna, "DISCARD")
                 trace["discard"].append((arrive_high, antenna, g, n_p))
@@ -546,10 +726,16 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                 if offset == 0 and head["valid"]:
                     head["running"] = True
                     head["started"] = time
+                    trace["played"].append({"time": time, "ant": antenna, "gen": g, "idx": n_p,
+                                            "epoch": head["epoch"], "weight": head["weight"],
+                                            "source": head["source"]})
                 elif 0 <= offset <= 511:
                     # the queue counts a skipped entry for one more cycle
                     head["removed"] = time if timing is None else time + 1
                     head["late"] = time
+                    trace["played"].append({"time": time, "ant": antenna, "gen": g, "idx": n_p,
+                                            "epoch": head["epoch"], "weight": (0, 0),
+                                            "source": None})
                     count(antenna, "LATE")
                     trace["late"].append((time, antenna, g, n_p))
                     if len(live) > 1:
@@ -615,7 +801,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             # antenna 1's close waits a cycle when both antennas close together
             record["shared"] = antenna == 1 and any(
                 c["ant"] == 0 and c["time"] == time and c["epoch"] == epoch for c in trace["closes"])
-            events[time + timing["present"] + record["shared"]].append(
+            events[time + timing["rows"] + record["shared"]].append(
                 ("close", antenna, time, kept, record))
 
     def detect(antenna, n, value_i, value_q, time):
@@ -643,6 +829,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             if restart:
                 epoch += 1
                 index = [0, 0]
+                wrapped = [False, False]
                 serial = [0, 0]
                 index_time = [dict(), dict()]
                 index_serial = [dict(), dict()]
@@ -667,15 +854,26 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             outputs.append((out_cycle, antenna, out_i & 0xFFFF, out_q & 0xFFFF))
             trace["outputs"][(sample_epoch, antenna, number)] = (out_cycle, out_i, out_q)
 
-        # frame start ahead of the clusters formed in its cycle
+        # rows and replacement, then the frame start, which a hold of this cycle blocks
+        records = events.pop(t, [])
+        for record in records:
+            if record[0] == "close":
+                close_event(record[1], record[2], record[3], record[4], t)
         if timing is not None and settings["enable"] and (t - timing["frame_phase"]) % FRAME == 0:
             start_cluster(t)
 
-        # scheduler and solver events
-        for record in events.pop(t, []):
-            if record[0] == "close":
-                close_event(record[1], record[2], record[3], record[4], t)
-            else:
+        # solver events
+        for record in records:
+            if record[0] == "form":
+                form_event(record[1])
+            elif record[0] == "read":
+                read_event(record[1], t)
+            elif record[0] == "solve":
+                cluster = record[1]
+                if settings["enable"]:
+                    results = solve_cluster(cluster, None)
+                    weight_event(cluster["ant"], record[2], record[3], results, cluster["close"])
+            elif record[0] == "weights":
                 weight_event(record[1], record[2], record[3], record[4], record[5])
 
         # input port
@@ -696,6 +894,8 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                 else:
                     n = index[antenna]
                     index[antenna] = (n + 1) % 1024
+                    if n == 1023:
+                        wrapped[antenna] = True
                     last_accept[antenna] = t
                     queue.append(t + settings["delay"])
                     accept_times[antenna].append(t)
@@ -719,6 +919,14 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         t += 1
         if t > end + 4 * DELAY_MAX:
             raise RuntimeError("model did not drain")
+
+    # every outside weight read equals the weight that its pulse played
+    for cluster, out_weights in reads:
+        for (g, entry), weight in zip(cluster["outside"], out_weights):
+            if tuple(weight) != tuple(played(entry)):
+                trace["outside_mismatch"].append({
+                    "close": cluster["close"], "ant": cluster["ant"], "gen": g,
+                    "idx": entry["idx"], "read": tuple(weight), "played": tuple(played(entry))})
 
     counts = [[min(value, 0xFFFF) for value in row] for row in counts]
     outputs.sort()
