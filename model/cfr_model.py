@@ -998,6 +998,13 @@ def summary(result):
         for name, values in density(result, antenna):
             lines.append("  per window: %-10s mean %.2f, peak %d" % (
                 name, sum(values) / max(len(values), 1), max(values, default=0)))
+    kinds = collections.Counter(kind for c in trace["clusters"] for _, kind, _ in c["kinds"])
+    lines.append("rows %s, clusters with outside pulses %d (%d pulses), refused at booking %d, "
+                 "replaced clusters %d" % (
+                     dict(sorted(kinds.items())), sum(1 for c in trace["clusters"] if c["outside"]),
+                     sum(len(c["outside"]) for c in trace["clusters"]), len(trace["refused"]),
+                     len(trace["replaced"])))
+    lines.append("outside weights read unlike the weight played: %d" % len(trace["outside_mismatch"]))
     lines.append("ambiguous decisions: %d" % len(trace["ambiguous"]))
     return lines
 
@@ -1035,7 +1042,7 @@ def main():
     for record in result["trace"]["ambiguous"][:20]:
         print("AMBIGUOUS " + record["text"])
 
-    failed = bool(result["trace"]["ambiguous"])
+    failed = bool(result["trace"]["ambiguous"]) or bool(result["trace"]["outside_mismatch"])
     expect_path = os.path.join(args.case, "expect%s.hex" % args.segment)
     if os.path.exists(expect_path):
         expected = read_hex(expect_path)

@@ -231,8 +231,8 @@ def miss_sweep(label, taps, num_gen, count, threshold, seed, tolerance):
     """Largest miss of A over random clusters in which every peak within
     reach is a row. Returns True when it is within the tolerance."""
     rng = random.Random(seed)
-    groups = {"checked": [], "checked, outside pulses": [], "any condition": [],
-              "z saturated": []}
+    groups = {"checked": [], "checked, no outside pulse": [], "checked, outside pulses": [],
+              "any condition": [], "z saturated": []}
     events = 0
     for _ in range(count):
         samples = chained_cluster(rng, num_gen, threshold)
@@ -253,20 +253,22 @@ def miss_sweep(label, taps, num_gen, count, threshold, seed, tolerance):
             groups["checked"].append((miss, condition))
             if any(n is not None for n in out_idx):
                 groups["checked, outside pulses"].append((miss, condition))
+            else:
+                groups["checked, no outside pulse"].append((miss, condition))
 
     print("%-6s N=%d T=%d: %d clusters, %d with a SOLVE event left out" % (
         label, num_gen, threshold, count, events))
     passed = True
     for name, rows in groups.items():
         if not rows:
-            print("       %-24s none" % name)
+            print("       %-26s none" % name)
             continue
         miss, condition = max(rows, key=lambda item: abs(item[0]))
         flag = ""
         if name == "checked" and abs(miss) > tolerance:
             flag = "  MISS"
             passed = False
-        print("       %-24s %5d clusters, largest miss %+.3f%% of A (%.1f sample units) "
+        print("       %-26s %5d clusters, largest miss %+.3f%% of A (%.1f sample units) "
               "at condition %.1f%s" % (name, len(rows), 100 * miss, miss * 16 * threshold,
                                       condition, flag))
     if not groups["checked"]:
