@@ -19,6 +19,8 @@ QUARTER = 1 << 18
 GAIN_A4K = 107922
 GAIN_ES = 48334
 WEIGHT_MAX = 65535
+OUTSIDE_SHIFT = 3
+CORRECTION_SHIFT = 15 - OUTSIDE_SHIFT
 
 
 def wrap(value, bits):
@@ -117,6 +119,7 @@ def gram(active, idx, c_re, c_im, taps, num_gen, out_idx=()):
     """The solver matrix: Gram rows, both targets, then one column per outside pulse.
 
     out_idx holds the index of outside pulse k, or None for an unused column.
+    The outside columns enter at 2^-S_U of a tap.
     """
     n = num_gen
     sh = shift_of(num_gen)
@@ -132,7 +135,7 @@ def gram(active, idx, c_re, c_im, taps, num_gen, out_idx=()):
             m[row][n + 1] = c_im[row]
             for k, n_p in enumerate(out_idx):
                 if n_p is not None:
-                    m[row][n + 2 + k] = tap(taps, abs(delta(idx[row], n_p))) >> sh
+                    m[row][n + 2 + k] = tap(taps, abs(delta(idx[row], n_p))) >> (sh + OUTSIDE_SHIFT)
     return m
 
 
@@ -253,7 +256,7 @@ def back_substitute_outside(r, num_gen, pivot_floor, column, peak=None):
 
 
 def correct(w_re, w_im, z_row, out_weights):
-    """Corrected weight of one row: w - sum over k of (W_k z_k) >>> 15.
+    """Corrected weight of one row: w - sum over k of (W_k z_k) >>> 12.
 
     z_row holds z of the row in each outside column, out_weights the read
     weight (re, im) of each column. Returns (W_re, W_im, saturated).
@@ -263,9 +266,9 @@ def correct(w_re, w_im, z_row, out_weights):
     for part, w in enumerate((w_re, w_im)):
         acc = w
         for z, weight in zip(z_row, out_weights):
-            acc -= (weight[part] * z) >> 15
-        if not -(1 << 20) <= acc < (1 << 20):
-            raise ValueError("correction sum %d exceeds 21 bits" % acc)
+            acc -= (weight[part] * z) >> CORRECTION_SHIFT
+        if not -(1 << 23) <= acc < (1 << 23):
+            raise ValueError("correction sum %d exceeds 24 bits" % acc)
         clipped = max(-WEIGHT_MAX, min(WEIGHT_MAX, acc))
         saturated = saturated or clipped != acc
         result.append(clipped)
@@ -280,7 +283,9 @@ def solve(active, idx, c_re, c_im, taps, pivot_floor, num_gen, stats=None,
     out_weights the weight (re, im) read for it; an unused column reads 0.
     Returns (weights, qr_peak): weights holds (W_re, W_im, event) for every
     active row in row order after the correction, where event is the SOLVE
-    event of the row, and qr_peak is the largest magnitude met in QR.
+    event of the row (weight floored or saturated, correction saturated, or
+    a z of a used column saturated), and qr_peak is the largest magnitude met
+    in QR.
 
     stats, when given, is a dict that receives
       qr_peak, acc_peak  largest QR value and weight sum before any wrap
@@ -289,7 +294,7 @@ def solve(active, idx, c_re, c_im, taps, pivot_floor, num_gen, stats=None,
       r                  the matrix after QR, outside columns included
       weights            uncorrected (w_re, w_im, event) of every row
       y                  divider inputs (y_re, y_im) of every row
-      z, z_y             z and divider input of every row, per outside column
+      z, z_y             z (12 fractional bits) and divider input of every row, per outside column
       z_saturated        per outside column, the rows whose sum or division saturated
       corrected          (W_re, W_im, event) of every row, None when inactive
     """
@@ -323,6 +328,7 @@ def solve(active, idx, c_re, c_im, taps, pivot_floor, num_gen, stats=None,
         z_y.append(inputs)
         z_saturated.append(saturated)
 
+    # a saturated z counts only in a used column
     corrected = [None] * n
     for row in range(n):
         if not active[row]:
@@ -330,7 +336,8 @@ def solve(active, idx, c_re, c_im, taps, pivot_floor, num_gen, stats=None,
         w_re, w_im, event = weights[row]
         z_row = [values[row] for values in z]
         big_re, big_im, saturated = correct(w_re, w_im, z_row, out_weights)
-        corrected[row] = (big_re, big_im, event or saturated)
+        clipped = any(flags[row] for flags, n_p in zip(z_saturated, out_idx) if n_p is not None)
+        corrected[row] = (big_re, big_im, event or saturated or clipped)
 
     if stats is not None:
         y = []
@@ -463,14 +470,17 @@ def self_check():
                                       for n_p, w in outside) / 32768.0
                for i in range(3)]
         exact = [value * 32768 for value in solve_float(gram_float, rhs)]
+        residual = [sum(gram_float[i][j] * (weights[j][part] - exact[j]) for j in range(3)) / 32768
+                    for i in range(3)]
         for i in range(3):
-            assert abs(weights[i][part] - exact[i]) <= 40, (part, weights, exact)
+            assert abs(weights[i][part] - exact[i]) <= 100, (part, weights, exact)
+            assert abs(residual[i]) <= 12, (part, residual)
             assert not weights[i][2]
     for k, (n_p, _) in enumerate(outside):
         u = [float(tap(smooth, abs(delta(a, n_p)))) for a in rows]
-        exact = [value * 32768 for value in solve_float(gram_float, u)]
+        exact = [value * (1 << CORRECTION_SHIFT) for value in solve_float(gram_float, u)]
         for i in range(3):
-            assert abs(stats["z"][k][i] - exact[i]) <= 40, (k, stats["z"], exact)
+            assert abs(stats["z"][k][i] - exact[i]) <= 20, (k, stats["z"], exact)
     uncorrected = [stats["weights"][i][:2] for i in range(3)]
     assert uncorrected != [w[:2] for w in weights]
 
@@ -483,6 +493,21 @@ def self_check():
                        [0, 0, 0, 0], smooth, 512, 4,
                        out_idx=[101, None, None], out_weights=[(-65535, 0)])
     assert weights[0][0] == WEIGHT_MAX and weights[0][2], weights
+
+    # a saturated z counts in SOLVE while its column is used
+    wide = [int(round(29491 * math.cos(math.pi * k / 224) ** 2)) for k in range(64)]
+    active = [True, True, True, False]
+    idx = [100, 108, 135, 0]
+    c_re = [-2000, -2000, -2000, 0]
+    stats = {}
+    weights, _ = solve(active, idx, c_re, [0] * 4, wide, 512, 4, stats,
+                       out_idx=[171, None, None], out_weights=[(2000, 0)])
+    assert [z for z in stats["z"][0][:3]] == [-7953, 65535, -65535], stats["z"]
+    assert not any(w[2] for w in stats["weights"][:3])
+    assert [w[2] for w in weights] == [False, True, True], weights
+    weights, _ = solve(active, idx, c_re, [0] * 4, wide, 512, 4,
+                       out_idx=[None, None, None], out_weights=[(2000, 0)])
+    assert not any(w[2] for w in weights), weights
 
     # a floored pivot zeroes both the weight and its z
     stats = {}
