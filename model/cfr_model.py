@@ -42,6 +42,8 @@ MIN_SPACING = 127
 CLUSTER_SPAN = 63
 SLOT_SPACING = 64
 FRAME = 32
+TAKE_MAX = 4
+READ_AHEAD = 28
 
 # Latencies of the RTL at NUM_GEN = 4, in cycles, for a run at exactly these
 # instead of over the ranges above. The two phases tie case cycle 0 to the
@@ -56,16 +58,15 @@ RTL_TIMING = {
     "status_lag": 1,         # generator status registered in the scheduler
     "load": 1,               # decision to RECENT and LAST loaded
     "queued": 3,             # decision to the entry counted in its queue
-    "refuse": 0,             # decision to the refusal test (placeholder)
-    "refuse_view": 1,        # the refusal test sees the index at L0 this many cycles earlier (placeholder)
+    "test": 40,              # L_TEST, close on the port to the timeliness test of the kept candidates and of LAST (placeholder)
     "rows": 52,              # close on the port to the cycle in which the rows are taken (placeholder)
     "rows_view": 1,          # the rows see the generator status this many cycles earlier (placeholder)
     "hold": 52,              # close on the port to the replacement decision and cl_hold (placeholder)
     "present": 56,           # close on the port to the cluster at the solver (cl_valid)
     "solve": 192,            # L_SOLVE, cluster start to its last weight port cycle (placeholder)
-    "read": 162,             # L_READ, cluster start to the outside weight read (placeholder)
+    "read": 164,             # L_READ, cluster start to the outside weight read, at least L_SOLVE - 28 (placeholder)
     "weight": (192, 191, 190, 189),  # cluster start to each row's weight port (placeholder)
-    "take": 1,               # weight port to the generator's update
+    "take": 1,               # L_TAKE, weight port to the generator's update, at most 4
     "issue_phase": 0,        # antenna 0 issues in even case cycles
     "frame_phase": 0,        # frames start at case cycles 0 mod 32
 }
@@ -181,7 +182,18 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         raise ValueError("exact timing is given for %d generators" % len(timing["weight"]))
     if timing is not None and timing["hold"] != timing["rows"]:
         raise ValueError("the replacement is decided in the cycle in which the rows are taken")
+    if timing is not None and not timing["take"] <= TAKE_MAX:
+        raise ValueError("L_TAKE %d is above the %d cycles of the horizon" % (timing["take"], TAKE_MAX))
+    if timing is not None and timing["read"] < timing["solve"] - READ_AHEAD:
+        raise ValueError("L_READ %d is below L_SOLVE - %d" % (timing["read"], READ_AHEAD))
+    if timing is not None and timing["read"] + 2 >= min(timing["weight"]):
+        raise ValueError("the outside weights return after the first weight is sent")
+    if timing is not None and max(timing["weight"]) != timing["solve"]:
+        raise ValueError("the last weight is not on the port L_SOLVE cycles after the start")
+    if timing is not None and not timing["test"] <= timing["rows"]:
+        raise ValueError("the timeliness test comes after the rows")
     waiting = [None, None]
+    rows_cycle = [None, None]
     wrapped = [False, False]
     num_out = num_gen - 1
     reads = []
@@ -190,6 +202,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         for a in range(2):
             detector[a] = new_detector()
             last_cluster[a] = None
+            rows_cycle[a] = None
         del formed[:]
         waiting[0] = waiting[1] = None
         for g in range(num_gen):
@@ -293,8 +306,9 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                          "last_entry": last_entry, "last_open": last_open, "entries": entries})
         return rows
 
-    def exact_plan(antenna, kept, decide):
-        """Bookings with each decision and refusal at its own cycle."""
+    def exact_plan(antenna, kept, decide, horizon):
+        """Bookings with each decision at its own cycle, after the refusal of
+        every candidate that is not timely against the cluster's horizon."""
         booked_now = {}
         decisions = []
         for position, cand in enumerate(kept):
@@ -302,7 +316,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                 decisions.append(None)
                 continue
             n = cand["idx"]
-            if refused_at(antenna, n, decide[position] + timing["refuse"] - timing["refuse_view"]):
+            if not timely(antenna, n, horizon):
                 decisions.append("refused")
                 continue
             rows = [exact_row(antenna, g, decide[position]) for g in range(num_gen)]
@@ -335,14 +349,13 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             return None
         return accepted + settings["delay"] - LEAD
 
-    def refused_at(antenna, n, seen):
-        """The start sample of n has reached L0 by cycle seen, or never existed."""
-        start = start_l0(antenna, n)
-        return start is None or start <= seen
-
     def timely(antenna, n, horizon):
+        """The start sample of n reaches L0 after cycle horizon, cl_valid + H."""
         start = start_l0(antenna, n)
         return start is not None and start > horizon
+
+    def horizon_of(valid_cycle, solve_cycles):
+        return valid_cycle + CLUSTER_SPAN + solve_cycles + TAKE_MAX
 
     # cluster rows and outside pulses
 
@@ -406,7 +419,8 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         waiting[cluster["ant"]] = None
         cluster["trace"]["start"] = time
         cluster["start"] = time
-        events[time + timing["read"]].append(("read", cluster))
+        # the answer, two cycles after the read, is where every update it sees is known
+        events[time + timing["read"] + 2].append(("read", cluster))
 
     def formation(cluster):
         """Cycle in which a cluster reaches the solver.
@@ -467,8 +481,10 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             cand.update(e_pos=e_pos, e=e, c_re=c_re, c_im=c_im)
 
         if timing is None:
-            refused_low = [refused_at(antenna, cand["idx"], low) for cand in kept]
-            refused_high = [refused_at(antenna, cand["idx"], high) for cand in kept]
+            horizons = [horizon_of(close_time + FORM_MIN - margin, SOLVE_MIN),
+                        horizon_of(close_time + FORM_MAX + margin + 1, SOLVE_MAX)]
+            refused_low = [not timely(antenna, cand["idx"], horizons[0]) for cand in kept]
+            refused_high = [not timely(antenna, cand["idx"], horizons[1]) for cand in kept]
             plan_low = plan(view(antenna, low, True), kept, refused_low)
             plan_high = plan(view(antenna, high, False), kept, refused_high)
             if plan_low != plan_high:
@@ -483,7 +499,21 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             decide = [first + timing["issue_step"] * k + timing["decide"] for k in range(len(kept))]
             if now <= decide[-1]:
                 raise ValueError("the rows are taken before the last booking decision")
-            decisions = exact_plan(antenna, kept, decide)
+            if close_time + timing["test"] + record["shared"] > decide[0]:
+                raise ValueError("the timeliness test comes after the first booking decision")
+            valid_cycle = close_time + timing["present"] + record["shared"]
+            horizons = [horizon_of(valid_cycle, timing["solve"])]
+            decisions = exact_plan(antenna, kept, decide, horizons[0])
+
+            # LAST is tested once, at L_TEST, and kept for the rows
+            previous_rows = rows_cycle[antenna]
+            if previous_rows is not None and previous_rows[1] == epoch and any(
+                    chosen not in (None, "refused") and decide[position] < previous_rows[0]
+                    for position, chosen in enumerate(decisions)):
+                ambiguous(close_time, antenna, "a booking at cycle %d changes LAST before the "
+                          "rows of the window closed at %d are taken in cycle %d" % (
+                              min(decide), previous_rows[2], previous_rows[0]), close_time)
+            rows_cycle[antenna] = (now, epoch, close_time)
 
         new_rows = {}
         targets = {}
@@ -538,8 +568,6 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             if held is not None and held["held"] is None:
                 held["held"] = now
                 previous = held
-            valid_cycle = close_time + timing["present"] + record["shared"]
-            horizons = [valid_cycle + timing["solve"] + 64]
         else:
             last = last_cluster[antenna]
             if last is not None and close_time - last["close"] < SLOT_SPACING:
@@ -549,8 +577,6 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                 elif answers != {False}:
                     ambiguous(close_time, antenna, "cluster of %d may replace the one of "
                               "%d or follow it" % (close_time, last["close"]), close_time)
-            horizons = [close_time + FORM_MIN - margin + SOLVE_MIN + 64,
-                        close_time + FORM_MAX + margin + 1 + SOLVE_MAX + 64]
         carried = []
         if previous is not None:
             carried = [(g, entry) for g, entry in previous["rows"].items()]
@@ -601,7 +627,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             cluster["event"] = (arrive_high, ("solve", cluster, arrive_low, arrive_high))
             events[arrive_high].append(cluster["event"][1])
 
-    def form_event(cluster):
+    def form_event(cluster, time):
         """cl_valid: the cluster enters its slot, in place of a held one."""
         if not settings["enable"]:
             return
@@ -610,14 +636,19 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             raise RuntimeError("cycle %d antenna %d: a cluster arrives at a slot that "
                                "holds one not due to be replaced" % (
                                    cluster["close"], cluster["ant"]))
-        cluster["formed"] = cluster["close"] + timing["present"]
+        cluster["formed"] = time
         waiting[cluster["ant"]] = cluster
 
     def weight_at(entry, time):
-        """Weight of an entry as a read in cycle time sees it, 0 if none."""
+        """Weight that a read issued in cycle time returns: the one the entry
+        holds in cycle time + 1, after any update of that cycle, and 0 when the
+        entry no longer exists then or has no valid weight."""
+        held = time + 1
+        if not present(entry, held):
+            return (0, 0)
         weight = (0, 0)
         for arrive, value in entry["history"]:
-            if arrive < time:
+            if arrive <= held:
                 weight = value
         return weight
 
@@ -865,9 +896,9 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         # solver events
         for record in records:
             if record[0] == "form":
-                form_event(record[1])
+                form_event(record[1], t)
             elif record[0] == "read":
-                read_event(record[1], t)
+                read_event(record[1], t - 2)
             elif record[0] == "solve":
                 cluster = record[1]
                 if settings["enable"]:

@@ -3,19 +3,26 @@
 
 The review's patterns run through the stream model at the RTL's latencies
 (RTL_TIMING) and every peak is printed against the threshold amplitude
-A = 16 T. Where the cluster rule admits every peak as a row, each peak must
-end within the tolerance of A. Where a peak is fixed, because it is an
-outside pulse of a later cluster, its miss may reach |e_P| plus the
-tolerance, with e_P the change of the weights around it since its own last
-solve, worked out from the model's trace (specification, Remaining error).
-A miss beyond its limit, an outside weight read that differs from the one
-its pulse plays, or an ambiguous decision makes the script exit with 1.
+A = 16 T. A peak that is a row of every cluster that reaches it must end
+within the tolerance of A, max(1% of A, 48 sample units). A fixed peak, one
+that is an outside pulse of a later cluster, may miss A by |e_P| plus the
+tolerance, with e_P the change of every weight within 63 samples of it since
+its own last solve, summed over the later clusters and worked out from the
+model's trace (specification, Remaining error). Each case also names the
+peaks that the timing budget leaves fixed, and any other set fails.
+
+A miss beyond its limit, a fixed peak other than those named, a LATE or
+DISCARD count, an outside weight read that differs from the one its pulse
+plays, or an ambiguous decision makes the script exit with 1.
 """
 
 import argparse
 import math
 import os
 import sys
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -28,6 +35,8 @@ THRESHOLD = 1024
 AMPLITUDE = 16 * THRESHOLD
 PEAK_SIZE = 1.3
 TOLERANCE = 1.0
+TOLERANCE_UNITS = 48
+OFFSET = 256
 
 
 def raised_cosine(half_width):
@@ -82,6 +91,12 @@ def remaining_error(trace, taps, antenna, number):
     return math.hypot(e_re, e_im)
 
 
+def fixed_peaks(trace, antenna):
+    """Indices that are an outside pulse of a cluster that was solved."""
+    return {n for c in trace["clusters"] if c["ant"] == antenna and not c["replaced"]
+            for _, n in c["outside"]}
+
+
 def run(taps, rate_khz, delay, peaks, cycles):
     """Peaks of 1.3 A on antenna 0 over a silent stream, at the RTL's latencies.
 
@@ -106,59 +121,97 @@ def run(taps, rate_khz, delay, peaks, cycles):
     return rows, result
 
 
+def cases():
+    """(name, pulse, rate, DELAY, peak indices, fixed peaks, cycles).
+
+    The review's indices are moved up by OFFSET so that no start sample lies
+    before the first sample after reset. The fixed peaks follow from the
+    horizon: a booked peak n is timely for the cluster of the window that
+    starts at w when (w + 95 - n) samples take fewer than D - 323 cycles
+    (L_LEAD, L_FORM and H = 259), so n > w - 71 at 245.76 Msps and D = 1,040,
+    n > w - 15 at D = 800, and n > w - 236 at 491.52 Msps and D = 1,040.
+    """
+    rc40 = raised_cosine(40)
+    rc112 = raised_cosine(112)
+    chain = chain_pulse()
+    r17 = [OFFSET + n for n in (20, 40, 100)]
+    r17_apart = [OFFSET + n for n in (276, 296, 444)]
+    r18 = [OFFSET + n for n in (8, 64)]
+    r19 = [OFFSET + n for n in (20, 40, 84)]
+    a5 = [97, 130, 160]
+    return [
+        ("R17, 491.52 Msps, D 1040", rc40, RATE_FULL_KHZ, 1040, r17 + r17_apart, [], 2600),
+        ("R17, 245.76 Msps, D 1040", rc40, RATE_HALF_KHZ, 1040, r17 + r17_apart,
+         [r17[0]], 4200),
+        ("R17, project pulse, 491.52", design_pulse(), RATE_FULL_KHZ, 1040,
+         [OFFSET + 30, OFFSET + 33, OFFSET + 94], [], 2000),
+        ("R17, project pulse, 245.76", design_pulse(), RATE_HALF_KHZ, 1040,
+         [OFFSET + 30, OFFSET + 33, OFFSET + 94], [], 3000),
+        ("R18, 245.76 Msps, D 1040", rc112, RATE_HALF_KHZ, 1040, r18, [], 3000),
+        ("R18, 245.76 Msps, D 800", rc112, RATE_HALF_KHZ, 800, r18, [r18[0]], 3000),
+        ("R18, 491.52 Msps, D 1040", rc112, RATE_FULL_KHZ, 1040, r18, [], 2000),
+        ("R18, project pulse, D 800", design_pulse(), RATE_HALF_KHZ, 800, r18, [r18[0]], 3000),
+        ("R19, 491.52 Msps, D 1040", chain, RATE_FULL_KHZ, 1040, r19, [], 2000),
+        ("A5, 245.76 Msps, D 800", rc112, RATE_HALF_KHZ, 800, a5, [97, 130], 2400),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Run the review's overlapping peak patterns through the stream model "
                     "at the RTL's latencies and print the cancelled amplitude of every "
                     "peak. Exits 1 when a peak misses A = 16 T by more than the tolerance "
-                    "where every peak is a row, or by more than |e_P| plus the tolerance "
-                    "where it is fixed.")
+                    "where it is a row of every cluster that reaches it, or by more than "
+                    "|e_P| plus the tolerance where it is fixed, or when the fixed peaks "
+                    "are not those of the timing budget.")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE,
                         help="tolerance in percent of A (default %(default)s)")
+    parser.add_argument("--tolerance-units", type=float, default=TOLERANCE_UNITS,
+                        help="smallest tolerance in sample units (default %(default)s)")
+    parser.add_argument("--only", help="run only the cases whose name contains this text")
     args = parser.parse_args()
-    tolerance = args.tolerance / 100
-
-    # (name, pulse, rate, DELAY, peak indices, cycles, every peak a row)
-    outside_taps = raised_cosine(40)
-    started_taps = raised_cosine(112)
-    runs = [
-        ("R17, project pulse", design_pulse(), RATE_FULL_KHZ, 1040, [286, 289, 350], 2000, True),
-        ("R17, p(20) = 0.5 p(0)", outside_taps, RATE_FULL_KHZ, 1040,
-         [276, 296, 356, 532, 552, 700], 2600, True),
-        ("R18, 245.76 Msps, D 1040", started_taps, RATE_HALF_KHZ, 1040, [264, 320], 2600, True),
-        ("R18, 491.52 Msps, D 1040", started_taps, RATE_FULL_KHZ, 1040, [264, 320], 2000, True),
-        ("R18, 245.76 Msps, D 800", started_taps, RATE_HALF_KHZ, 800, [264, 320], 2600, False),
-        ("R18, project pulse, D 800", design_pulse(), RATE_HALF_KHZ, 800, [264, 320], 2600, False),
-        ("R19, 491.52 Msps, D 1040", chain_pulse(), RATE_FULL_KHZ, 1040, [276, 296, 340], 2000, True),
-    ]
+    tolerance = max(args.tolerance / 100, args.tolerance_units / AMPLITUDE)
 
     failed = False
-    print("%-28s %6s %8s %8s %8s %8s" % ("pattern", "index", "in (A)", "out (A)", "miss (%)",
-                                         "limit (%)"))
-    for name, taps, rate, delay, peaks, cycles, admitted in runs:
+    ran = 0
+    print("tolerance %.3f%% of A (%.1f sample units at T = %d)" % (
+        100 * tolerance, tolerance * AMPLITUDE, THRESHOLD))
+    print("%-28s %6s %8s %8s %9s %9s %s" % ("case", "index", "in (A)", "out (A)", "miss (%)",
+                                            "limit (%)", "kind"))
+    for name, taps, rate, delay, peaks, expect_fixed, cycles in cases():
+        if args.only and args.only not in name:
+            continue
+        ran += 1
         rows, result = run(taps, rate, delay, peaks, cycles)
         trace = result["trace"]
+        fixed = fixed_peaks(trace, 0)
         for number, size_out, error in rows:
             miss = size_out - 1
             limit = tolerance
-            if not admitted:
-                if error is None:
-                    limit = None
-                else:
-                    limit = error + tolerance
+            kind = "row"
+            if number in fixed:
+                kind = "fixed"
+                limit = None if error is None else error + tolerance
             flag = ""
             if limit is None:
                 flag = "  NOT PLAYED"
             elif abs(miss) > limit:
                 flag = "  MISS"
             failed = failed or bool(flag)
-            print("%-28s %6d %8.4f %8.4f %+8.3f %8s%s" % (
+            print("%-28s %6d %8.4f %8.4f %+9.3f %9s %s%s" % (
                 name, number, PEAK_SIZE, size_out, 100 * miss,
-                "-" if limit is None else "%.3f" % (100 * limit), flag))
+                "-" if limit is None else "%.3f" % (100 * limit), kind, flag))
         late, discard = result["counts"][0][2:4]
         outside = [c["outside"] for c in trace["clusters"] if c["outside"]]
-        print("%-28s LATE %d, DISCARD %d, clusters with outside pulses %d" % (
-            "", late, discard, len(outside)))
+        print("%-28s LATE %d, DISCARD %d, SOLVE %d, clusters with outside pulses %d" % (
+            "", late, discard, result["counts"][0][5], len(outside)))
+        if late or discard:
+            print("COUNT %s: LATE %d, DISCARD %d" % (name, late, discard))
+            failed = True
+        if fixed & set(peaks) != set(expect_fixed):
+            print("FIXED %s: fixed peaks %s, the timing budget gives %s" % (
+                name, sorted(fixed & set(peaks)), sorted(expect_fixed)))
+            failed = True
         for record in trace["outside_mismatch"]:
             print("OUTSIDE %s: read %s, played %s at index %d" % (
                 name, record["read"], record["played"], record["idx"]))
@@ -166,6 +219,9 @@ def main():
         for record in trace["ambiguous"]:
             print("AMBIGUOUS %s: %s" % (name, record["text"]))
             failed = True
+    if not ran:
+        print("no case matches %s" % args.only)
+        failed = True
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
