@@ -10,9 +10,8 @@ their sums are only reported. Exits 1 if a value would wrap.
 The second part solves random clusters in which every peak within reach is a
 row, with outside pulses of fixed weight, cancels each peak sample through the
 bit-exact combine and measures how far it ends from A = 16 T. Exits 1 if a
-cluster without a SOLVE event whose row Gram matrix has a condition number of
-at most 3 (the assumption of the tolerance derivation) misses by more than the
-tolerance.
+cluster without a SOLVE event misses by more than the tolerance, max(1% of A,
+48 sample units).
 """
 
 import argparse
@@ -21,7 +20,10 @@ import os
 import random
 import sys
 
-import numpy
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy  # noqa: E402
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -33,8 +35,10 @@ QR_LIMIT = (1 << 19) - 1
 ACC_LIMIT = (1 << 23) - 1
 TARGET_MAX = 23171
 TOLERANCE = 0.01
+TOLERANCE_UNITS = 48
 CONDITION_LIMIT = 3.0
 OUTSIDE_WEIGHT = 20000
+OUTSIDE_THRESHOLD = 1024
 
 
 def outside_count(num_gen):
@@ -192,7 +196,8 @@ def cancel(samples, out_idx, out_weights, taps, threshold, num_gen):
 
     Returns None when a peak is not above A, else (miss, condition, event,
     z_saturated), where miss is the largest |output| / A - 1 in size over
-    the rows.
+    the rows, event a SOLVE event of any row and z_saturated a saturated z
+    of a used column.
     """
     active = [row in samples for row in range(num_gen)]
     idx = [0] * num_gen
@@ -223,41 +228,53 @@ def cancel(samples, out_idx, out_weights, taps, threshold, num_gen):
                          dtype=float)
     condition = float(numpy.linalg.cond(matrix))
     event = any(w[2] for w in weights)
-    z_saturated = any(any(flags) for flags in stats["z_saturated"])
+    z_saturated = any(any(flags[row] for row in rows)
+                      for flags, n_p in zip(stats["z_saturated"], out_idx) if n_p is not None)
     return worst, condition, event, z_saturated
 
 
 def miss_sweep(label, taps, num_gen, count, threshold, seed, tolerance):
     """Largest miss of A over random clusters in which every peak within
-    reach is a row. Returns True when it is within the tolerance."""
+    reach is a row. Returns True when every cluster without a SOLVE event
+    is within the tolerance (a fraction of A).
+
+    The outside weights reach 20,000 at T = 1024 and scale with T, as the
+    weights of peaks of 1 to 2 A do, because the error of the correction
+    grows with the weight and not with A."""
     rng = random.Random(seed)
     groups = {"checked": [], "checked, no outside pulse": [], "checked, outside pulses": [],
-              "any condition": [], "z saturated": []}
-    events = 0
+              "checked, condition <= 3": [], "SOLVE event": [], "SOLVE event, z saturated": []}
+    solved = 0
     for _ in range(count):
         samples = chained_cluster(rng, num_gen, threshold)
         indices = [n for n, _, _ in samples.values()]
-        out_idx, out_weights = random_outside(rng, indices, num_gen, OUTSIDE_WEIGHT)
+        weight_max = min(WEIGHT_MAX, OUTSIDE_WEIGHT * threshold // OUTSIDE_THRESHOLD)
+        out_idx, out_weights = random_outside(rng, indices, num_gen, weight_max)
         result = cancel(samples, out_idx, out_weights, taps, threshold, num_gen)
         if result is None:
             continue
+        solved += 1
         miss, condition, event, z_saturated = result
         if event:
-            events += 1
+            groups["SOLVE event"].append((miss, condition))
+            if z_saturated:
+                groups["SOLVE event, z saturated"].append((miss, condition))
             continue
         if z_saturated:
-            groups["z saturated"].append((miss, condition))
-            continue
-        groups["any condition"].append((miss, condition))
+            raise AssertionError("a saturated z of a used column raised no SOLVE event")
+        groups["checked"].append((miss, condition))
+        if any(n is not None for n in out_idx):
+            groups["checked, outside pulses"].append((miss, condition))
+        else:
+            groups["checked, no outside pulse"].append((miss, condition))
         if condition <= CONDITION_LIMIT:
-            groups["checked"].append((miss, condition))
-            if any(n is not None for n in out_idx):
-                groups["checked, outside pulses"].append((miss, condition))
-            else:
-                groups["checked, no outside pulse"].append((miss, condition))
+            groups["checked, condition <= 3"].append((miss, condition))
 
-    print("%-6s N=%d T=%d: %d clusters, %d with a SOLVE event left out" % (
-        label, num_gen, threshold, count, events))
+    events = len(groups["SOLVE event"])
+    print("%-6s N=%d T=%d: %d clusters solved, %d with a SOLVE event (%.2f%%), %d of them "
+          "with a saturated z; tolerance %.1f sample units" % (
+              label, num_gen, threshold, solved, events, 100 * events / max(solved, 1),
+              len(groups["SOLVE event, z saturated"]), tolerance * 16 * threshold))
     passed = True
     for name, rows in groups.items():
         if not rows:
@@ -272,7 +289,7 @@ def miss_sweep(label, taps, num_gen, count, threshold, seed, tolerance):
               "at condition %.1f%s" % (name, len(rows), 100 * miss, miss * 16 * threshold,
                                       condition, flag))
     if not groups["checked"]:
-        print("       no cluster met the condition limit")
+        print("       no cluster without a SOLVE event")
         passed = False
     return passed
 
@@ -292,14 +309,17 @@ def main():
                         help="random clusters per pulse for the miss of A (default 2000)")
     parser.add_argument("--num-gen", type=int, nargs="+", default=[4],
                         help="generator counts to check (default 4, the planned size; "
-                             "the legal range is 3 to 6)")
+                             "release 1.1 supports 3 and 4)")
     parser.add_argument("--scale", type=int, default=1,
                         help="multiply the solver input by this factor; 16 leaves "
                              "no guard bits and must fail")
-    parser.add_argument("--threshold", type=int, default=1024,
-                        help="THRESHOLD for the miss of A (default 1024)")
+    parser.add_argument("--threshold", type=int, nargs="+", default=[1024, 256],
+                        help="THRESHOLD values for the miss of A (default 1024, where 1%% of A "
+                             "binds, and 256, where 48 sample units bind)")
     parser.add_argument("--tolerance", type=float, default=100 * TOLERANCE,
                         help="largest miss of A in percent (default 1)")
+    parser.add_argument("--tolerance-units", type=float, default=TOLERANCE_UNITS,
+                        help="smallest tolerance in sample units (default %(default)s)")
     parser.add_argument("--seed", type=int, default=7, help="random seed")
     args = parser.parse_args()
 
@@ -313,11 +333,13 @@ def main():
 
     shapes = [("test", design_pulse()), ("rc40", raised_cosine(40)), ("rc112", raised_cosine(112))]
     for num_gen in args.num_gen:
-        for label, taps in shapes:
-            if not miss_sweep(label, taps, num_gen, args.miss_count, args.threshold,
-                              args.seed, args.tolerance / 100):
-                passed = False
-                print("FAIL: a peak misses A by more than %.3f%%" % args.tolerance)
+        for threshold in args.threshold:
+            for label, taps in shapes:
+                tolerance = max(args.tolerance / 100, args.tolerance_units / (16 * threshold))
+                if not miss_sweep(label, taps, num_gen, args.miss_count, threshold,
+                                  args.seed, tolerance):
+                    passed = False
+                    print("FAIL: a peak misses A by more than %.3f%%" % (100 * tolerance))
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
