@@ -505,16 +505,6 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             horizons = [horizon_of(valid_cycle, timing["solve"])]
             decisions = exact_plan(antenna, kept, decide, horizons[0])
 
-            # LAST is tested once, at L_TEST, and kept for the rows
-            previous_rows = rows_cycle[antenna]
-            if previous_rows is not None and previous_rows[1] == epoch and any(
-                    chosen not in (None, "refused") and decide[position] < previous_rows[0]
-                    for position, chosen in enumerate(decisions)):
-                ambiguous(close_time, antenna, "a booking at cycle %d changes LAST before the "
-                          "rows of the window closed at %d are taken in cycle %d" % (
-                              min(decide), previous_rows[2], previous_rows[0]), close_time)
-            rows_cycle[antenna] = (now, epoch, close_time)
-
         new_rows = {}
         targets = {}
         for position, (cand, chosen) in enumerate(zip(kept, decisions)):
@@ -568,6 +558,18 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             if held is not None and held["held"] is None:
                 held["held"] = now
                 previous = held
+
+            # LAST is tested at L_TEST and the rows are taken later, so a booking
+            # of this window that comes first leaves the earlier cluster's rows
+            # undefined unless this cluster replaces it
+            earlier = rows_cycle[antenna]
+            if (earlier is not None and earlier[1] == epoch and earlier[3] is not previous
+                    and any(chosen not in (None, "refused") and decide[position] < earlier[0]
+                            for position, chosen in enumerate(decisions))):
+                ambiguous(close_time, antenna, "a booking at cycle %d changes LAST before the "
+                          "rows of the cluster closed at %d are taken in cycle %d" % (
+                              min(decide), earlier[2], earlier[0]), close_time)
+            rows_cycle[antenna] = (now, epoch, close_time, cluster)
         else:
             last = last_cluster[antenna]
             if last is not None and close_time - last["close"] < SLOT_SPACING:
