@@ -148,6 +148,31 @@ module cfr_tb;
   int last_expect_cycle = -1;
   string case_name = "";
 
+  // marks name the samples whose outputs a case checks against the
+  // specification's figures, and the cycles of its ENABLE writes
+  localparam int MAX_MARKS = 64;
+  localparam int MARK_EXACT = 1;
+  localparam int MARK_BOUND = 2;
+  localparam int MARK_UNTOUCHED = 3;
+  localparam int MARK_REFUSED = 4;
+  localparam int MARK_LATE = 5;
+  localparam int MARK_DISABLE = 8;
+  localparam int MARK_ENABLE = 9;
+  localparam logic [39:0] MARK_END = 40'hF0_0000_0000;
+  localparam real TOLERANCE = 0.01;
+
+  logic [40:0] mark_words [0:MAX_MARKS];
+  int mark_count = 0;
+  bit marks_on = 1'b0;
+  int mark_kind [0:MAX_MARKS-1];
+  int mark_ant [0:MAX_MARKS-1];
+  int mark_first [0:MAX_MARKS-1];
+  int mark_second [0:MAX_MARKS-1];
+  int mark_leave [0:MAX_MARKS-1];
+  logic [31:0] mark_input [0:MAX_MARKS-1];
+  logic [31:0] mark_partner [0:MAX_MARKS-1];
+  bit mark_done [0:MAX_MARKS-1];
+
   // a case can hold a second segment in files whose names carry a suffix
   // (setup_late.hex for the suffix _late).
   task automatic load_case(input string name, input string suffix = "");
@@ -288,6 +313,13 @@ module cfr_tb;
     if (!ok)
       fail($sformatf("cycle %0d (case %s cycle %0d, check %s): output %s, expected %s, delayed input %s",
                      cycle, case_name, case_cycle, mode_name(mode), show(seen), show(case_want), show(raw_want)));
+
+    if (marks_on && case_on)
+      for (int k = 0; k < mark_count; k++)
+        if (!mark_done[k] && mark_leave[k] == case_cycle) begin
+          check_mark(k, seen);
+          mark_done[k] = 1'b1;
+        end
 
     if (measure && seen[33] === 1'b1) begin
       if (entry_head[seen[32]] == entry_tail[seen[32]])
@@ -468,6 +500,7 @@ module cfr_tb;
   // case sequence
 
   int case_delay = D_RESET;
+  bit case_delay_written = 1'b0;
   int case_tap_count = 0;
   logic [31:0] case_ctrl = 32'd0;
   logic [31:0] case_threshold = 32'h400;
@@ -490,6 +523,7 @@ module cfr_tb;
     int tap;
     tap = 0;
     case_delay = D_RESET;
+    case_delay_written = 1'b0;
     case_ctrl = 32'd0;
     case_threshold = 32'h400;
     for (int k = 0; k < setup_length; k++) begin
@@ -501,8 +535,10 @@ module cfr_tb;
         case_taps[tap % 64] = {16'd0, data[15:0]};
         tap = tap + 1;
       end
-      if (address == DELAY)
+      if (address == DELAY) begin
         case_delay = int'(data[10:0]);
+        case_delay_written = 1'b1;
+      end
       if (address == CTRL)
         case_ctrl = {30'd0, data[1:0]};
       if (address == THRESHOLD)
@@ -550,6 +586,221 @@ module cfr_tb;
     finish_case();
     check_counters();
     check_status(1'b1);
+  endtask
+
+  // marks
+
+  task automatic load_marks(input string name, input string suffix = "");
+    int kind;
+    for (int k = 0; k <= MAX_MARKS; k++)
+      mark_words[k] = {1'b1, 40'd0};
+    $readmemh({"tests/cases/", name, "/marks", suffix, ".hex"}, mark_words);
+    mark_count = -1;
+    for (int k = 0; k <= MAX_MARKS && mark_count < 0; k++) begin
+      if (mark_words[k][40])
+        fail($sformatf("case %s: marks%s.hex has no end word", name, suffix));
+      if (mark_words[k][39:0] == MARK_END)
+        mark_count = k;
+    end
+    if (mark_count <= 0)
+      fail($sformatf("case %s: marks%s.hex holds no mark", name, suffix));
+    for (int k = 0; k < mark_count; k++) begin
+      kind = int'(mark_words[k][39:36]);
+      if (!(kind inside {[MARK_EXACT:MARK_LATE], MARK_DISABLE, MARK_ENABLE}) || mark_words[k][35:33] != 3'd0)
+        fail($sformatf("case %s: mark %0d is malformed", case_name, k));
+      mark_kind[k] = kind;
+      mark_ant[k] = int'(mark_words[k][32]);
+      mark_first[k] = int'(mark_words[k][31:16]);
+      mark_second[k] = int'(mark_words[k][15:0]);
+      mark_leave[k] = -1;
+      mark_done[k] = 1'b1;
+    end
+  endtask
+
+  // case cycle in which a sample of the case enters, or -1
+  function automatic int entry_of(input int antenna, input int number);
+    int seen_count;
+    seen_count = 0;
+    for (int k = 0; k < stim_length; k++)
+      if (stim_words[k][33] && int'(stim_words[k][32]) == antenna) begin
+        if (seen_count == number)
+          return k;
+        seen_count = seen_count + 1;
+      end
+    return -1;
+  endfunction
+
+  // called once the case has started, when its DELAY and taps are known
+  task automatic place_marks();
+    int entry;
+    int partner;
+    for (int k = 0; k < mark_count; k++)
+      if (mark_kind[k] inside {MARK_EXACT, MARK_BOUND, MARK_UNTOUCHED}) begin
+        entry = entry_of(mark_ant[k], mark_first[k]);
+        if (entry < 0)
+          fail($sformatf("case %s: marked sample %0d of antenna %0d is not in the case",
+                         case_name, mark_first[k], mark_ant[k]));
+        mark_input[k] = stim_words[entry][31:0];
+        mark_leave[k] = entry + case_delay;
+        mark_done[k] = 1'b0;
+        if (mark_kind[k] == MARK_BOUND) begin
+          partner = entry_of(mark_ant[k], mark_second[k]);
+          if (partner < 0 || mark_second[k] - mark_first[k] > 63 || mark_first[k] - mark_second[k] > 63)
+            fail($sformatf("case %s: bound mark of sample %0d names sample %0d", case_name,
+                           mark_first[k], mark_second[k]));
+          mark_partner[k] = stim_words[partner][31:0];
+        end
+      end
+    marks_on = 1'b1;
+  endtask
+
+  function automatic real part(input logic [15:0] value);
+    return real'($signed(value));
+  endfunction
+
+  function automatic real size_of(input logic [31:0] sample);
+    return $sqrt(part(sample[31:16]) ** 2 + part(sample[15:0]) ** 2);
+  endfunction
+
+  // A fixed peak P keeps the weight of its own solve, which removes its
+  // excess. The solve of a new peak N within 63 samples counts on that
+  // weight, and N's correction reaches P scaled by p(d) / p(0), which P
+  // keeps as its remaining error.
+  function automatic real fixed_bound(input int k, input real amplitude);
+    real share;
+    real fixed_scale;
+    real new_scale;
+    real correction_i;
+    real correction_q;
+    int distance;
+    distance = mark_second[k] > mark_first[k] ? mark_second[k] - mark_first[k] : mark_first[k] - mark_second[k];
+    share = part(case_taps[distance][15:0]) / part(case_taps[0][15:0]);
+    fixed_scale = 1.0 - amplitude / size_of(mark_input[k]);
+    new_scale = 1.0 - amplitude / size_of(mark_partner[k]);
+    correction_i = new_scale * part(mark_partner[k][31:16]) - share * fixed_scale * part(mark_input[k][31:16]);
+    correction_q = new_scale * part(mark_partner[k][15:0]) - share * fixed_scale * part(mark_input[k][15:0]);
+    return (share < 0.0 ? -share : share) * $sqrt(correction_i ** 2 + correction_q ** 2);
+  endfunction
+
+  task automatic check_mark(input int k, input logic [33:0] seen);
+    real amplitude;
+    real miss;
+    real bound;
+    if (seen[33] !== 1'b1 || seen[32] !== 1'(mark_ant[k]))
+      fail($sformatf("case %s: sample %0d of antenna %0d does not leave in case cycle %0d (%s)",
+                     case_name, mark_first[k], mark_ant[k], mark_leave[k], show(seen)));
+    amplitude = 16.0 * real'(case_threshold);
+    miss = size_of(seen[31:0]) - amplitude;
+    case (mark_kind[k])
+      MARK_EXACT:
+        if (miss > TOLERANCE * amplitude || miss < -TOLERANCE * amplitude)
+          fail($sformatf("case %s: peak %0d of antenna %0d ends at %0.4f A (%s), the tolerance is %0.2f A",
+                         case_name, mark_first[k], mark_ant[k], 1.0 + miss / amplitude, show(seen), TOLERANCE));
+      MARK_BOUND: begin
+        bound = fixed_bound(k, amplitude);
+        $display("case %s: fixed peak %0d of antenna %0d ends at %0.4f A (%s), bound %0.4f A", case_name,
+                 mark_first[k], mark_ant[k], 1.0 + miss / amplitude, show(seen), bound / amplitude);
+        if (miss > bound + TOLERANCE * amplitude || miss < -bound - TOLERANCE * amplitude)
+          fail($sformatf("case %s: fixed peak %0d of antenna %0d misses A by more than its bound and the tolerance",
+                         case_name, mark_first[k], mark_ant[k]));
+      end
+      default:
+        if (seen[31:0] !== mark_input[k])
+          fail($sformatf("case %s: sample %0d of antenna %0d leaves as %s, it entered as i=%0d q=%0d",
+                         case_name, mark_first[k], mark_ant[k], show(seen),
+                         $signed(mark_input[k][31:16]), $signed(mark_input[k][15:0])));
+    endcase
+  endtask
+
+  // ENABLE is cleared and set again within the windows that the case gives,
+  // which the model found to give the same outputs and counters throughout
+  task automatic act_on_marks();
+    for (int k = 0; k < mark_count; k++)
+      if (mark_kind[k] == MARK_DISABLE) begin
+        wait_case_cycle(mark_first[k]);
+        write_ok(CTRL, 32'd0);
+        if (apb_end_cycle > case_start + mark_second[k])
+          fail($sformatf("case %s: the ENABLE write ends in case cycle %0d, after %0d", case_name,
+                         apb_end_cycle - case_start, mark_second[k]));
+      end else if (mark_kind[k] == MARK_ENABLE) begin
+        wait_case_cycle(mark_first[k]);
+        enable_on_parity(case_ctrl);
+        if (apb_end_cycle > case_start + mark_second[k])
+          fail($sformatf("case %s: the ENABLE write ends in case cycle %0d, after %0d", case_name,
+                         apb_end_cycle - case_start, mark_second[k]));
+      end
+  endtask
+
+  // every marked output seen, and LATE and DISCARD as the marks give them: a
+  // refused peak counts one LATE, a late one a LATE and a DISCARD, and a case
+  // without either counts neither
+  task automatic finish_marks();
+    int late [0:1];
+    int discard [0:1];
+    logic [31:0] value;
+    marks_on = 1'b0;
+    late = '{0, 0};
+    discard = '{0, 0};
+    for (int k = 0; k < mark_count; k++) begin
+      if (!mark_done[k])
+        fail($sformatf("case %s: marked sample %0d of antenna %0d never checked", case_name,
+                       mark_first[k], mark_ant[k]));
+      if (mark_kind[k] == MARK_REFUSED || mark_kind[k] == MARK_LATE)
+        late[mark_ant[k]] = late[mark_ant[k]] + 1;
+      if (mark_kind[k] == MARK_LATE)
+        discard[mark_ant[k]] = discard[mark_ant[k]] + 1;
+    end
+    for (int a = 0; a < 2; a++) begin
+      read_value(counter_address(8 * a + 2), value);
+      if (value != 32'(late[a]))
+        fail($sformatf("case %s: LATE_%0d reads %0d, the marks give %0d", case_name, a, value, late[a]));
+      read_value(counter_address(8 * a + 3), value);
+      if (value != 32'(discard[a]))
+        fail($sformatf("case %s: DISCARD_%0d reads %0d, the marks give %0d", case_name, a, value, discard[a]));
+    end
+  endtask
+
+  // a case at the RTL's latencies, started in their alignment, either after
+  // a clk_dsp reset with DELAY at its reset value or after a DELAY write
+  task automatic run_marked(input string name, input string suffix = "", input bit after_reset = 1'b0);
+    load_case(name, suffix);
+    load_marks(name, suffix);
+    if (after_reset)
+      reset_dsp();
+    else
+      clean_start();
+    apply_setup(1'b1, 1'b1);
+    if (!case_ctrl[0])
+      fail($sformatf("case %s: the case must set ENABLE", case_name));
+    if (after_reset && case_delay_written)
+      fail($sformatf("case %s: a case run after a reset must not write DELAY", case_name));
+    enable_on_parity(case_ctrl);
+    start_case(1'b1);
+    place_marks();
+    act_on_marks();
+    finish_case();
+    finish_marks();
+    check_counters();
+    check_status(1'b1);
+  endtask
+
+  // clk_dsp reset between runs, and before a case that starts from it
+  task automatic reset_dsp();
+    case_on = 1'b0;
+    mode = OFF;
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b0;
+    wait_cycle(cycle + 2);
+    delay = D_RESET;
+    raw_from = NEVER;
+    mode = ZERO;
+    wait_cycle(cycle + 20);
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+    frame_origin = cycle + 3;
+    repeat (8)
+      @(posedge pclk);
+    read_check(STATUS, STATUS_RESET);
   endtask
 
   // Cases computed at the RTL's latencies start in a fixed alignment. The
@@ -1082,11 +1333,7 @@ module cfr_tb;
     end
   endtask
 
-  initial begin : control
-    string test;
-    if (!$value$plusargs("test=%s", test))
-      fail("no +test given");
-    startup();
+  task automatic run_test(input string test);
     if (test == "workload")
       run_workload();
     else if (test == "rate245")
@@ -1122,8 +1369,45 @@ module cfr_tb;
       run_case("turnover", 1'b1);
       run_case("slotpair", 1'b1);
     end
+    else if (test == "r17")
+      run_marked("r17");
+    else if (test == "r18") begin
+      run_marked("r18");
+      run_marked("r18", "_1040");
+    end
+    else if (test == "r19")
+      run_marked("r19");
+    else if (test == "r21") begin
+      run_marked("r21", "", 1'b1);
+      run_marked("r21", "_delay");
+      run_marked("r21", "_low");
+    end
+    else if (test == "carry")
+      run_marked("carry");
+    else if (test == "enable")
+      run_marked("enable");
     else
       fail($sformatf("unknown test %s", test));
+  endtask
+
+  // +test= names one run or several joined by '+', each from a clk_dsp reset
+  initial begin : control
+    string tests;
+    int from;
+    if (!$value$plusargs("test=%s", tests))
+      fail("no +test given");
+    startup();
+    from = 0;
+    for (int k = 0; k <= tests.len(); k++)
+      if (k == tests.len() || tests[k] == "+") begin
+        if (k == from)
+          fail($sformatf("empty name in +test=%s", tests));
+        if (from > 0)
+          reset_dsp();
+        extend_watchdog(40000);
+        run_test(tests.substr(from, k - 1));
+        from = k + 1;
+      end
     // $finish in fail() can return before the simulator stops
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
