@@ -18,6 +18,15 @@ has a second segment with the suffix _loaded, and the dense case one with
 the suffix _tight, each run after the bench has returned the settings to
 their reset values, restarted the delay line and cleared the counters. The restart case writes no DELAY, so that its indices
 count from the reset that comes before it.
+
+The cases of the outside pulses (r17, r18, r19, r21, carry, enable) are
+computed at the RTL's latencies and started in the dense case's alignment.
+Each segment also has a marks file (marks.hex, marks_1040.hex, ...) whose
+words name samples whose outputs the testbench checks against the
+threshold amplitude, the bound of a fixed peak or the input, peaks that must
+be refused or skipped as late, and the case cycles within which the
+testbench clears and sets ENABLE. The first segment of r21 writes no DELAY
+and runs after a clk_dsp reset.
 """
 
 import argparse
