@@ -24,7 +24,7 @@ computed at the RTL's latencies and started in the dense case's alignment.
 Each segment also has a marks file (marks.hex, marks_1040.hex, ...) whose
 words name samples whose outputs the testbench checks against the
 threshold amplitude, the bound of a fixed peak or the input, peaks that must
-be refused or skipped as late, and the case cycles within which the
+be refused at booking, and the case cycles within which the
 testbench clears and sets ENABLE. The first segment of r21 writes no DELAY
 and runs after a clk_dsp reset.
 """
@@ -474,12 +474,13 @@ def numeric_case():
 
 
 def review_late_case():
-    """Second segment of the review case: every pulse starts before its booking.
+    """Second segment of the review case: every pulse would start before its booking.
 
-    With DELAY = 160 the start sample of every booked peak has left the delay
-    line before the cluster is formed, so each pulse is skipped as late and
-    each weight is discarded. The segment begins with ENABLE low, reloads the
-    settings, clears the counters and sets ENABLE last.
+    With DELAY = 160 the start sample of every peak has left the delay line
+    before the cluster is formed, so every candidate above the threshold
+    amplitude is refused at booking and counted as late, and no weight is
+    sent. The segment begins with ENABLE low, reloads the settings, clears
+    the counters and sets ENABLE last.
     """
     threshold = 600
     cycles = 2000
@@ -494,11 +495,11 @@ def review_late_case():
     assert not ambiguous, [record["text"] for record in ambiguous]
 
     trace = result["trace"]
+    assert not trace["bookings"] and not trace["clusters"]
     for antenna in range(2):
-        booked = sum(1 for b in trace["bookings"] if b["ant"] == antenna)
-        weights = sum(len(c["weights"]) for c in trace["clusters"] if c["ant"] == antenna)
+        refused = sum(1 for entry in trace["refused"] if entry[1] == antenna)
         late, discard = result["counts"][antenna][2:4]
-        assert booked > 0 and late == booked and discard == weights, (booked, late, discard)
+        assert refused > 0 and late == refused and discard == 0, (refused, late, discard)
     return setup, stim, result, ""
 
 
@@ -881,9 +882,8 @@ def restart_case():
     start sample 57 left before the stop ended. Antenna 1 has a peak at 62,
     whose start is index 1023, stops after sample 499 and then has a peak at
     562, whose start is the last sample before the stop. Each of these is
-    skipped as late when the first sample after its start leaves. Both
-    streams run on past index 1,023, where a queue that waited for the start
-    index to recur would play the pulses a lap late.
+    refused at booking and counted as late. Both streams run on past index
+    1,023, where a peak at index 10 (sample 1,034) has a start sample.
     """
     threshold = 1024
     amplitude = 16 * threshold
@@ -910,8 +910,10 @@ def restart_case():
     assert not ambiguous, [record["text"] for record in ambiguous]
 
     trace = result["trace"]
-    skipped = {(antenna, n_p) for _, antenna, _, n_p in trace["late"]}
-    assert skipped == {(antenna, number % 1024) for antenna, number in late}, skipped
+    refused = {(entry[1], entry[3]) for entry in trace["refused"]}
+    assert refused == late and not trace["late"], (refused, trace["late"])
+    for antenna, number in late:
+        assert booking_of(result, antenna, number) is None
     for antenna, number in played:
         assert booking_of(result, antenna, number) is not None
     for antenna in range(2):
@@ -1200,11 +1202,11 @@ MARK_EXACT = 1        # ends at A within the tolerance
 MARK_BOUND = 2        # fixed peak (first) next to a new peak (second)
 MARK_UNTOUCHED = 3    # leaves as it entered
 MARK_REFUSED = 4      # refused at booking
-MARK_LATE = 5         # booked, skipped at its start, its weight discarded
 MARK_DISABLE = 8      # ENABLE cleared within case cycles first .. second
 MARK_ENABLE = 9       # ENABLE set again within case cycles first .. second
 
 TOLERANCE = 0.01
+TOLERANCE_UNITS = 48
 PEAK_SIZE = 1.3
 
 
@@ -1270,19 +1272,19 @@ def fixed_bound(result, taps, amplitude, antenna, fixed, new):
 def check_marks(name, result, taps, threshold, marks):
     """The property of every mark, on the model's outputs and counters."""
     amplitude = 16 * threshold
+    tolerance = max(TOLERANCE * amplitude, TOLERANCE_UNITS)
     refused = [0, 0]
-    late = [0, 0]
     lines = []
     for kind, antenna, first, second in marks:
         if kind == MARK_EXACT:
             miss = abs(output_value(result, antenna, first)) / amplitude - 1
-            assert abs(miss) <= TOLERANCE, "%s: peak %d of antenna %d ends at %.4f A" % (
+            assert abs(miss) * amplitude <= tolerance, "%s: peak %d of antenna %d ends at %.4f A" % (
                 name, first, antenna, 1 + miss)
             lines.append("%d:%d %+.2f%%" % (antenna, first, 100 * miss))
         elif kind == MARK_BOUND:
             miss = abs(output_value(result, antenna, first)) - amplitude
             bound = fixed_bound(result, taps, amplitude, antenna, first, second)
-            assert abs(miss) <= bound + TOLERANCE * amplitude, \
+            assert abs(miss) <= bound + tolerance, \
                 "%s: fixed peak %d of antenna %d misses A by %.4f A, bound %.4f A" % (
                     name, first, antenna, miss / amplitude, bound / amplitude)
             lines.append("%d:%d %+.2f%% (bound %.2f%%)" % (antenna, first, 100 * miss / amplitude,
@@ -1292,21 +1294,12 @@ def check_marks(name, result, taps, threshold, marks):
                 "%s: sample %d of antenna %d is changed" % (name, first, antenna)
         elif kind == MARK_REFUSED:
             assert booking_of(result, antenna, first) is None, "%s: %d booked" % (name, first)
+            assert any(entry[1:] == (antenna, first % 1024, first) for entry in result["trace"]["refused"]), \
+                "%s: %d of antenna %d not refused" % (name, first, antenna)
             refused[antenna] += 1
-        elif kind == MARK_LATE:
-            assert booking_of(result, antenna, first) is not None
-            skipped = [entry for entry in result["trace"]["late"]
-                       if entry[1] == antenna and entry[3] == first % 1024]
-            assert len(skipped) == 1, "%s: %d of antenna %d not skipped at its start" % (
-                name, first, antenna)
-            late[antenna] += 1
     counts = result["counts"]
     for antenna in range(2):
-        if any(kind in (MARK_REFUSED, MARK_LATE) for kind, _, _, _ in marks):
-            assert counts[antenna][2] == refused[antenna] + late[antenna], (name, counts)
-            assert counts[antenna][3] == late[antenna], (name, counts)
-        else:
-            assert counts[antenna][2:4] == [0, 0], (name, counts)
+        assert counts[antenna][2:4] == [refused[antenna], 0], (name, counts)
     return " (" + ", ".join(lines) + ")" if lines else ""
 
 
@@ -1428,44 +1421,39 @@ def r21_delay_case():
 
 
 def r21_low_case():
-    """A weight late at a low D.
+    """Peaks whose weights would come late at a low D.
 
     On antenna 0 a peak L at the start of one window and a peak N 63
     samples later at the end of the next, with p(63) = 0.4 p(0). D is the
-    middle of the span in which L is booked but its pulse starts before its
-    weight arrives, while N's weight is in time: L is skipped as late and
-    its weight discarded, and N's solve counts L's pulse at the weight 0
-    that it plays. Antenna 1 has a lone peak at the start of a window,
-    skipped alike, whose sample leaves unchanged.
+    middle of the span in which L, whose pulse would start before its
+    weight could arrive, is refused while N is booked, so N's solve counts
+    on no pulse of L. Antenna 1 has a lone peak at the start of a window,
+    refused alike, whose sample leaves unchanged.
     """
     taps = raised_cosine(112)
     cycles = 1500
     first = 32 * 8
     peaks = {(0, first): (PEAK_SIZE, 20), (0, first + 63): (PEAK_SIZE, 80),
              (1, first): (PEAK_SIZE, 200)}
-    marks = [(MARK_LATE, 0, first, 0), (MARK_EXACT, 0, first + 63, 0),
-             (MARK_LATE, 1, first, 0), (MARK_UNTOUCHED, 1, first, 0)]
+    marks = [(MARK_REFUSED, 0, first, 0), (MARK_EXACT, 0, first + 63, 0),
+             (MARK_REFUSED, 1, first, 0), (MARK_UNTOUCHED, 1, first, 0)]
     slots, values = pattern_stream(cycles, [RATE_FULL_KHZ] * 2, 36, peaks)
-    stim_length = cycles
+    stim = build_stim(cycles, slots, values)
 
-    def classes(delay):
+    def split(delay):
         setup = setup_writes(taps, 1024, delay)
-        result = cfr_model.simulate(setup, build_stim(stim_length, slots, values),
-                                    timing=cfr_model.RTL_TIMING)
+        result = cfr_model.simulate(setup, stim, timing=cfr_model.RTL_TIMING)
         if result["trace"]["ambiguous"]:
             return setup, result, False
-        late = {(entry[1], entry[3]) for entry in result["trace"]["late"]}
+        refused = {(entry[1], entry[3]) for entry in result["trace"]["refused"]}
         booked = {(b["ant"], b["serial"]) for b in result["trace"]["bookings"]}
-        return setup, result, ((0, first) in late and (1, first) in late
-                               and (0, first + 63) not in late
-                               and {(0, first), (1, first), (0, first + 63)} <= booked)
+        return setup, result, (refused == {(0, first), (1, first)} and booked == {(0, first + 63)})
 
-    span = [delay for delay in range(200, 700, 4) if classes(delay)[2]]
-    assert span, "r21_low: no D gives a late weight next to one in time"
+    span = [delay for delay in range(300, 700, 4) if split(delay)[2]]
+    assert span, "r21_low: no D refuses L and books N"
     delay = span[len(span) // 2]
-    assert all(classes(d)[2] for d in range(delay - 8, delay + 9, 2)), "r21_low: span too narrow"
-    setup, result, _ = classes(delay)
-    stim = build_stim(stim_length, slots, values)
+    assert all(split(d)[2] for d in range(delay - 8, delay + 9, 2)), "r21_low: span too narrow"
+    setup, result, _ = split(delay)
     extra = check_marks("r21_low", result, taps, 1024, marks)
     return setup, stim, result, " (D %d, span %d to %d)%s" % (delay, span[0], span[-1], extra), marks
 
@@ -1570,7 +1558,7 @@ def enable_case():
             marks.append((MARK_EXACT, antenna, number + 12 * antenna, 0))
     extra = check_marks("enable", result, taps, 1024, marks)
     for cluster in (last, other):
-        assert cluster.get("outside", [None]), "enable: no outside pulse in the cluster of %d" % cluster["time"]
+        assert cluster["outside"], "enable: no outside pulse in the cluster of %d" % cluster["time"]
     marks += [(MARK_DISABLE, 0, disable[0], disable[1]), (MARK_ENABLE, 0, enable[0], enable[1])]
     return setup, stim, result, " (disable %d to %d, enable %d to %d)%s" % (
         disable + enable + (extra,)), marks

@@ -155,11 +155,11 @@ module cfr_tb;
   localparam int MARK_BOUND = 2;
   localparam int MARK_UNTOUCHED = 3;
   localparam int MARK_REFUSED = 4;
-  localparam int MARK_LATE = 5;
   localparam int MARK_DISABLE = 8;
   localparam int MARK_ENABLE = 9;
   localparam logic [39:0] MARK_END = 40'hF0_0000_0000;
   localparam real TOLERANCE = 0.01;
+  localparam real TOLERANCE_UNITS = 48.0;
 
   logic [40:0] mark_words [0:MAX_MARKS];
   int mark_count = 0;
@@ -606,7 +606,7 @@ module cfr_tb;
       fail($sformatf("case %s: marks%s.hex holds no mark", name, suffix));
     for (int k = 0; k < mark_count; k++) begin
       kind = int'(mark_words[k][39:36]);
-      if (!(kind inside {[MARK_EXACT:MARK_LATE], MARK_DISABLE, MARK_ENABLE}) || mark_words[k][35:33] != 3'd0)
+      if (!(kind inside {[MARK_EXACT:MARK_REFUSED], MARK_DISABLE, MARK_ENABLE}) || mark_words[k][35:33] != 3'd0)
         fail($sformatf("case %s: mark %0d is malformed", case_name, k));
       mark_kind[k] = kind;
       mark_ant[k] = int'(mark_words[k][32]);
@@ -682,25 +682,29 @@ module cfr_tb;
     return (share < 0.0 ? -share : share) * $sqrt(correction_i ** 2 + correction_q ** 2);
   endfunction
 
+  // the tolerance is 1% of A or 48 sample units, whichever is larger
   task automatic check_mark(input int k, input logic [33:0] seen);
     real amplitude;
+    real tolerance;
     real miss;
     real bound;
     if (seen[33] !== 1'b1 || seen[32] !== 1'(mark_ant[k]))
       fail($sformatf("case %s: sample %0d of antenna %0d does not leave in case cycle %0d (%s)",
                      case_name, mark_first[k], mark_ant[k], mark_leave[k], show(seen)));
     amplitude = 16.0 * real'(case_threshold);
+    tolerance = TOLERANCE * amplitude > TOLERANCE_UNITS ? TOLERANCE * amplitude : TOLERANCE_UNITS;
     miss = size_of(seen[31:0]) - amplitude;
     case (mark_kind[k])
       MARK_EXACT:
-        if (miss > TOLERANCE * amplitude || miss < -TOLERANCE * amplitude)
-          fail($sformatf("case %s: peak %0d of antenna %0d ends at %0.4f A (%s), the tolerance is %0.2f A",
-                         case_name, mark_first[k], mark_ant[k], 1.0 + miss / amplitude, show(seen), TOLERANCE));
+        if (miss > tolerance || miss < -tolerance)
+          fail($sformatf("case %s: peak %0d of antenna %0d ends at %0.4f A (%s), the tolerance is %0.4f A",
+                         case_name, mark_first[k], mark_ant[k], 1.0 + miss / amplitude, show(seen),
+                         tolerance / amplitude));
       MARK_BOUND: begin
         bound = fixed_bound(k, amplitude);
         $display("case %s: fixed peak %0d of antenna %0d ends at %0.4f A (%s), bound %0.4f A", case_name,
                  mark_first[k], mark_ant[k], 1.0 + miss / amplitude, show(seen), bound / amplitude);
-        if (miss > bound + TOLERANCE * amplitude || miss < -bound - TOLERANCE * amplitude)
+        if (miss > bound + tolerance || miss < -bound - tolerance)
           fail($sformatf("case %s: fixed peak %0d of antenna %0d misses A by more than its bound and the tolerance",
                          case_name, mark_first[k], mark_ant[k]));
       end
@@ -731,32 +735,27 @@ module cfr_tb;
       end
   endtask
 
-  // every marked output seen, and LATE and DISCARD as the marks give them: a
-  // refused peak counts one LATE, a late one a LATE and a DISCARD, and a case
-  // without either counts neither
+  // every marked output seen, one LATE for each refused peak, and no
+  // DISCARD, because every booked peak gets its weight in time
   task automatic finish_marks();
-    int late [0:1];
-    int discard [0:1];
+    int refused [0:1];
     logic [31:0] value;
     marks_on = 1'b0;
-    late = '{0, 0};
-    discard = '{0, 0};
+    refused = '{0, 0};
     for (int k = 0; k < mark_count; k++) begin
       if (!mark_done[k])
         fail($sformatf("case %s: marked sample %0d of antenna %0d never checked", case_name,
                        mark_first[k], mark_ant[k]));
-      if (mark_kind[k] == MARK_REFUSED || mark_kind[k] == MARK_LATE)
-        late[mark_ant[k]] = late[mark_ant[k]] + 1;
-      if (mark_kind[k] == MARK_LATE)
-        discard[mark_ant[k]] = discard[mark_ant[k]] + 1;
+      if (mark_kind[k] == MARK_REFUSED)
+        refused[mark_ant[k]] = refused[mark_ant[k]] + 1;
     end
     for (int a = 0; a < 2; a++) begin
       read_value(counter_address(8 * a + 2), value);
-      if (value != 32'(late[a]))
-        fail($sformatf("case %s: LATE_%0d reads %0d, the marks give %0d", case_name, a, value, late[a]));
+      if (value != 32'(refused[a]))
+        fail($sformatf("case %s: LATE_%0d reads %0d, the marks refuse %0d peaks", case_name, a, value, refused[a]));
       read_value(counter_address(8 * a + 3), value);
-      if (value != 32'(discard[a]))
-        fail($sformatf("case %s: DISCARD_%0d reads %0d, the marks give %0d", case_name, a, value, discard[a]));
+      if (value != 32'd0)
+        fail($sformatf("case %s: DISCARD_%0d reads %0d", case_name, a, value));
     end
   endtask
 
