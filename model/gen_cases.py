@@ -299,12 +299,16 @@ def dense_case(cycles, seed, delay):
 
 
 def dense_tight_case():
-    """The dense traffic at DELAY = 600, where some re-solved weights arrive
-    after their pulse has started. Which ones depends on the exact wait and
-    solve times."""
+    """The dense traffic at DELAY = 600, below the budget of an earlier peak
+    within 63 samples of a new one (673 cycles at 491.52 Msps). Such peaks
+    are not timely, so they stay outside pulses with their weights fixed,
+    and no weight arrives after its pulse has started."""
     setup, stim, result, extra = dense_case(12000, 24, 600)
-    assert sum(result["counts"][antenna][3] for antenna in range(2)) > 0, "no discarded weight"
-    return setup, stim, result, extra
+    clusters = result["trace"]["clusters"]
+    outside = sum(1 for cluster in clusters if cluster["outside"])
+    assert outside > len(clusters) // 10, "too few clusters with outside pulses"
+    assert sum(result["counts"][antenna][3] for antenna in range(2)) == 0, "a weight was discarded"
+    return setup, stim, result, extra + " (%d of %d clusters with outside pulses)" % (outside, len(clusters))
 
 
 def rate245_case():
