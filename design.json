@@ -71,11 +71,11 @@
       "+test=delayline",
       "+test=dense",
       "+test=resets",
-      "+test=config",
-      "+test=pulse",
-      "+test=burst",
-      "+test=booking",
-      "+test=restart"
+      "+test=config+pulse",
+      "+test=booking+burst",
+      "+test=restart",
+      "+test=r17+r18+r19",
+      "+test=r21+carry+enable"
     ]
   },
   "spec": "doc/spec.rst",
