@@ -1516,8 +1516,8 @@ def enable_case():
     while the last cluster of antenna 0 is being solved, after the one of
     antenna 1 has started and before any pulse has started, and set again
     before a second chain. The first chain leaves unchanged, and the second
-    ends at A. Every cycle of the two windows gives the same outputs and
-    counters.
+    ends at A. The writes may take effect in any cycle of their windows,
+    which the model finds to give the same outputs and counters.
     """
     taps = raised_cosine(64)
     cycles = 4400
@@ -1545,8 +1545,8 @@ def enable_case():
     assert enable[1] - enable[0] >= 200, enable
 
     results = []
-    for off in (disable[0], disable[1]):
-        for on in (enable[0], enable[1]):
+    for off in range(disable[0], disable[1] + 1, 3):
+        for on in (enable[0], (enable[0] + enable[1]) // 2, enable[1]):
             changes = {off: [(cfr_model.ADDR_CTRL, 0)], on: [(cfr_model.ADDR_CTRL, 1)]}
             results.append(exact_run(setup, stim, changes))
     result = results[0]
