@@ -724,13 +724,13 @@ module cfr_tb;
         wait_case_cycle(mark_first[k]);
         write_ok(CTRL, 32'd0);
         if (apb_end_cycle > case_start + mark_second[k])
-          fail($sformatf("case %s: the ENABLE write ends in case cycle %0d, after %0d", case_name,
+          fail($sformatf("case %s: the write that clears ENABLE ends in case cycle %0d, after %0d", case_name,
                          apb_end_cycle - case_start, mark_second[k]));
       end else if (mark_kind[k] == MARK_ENABLE) begin
         wait_case_cycle(mark_first[k]);
         enable_on_parity(case_ctrl);
         if (apb_end_cycle > case_start + mark_second[k])
-          fail($sformatf("case %s: the ENABLE write ends in case cycle %0d, after %0d", case_name,
+          fail($sformatf("case %s: the write that sets ENABLE ends in case cycle %0d, after %0d", case_name,
                          apb_end_cycle - case_start, mark_second[k]));
       end
   endtask
