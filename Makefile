@@ -100,6 +100,8 @@ ci-flow: check_grid check_floorplan early
 model-check:
 	python3 model/cfr_numeric.py
 	python3 model/check_growth.py
+	python3 model/check_outside.py
+	python3 model/check_overlap.py
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
@@ -149,6 +151,11 @@ cell-count:
 .PHONY: overlap-check
 overlap-check:
 	python3 model/check_overlap.py
+
+# largest number of outside pulses of one cluster, proven at NUM_GEN 3 and 4
+.PHONY: outside-check
+outside-check:
+	python3 model/check_outside.py
 
 # clock tree, routing, ECO round, Vt recovery and final database, after placement
 .PHONY: cts global_route route eco vt final gds views signoff

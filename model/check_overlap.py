@@ -138,7 +138,7 @@ def cases():
     r17_apart = [OFFSET + n for n in (276, 296, 444)]
     r18 = [OFFSET + n for n in (8, 64)]
     r19 = [OFFSET + n for n in (20, 40, 84)]
-    a5 = [97, 130, 160]
+    r26 = [97, 130, 160]
     return [
         ("R17, 491.52 Msps, D 1040", rc40, RATE_FULL_KHZ, 1040, r17 + r17_apart, [], 2600),
         ("R17, 245.76 Msps, D 1040", rc40, RATE_HALF_KHZ, 1040, r17 + r17_apart,
@@ -152,7 +152,7 @@ def cases():
         ("R18, 491.52 Msps, D 1040", rc112, RATE_FULL_KHZ, 1040, r18, [], 2000),
         ("R18, project pulse, D 800", design_pulse(), RATE_HALF_KHZ, 800, r18, [r18[0]], 3000),
         ("R19, 491.52 Msps, D 1040", chain, RATE_FULL_KHZ, 1040, r19, [], 2000),
-        ("A5, 245.76 Msps, D 800", rc112, RATE_HALF_KHZ, 800, a5, [97, 130], 2400),
+        ("R26, 245.76 Msps, D 800", rc112, RATE_HALF_KHZ, 800, r26, [97, 130], 2400),
     ]
 
 
