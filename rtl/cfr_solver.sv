@@ -1,5 +1,6 @@
 module cfr_solver #(
-  parameter int NUM_GEN = 4
+  parameter int NUM_GEN = 4,
+  parameter int NUM_OUT = NUM_GEN - 1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -12,6 +13,19 @@ module cfr_solver #(
   input  logic [NUM_GEN*10-1:0]   cl_idx,
   input  logic [NUM_GEN*20-1:0]   cl_c_re,
   input  logic [NUM_GEN*20-1:0]   cl_c_im,
+  // the outside pulses, the hold and the weight read are not used yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [NUM_OUT-1:0]      cl_out_valid,
+  input  logic [NUM_OUT*$clog2(NUM_GEN)-1:0] cl_out_gen,
+  input  logic [NUM_OUT*10-1:0]   cl_out_idx,
+  input  logic [1:0]              cl_hold,
+  input  logic [NUM_GEN*18-1:0]   rd_re,
+  input  logic [NUM_GEN*18-1:0]   rd_im,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]              slot_held,
+  output logic [NUM_GEN-1:0]      rd_valid,
+  output logic                    rd_ant,
+  output logic [9:0]              rd_idx,
   output logic [NUM_GEN-1:0]      wt_valid,
   output logic                    wt_ant,
   output logic [9:0]              wt_idx,
@@ -399,6 +413,11 @@ module cfr_solver #(
     slot_valid <= slot_valid_next;
     older <= older_next;
   end
+
+  assign slot_held = slot_valid;
+  assign rd_valid = '0;
+  assign rd_ant = 1'b0;
+  assign rd_idx = '0;
 
   always_ff @(posedge clk) begin
     if (cl_valid) begin
