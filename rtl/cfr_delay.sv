@@ -1,4 +1,6 @@
-module cfr_delay (
+module cfr_delay #(
+  parameter int L_HORIZON = 262
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -16,7 +18,10 @@ module cfr_delay (
   output logic        lv_ant,
   output logic [9:0]  lv_idx,
   output logic [15:0] lv_i,
-  output logic [15:0] lv_q
+  output logic [15:0] lv_q,
+  output logic        hz_valid,
+  output logic        hz_ant,
+  output logic        hz_inside
 );
 
   // fixed stages outside the ring: port register, slot register, ring output,
@@ -24,8 +29,14 @@ module cfr_delay (
   // eight stages to the output port
   localparam logic [10:0] FIXED = 11'd16;
 
+  // A slot at the horizon read point is registered in the ring and again
+  // here, and then reaches L0 after L_HORIZON cycles, so the point trails
+  // the write pointer by D - 12 - L_HORIZON slots.
+  localparam logic [11:0] HORIZON_FIXED = 12'(L_HORIZON + 12);
+
   logic        held_restart;
   logic [10:0] ring_delay;
+  logic [11:0] horizon_delay;
   logic        clear;
 
   // local copies of the restart and the delay, so that their broadcast from
@@ -34,6 +45,7 @@ module cfr_delay (
   always_ff @(posedge clk) begin
     held_restart <= restart;
     ring_delay <= cfg_delay - FIXED;
+    horizon_delay <= {1'b0, cfg_delay} - HORIZON_FIXED;
   end
 
   assign clear = rst || held_restart;
@@ -41,18 +53,37 @@ module cfr_delay (
   // slot ring
   logic ring_valid;
   logic ring_ant;
+  logic ring_hz_valid;
+  logic ring_hz_ant;
+  logic ring_hz_inside;
 
   cfr_slot_ring ring (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .restart   (held_restart),
-    .ring_delay(ring_delay),
-    .in_valid  (acc_valid),
-    .in_ant    (acc_ant),
-    .out_valid (ring_valid),
-    .out_ant   (ring_ant)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .restart      (held_restart),
+    .ring_delay   (ring_delay),
+    .horizon_delay(horizon_delay),
+    .in_valid     (acc_valid),
+    .in_ant       (acc_ant),
+    .out_valid    (ring_valid),
+    .out_ant      (ring_ant),
+    .hz_valid     (ring_hz_valid),
+    .hz_ant       (ring_hz_ant),
+    .hz_inside    (ring_hz_inside)
   );
+
+  // horizon toward the scheduler
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      hz_valid <= 1'b0;
+      hz_ant <= 1'b0;
+    end else begin
+      hz_valid <= ring_hz_valid;
+      hz_ant <= ring_hz_ant;
+    end
+    hz_inside <= ring_hz_inside;
+  end
 
   // spare stage, which brings the fixed stages to 16 so that the ring is
   // exactly 32 rows of 32

@@ -23,8 +23,15 @@ module cfr_pulse_gen #(
   input  logic [5:0]  pl_addr,
   input  logic [15:0] pl_wdata,
   output logic [20:0] pl_rdata,
+  input  logic        rd_valid,
+  input  logic        rd_ant,
+  input  logic [9:0]  rd_idx,
+  output logic [17:0] rd_re,
+  output logic [17:0] rd_im,
   output logic [1:0]  room,
   output logic [1:0]  last_open,
+  output logic [9:0]  entry_valid,
+  output logic [99:0] entry_idx,
   output logic [33:0] ct_re,
   output logic [33:0] ct_im,
   output logic [1:0]  ev_late,
@@ -72,6 +79,29 @@ module cfr_pulse_gen #(
       weight_in_im <= wt_im;
     end
   end
+
+  // weight read from the solver, registered where it arrives
+  logic       read_valid;
+  logic       read_ant;
+  logic [9:0] read_idx;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      read_ant <= rd_ant;
+      read_idx <= rd_idx;
+    end
+  end
+
+  logic [17:0] found_re [2];
+  logic [17:0] found_im [2];
 
   // per antenna: what the leaving sample plays and the head weight
   logic [1:0]  play;
@@ -224,6 +254,24 @@ module cfr_pulse_gen #(
     assign room[a] = (live < 3'(DEPTH));
     assign last_open[a] = (live != 3'd0) && !((live == 3'd1) && running);
 
+    for (genvar i = 0; i < DEPTH; i++) begin : g_view
+      assign entry_valid[a*DEPTH+i] = (count > 3'(i));
+      assign entry_idx[(a*DEPTH+i)*10 +: 10] = peak[i];
+    end
+
+    // weight read: the entry with the index, if its weight is valid
+    logic [DEPTH-1:0] found;
+
+    always_comb begin
+      found_re[a] = '0;
+      found_im[a] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        found[i] = (count > 3'(i)) && weight_ok[i] && (peak[i] == read_idx);
+        found_re[a] = found_re[a] | (weight_re[i] & {18{found[i]}});
+        found_im[a] = found_im[a] | (weight_im[i] & {18{found[i]}});
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         ev_late[a] <= 1'b0;
@@ -232,6 +280,16 @@ module cfr_pulse_gen #(
         ev_late[a] <= late;
         ev_discard[a] <= update && !take_weight;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !read_valid) begin
+      rd_re <= '0;
+      rd_im <= '0;
+    end else begin
+      rd_re <= found_re[read_ant];
+      rd_im <= found_im[read_ant];
     end
   end
 

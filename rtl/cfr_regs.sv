@@ -27,6 +27,7 @@ module cfr_regs #(
   input  logic [1:0]                   ev_cand,
   input  logic [1:0]                   ev_drop,
   input  logic [2*NUM_GEN-1:0]         ev_late,
+  input  logic [1:0]                   ev_refuse,
   input  logic [2*NUM_GEN-1:0]         ev_discard,
   input  logic [1:0]                   ev_solve,
   input  logic [1:0]                   ev_sat,
@@ -36,7 +37,8 @@ module cfr_regs #(
 
   localparam logic [10:0] DELAY_MIN = 11'd16;
   localparam logic [10:0] DELAY_MAX = 11'd1040;
-  localparam int STEP_WIDTH = $clog2(NUM_GEN + 1);
+  // LATE takes an event from each generator and a refusal in one cycle
+  localparam int STEP_WIDTH = $clog2(NUM_GEN + 2);
 
   // register words (byte address / 4)
   localparam logic [4:0] WORD_CTRL = 5'd0;
@@ -225,6 +227,7 @@ module cfr_regs #(
   logic [1:0]           hold_cand;
   logic [1:0]           hold_drop;
   logic [2*NUM_GEN-1:0] hold_late;
+  logic [1:0]           hold_refuse;
   logic [2*NUM_GEN-1:0] hold_discard;
   logic [1:0]           hold_solve;
   logic [1:0]           hold_sat;
@@ -236,6 +239,7 @@ module cfr_regs #(
       hold_cand <= '0;
       hold_drop <= '0;
       hold_late <= '0;
+      hold_refuse <= '0;
       hold_discard <= '0;
       hold_solve <= '0;
       hold_sat <= '0;
@@ -245,6 +249,7 @@ module cfr_regs #(
       hold_cand <= ev_cand;
       hold_drop <= ev_drop;
       hold_late <= ev_late;
+      hold_refuse <= ev_refuse;
       hold_discard <= ev_discard;
       hold_solve <= ev_solve;
       hold_sat <= ev_sat;
@@ -261,7 +266,7 @@ module cfr_regs #(
     for (int antenna = 0; antenna < 2; antenna++) begin
       step[antenna*8+0] = STEP_WIDTH'(hold_cand[antenna]);
       step[antenna*8+1] = STEP_WIDTH'(hold_drop[antenna]);
-      step[antenna*8+2] = '0;
+      step[antenna*8+2] = STEP_WIDTH'(hold_refuse[antenna]);
       step[antenna*8+3] = '0;
       for (int g = 0; g < NUM_GEN; g++) begin
         step[antenna*8+2] = step[antenna*8+2] + STEP_WIDTH'(hold_late[g*2+antenna]);

@@ -1,9 +1,13 @@
 module cfr_sched #(
-  parameter int NUM_GEN = 4
+  parameter int NUM_GEN = 4,
+  parameter int NUM_OUT = NUM_GEN - 1,
+  parameter int L_SOLVE = 192,
+  parameter int L_HORIZON = L_SOLVE + 70
 ) (
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    clear,
+  input  logic                    restart,
   input  logic                    acc_valid,
   input  logic                    acc_ant,
   input  logic                    ts_valid,
@@ -17,6 +21,15 @@ module cfr_sched #(
   input  logic [11:0]             ts_t,
   input  logic [2*NUM_GEN-1:0]    gen_room,
   input  logic [2*NUM_GEN-1:0]    gen_last_open,
+  input  logic [NUM_GEN*10-1:0]   gen_entry_valid,
+  input  logic [NUM_GEN*100-1:0]  gen_entry_idx,
+  input  logic                    lv_valid,
+  input  logic                    lv_ant,
+  input  logic [9:0]              lv_idx,
+  input  logic                    hz_valid,
+  input  logic                    hz_ant,
+  input  logic                    hz_inside,
+  input  logic [1:0]              slot_held,
   output logic [NUM_GEN-1:0]      bk_valid,
   output logic                    bk_ant,
   output logic [9:0]              bk_idx,
@@ -26,23 +39,45 @@ module cfr_sched #(
   output logic [NUM_GEN*10-1:0]   cl_idx,
   output logic [NUM_GEN*20-1:0]   cl_c_re,
   output logic [NUM_GEN*20-1:0]   cl_c_im,
-  output logic [1:0]              ev_drop
+  output logic [NUM_OUT-1:0]      cl_out_valid,
+  output logic [NUM_OUT*$clog2(NUM_GEN)-1:0] cl_out_gen,
+  output logic [NUM_OUT*10-1:0]   cl_out_idx,
+  output logic [1:0]              cl_hold,
+  output logic [1:0]              ev_drop,
+  output logic [1:0]              ev_refuse
 );
 
-  // Local copies of the reset and the clear, so that their broadcast has a
-  // cycle of its own. The unit is held cleared for many cycles after a
-  // reset, so its reset may act a cycle late.
+  // Local copies of the reset, the clear and the restart, so that their
+  // broadcast has a cycle of its own. The unit is held cleared for many
+  // cycles after a reset, so its reset may act a cycle late.
   logic reset;
   logic idle;
+  logic renew;
 
   always_ff @(posedge clk) begin
     reset <= rst;
     idle <= clear;
+    renew <= restart;
   end
 
   localparam int RANKS = 4;
+  localparam int DEPTH = 5;
+  localparam int ENTRIES = NUM_GEN * DEPTH;
+  localparam int GW = $clog2(NUM_GEN);
+  localparam int ROWS_AT = 45;
+  localparam int PRESENT_AT = 50;
   localparam logic [9:0] RECENT_LOAD = 10'd448;
   localparam logic signed [9:0] MIN_SPACING = 10'sd127;
+  localparam logic signed [9:0] REACH = 10'sd63;
+
+`ifndef SYNTHESIS
+  // the horizon lies H = L_SOLVE + 64 cycles after cl_valid, counted from
+  // the rows cycle and at the read point's register
+  initial begin
+    assert (L_HORIZON == L_SOLVE + 64 + PRESENT_AT - ROWS_AT + 1)
+      else $error("L_HORIZON does not match L_SOLVE");
+  end
+`endif
 
   // ranking of the open window of each antenna, strongest first
   logic [RANKS-1:0] rank_valid [2];
@@ -325,6 +360,36 @@ module cfr_sched #(
     last_open <= gen_last_open;
   end
 
+  // Last index at L0 of each antenna plus 64, so that a peak whose start
+  // sample has reached L0 or is the next of its antenna to reach it lies at
+  // or below it. It starts at 63 after a restart, which also covers the
+  // start samples before index 0 until the index wraps.
+  logic [9:0] left_reach [2];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (reset || renew) begin
+        left_reach[a] <= 10'd63;
+      end else if (lv_valid && lv_ant == 1'(a)) begin
+        left_reach[a] <= lv_idx + 10'd64;
+      end
+    end
+  end
+
+  // Smallest peak index whose start sample has not passed the horizon read
+  // point: the samples counted there plus 63.
+  logic [9:0] horizon_peak [2];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (reset || renew) begin
+        horizon_peak[a] <= 10'd63;
+      end else if (hz_valid && hz_ant == 1'(a)) begin
+        horizon_peak[a] <= horizon_peak[a] + 10'd1;
+      end
+    end
+  end
+
   // last booking of each generator and antenna
   logic [9:0]  last_idx [NUM_GEN][2];
   logic [19:0] last_c_re [NUM_GEN][2];
@@ -335,28 +400,28 @@ module cfr_sched #(
   logic              result_valid;
   logic              result_ant;
   logic              result_pos;
+  logic              result_slot;
   logic [19:0]       result_c_re;
   logic [19:0]       result_c_im;
   logic [9:0]        result_n;
-  logic              result_last;
   logic signed [9:0] distance [NUM_GEN];
   logic [NUM_GEN-1:0] qualify;
   logic [NUM_GEN-1:0] latest;
-  logic [NUM_GEN-1:0] near;
+  logic [NUM_GEN-1:0] reach;
   logic [NUM_GEN-1:0] booked_later [NUM_GEN];
 
   assign result_valid = |excess_out_valid;
   assign result_ant = excess_out_valid[1];
   assign result_pos = excess_out_pos[result_ant];
+  assign result_slot = book_slot[result_ant];
   assign result_c_re = excess_out_c_re[result_ant];
   assign result_c_im = excess_out_c_im[result_ant];
   assign result_n = expect_n[result_ant];
-  assign result_last = expect_last[result_ant];
 
   always_comb begin
     for (int g = 0; g < NUM_GEN; g++) begin
       distance[g] = $signed(result_n - last_idx[g][result_ant]);
-      near[g] = (distance[g] >= 10'sd1) & (distance[g] <= 10'sd63);
+      reach[g] = (distance[g] >= -REACH) & (distance[g] <= REACH);
       qualify[g] = room[g*2+result_ant] & ((recent[g][result_ant] == '0) | (distance[g] >= MIN_SPACING) | (distance[g] <= -MIN_SPACING));
       latest[g] = qualify[g] & (recent[g][result_ant] != '0);
     end
@@ -378,13 +443,13 @@ module cfr_sched #(
   logic                choose_valid;
   logic                choose_ant;
   logic                choose_pos;
-  logic                choose_last;
+  logic                choose_slot;
   logic [9:0]          choose_n;
   logic [19:0]         choose_c_re;
   logic [19:0]         choose_c_im;
   logic [NUM_GEN-1:0]  choose_qualify;
   logic [NUM_GEN-1:0]  choose_latest;
-  logic [NUM_GEN-1:0]  choose_near;
+  logic [NUM_GEN-1:0]  choose_reach;
   logic [NUM_GEN-1:0]  choose_later [NUM_GEN];
 
   always_ff @(posedge clk) begin
@@ -395,13 +460,13 @@ module cfr_sched #(
     end
     choose_ant <= result_ant;
     choose_pos <= result_pos;
-    choose_last <= result_last;
+    choose_slot <= result_slot;
     choose_n <= result_n;
     choose_c_re <= result_c_re;
     choose_c_im <= result_c_im;
     choose_qualify <= qualify;
     choose_latest <= latest;
-    choose_near <= near;
+    choose_reach <= reach;
     for (int g = 0; g < NUM_GEN; g++) begin
       choose_later[g] <= booked_later[g];
     end
@@ -411,6 +476,12 @@ module cfr_sched #(
   logic [NUM_GEN-1:0] best_latest;
   logic [NUM_GEN-1:0] lowest_free;
   logic [NUM_GEN-1:0] pick;
+  // only the sign of the difference is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]         left_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               started;
+  logic               refuse;
   logic               book;
 
   always_comb begin
@@ -428,43 +499,23 @@ module cfr_sched #(
     end
   end
 
-  assign book = choose_valid & choose_pos & (|choose_qualify);
+  // A peak whose start sample may reach L0 before its queue entry exists is
+  // refused. The entry is seen by the generator two cycles after this one,
+  // and left_reach holds L0 up to the cycle before, so it allows for the
+  // one sample of the antenna that can reach L0 in between.
+  assign left_margin = left_reach[choose_ant] - choose_n;
+  assign started = !left_margin[9];
+  assign refuse = choose_valid & choose_pos & started;
+  assign book = choose_valid & choose_pos & !started & (|choose_qualify);
   assign pick = (|choose_latest) ? best_latest : lowest_free;
-
-  // bookings of the window and the generators near them
-  logic [NUM_GEN-1:0] window_booked [2];
-  logic [NUM_GEN-1:0] window_near [2];
-  logic [1:0]         form_pending;
-  logic [1:0]         form_now;
-  logic [1:0]         hold_valid;
-
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      form_now[a] = form_pending[a] & ~hold_valid[a];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset || idle) begin
-      for (int a = 0; a < 2; a++) begin
-        window_booked[a] <= '0;
-        window_near[a] <= '0;
-      end
-      form_pending <= '0;
       book_drop <= '0;
+      ev_refuse <= '0;
     end else begin
-      for (int a = 0; a < 2; a++) begin
-        if (choose_valid && choose_ant == 1'(a)) begin
-          window_booked[a] <= window_booked[a] | (book ? pick : '0);
-          window_near[a] <= window_near[a] | (book ? choose_near : '0);
-          form_pending[a] <= choose_last;
-        end else if (form_now[a]) begin
-          window_booked[a] <= '0;
-          window_near[a] <= '0;
-          form_pending[a] <= 1'b0;
-        end
-      end
-      book_drop <= {choose_valid & choose_ant & ~book, choose_valid & ~choose_ant & ~book};
+      book_drop <= {choose_valid & choose_ant & ~book & ~refuse, choose_valid & ~choose_ant & ~book & ~refuse};
+      ev_refuse <= {refuse & choose_ant, refuse & ~choose_ant};
     end
   end
 
@@ -498,41 +549,53 @@ module cfr_sched #(
     bk_idx <= choose_n;
   end
 
-  // Each window's close is time-stamped, and its cluster is formed from the
-  // booking state after its last candidate and presented exactly 50 cycles
-  // after the close reached this unit, which is 56 after the port cycle of
-  // the close. Rows keep their index and target until then, because no later
-  // candidate within 127 samples can book them.
-  localparam logic [7:0] PRESENT_AFTER = 8'd49;
+  // Pairs of last bookings within 63 samples of each other, kept for g < h.
+  // A booking compares its index with the last booking of every other
+  // generator of its antenna in the qualification above.
+  logic [NUM_GEN-1:0] pair_reach [2][NUM_GEN];
 
-  logic [7:0]         now;
-  logic [7:0]         stamp [2][2];
-  logic [1:0]         form_slot;
-  logic [NUM_GEN-1:0] earlier_row [2];
-  logic [NUM_GEN-1:0] hold_active [2];
-  logic [7:0]         hold_stamp [2];
-  logic [1:0]         ripe;
-  logic [1:0]         due;
-  logic               present_ant;
-
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      for (int g = 0; g < NUM_GEN; g++) begin
-        earlier_row[a][g] = ~window_booked[a][g] & window_near[a][g] & (recent[g][a] != '0) & last_open[g*2+a];
-      end
-      due[a] = hold_valid[a] & ripe[a];
-    end
-  end
-
-  // The age test is made a cycle ahead, against the stamp that the held
-  // cluster will have then, so that the present select leaves a register.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      ripe[a] <= 8'(now + 8'd1 - (form_now[a] ? stamp[a][form_slot[a]] : hold_stamp[a])) >= PRESENT_AFTER;
+      for (int g = 0; g < NUM_GEN; g++) begin
+        for (int h = g + 1; h < NUM_GEN; h++) begin
+          if (book && choose_ant == 1'(a) && pick[g]) begin
+            pair_reach[a][g][h] <= choose_reach[h];
+          end else if (book && choose_ant == 1'(a) && pick[h]) begin
+            pair_reach[a][g][h] <= choose_reach[g];
+          end
+        end
+      end
     end
   end
 
-  assign present_ant = ~due[0];
+  // peaks booked in each window, by antenna and slot
+  logic [NUM_GEN-1:0] window_booked [2][2];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (reset || idle || (close[a] && write_slot[a] == 1'(s))) begin
+          window_booked[a][s] <= '0;
+        end else if (book && choose_ant == 1'(a) && choose_slot == 1'(s)) begin
+          window_booked[a][s] <= window_booked[a][s] | pick;
+        end
+      end
+    end
+  end
+
+  // Each window's close is time-stamped where it arrives. Its rows are taken
+  // ROWS_AT cycles later, after its last booking decision, and the cluster
+  // is presented exactly PRESENT_AT cycles after the close reached this unit,
+  // which is 56 after the port cycle of the close.
+  localparam logic [7:0] ROWS_SOON = 8'(ROWS_AT - 2);
+
+  logic [7:0] now;
+  logic [7:0] stamp [2][2];
+  logic [1:0] form_wait [2];
+  logic [1:0] form_slot;
+  logic [1:0] rows_soon;
+  logic [1:0] rows_slot;
+  logic [1:0] at_rows;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -550,38 +613,339 @@ module cfr_sched #(
   always_ff @(posedge clk) begin
     if (reset || idle) begin
       form_slot <= '0;
-      hold_valid <= '0;
+      rows_soon <= '0;
+      at_rows <= '0;
+      for (int a = 0; a < 2; a++) begin
+        form_wait[a] <= '0;
+      end
     end else begin
       for (int a = 0; a < 2; a++) begin
-        if (form_now[a]) begin
+        rows_soon[a] <= form_wait[a][form_slot[a]] && (8'(now - stamp[a][form_slot[a]]) == ROWS_SOON);
+        at_rows[a] <= rows_soon[a];
+        for (int s = 0; s < 2; s++) begin
+          if (close[a] && write_slot[a] == 1'(s)) begin
+            form_wait[a][s] <= 1'b1;
+          end else if (rows_soon[a] && form_slot[a] == 1'(s)) begin
+            form_wait[a][s] <= 1'b0;
+          end
+        end
+        if (rows_soon[a]) begin
           form_slot[a] <= ~form_slot[a];
-          hold_valid[a] <= |window_booked[a];
-        end else if (due[a] && present_ant == 1'(a)) begin
-          hold_valid[a] <= 1'b0;
         end
       end
     end
     for (int a = 0; a < 2; a++) begin
-      if (form_now[a]) begin
-        hold_active[a] <= window_booked[a] | earlier_row[a];
-        hold_stamp[a] <= stamp[a][form_slot[a]];
+      if (rows_soon[a]) begin
+        rows_slot[a] <= form_slot[a];
+      end
+    end
+  end
+
+  // Cycles since the rows of the antenna's last cluster were taken, up to
+  // 64. A cluster formed within 63 cycles of the one before replaces it when
+  // that one has not started or has not been presented yet. One formed
+  // within 4 cycles finds it still in the stages below, so it takes its rows
+  // as they stand and the earlier one is not presented.
+  logic [6:0] since [2];
+
+  // rows and outside pulses of the cluster being formed, per antenna
+  logic [NUM_GEN-1:0] rows [2];
+  logic [NUM_GEN-1:0] joinable [2];
+  logic [NUM_GEN-1:0] pairs [2][NUM_GEN];
+  logic [9:0]         form_idx [2][NUM_GEN];
+  logic [19:0]        form_c_re [2][NUM_GEN];
+  logic [19:0]        form_c_im [2][NUM_GEN];
+  logic [ENTRIES-1:0] entry_valid [2];
+  logic [9:0]         entry_idx [2][ENTRIES];
+  logic [3:0]         stage [2];
+
+  // the rows cycle
+  logic [NUM_GEN-1:0] new_peaks [2];
+  logic [1:0]         forms;
+  logic [1:0]         forms_soon;
+  logic [1:0]         replace;
+  logic [NUM_GEN-1:0] open [2];
+  logic [NUM_GEN-1:0] timely [2];
+  logic [NUM_GEN-1:0] join_ok [2];
+  logic [NUM_GEN-1:0] first_rows [2];
+  logic [NUM_GEN-1:0] joined [2];
+  logic [NUM_GEN-1:0] joined_twice [2];
+  // only the sign of each difference is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]         horizon_margin [2][NUM_GEN];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A round adds the joinable generators within 63 samples of a row.
+  function automatic logic [NUM_GEN-1:0] join_round(input logic [NUM_GEN-1:0] taken, input logic [NUM_GEN-1:0] free, input logic [NUM_GEN-1:0] near [NUM_GEN]);
+    logic [NUM_GEN-1:0] result;
+    result = taken;
+    for (int g = 0; g < NUM_GEN; g++) begin
+      for (int h = 0; h < NUM_GEN; h++) begin
+        if (g < h && near[g][h] && taken[h] && free[g]) begin
+          result[g] = 1'b1;
+        end
+        if (h < g && near[h][g] && taken[h] && free[g]) begin
+          result[g] = 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      new_peaks[a] = window_booked[a][rows_slot[a]];
+      forms[a] = at_rows[a] & (|new_peaks[a]);
+      forms_soon[a] = rows_soon[a] & ((|window_booked[a][form_slot[a]]) | (book & (choose_ant == 1'(a)) & (choose_slot == form_slot[a])));
+      replace[a] = (since[a] <= 7'd63) & (slot_held[a] | (since[a] <= 7'd5));
+      for (int g = 0; g < NUM_GEN; g++) begin
+        horizon_margin[a][g] = last_idx[g][a] - horizon_peak[a];
+        open[a][g] = (recent[g][a] != '0) & last_open[g*2+a];
+        timely[a][g] = hz_inside & !horizon_margin[a][g][9];
+      end
+      join_ok[a] = ~new_peaks[a] & open[a] & timely[a];
+      joined[a] = join_round(rows[a], joinable[a], pairs[a]);
+      joined_twice[a] = join_round(joined[a], joinable[a], pairs[a]);
+      first_rows[a] = new_peaks[a] | (joined[a] & join_ok[a] & {NUM_GEN{replace[a]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (reset || idle) begin
+        since[a] <= 7'd64;
+        stage[a] <= '0;
+      end else begin
+        if (forms[a]) begin
+          since[a] <= 7'd1;
+          stage[a] <= 4'b0001;
+        end else begin
+          if (since[a] != 7'd64) begin
+            since[a] <= since[a] + 7'd1;
+          end
+          stage[a] <= {stage[a][2:0], 1'b0};
+        end
+      end
+    end
+  end
+
+  // Rows and the snapshot of the rows cycle, then one round in each of the
+  // three cycles after it. Above NUM_GEN = 4 the first cycles take two
+  // rounds, so that the N - 1 rounds end in the third.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (forms[a]) begin
+        rows[a] <= first_rows[a];
+        joinable[a] <= join_ok[a];
+        pairs[a] <= pair_reach[a];
+        for (int g = 0; g < NUM_GEN; g++) begin
+          form_idx[a][g] <= last_idx[g][a];
+          form_c_re[a][g] <= last_c_re[g][a];
+          form_c_im[a][g] <= last_c_im[g][a];
+        end
+      end else if ((stage[a][0] && NUM_GEN > 4) || (stage[a][1] && NUM_GEN > 5)) begin
+        rows[a] <= joined_twice[a];
+      end else if (stage[a][2:0] != '0) begin
+        rows[a] <= joined[a];
+      end
+    end
+  end
+
+  // queue view of the antenna, taken in the cycle before the rows
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (forms_soon[a]) begin
+        for (int g = 0; g < NUM_GEN; g++) begin
+          for (int i = 0; i < DEPTH; i++) begin
+            entry_valid[a][g*DEPTH+i] <= gen_entry_valid[(g*2+a)*DEPTH+i];
+            entry_idx[a][g*DEPTH+i] <= gen_entry_idx[((g*2+a)*DEPTH+i)*10 +: 10];
+          end
+        end
+      end
+    end
+  end
+
+  // Outside pulses. In the rows cycle and the three after it, cycle k
+  // compares every entry with the row index of the generators g = k, k + 4
+  // (one subtraction each), so that no path holds two distance tests. The
+  // results of the first three cycles are kept, and the fourth combines its
+  // own with them and with the final rows into the mask.
+  localparam int LANES = (NUM_GEN + 3) / 4;
+
+  logic [9:0]         compare_idx [2][LANES];
+  logic [9:0]         entry_distance [2][ENTRIES][LANES];
+  logic [LANES-1:0]   entry_reach_now [2][ENTRIES];
+  logic [LANES-1:0]   entry_same_now [2][ENTRIES];
+  logic [NUM_GEN-1:0] entry_reach [2][ENTRIES];
+  logic [ENTRIES-1:0] entry_same [2];
+  logic [3:0]         compare_at [2];
+  logic [ENTRIES-1:0] outside_next [2];
+  logic [ENTRIES-1:0] outside [2];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      compare_at[a] = {stage[a][2:0], at_rows[a]};
+      for (int m = 0; m < LANES; m++) begin
+        compare_idx[a][m] = '0;
+        if (4 * m < NUM_GEN && at_rows[a]) begin
+          compare_idx[a][m] = last_idx[(4*m) % NUM_GEN][a];
+        end
+        for (int k = 1; k < 4; k++) begin
+          if (4 * m + k < NUM_GEN && stage[a][k-1]) begin
+            compare_idx[a][m] = compare_idx[a][m] | form_idx[a][(4*m+k) % NUM_GEN];
+          end
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int m = 0; m < LANES; m++) begin
+          entry_distance[a][e][m] = entry_idx[a][e] - compare_idx[a][m];
+          entry_reach_now[a][e][m] = (entry_distance[a][e][m][9:6] == 4'b0000) | ((entry_distance[a][e][m][9:6] == 4'b1111) & (entry_distance[a][e][m][5:0] != 6'd0));
+          entry_same_now[a][e][m] = (entry_distance[a][e][m] == 10'd0);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int g = 0; g < NUM_GEN; g++) begin
+          if (g % 4 < 3 && compare_at[a][g%4]) begin
+            entry_reach[a][e][g] <= entry_reach_now[a][e][g/4];
+            if (g == e / DEPTH) begin
+              entry_same[a][e] <= entry_same_now[a][e][g/4];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic [NUM_GEN-1:0] near;
+        logic               same;
+        for (int g = 0; g < NUM_GEN; g++) begin
+          near[g] = (g % 4 == 3) ? entry_reach_now[a][e][g/4] : entry_reach[a][e][g];
+        end
+        same = ((e / DEPTH) % 4 == 3) ? entry_same_now[a][e][(e/DEPTH)/4] : entry_same[a][e];
+        outside_next[a][e] = entry_valid[a][e] & ~(joined[a][e/DEPTH] & same) & (|(near & joined[a]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (stage[a][2]) begin
+        outside[a] <= outside_next[a];
+      end
+    end
+  end
+
+  // Choice of the outside pulses in entry order. Each entry learns how many
+  // outside entries come before it from the counts of the generators before
+  // its own and of the entries before it in its queue.
+  localparam int CW = $clog2(NUM_OUT + 1);
+
+  function automatic logic [CW-1:0] add_capped(input logic [CW-1:0] x, input logic [CW-1:0] y);
+    logic [CW:0] sum;
+    sum = {1'b0, x} + {1'b0, y};
+    return (sum > (CW+1)'(NUM_OUT)) ? CW'(NUM_OUT) : sum[CW-1:0];
+  endfunction
+
+  function automatic logic [CW-1:0] count_capped(input logic [DEPTH-1:0] bits);
+    logic [CW-1:0] count;
+    count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      count = add_capped(count, CW'(bits[i]));
+    end
+    return count;
+  endfunction
+
+  logic [CW-1:0]         queue_count [2][NUM_GEN];
+  logic [CW-1:0]         queue_before [2][NUM_GEN];
+  logic [CW-1:0]         earlier [2][ENTRIES];
+  logic [NUM_OUT-1:0]    pick_out [2][ENTRIES];
+  logic [NUM_OUT-1:0]    choice_valid [2];
+  logic [NUM_OUT*GW-1:0] choice_gen [2];
+  logic [NUM_OUT*10-1:0] choice_idx [2];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int g = 0; g < NUM_GEN; g++) begin
+        queue_count[a][g] = count_capped(outside[a][g*DEPTH +: DEPTH]);
+      end
+      queue_before[a][0] = '0;
+      for (int g = 1; g < NUM_GEN; g++) begin
+        queue_before[a][g] = add_capped(queue_before[a][g-1], queue_count[a][g-1]);
+      end
+      for (int g = 0; g < NUM_GEN; g++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          earlier[a][g*DEPTH+i] = add_capped(queue_before[a][g], count_capped(outside[a][g*DEPTH +: DEPTH] & DEPTH'((1 << i) - 1)));
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int k = 0; k < NUM_OUT; k++) begin
+          pick_out[a][e][k] = outside[a][e] & (earlier[a][e] == CW'(k));
+        end
+      end
+      choice_valid[a] = '0;
+      choice_gen[a] = '0;
+      choice_idx[a] = '0;
+      for (int k = 0; k < NUM_OUT; k++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          choice_valid[a][k] = choice_valid[a][k] | pick_out[a][e][k];
+          choice_gen[a][k*GW +: GW] = choice_gen[a][k*GW +: GW] | (GW'(e / DEPTH) & {GW{pick_out[a][e][k]}});
+          choice_idx[a][k*10 +: 10] = choice_idx[a][k*10 +: 10] | (entry_idx[a][e] & {10{pick_out[a][e][k]}});
+        end
+      end
+    end
+  end
+
+  // presentation; the two antennas never reach it in the same cycle
+  logic present;
+  logic present_ant;
+
+  logic [1:0] presenting;
+
+  assign presenting = {stage[1][3] & ~forms[1], stage[0][3] & ~forms[0]};
+  assign present = |presenting;
+  assign present_ant = presenting[1];
+
+  always_ff @(posedge clk) begin
     if (reset || idle) begin
       cl_valid <= 1'b0;
     end else begin
-      cl_valid <= |due;
+      cl_valid <= present;
     end
-    if (|due) begin
+    if (present) begin
       cl_ant <= present_ant;
-      cl_active <= hold_active[present_ant];
+      cl_active <= rows[present_ant];
+      cl_out_valid <= choice_valid[present_ant];
+      cl_out_gen <= choice_gen[present_ant];
+      cl_out_idx <= choice_idx[present_ant];
       for (int g = 0; g < NUM_GEN; g++) begin
-        cl_idx[g*10 +: 10] <= last_idx[g][present_ant];
-        cl_c_re[g*20 +: 20] <= last_c_re[g][present_ant];
-        cl_c_im[g*20 +: 20] <= last_c_im[g][present_ant];
+        cl_idx[g*10 +: 10] <= form_idx[present_ant][g];
+        cl_c_re[g*20 +: 20] <= form_c_re[present_ant][g];
+        cl_c_im[g*20 +: 20] <= form_c_im[present_ant][g];
+      end
+    end
+  end
+
+  // The waiting cluster that a new one replaces is held from the rows cycle
+  // to the new one's cl_valid. The hold is raised for the rows cycle before
+  // slot_held is read, so that the waiting cluster cannot start in it.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (reset || idle) begin
+        cl_hold[a] <= 1'b0;
+      end else if (forms_soon[a] && since[a] <= 7'd62) begin
+        cl_hold[a] <= 1'b1;
+      end else if (forms[a]) begin
+        cl_hold[a] <= replace[a];
+      end else if (cl_valid && cl_ant == 1'(a)) begin
+        cl_hold[a] <= 1'b0;
       end
     end
   end
@@ -620,11 +984,33 @@ module cfr_sched #(
         if (close[a]) begin
           assert (!slot_unissued[a][write_slot[a]]);
         end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // every booking decision before its rows cycle, one presentation a cycle
+  // and no more outside pulses than the solver takes
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(presenting[0] && presenting[1]))
+        else $error("both antennas present a cluster in one cycle");
+      for (int a = 0; a < 2; a++) begin
+        if (close[a]) begin
+          assert (!form_wait[a][write_slot[a]])
+            else $error("window closes into a slot whose rows are not taken");
+        end
         if (choose_valid && choose_ant == 1'(a)) begin
-          assert (!form_pending[a]);
+          assert (form_wait[a][choose_slot])
+            else $error("booking decision after the rows of its window were taken");
+        end
+        if (presenting[a]) begin
+          assert ($countones(outside[a]) <= NUM_OUT)
+            else $error("more than NUM_OUT outside pulses");
         end
       end
     end
   end
+`endif
 
 endmodule

@@ -4,10 +4,14 @@ module cfr_slot_ring (
   input  logic        scan_en,
   input  logic        restart,
   input  logic [10:0] ring_delay,
+  input  logic [11:0] horizon_delay,
   input  logic        in_valid,
   input  logic        in_ant,
   output logic        out_valid,
-  output logic        out_ant
+  output logic        out_ant,
+  output logic        hz_valid,
+  output logic        hz_ant,
+  output logic        hz_inside
 );
 
   localparam int ROWS = 32;
@@ -123,6 +127,73 @@ module cfr_slot_ring (
     end else begin
       out_valid <= taken[0];
       out_ant <= taken[1] & taken[0];
+    end
+  end
+
+  // Horizon read point, horizon_delay slots behind the write pointer and
+  // built like the output read. A negative horizon_delay puts the point
+  // before the ring's input, and then it reads nothing.
+  logic [9:0]  horizon_ptr;
+  logic [10:0] horizon_fill;
+  logic        horizon_from_slot;
+  logic        horizon_from_assembly;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      horizon_ptr <= 10'd0 - horizon_delay[9:0];
+      horizon_fill <= horizon_delay[11] ? 11'd0 : horizon_delay[10:0];
+      horizon_from_slot <= (horizon_delay == 12'd0);
+      horizon_from_assembly <= !horizon_delay[11] && (horizon_delay != 12'd0) && (horizon_delay <= 12'd32);
+      hz_inside <= !horizon_delay[11];
+    end else begin
+      horizon_ptr <= horizon_ptr + 10'd1;
+      if (horizon_fill != 11'd0)
+        horizon_fill <= horizon_fill - 11'd1;
+    end
+  end
+
+  logic [ROWS-1:0]   horizon_pick;
+  logic [2*COLS-1:0] horizon_picked;
+  logic [2*COLS-1:0] horizon_row;
+  logic              horizon_row_clk;
+
+  always_ff @(posedge clk)
+    horizon_pick <= ROWS'(1) << (horizon_ptr[9:5] + 5'd1);
+
+  always_comb begin
+    horizon_picked = '0;
+    for (int row = 0; row < ROWS; row++)
+      horizon_picked = horizon_picked | (rows[row] & {2*COLS{horizon_pick[row]}});
+  end
+
+  cfr_clock_gate horizon_gate (
+    .clk (clk),
+    .en  (horizon_ptr[4:0] == 5'd31),
+    .se  (scan_en),
+    .gclk(horizon_row_clk)
+  );
+
+  always_ff @(posedge horizon_row_clk)
+    horizon_row <= horizon_picked;
+
+  logic [1:0] horizon_taken;
+
+  always_comb begin
+    if (horizon_from_slot)
+      horizon_taken = slot;
+    else if (horizon_from_assembly)
+      horizon_taken = assembly[2*horizon_ptr[4:0] +: 2];
+    else
+      horizon_taken = horizon_row[2*horizon_ptr[4:0] +: 2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || horizon_fill != 11'd0 || !hz_inside) begin
+      hz_valid <= 1'b0;
+      hz_ant <= 1'b0;
+    end else begin
+      hz_valid <= horizon_taken[0];
+      hz_ant <= horizon_taken[1] & horizon_taken[0];
     end
   end
 

@@ -32,6 +32,12 @@ module cfr_top #(
 
   assign scan_out = '0;
 
+  // outside pulses a cluster can carry, the solver's latency from a start
+  // to its last weight, and the horizon read point that follows from it
+  localparam int NUM_OUT = NUM_GEN - 1;
+  localparam int L_SOLVE = 192;
+  localparam int L_HORIZON = L_SOLVE + 70;
+
   // resets
   logic rst;
   logic prst;
@@ -120,6 +126,7 @@ module cfr_top #(
   logic [1:0]                   ev_cand;
   logic [1:0]                   ev_drop;
   logic [2*NUM_GEN-1:0]         ev_late;
+  logic [1:0]                   ev_refuse;
   logic [2*NUM_GEN-1:0]         ev_discard;
   logic [1:0]                   ev_solve;
   logic [1:0]                   ev_sat;
@@ -150,6 +157,7 @@ module cfr_top #(
     .ev_cand        (ev_cand),
     .ev_drop        (ev_drop),
     .ev_late        (ev_late),
+    .ev_refuse      (ev_refuse),
     .ev_discard     (ev_discard),
     .ev_solve       (ev_solve),
     .ev_sat         (ev_sat),
@@ -170,6 +178,9 @@ module cfr_top #(
   logic [9:0]  lv_idx;
   logic [15:0] lv_i;
   logic [15:0] lv_q;
+  logic        hz_valid;
+  logic        hz_ant;
+  logic        hz_inside;
 
   cfr_input u_input (
     .clk        (clk_dsp),
@@ -190,7 +201,7 @@ module cfr_top #(
     .ev_overflow(ev_overflow)
   );
 
-  cfr_delay u_delay (
+  cfr_delay #(.L_HORIZON(L_HORIZON)) u_delay (
     .clk      (clk_dsp),
     .rst      (rst),
     .scan_en  (scan_en),
@@ -205,7 +216,10 @@ module cfr_top #(
     .lv_ant   (lv_ant),
     .lv_idx   (lv_idx),
     .lv_i     (lv_i),
-    .lv_q     (lv_q)
+    .lv_q     (lv_q),
+    .hz_valid (hz_valid),
+    .hz_ant   (hz_ant),
+    .hz_inside(hz_inside)
   );
 
   // peak detector and scheduler
@@ -220,6 +234,8 @@ module cfr_top #(
   logic [11:0]           ts_t;
   logic [2*NUM_GEN-1:0]  gen_room;
   logic [2*NUM_GEN-1:0]  gen_last_open;
+  logic [NUM_GEN*10-1:0] gen_entry_valid;
+  logic [NUM_GEN*100-1:0] gen_entry_idx;
   logic [NUM_GEN-1:0]    bk_valid;
   logic                  bk_ant;
   logic [9:0]            bk_idx;
@@ -229,6 +245,11 @@ module cfr_top #(
   logic [NUM_GEN*10-1:0] cl_idx;
   logic [NUM_GEN*20-1:0] cl_c_re;
   logic [NUM_GEN*20-1:0] cl_c_im;
+  logic [NUM_OUT-1:0]    cl_out_valid;
+  logic [NUM_OUT*$clog2(NUM_GEN)-1:0] cl_out_gen;
+  logic [NUM_OUT*10-1:0] cl_out_idx;
+  logic [1:0]            cl_hold;
+  logic [1:0]            slot_held;
 
   cfr_peak u_peak (
     .clk          (clk_dsp),
@@ -252,33 +273,53 @@ module cfr_top #(
     .ev_cand      (ev_cand)
   );
 
-  cfr_sched #(.NUM_GEN(NUM_GEN)) u_sched (
-    .clk          (clk_dsp),
-    .rst          (rst),
-    .clear        (clear),
-    .acc_valid    (acc_valid),
-    .acc_ant      (acc_ant),
-    .ts_valid     (ts_valid),
-    .ts_ant       (ts_ant),
-    .ts_idx       (ts_idx),
-    .ts_cand      (ts_cand),
-    .ts_close     (ts_close),
-    .ts_i         (ts_i),
-    .ts_q         (ts_q),
-    .ts_m         (ts_m),
-    .ts_t         (ts_t),
-    .gen_room     (gen_room),
-    .gen_last_open(gen_last_open),
-    .bk_valid     (bk_valid),
-    .bk_ant       (bk_ant),
-    .bk_idx       (bk_idx),
-    .cl_valid     (cl_valid),
-    .cl_ant       (cl_ant),
-    .cl_active    (cl_active),
-    .cl_idx       (cl_idx),
-    .cl_c_re      (cl_c_re),
-    .cl_c_im      (cl_c_im),
-    .ev_drop      (ev_drop)
+  cfr_sched #(
+    .NUM_GEN  (NUM_GEN),
+    .NUM_OUT  (NUM_OUT),
+    .L_SOLVE  (L_SOLVE),
+    .L_HORIZON(L_HORIZON)
+  ) u_sched (
+    .clk            (clk_dsp),
+    .rst            (rst),
+    .clear          (clear),
+    .restart        (restart),
+    .acc_valid      (acc_valid),
+    .acc_ant        (acc_ant),
+    .ts_valid       (ts_valid),
+    .ts_ant         (ts_ant),
+    .ts_idx         (ts_idx),
+    .ts_cand        (ts_cand),
+    .ts_close       (ts_close),
+    .ts_i           (ts_i),
+    .ts_q           (ts_q),
+    .ts_m           (ts_m),
+    .ts_t           (ts_t),
+    .gen_room       (gen_room),
+    .gen_last_open  (gen_last_open),
+    .gen_entry_valid(gen_entry_valid),
+    .gen_entry_idx  (gen_entry_idx),
+    .lv_valid       (lv_valid),
+    .lv_ant         (lv_ant),
+    .lv_idx         (lv_idx),
+    .hz_valid       (hz_valid),
+    .hz_ant         (hz_ant),
+    .hz_inside      (hz_inside),
+    .slot_held      (slot_held),
+    .bk_valid       (bk_valid),
+    .bk_ant         (bk_ant),
+    .bk_idx         (bk_idx),
+    .cl_valid       (cl_valid),
+    .cl_ant         (cl_ant),
+    .cl_active      (cl_active),
+    .cl_idx         (cl_idx),
+    .cl_c_re        (cl_c_re),
+    .cl_c_im        (cl_c_im),
+    .cl_out_valid   (cl_out_valid),
+    .cl_out_gen     (cl_out_gen),
+    .cl_out_idx     (cl_out_idx),
+    .cl_hold        (cl_hold),
+    .ev_drop        (ev_drop),
+    .ev_refuse      (ev_refuse)
   );
 
   // weight solver
@@ -287,8 +328,16 @@ module cfr_top #(
   logic [9:0]         wt_idx;
   logic [17:0]        wt_re;
   logic [17:0]        wt_im;
+  logic [NUM_GEN-1:0] rd_valid;
+  logic               rd_ant;
+  logic [9:0]         rd_idx;
+  logic [NUM_GEN*18-1:0] rd_re;
+  logic [NUM_GEN*18-1:0] rd_im;
 
-  cfr_solver #(.NUM_GEN(NUM_GEN)) u_solver (
+  cfr_solver #(
+    .NUM_GEN(NUM_GEN),
+    .NUM_OUT(NUM_OUT)
+  ) u_solver (
     .clk            (clk_dsp),
     .rst            (rst),
     .clear          (clear),
@@ -300,6 +349,16 @@ module cfr_top #(
     .cl_idx         (cl_idx),
     .cl_c_re        (cl_c_re),
     .cl_c_im        (cl_c_im),
+    .cl_out_valid   (cl_out_valid),
+    .cl_out_gen     (cl_out_gen),
+    .cl_out_idx     (cl_out_idx),
+    .cl_hold        (cl_hold),
+    .slot_held      (slot_held),
+    .rd_valid       (rd_valid),
+    .rd_ant         (rd_ant),
+    .rd_idx         (rd_idx),
+    .rd_re          (rd_re),
+    .rd_im          (rd_im),
     .wt_valid       (wt_valid),
     .wt_ant         (wt_ant),
     .wt_idx         (wt_idx),
@@ -319,31 +378,38 @@ module cfr_top #(
 
   for (genvar g = 0; g < NUM_GEN; g++) begin : gen_gen
     cfr_pulse_gen #(.GEN(g)) u_gen (
-      .clk       (clk_dsp),
-      .rst       (rst),
-      .clear     (clear),
-      .lv_valid  (lv_valid),
-      .lv_ant    (lv_ant),
-      .lv_idx    (lv_idx),
-      .bk_valid  (bk_valid[g]),
-      .bk_ant    (bk_ant),
-      .bk_idx    (bk_idx),
-      .wt_valid  (wt_valid[g]),
-      .wt_ant    (wt_ant),
-      .wt_idx    (wt_idx),
-      .wt_re     (wt_re),
-      .wt_im     (wt_im),
-      .pl_we     (pl_we),
-      .pl_re     (pl_re),
-      .pl_addr   (pl_addr),
-      .pl_wdata  (pl_wdata),
-      .pl_rdata  (pl_rdata_all[g*21 +: 21]),
-      .room      (gen_room[g*2 +: 2]),
-      .last_open (gen_last_open[g*2 +: 2]),
-      .ct_re     (ct_re[g*34 +: 34]),
-      .ct_im     (ct_im[g*34 +: 34]),
-      .ev_late   (ev_late[g*2 +: 2]),
-      .ev_discard(ev_discard[g*2 +: 2])
+      .clk        (clk_dsp),
+      .rst        (rst),
+      .clear      (clear),
+      .lv_valid   (lv_valid),
+      .lv_ant     (lv_ant),
+      .lv_idx     (lv_idx),
+      .bk_valid   (bk_valid[g]),
+      .bk_ant     (bk_ant),
+      .bk_idx     (bk_idx),
+      .wt_valid   (wt_valid[g]),
+      .wt_ant     (wt_ant),
+      .wt_idx     (wt_idx),
+      .wt_re      (wt_re),
+      .wt_im      (wt_im),
+      .pl_we      (pl_we),
+      .pl_re      (pl_re),
+      .pl_addr    (pl_addr),
+      .pl_wdata   (pl_wdata),
+      .pl_rdata   (pl_rdata_all[g*21 +: 21]),
+      .rd_valid   (rd_valid[g]),
+      .rd_ant     (rd_ant),
+      .rd_idx     (rd_idx),
+      .rd_re      (rd_re[g*18 +: 18]),
+      .rd_im      (rd_im[g*18 +: 18]),
+      .room       (gen_room[g*2 +: 2]),
+      .last_open  (gen_last_open[g*2 +: 2]),
+      .entry_valid(gen_entry_valid[g*10 +: 10]),
+      .entry_idx  (gen_entry_idx[g*100 +: 100]),
+      .ct_re      (ct_re[g*34 +: 34]),
+      .ct_im      (ct_im[g*34 +: 34]),
+      .ev_late    (ev_late[g*2 +: 2]),
+      .ev_discard (ev_discard[g*2 +: 2])
     );
   end
 
