@@ -214,15 +214,29 @@ these latencies when it is given ``RTL_TIMING``.
    * - close reaches ``cfr_sched``
      - ``t_c + 6``
    * - candidate of rank ``k`` enters the excess lane
-     - ``x_0 + 2k``, with ``x_0`` the first cycle from ``t_c + 7`` in which the lane takes the antenna
+     - ``x_0 + 2k``, with ``x_0`` the first cycle from ``t_c + 8`` in which the lane takes the antenna
+   * - refusal test of that candidate
+     - lane entry ``+ 34``
    * - booking decision of that candidate
-     - lane entry ``+ 35``
+     - lane entry ``+ 35``, at the latest ``t_c + 50``
    * - RECENT and LAST of the booked generator loaded
      - decision ``+ 1``
    * - entry counted in the generator's queue
      - decision ``+ 3``
-   * - earlier rows of the cluster chosen
-     - last decision ``+ 2``
+   * - queue view of the antenna taken
+     - ``t_c + 50``
+   * - rows taken: new peaks, carried rows, open and timely tests, first distance test of the queue entries
+     - ``t_c + 51``
+   * - ``cl_hold`` of the antenna, when the cluster replaces a waiting one
+     - ``t_c + 51`` to ``t_c + 56``
+   * - rounds of joining
+     - ``t_c + 52``, ``t_c + 53`` and ``t_c + 54``
+   * - distance tests of the queue entries against the rows of generators 1, 2 and 3
+     - ``t_c + 52``, ``t_c + 53`` and ``t_c + 54``
+   * - outside pulses marked
+     - ``t_c + 54``
+   * - outside pulses chosen
+     - ``t_c + 55``
    * - ``cl_valid``
      - ``t_c + 56`` (``t_c + 57`` for antenna 1 when both antennas time out together)
    * - cluster start
@@ -231,6 +245,15 @@ these latencies when it is given ``RTL_TIMING``.
      - start ``+ 179``, ``159``, ``139`` and ``119`` for ``g = 0`` to 3
    * - weight taken by the generator
      - ``wt_valid + 1``, if that cycle comes before the start of its pulse at L0
+
+The cycles from the refusal test to ``cl_valid`` are counted from the cycle in
+which the close reached ``cfr_sched``, so antenna 1 takes each of them a cycle
+later when both antennas time out together. The rows are taken one cycle after
+the last possible booking decision, and the formation takes the five cycles
+left before ``cl_valid``, so ``L_FORM = 56`` holds at ``N = 4``. Above ``N =
+4`` the rows cycle and the three cycles after it each compare the queue entries
+with two generators, and the first cycles take two rounds each, so that the
+``N - 1`` rounds end in the third cycle.
 
 .. list-table:: Weights from ``cfr_solver`` to the generators
    :header-rows: 1
@@ -306,7 +329,26 @@ Clusters and Weight solver). ``K`` is ``NUM_OUT``, 3 at ``N = 4``.
 ``hz_idx[a]``, cleared by ``restart``, and takes a peak as timely when its
 start sample ``n_P - 63`` has not passed the read point. ``L_HORIZON`` is set
 so that this equals the rule's test against ``H`` in the cycle in which the
-scheduler takes its rows.
+scheduler takes its rows. The counter is kept as ``hz_idx[a] + 63``, so that
+the test is one subtraction from ``LAST``.
+
+``hz_valid`` and ``hz_ant`` are registered in the ring and again in
+``cfr_delay``, and ``L_HORIZON`` is counted from the register in ``cfr_delay``.
+A sample that the scheduler counts in cycle ``c`` reaches L0 in cycle ``c +
+L_HORIZON``, and its count is seen by the rows test from cycle ``c + 1``. The
+rows are taken 5 cycles before ``cl_valid``, so the test equals the rule when
+
+.. code-block:: none
+
+   L_HORIZON = H + 6 = L_SOLVE + 70      (262 at L_SOLVE = 192)
+
+The read point trails the ring's write pointer by ``D - 12 - L_HORIZON``
+slots, and it is read like the output: from the slot register at 0, from the
+row being assembled up to 32, and from its own read row above that.
+``hz_inside`` is high for ``D >= L_HORIZON + 12`` (274). Below that every
+sample in flight reaches L0 within ``L_HORIZON`` cycles of being counted, so
+no booked peak can be timely. After a restart ``hz_valid`` stays low until the
+point has refilled, and the counts start from 0 with the new indices.
 
 .. list-table:: Queue view from each generator to ``cfr_sched``
    :header-rows: 1
@@ -321,8 +363,13 @@ scheduler takes its rows.
      - N x 2 x 5 x 10
      - its index
 
-``gen_last_open`` keeps its meaning. The view is registered where it enters
-``cfr_sched`` like ``gen_room``.
+``gen_last_open`` keeps its meaning. The view of an entry is the
+generator's own queue register (``count`` and the entry's index), and
+``cfr_sched`` registers the view of one antenna where it enters, in the cycle
+before that antenna's rows are taken, behind a clock gate of its own. The
+indices and targets of the rows cycle are copied behind a second gate. The outside pulses are therefore the
+entries as they stand then. An entry booked in that cycle or the cycle before
+is not in the view, and it is a row.
 
 .. list-table:: Refusal and replacement
    :header-rows: 1
@@ -333,9 +380,6 @@ scheduler takes its rows.
    * - ``lv_valid``, ``lv_ant``, ``lv_idx``
      - 1, 1, 10
      - ``cfr_delay``: the sample at L0, for the last index that has reached the generators
-   * - ``acc_idx``
-     - 10
-     - ``cfr_input``: with ``acc_valid``, for the wrap flag of each antenna
    * - ``ev_refuse``
      - 2
      - ``cfr_sched`` to ``cfr_regs``: a candidate refused at booking, added to ``LATE``
@@ -346,10 +390,43 @@ scheduler takes its rows.
      - 2
      - ``cfr_sched`` to ``cfr_solver``: the antenna's waiting cluster will be replaced; the solver does not start it
 
+A candidate is tested for refusal in the cycle ``c - 1`` before its booking
+decision ``c``, against the last index of its antenna that reached L0 up to
+cycle ``c - 2``. Its queue entry is seen by the generator from cycle ``c +
+2``, and two more samples of the antenna can reach L0 in cycles ``c - 1`` to
+``c + 1``, so the test refuses when
+
+.. code-block:: none
+
+   delta(l + 65, n) >= 0        (n - 63 <= l + 2)
+
+with ``l`` that last index. A peak whose start sample is one of the next two
+of its antenna to reach L0 is therefore refused, although it has not reached
+L0 yet. After a restart ``l`` starts at 1023, which refuses every ``n <= 64``
+until the index wraps: the start samples of ``n < 63`` were never No separate wrap flag is kept: a candidate is decided within about 60 samples
+of its own arrival, so while the index has not wrapped ``l + 65 - n`` stays
+below 512 for every ``n < 63``, and the test refuses it as well.
+
 The scheduler decides in the cycle in which it takes the rows whether its new
-cluster replaces the waiting one, from ``slot_held``, and raises ``cl_hold``
-from that cycle until ``cl_valid``, so the waiting cluster cannot start in
-between.
+cluster replaces the waiting one, from ``slot_held``, and keeps ``cl_hold``
+high from that cycle until ``cl_valid``, so the waiting cluster cannot start in
+between. ``slot_held`` is the solver's slot register, and ``cl_hold`` is
+raised for the rows cycle itself before the decision, so the two agree in that
+cycle. A cluster replaces only one whose rows were taken less than 64 cycles
+before its own, that is after a timeout. A cluster formed at least 64 cycles
+after the one before leaves it to start, because a cluster waits at most 63
+cycles. The replaced cluster is the one waiting in the slot, or one still
+being formed: a cluster whose rows are taken 5 cycles after the one before is
+presented and then replaced, and one taken 2 to 4 cycles after it takes the
+rows of the earlier one as its rounds have left them, and the earlier one is
+not presented.
+
+The outside pulses of a cluster are given in queue order (generator, then
+position), at most ``NUM_OUT`` of them, and an assertion checks the bound.
+The weight read is registered where it enters the generator and the answer is
+registered before it leaves, so ``rd_re`` and ``rd_im`` hold the weight of the
+entry as it stood one cycle after ``rd_valid``, and 0 in the cycles without a
+read.
 
 .. list-table:: Outside pulses from ``cfr_sched`` to ``cfr_solver``, with the cluster
    :header-rows: 1

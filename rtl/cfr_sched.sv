@@ -7,6 +7,7 @@ module cfr_sched #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    clear,
+  input  logic                    scan_en,
   input  logic                    restart,
   input  logic                    acc_valid,
   input  logic                    acc_ant,
@@ -360,18 +361,18 @@ module cfr_sched #(
     last_open <= gen_last_open;
   end
 
-  // Last index at L0 of each antenna plus 64, so that a peak whose start
-  // sample has reached L0 or is the next of its antenna to reach it lies at
-  // or below it. It starts at 63 after a restart, which also covers the
-  // start samples before index 0 until the index wraps.
+  // Last index at L0 of each antenna plus 65, so that a peak whose start
+  // sample has reached L0 or is one of the next two of its antenna to reach
+  // it lies at or below it. It starts at 64 after a restart, which also
+  // covers the start samples before index 0 until the index wraps.
   logic [9:0] left_reach [2];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       if (reset || renew) begin
-        left_reach[a] <= 10'd63;
+        left_reach[a] <= 10'd64;
       end else if (lv_valid && lv_ant == 1'(a)) begin
-        left_reach[a] <= lv_idx + 10'd64;
+        left_reach[a] <= lv_idx + 10'd65;
       end
     end
   end
@@ -409,6 +410,10 @@ module cfr_sched #(
   logic [NUM_GEN-1:0] latest;
   logic [NUM_GEN-1:0] reach;
   logic [NUM_GEN-1:0] booked_later [NUM_GEN];
+  // only the sign of the difference is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]         left_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign result_valid = |excess_out_valid;
   assign result_ant = excess_out_valid[1];
@@ -417,6 +422,12 @@ module cfr_sched #(
   assign result_c_re = excess_out_c_re[result_ant];
   assign result_c_im = excess_out_c_im[result_ant];
   assign result_n = expect_n[result_ant];
+
+  // A peak whose start sample may reach L0 before its queue entry exists is
+  // refused. The entry is seen by the generator three cycles after this
+  // one, and left_reach holds L0 up to the cycle before, so it allows for
+  // the two samples of the antenna that can reach L0 in between.
+  assign left_margin = left_reach[result_ant] - result_n;
 
   always_comb begin
     for (int g = 0; g < NUM_GEN; g++) begin
@@ -443,6 +454,7 @@ module cfr_sched #(
   logic                choose_valid;
   logic                choose_ant;
   logic                choose_pos;
+  logic                choose_started;
   logic                choose_slot;
   logic [9:0]          choose_n;
   logic [19:0]         choose_c_re;
@@ -460,6 +472,7 @@ module cfr_sched #(
     end
     choose_ant <= result_ant;
     choose_pos <= result_pos;
+    choose_started <= !left_margin[9];
     choose_slot <= result_slot;
     choose_n <= result_n;
     choose_c_re <= result_c_re;
@@ -476,11 +489,6 @@ module cfr_sched #(
   logic [NUM_GEN-1:0] best_latest;
   logic [NUM_GEN-1:0] lowest_free;
   logic [NUM_GEN-1:0] pick;
-  // only the sign of the difference is used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]         left_margin;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic               started;
   logic               refuse;
   logic               book;
 
@@ -499,14 +507,8 @@ module cfr_sched #(
     end
   end
 
-  // A peak whose start sample may reach L0 before its queue entry exists is
-  // refused. The entry is seen by the generator two cycles after this one,
-  // and left_reach holds L0 up to the cycle before, so it allows for the
-  // one sample of the antenna that can reach L0 in between.
-  assign left_margin = left_reach[choose_ant] - choose_n;
-  assign started = !left_margin[9];
-  assign refuse = choose_valid & choose_pos & started;
-  assign book = choose_valid & choose_pos & !started & (|choose_qualify);
+  assign refuse = choose_valid & choose_pos & choose_started;
+  assign book = choose_valid & choose_pos & !choose_started & (|choose_qualify);
   assign pick = (|choose_latest) ? best_latest : lowest_free;
 
   always_ff @(posedge clk) begin
@@ -729,38 +731,75 @@ module cfr_sched #(
     end
   end
 
-  // Rows and the snapshot of the rows cycle, then one round in each of the
-  // three cycles after it. Above NUM_GEN = 4 the first cycles take two
-  // rounds, so that the N - 1 rounds end in the third.
+  // The copies of the rows cycle and the queue view are loaded once a
+  // cluster, each behind its own clock gate, so that their enables do not
+  // fan out from the booking decision.
+  logic [1:0] form_clk;
+  logic [1:0] view_clk;
+
+  for (genvar a = 0; a < 2; a++) begin : g_form_gate
+    cfr_clock_gate form_gate (
+      .clk (clk),
+      .en  (forms[a]),
+      .se  (scan_en),
+      .gclk(form_clk[a])
+    );
+
+    cfr_clock_gate view_gate (
+      .clk (clk),
+      .en  (forms_soon[a]),
+      .se  (scan_en),
+      .gclk(view_clk[a])
+    );
+
+    logic [NUM_GEN-1:0] joinable_held;
+    logic [NUM_GEN-1:0] pairs_held [NUM_GEN];
+    logic [9:0]         idx_held [NUM_GEN];
+    logic [19:0]        c_re_held [NUM_GEN];
+    logic [19:0]        c_im_held [NUM_GEN];
+    logic [ENTRIES-1:0] view_valid;
+    logic [9:0]         view_idx [ENTRIES];
+
+    always_ff @(posedge form_clk[a]) begin
+      joinable_held <= join_ok[a];
+      pairs_held <= pair_reach[a];
+      for (int g = 0; g < NUM_GEN; g++) begin
+        idx_held[g] <= last_idx[g][a];
+        c_re_held[g] <= last_c_re[g][a];
+        c_im_held[g] <= last_c_im[g][a];
+      end
+    end
+
+    // queue view of the antenna, taken in the cycle before the rows
+    always_ff @(posedge view_clk[a]) begin
+      for (int g = 0; g < NUM_GEN; g++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          view_valid[g*DEPTH+i] <= gen_entry_valid[(g*2+a)*DEPTH+i];
+          view_idx[g*DEPTH+i] <= gen_entry_idx[((g*2+a)*DEPTH+i)*10 +: 10];
+        end
+      end
+    end
+
+    assign joinable[a] = joinable_held;
+    assign pairs[a] = pairs_held;
+    assign form_idx[a] = idx_held;
+    assign form_c_re[a] = c_re_held;
+    assign form_c_im[a] = c_im_held;
+    assign entry_valid[a] = view_valid;
+    assign entry_idx[a] = view_idx;
+  end
+
+  // rows of the rows cycle, then one round in each of the three cycles after
+  // it; above NUM_GEN = 4 the first cycles take two rounds, so that the
+  // N - 1 rounds end in the third
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       if (forms[a]) begin
         rows[a] <= first_rows[a];
-        joinable[a] <= join_ok[a];
-        pairs[a] <= pair_reach[a];
-        for (int g = 0; g < NUM_GEN; g++) begin
-          form_idx[a][g] <= last_idx[g][a];
-          form_c_re[a][g] <= last_c_re[g][a];
-          form_c_im[a][g] <= last_c_im[g][a];
-        end
       end else if ((stage[a][0] && NUM_GEN > 4) || (stage[a][1] && NUM_GEN > 5)) begin
         rows[a] <= joined_twice[a];
       end else if (stage[a][2:0] != '0) begin
         rows[a] <= joined[a];
-      end
-    end
-  end
-
-  // queue view of the antenna, taken in the cycle before the rows
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (forms_soon[a]) begin
-        for (int g = 0; g < NUM_GEN; g++) begin
-          for (int i = 0; i < DEPTH; i++) begin
-            entry_valid[a][g*DEPTH+i] <= gen_entry_valid[(g*2+a)*DEPTH+i];
-            entry_idx[a][g*DEPTH+i] <= gen_entry_idx[((g*2+a)*DEPTH+i)*10 +: 10];
-          end
-        end
       end
     end
   end

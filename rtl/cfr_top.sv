@@ -282,6 +282,7 @@ module cfr_top #(
     .clk            (clk_dsp),
     .rst            (rst),
     .clear          (clear),
+    .scan_en        (scan_en),
     .restart        (restart),
     .acc_valid      (acc_valid),
     .acc_ant        (acc_ant),
