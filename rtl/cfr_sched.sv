@@ -554,16 +554,16 @@ module cfr_sched #(
   // Pairs of last bookings within 63 samples of each other, kept for g < h.
   // A booking compares its index with the last booking of every other
   // generator of its antenna in the qualification above.
-  logic [NUM_GEN-1:0] pair_reach [2][NUM_GEN];
+  logic [NUM_GEN*NUM_GEN-1:0] pair_reach [2];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       for (int g = 0; g < NUM_GEN; g++) begin
         for (int h = g + 1; h < NUM_GEN; h++) begin
           if (book && choose_ant == 1'(a) && pick[g]) begin
-            pair_reach[a][g][h] <= choose_reach[h];
+            pair_reach[a][g*NUM_GEN+h] <= choose_reach[h];
           end else if (book && choose_ant == 1'(a) && pick[h]) begin
-            pair_reach[a][g][h] <= choose_reach[g];
+            pair_reach[a][g*NUM_GEN+h] <= choose_reach[g];
           end
         end
       end
@@ -653,7 +653,7 @@ module cfr_sched #(
   // rows and outside pulses of the cluster being formed, per antenna
   logic [NUM_GEN-1:0] rows [2];
   logic [NUM_GEN-1:0] joinable [2];
-  logic [NUM_GEN-1:0] pairs [2][NUM_GEN];
+  logic [NUM_GEN*NUM_GEN-1:0] pairs [2];
   logic [9:0]         form_idx [2][NUM_GEN];
   logic [19:0]        form_c_re [2][NUM_GEN];
   logic [19:0]        form_c_im [2][NUM_GEN];
@@ -678,15 +678,15 @@ module cfr_sched #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // A round adds the joinable generators within 63 samples of a row.
-  function automatic logic [NUM_GEN-1:0] join_round(input logic [NUM_GEN-1:0] taken, input logic [NUM_GEN-1:0] free, input logic [NUM_GEN-1:0] near [NUM_GEN]);
+  function automatic logic [NUM_GEN-1:0] join_round(input logic [NUM_GEN-1:0] taken, input logic [NUM_GEN-1:0] free, input logic [NUM_GEN*NUM_GEN-1:0] near);
     logic [NUM_GEN-1:0] result;
     result = taken;
     for (int g = 0; g < NUM_GEN; g++) begin
       for (int h = 0; h < NUM_GEN; h++) begin
-        if (g < h && near[g][h] && taken[h] && free[g]) begin
+        if (g < h && near[g*NUM_GEN+h] && taken[h] && free[g]) begin
           result[g] = 1'b1;
         end
-        if (h < g && near[h][g] && taken[h] && free[g]) begin
+        if (h < g && near[h*NUM_GEN+g] && taken[h] && free[g]) begin
           result[g] = 1'b1;
         end
       end
@@ -753,7 +753,7 @@ module cfr_sched #(
     );
 
     logic [NUM_GEN-1:0] joinable_held;
-    logic [NUM_GEN-1:0] pairs_held [NUM_GEN];
+    logic [NUM_GEN*NUM_GEN-1:0] pairs_held;
     logic [9:0]         idx_held [NUM_GEN];
     logic [19:0]        c_re_held [NUM_GEN];
     logic [19:0]        c_im_held [NUM_GEN];
@@ -782,11 +782,17 @@ module cfr_sched #(
 
     assign joinable[a] = joinable_held;
     assign pairs[a] = pairs_held;
-    assign form_idx[a] = idx_held;
-    assign form_c_re[a] = c_re_held;
-    assign form_c_im[a] = c_im_held;
     assign entry_valid[a] = view_valid;
-    assign entry_idx[a] = view_idx;
+
+    for (genvar g = 0; g < NUM_GEN; g++) begin : g_held
+      assign form_idx[a][g] = idx_held[g];
+      assign form_c_re[a][g] = c_re_held[g];
+      assign form_c_im[a][g] = c_im_held[g];
+    end
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_view
+      assign entry_idx[a][e] = view_idx[e];
+    end
   end
 
   // rows of the rows cycle, then one round in each of the three cycles after
