@@ -1,5 +1,5 @@
 module cfr_delay #(
-  parameter int L_HORIZON = 262
+  parameter int L_HORIZON = 275
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -2,7 +2,7 @@ module cfr_sched #(
   parameter int NUM_GEN = 4,
   parameter int NUM_OUT = NUM_GEN - 1,
   parameter int L_SOLVE = 192,
-  parameter int L_HORIZON = L_SOLVE + 70
+  parameter int L_HORIZON = L_SOLVE + 83
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -24,9 +24,6 @@ module cfr_sched #(
   input  logic [2*NUM_GEN-1:0]    gen_last_open,
   input  logic [NUM_GEN*10-1:0]   gen_entry_valid,
   input  logic [NUM_GEN*100-1:0]  gen_entry_idx,
-  input  logic                    lv_valid,
-  input  logic                    lv_ant,
-  input  logic [9:0]              lv_idx,
   input  logic                    hz_valid,
   input  logic                    hz_ant,
   input  logic                    hz_inside,
@@ -65,17 +62,18 @@ module cfr_sched #(
   localparam int DEPTH = 5;
   localparam int ENTRIES = NUM_GEN * DEPTH;
   localparam int GW = $clog2(NUM_GEN);
+  localparam int TEST_AT = 35;
   localparam int ROWS_AT = 45;
   localparam int PRESENT_AT = 50;
+  localparam int HORIZON = 63 + L_SOLVE + 4;
   localparam logic [9:0] RECENT_LOAD = 10'd448;
   localparam logic signed [9:0] MIN_SPACING = 10'sd127;
-  localparam logic signed [9:0] REACH = 10'sd63;
 
 `ifndef SYNTHESIS
-  // the horizon lies H = L_SOLVE + 64 cycles after cl_valid, counted from
-  // the rows cycle and at the read point's register
+  // the horizon lies HORIZON cycles after cl_valid, counted from the test
+  // cycle and at the read point's register
   initial begin
-    assert (L_HORIZON == L_SOLVE + 64 + PRESENT_AT - ROWS_AT + 1)
+    assert (L_HORIZON == HORIZON + PRESENT_AT - TEST_AT + 1)
       else $error("L_HORIZON does not match L_SOLVE");
   end
 `endif
@@ -361,41 +359,49 @@ module cfr_sched #(
     last_open <= gen_last_open;
   end
 
-  // Last index at L0 of each antenna plus 65, so that a peak whose start
-  // sample has reached L0 or is one of the next two of its antenna to reach
-  // it lies at or below it. It starts at 64 after a restart, which also
-  // covers the start samples before index 0 until the index wraps.
-  logic [9:0] left_reach [2];
+  // Index of the last sample of each antenna that has passed the horizon
+  // read point. It is 1,023 after a reset or restart, so that a start
+  // sample that was never accepted reads as passed.
+  logic [9:0] horizon_last [2];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       if (reset || renew) begin
-        left_reach[a] <= 10'd64;
-      end else if (lv_valid && lv_ant == 1'(a)) begin
-        left_reach[a] <= lv_idx + 10'd65;
-      end
-    end
-  end
-
-  // Smallest peak index whose start sample has not passed the horizon read
-  // point: the samples counted there plus 63.
-  logic [9:0] horizon_peak [2];
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (reset || renew) begin
-        horizon_peak[a] <= 10'd63;
+        horizon_last[a] <= 10'd1023;
       end else if (hz_valid && hz_ant == 1'(a)) begin
-        horizon_peak[a] <= horizon_peak[a] + 10'd1;
+        horizon_last[a] <= horizon_last[a] + 10'd1;
       end
     end
   end
 
-  // last booking of each generator and antenna
+  // A peak is timely when its start sample n - 63 lies after the last one
+  // passed, that is n - horizon_last between 64 and 511.
+  function automatic logic ahead(input logic [9:0] peak, input logic [9:0] passed);
+    // only the top four bits of the gap are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0] gap;
+    /* verilator lint_on UNUSEDSIGNAL */
+    gap = peak - passed;
+    return !gap[9] && (gap[8:6] != 3'd0);
+  endfunction
+
+  // results of the test cycle, by antenna and window slot
+  logic [RANKS-1:0]   cand_ok [2][2];
+  logic [RANKS-1:0]   earlier_ok [2][2];
+  logic [NUM_GEN-1:0] last_ok [2][2];
+  logic [NUM_GEN-1:0] booked_early [2][2];
+  logic [NUM_GEN-1:0] booked_after [2][2];
+  logic [1:0]         early_rank [2][NUM_GEN];
+  logic [1:0]         own_begun [2];
+
+  // last booking of each generator and antenna, and the one before it
   logic [9:0]  last_idx [NUM_GEN][2];
   logic [19:0] last_c_re [NUM_GEN][2];
   logic [19:0] last_c_im [NUM_GEN][2];
   logic [9:0]  recent [NUM_GEN][2];
+  logic [9:0]  prior_idx [NUM_GEN][2];
+  logic [19:0] prior_c_re [NUM_GEN][2];
+  logic [19:0] prior_c_im [NUM_GEN][2];
 
   // qualification of the result leaving an excess lane
   logic              result_valid;
@@ -406,14 +412,11 @@ module cfr_sched #(
   logic [19:0]       result_c_im;
   logic [9:0]        result_n;
   logic signed [9:0] distance [NUM_GEN];
+  logic               result_ok;
+  logic [1:0]         result_rank;
   logic [NUM_GEN-1:0] qualify;
   logic [NUM_GEN-1:0] latest;
-  logic [NUM_GEN-1:0] reach;
   logic [NUM_GEN-1:0] booked_later [NUM_GEN];
-  // only the sign of the difference is used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]         left_margin;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign result_valid = |excess_out_valid;
   assign result_ant = excess_out_valid[1];
@@ -422,17 +425,12 @@ module cfr_sched #(
   assign result_c_re = excess_out_c_re[result_ant];
   assign result_c_im = excess_out_c_im[result_ant];
   assign result_n = expect_n[result_ant];
-
-  // A peak whose start sample may reach L0 before its queue entry exists is
-  // refused. The entry is seen by the generator three cycles after this
-  // one, and left_reach holds L0 up to the cycle before, so it allows for
-  // the two samples of the antenna that can reach L0 in between.
-  assign left_margin = left_reach[result_ant] - result_n;
+  assign result_rank = book_rank[result_ant];
+  assign result_ok = cand_ok[result_ant][result_slot][result_rank];
 
   always_comb begin
     for (int g = 0; g < NUM_GEN; g++) begin
       distance[g] = $signed(result_n - last_idx[g][result_ant]);
-      reach[g] = (distance[g] >= -REACH) & (distance[g] <= REACH);
       qualify[g] = room[g*2+result_ant] & ((recent[g][result_ant] == '0) | (distance[g] >= MIN_SPACING) | (distance[g] <= -MIN_SPACING));
       latest[g] = qualify[g] & (recent[g][result_ant] != '0);
     end
@@ -454,14 +452,14 @@ module cfr_sched #(
   logic                choose_valid;
   logic                choose_ant;
   logic                choose_pos;
-  logic                choose_started;
+  logic                choose_ok;
+  logic [1:0]          choose_rank;
   logic                choose_slot;
   logic [9:0]          choose_n;
   logic [19:0]         choose_c_re;
   logic [19:0]         choose_c_im;
   logic [NUM_GEN-1:0]  choose_qualify;
   logic [NUM_GEN-1:0]  choose_latest;
-  logic [NUM_GEN-1:0]  choose_reach;
   logic [NUM_GEN-1:0]  choose_later [NUM_GEN];
 
   always_ff @(posedge clk) begin
@@ -472,14 +470,14 @@ module cfr_sched #(
     end
     choose_ant <= result_ant;
     choose_pos <= result_pos;
-    choose_started <= !left_margin[9];
+    choose_ok <= result_ok;
+    choose_rank <= result_rank;
     choose_slot <= result_slot;
     choose_n <= result_n;
     choose_c_re <= result_c_re;
     choose_c_im <= result_c_im;
     choose_qualify <= qualify;
     choose_latest <= latest;
-    choose_reach <= reach;
     for (int g = 0; g < NUM_GEN; g++) begin
       choose_later[g] <= booked_later[g];
     end
@@ -507,8 +505,8 @@ module cfr_sched #(
     end
   end
 
-  assign refuse = choose_valid & choose_pos & choose_started;
-  assign book = choose_valid & choose_pos & !choose_started & (|choose_qualify);
+  assign refuse = choose_valid & choose_pos & !choose_ok;
+  assign book = choose_valid & choose_pos & choose_ok & (|choose_qualify);
   assign pick = (|choose_latest) ? best_latest : lowest_free;
 
   always_ff @(posedge clk) begin
@@ -536,6 +534,9 @@ module cfr_sched #(
           last_idx[g][a] <= choose_n;
           last_c_re[g][a] <= choose_c_re;
           last_c_im[g][a] <= choose_c_im;
+          prior_idx[g][a] <= last_idx[g][a];
+          prior_c_re[g][a] <= last_c_re[g][a];
+          prior_c_im[g][a] <= last_c_im[g][a];
         end
       end
     end
@@ -549,25 +550,6 @@ module cfr_sched #(
     end
     bk_ant <= choose_ant;
     bk_idx <= choose_n;
-  end
-
-  // Pairs of last bookings within 63 samples of each other, kept for g < h.
-  // A booking compares its index with the last booking of every other
-  // generator of its antenna in the qualification above.
-  logic [NUM_GEN*NUM_GEN-1:0] pair_reach [2];
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      for (int g = 0; g < NUM_GEN; g++) begin
-        for (int h = g + 1; h < NUM_GEN; h++) begin
-          if (book && choose_ant == 1'(a) && pick[g]) begin
-            pair_reach[a][g*NUM_GEN+h] <= choose_reach[h];
-          end else if (book && choose_ant == 1'(a) && pick[h]) begin
-            pair_reach[a][g*NUM_GEN+h] <= choose_reach[g];
-          end
-        end
-      end
-    end
   end
 
   // peaks booked in each window, by antenna and slot
@@ -643,6 +625,95 @@ module cfr_sched #(
     end
   end
 
+  // Test cycle, TEST_AT cycles after the close and before the window's first
+  // booking decision. The kept candidates of both slots and the last booking
+  // of every generator are tested against the horizon of this window's
+  // cl_valid. The other slot's candidates matter only when that window, the
+  // earlier of the two after a timeout, still books after this cycle.
+  localparam logic [7:0] TEST_SOON = 8'(TEST_AT - 2);
+
+  logic [1:0]         test_soon [2];
+  logic [1:0]         testing [2];
+  logic [RANKS-1:0]   slot_ahead [2][2];
+  logic [NUM_GEN-1:0] last_ahead [2];
+  logic [NUM_GEN-1:0] last_live [2];
+  logic [NUM_GEN-1:0] fresh [2][2];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (reset || idle) begin
+          test_soon[a][s] <= 1'b0;
+          testing[a][s] <= 1'b0;
+        end else begin
+          test_soon[a][s] <= form_wait[a][s] && (8'(now - stamp[a][s]) == TEST_SOON);
+          testing[a][s] <= test_soon[a][s];
+        end
+      end
+    end
+  end
+
+  // The generators' status shows a booking three cycles after its
+  // decision, so a generator booked in the two cycles before the test is
+  // taken as open.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      for (int g = 0; g < NUM_GEN; g++) begin
+        fresh[a][0][g] <= book && pick[g] && choose_ant == 1'(a);
+        fresh[a][1][g] <= fresh[a][0][g];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < RANKS; k++) begin
+          slot_ahead[a][s][k] = hz_inside & ahead(slot_idx[a][s][k], horizon_last[a]);
+        end
+      end
+      for (int g = 0; g < NUM_GEN; g++) begin
+        last_ahead[a][g] = hz_inside & ahead(last_idx[g][a], horizon_last[a]);
+        last_live[a][g] = (recent[g][a] != '0) & (last_open[g*2+a] | fresh[a][0][g] | fresh[a][1][g]);
+      end
+    end
+  end
+
+  // A booking of the other slot after the test comes from the earlier
+  // window while this one has made no decision, else from the later one.
+  // The rows then take the earlier window's booking with its own test
+  // result, and keep the booking before the later window's.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (testing[a][s]) begin
+          cand_ok[a][s] <= slot_ahead[a][s];
+          earlier_ok[a][s] <= slot_ahead[a][1-s];
+          last_ok[a][s] <= last_ahead[a] & last_live[a];
+          own_begun[a][s] <= 1'b0;
+          booked_early[a][s] <= (book && choose_ant == 1'(a)) ? pick : '0;
+          booked_after[a][s] <= '0;
+        end else begin
+          if (choose_valid && choose_ant == 1'(a) && choose_slot == 1'(s)) begin
+            own_begun[a][s] <= 1'b1;
+          end
+          if (book && choose_ant == 1'(a) && choose_slot != 1'(s)) begin
+            if (own_begun[a][s]) begin
+              booked_after[a][s] <= booked_after[a][s] | pick;
+            end else begin
+              booked_early[a][s] <= booked_early[a][s] | pick;
+            end
+          end
+        end
+      end
+      for (int g = 0; g < NUM_GEN; g++) begin
+        if (book && choose_ant == 1'(a) && pick[g]) begin
+          early_rank[a][g] <= choose_rank;
+        end
+      end
+    end
+  end
+
   // Cycles since the rows of the antenna's last cluster were taken, up to
   // 64. A cluster formed within 63 cycles of the one before replaces it when
   // that one has not started or has not been presented yet. One formed
@@ -666,16 +737,15 @@ module cfr_sched #(
   logic [1:0]         forms;
   logic [1:0]         forms_soon;
   logic [1:0]         replace;
-  logic [NUM_GEN-1:0] open [2];
-  logic [NUM_GEN-1:0] timely [2];
+  logic [9:0]         row_idx [2][NUM_GEN];
+  logic [19:0]        row_c_re [2][NUM_GEN];
+  logic [19:0]        row_c_im [2][NUM_GEN];
+  logic [NUM_GEN-1:0] row_ok [2];
+  logic [NUM_GEN*NUM_GEN-1:0] row_pairs [2];
   logic [NUM_GEN-1:0] join_ok [2];
   logic [NUM_GEN-1:0] first_rows [2];
   logic [NUM_GEN-1:0] joined [2];
   logic [NUM_GEN-1:0] joined_twice [2];
-  // only the sign of each difference is used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]         horizon_margin [2][NUM_GEN];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // A round adds the joinable generators within 63 samples of a row.
   function automatic logic [NUM_GEN-1:0] join_round(input logic [NUM_GEN-1:0] taken, input logic [NUM_GEN-1:0] free, input logic [NUM_GEN*NUM_GEN-1:0] near);
@@ -701,11 +771,29 @@ module cfr_sched #(
       forms_soon[a] = rows_soon[a] & ((|window_booked[a][form_slot[a]]) | (book & (choose_ant == 1'(a)) & (choose_slot == form_slot[a])));
       replace[a] = (since[a] <= 7'd63) & (slot_held[a] | (since[a] <= 7'd5));
       for (int g = 0; g < NUM_GEN; g++) begin
-        horizon_margin[a][g] = last_idx[g][a] - horizon_peak[a];
-        open[a][g] = (recent[g][a] != '0) & last_open[g*2+a];
-        timely[a][g] = hz_inside & !horizon_margin[a][g][9];
+        if (booked_after[a][rows_slot[a]][g]) begin
+          row_idx[a][g] = prior_idx[g][a];
+          row_c_re[a][g] = prior_c_re[g][a];
+          row_c_im[a][g] = prior_c_im[g][a];
+        end else begin
+          row_idx[a][g] = last_idx[g][a];
+          row_c_re[a][g] = last_c_re[g][a];
+          row_c_im[a][g] = last_c_im[g][a];
+        end
+        if (booked_early[a][rows_slot[a]][g]) begin
+          row_ok[a][g] = earlier_ok[a][rows_slot[a]][early_rank[a][g]];
+        end else begin
+          row_ok[a][g] = last_ok[a][rows_slot[a]][g];
+        end
       end
-      join_ok[a] = ~new_peaks[a] & open[a] & timely[a];
+      for (int g = 0; g < NUM_GEN; g++) begin
+        for (int h = 0; h < NUM_GEN; h++) begin
+          logic [9:0] gap;
+          gap = row_idx[a][g] - row_idx[a][h];
+          row_pairs[a][g*NUM_GEN+h] = (g < h) && ((gap[9:6] == 4'b0000) || ((gap[9:6] == 4'b1111) && (gap[5:0] != 6'd0)));
+        end
+      end
+      join_ok[a] = ~new_peaks[a] & row_ok[a];
       joined[a] = join_round(rows[a], joinable[a], pairs[a]);
       joined_twice[a] = join_round(joined[a], joinable[a], pairs[a]);
       first_rows[a] = new_peaks[a] | (joined[a] & join_ok[a] & {NUM_GEN{replace[a]}});
@@ -762,11 +850,11 @@ module cfr_sched #(
 
     always_ff @(posedge form_clk[a]) begin
       joinable_held <= join_ok[a];
-      pairs_held <= pair_reach[a];
+      pairs_held <= row_pairs[a];
       for (int g = 0; g < NUM_GEN; g++) begin
-        idx_held[g] <= last_idx[g][a];
-        c_re_held[g] <= last_c_re[g][a];
-        c_im_held[g] <= last_c_im[g][a];
+        idx_held[g] <= row_idx[a][g];
+        c_re_held[g] <= row_c_re[a][g];
+        c_im_held[g] <= row_c_im[a][g];
       end
     end
 
@@ -833,7 +921,7 @@ module cfr_sched #(
       for (int m = 0; m < LANES; m++) begin
         compare_idx[a][m] = '0;
         if (4 * m < NUM_GEN && at_rows[a]) begin
-          compare_idx[a][m] = last_idx[(4*m) % NUM_GEN][a];
+          compare_idx[a][m] = row_idx[a][(4*m) % NUM_GEN];
         end
         for (int k = 1; k < 4; k++) begin
           if (4 * m + k < NUM_GEN && stage[a][k-1]) begin
@@ -1034,10 +1122,29 @@ module cfr_sched #(
   end
 
 `ifndef SYNTHESIS
-  // every booking decision before its rows cycle, one presentation a cycle
-  // and no more outside pulses than the solver takes
+  // every booking decision after its window's test and before its rows
+  // cycle, one presentation a cycle and no more outside pulses than the
+  // solver takes
+  logic [1:0] tested [2];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (reset || idle || (close[a] && write_slot[a] == 1'(s))) begin
+          tested[a][s] <= 1'b0;
+        end else if (testing[a][s]) begin
+          tested[a][s] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!reset) begin
+      if (result_valid) begin
+        assert (tested[result_ant][result_slot])
+          else $error("candidate leaves the excess lane before its window's test");
+      end
       assert (!(presenting[0] && presenting[1]))
         else $error("both antennas present a cluster in one cycle");
       for (int a = 0; a < 2; a++) begin
@@ -1052,6 +1159,10 @@ module cfr_sched #(
         if (presenting[a]) begin
           assert ($countones(outside[a]) <= NUM_OUT)
             else $error("more than NUM_OUT outside pulses");
+        end
+        if (at_rows[a]) begin
+          assert ((booked_early[a][rows_slot[a]] & booked_after[a][rows_slot[a]]) == '0 && ((booked_early[a][rows_slot[a]] | booked_after[a][rows_slot[a]]) & new_peaks[a]) == '0)
+            else $error("a generator booked twice around one window's test");
         end
       end
     end

@@ -36,7 +36,7 @@ module cfr_top #(
   // to its last weight, and the horizon read point that follows from it
   localparam int NUM_OUT = NUM_GEN - 1;
   localparam int L_SOLVE = 192;
-  localparam int L_HORIZON = L_SOLVE + 70;
+  localparam int L_HORIZON = L_SOLVE + 83;
 
   // release 1.1 is built for three or four generators only
   if (NUM_GEN != 3 && NUM_GEN != 4) begin : g_num_gen
@@ -304,9 +304,6 @@ module cfr_top #(
     .gen_last_open  (gen_last_open),
     .gen_entry_valid(gen_entry_valid),
     .gen_entry_idx  (gen_entry_idx),
-    .lv_valid       (lv_valid),
-    .lv_ant         (lv_ant),
-    .lv_idx         (lv_idx),
     .hz_valid       (hz_valid),
     .hz_ant         (hz_ant),
     .hz_inside      (hz_inside),
