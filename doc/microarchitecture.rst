@@ -215,17 +215,19 @@ these latencies when it is given ``RTL_TIMING``.
      - ``t_c + 6``
    * - candidate of rank ``k`` enters the excess lane
      - ``x_0 + 2k``, with ``x_0`` the first cycle from ``t_c + 8`` in which the lane takes the antenna
-   * - refusal test of that candidate
+   * - test of the kept candidates and of ``LAST`` of every generator (``L_TEST``)
+     - ``t_c + 41``
+   * - test result of that candidate looked up
      - lane entry ``+ 34``
-   * - booking decision of that candidate
-     - lane entry ``+ 35``, at the latest ``t_c + 50``
+   * - booking decision or refusal of that candidate
+     - lane entry ``+ 35``, from ``t_c + 43`` to ``t_c + 50``
    * - RECENT and LAST of the booked generator loaded
      - decision ``+ 1``
    * - entry counted in the generator's queue
      - decision ``+ 3``
    * - queue view of the antenna taken
      - ``t_c + 50``
-   * - rows taken: new peaks, carried rows, open and timely tests, first distance test of the queue entries
+   * - rows taken: new peaks, carried rows, the test results, first distance test of the queue entries
      - ``t_c + 51``
    * - ``cl_hold`` of the antenna, when the cluster replaces a waiting one
      - ``t_c + 51`` to ``t_c + 56``
@@ -246,9 +248,10 @@ these latencies when it is given ``RTL_TIMING``.
    * - weight taken by the generator
      - ``wt_valid + 1``, if that cycle comes before the start of its pulse at L0
 
-The cycles from the refusal test to ``cl_valid`` are counted from the cycle in
-which the close reached ``cfr_sched``, so antenna 1 takes each of them a cycle
-later when both antennas time out together. The rows are taken one cycle after
+The cycles from the test to ``cl_valid`` are counted from the cycle in which
+the close reached ``cfr_sched``, so antenna 1 takes each of them a cycle later
+when both antennas close together, and its test is still made 15 cycles before
+its own ``cl_valid``. The rows are taken one cycle after
 the last possible booking decision, and the formation takes the five cycles
 left before ``cl_valid``, so ``L_FORM = 56`` holds at ``N = 4``. Above ``N =
 4`` the rows cycle and the three cycles after it each compare the queue entries
@@ -325,30 +328,32 @@ Clusters and Weight solver). ``K`` is ``NUM_OUT``, 3 at ``N = 4``.
      - 1
      - the read point lies inside the ring for the ``D`` in force; when low no sample is timely
 
-``cfr_sched`` counts the samples of each antenna at the read point into
-``hz_idx[a]``, cleared by ``restart``, and takes a peak as timely when its
-start sample ``n_P - 63`` has not passed the read point. ``L_HORIZON`` is set
-so that this equals the rule's test against ``H`` in the cycle in which the
-scheduler takes its rows. The counter is kept as ``hz_idx[a] + 63``, so that
-the test is one subtraction from ``LAST``.
+``cfr_sched`` keeps for each antenna the index of the last sample that has
+passed the read point, ``horizon_last[a]``. It is 1,023 after a reset or a
+restart and steps by one for every sample of the antenna that the read point
+passes. A peak ``n`` is timely when its start sample lies after that index,
+that is when ``delta(n, horizon_last[a])`` lies between 64 and 511. A start
+sample that was never accepted (``n < 63`` before the index first wraps) reads
+as passed, so no wrap flag is kept.
 
 ``hz_valid`` and ``hz_ant`` are registered in the ring and again in
 ``cfr_delay``, and ``L_HORIZON`` is counted from the register in ``cfr_delay``.
 A sample that the scheduler counts in cycle ``c`` reaches L0 in cycle ``c +
-L_HORIZON``, and its count is seen by the rows test from cycle ``c + 1``. The
-rows are taken 5 cycles before ``cl_valid``, so the test equals the rule when
+L_HORIZON``, and the count shows it from cycle ``c + 1``. The test is made
+in one cycle, ``L_TEST = 41`` cycles after the close, 15 cycles before
+``cl_valid``, so it equals the rule when
 
 .. code-block:: none
 
-   L_HORIZON = H + 6 = L_SOLVE + 70      (262 at L_SOLVE = 192)
+   L_HORIZON = H + 16 = L_SOLVE + 83      (275 at L_SOLVE = 192, H = 259)
 
 The read point trails the ring's write pointer by ``D - 12 - L_HORIZON``
 slots, and it is read like the output: from the slot register at 0, from the
 row being assembled up to 32, and from its own read row above that.
-``hz_inside`` is high for ``D >= L_HORIZON + 12`` (274). Below that every
+``hz_inside`` is high for ``D >= L_HORIZON + 12`` (287). Below that every
 sample in flight reaches L0 within ``L_HORIZON`` cycles of being counted, so
-no booked peak can be timely. After a restart ``hz_valid`` stays low until the
-point has refilled, and the counts start from 0 with the new indices.
+no peak is timely and every candidate is refused. After a restart ``hz_valid``
+stays low until the point has refilled.
 
 .. list-table:: Queue view from each generator to ``cfr_sched``
    :header-rows: 1
@@ -377,9 +382,6 @@ is not in the view, and it is a row.
    * - signal
      - width
      - from, meaning
-   * - ``lv_valid``, ``lv_ant``, ``lv_idx``
-     - 1, 1, 10
-     - ``cfr_delay``: the sample at L0, for the last index that has reached the generators
    * - ``ev_refuse``
      - 2
      - ``cfr_sched`` to ``cfr_regs``: a candidate refused at booking, added to ``LATE``
@@ -390,22 +392,25 @@ is not in the view, and it is a row.
      - 2
      - ``cfr_sched`` to ``cfr_solver``: the antenna's waiting cluster will be replaced; the solver does not start it
 
-A candidate is tested for refusal in the cycle ``c - 1`` before its booking
-decision ``c``, against the last index of its antenna that reached L0 up to
-cycle ``c - 2``. Its queue entry is seen by the generator from cycle ``c +
-2``, and two more samples of the antenna can reach L0 in cycles ``c - 1`` to
-``c + 1``, so the test refuses when
+In the test cycle the scheduler tests the kept candidates of the closing
+window and ``LAST`` of every generator of the antenna against ``horizon_last``,
+and keeps the results for the window. A candidate's result is looked up as it
+leaves the excess lane, and a candidate with ``E > 0`` that is not timely is
+refused in its decision cycle. ``LAST`` counts as open when its ``RECENT`` is
+not 0 and ``gen_last_open`` is high, or when the generator was booked in one
+of the two cycles before the test, which ``gen_last_open`` does not show yet.
+The rows use ``LAST`` as it was in the test cycle, with its index and target.
 
-.. code-block:: none
-
-   delta(l + 65, n) >= 0        (n - 63 <= l + 2)
-
-with ``l`` that last index. A peak whose start sample is one of the next two
-of its antenna to reach L0 is therefore refused, although it has not reached
-L0 yet. After a restart ``l`` starts at 1023, which refuses every ``n <= 64``
-until the index wraps: the start samples of ``n < 63`` were never No separate wrap flag is kept: a candidate is decided within about 60 samples
-of its own arrival, so while the index has not wrapped ``l + 65 - n`` stays
-below 512 for every ``n < 63``, and the test refuses it as well.
+Two windows of an antenna can close a few cycles apart after a timeout, and
+then the bookings of one fall between the test and the rows cycle of the
+other. The test also tests the kept candidates of the antenna's other window
+slot for this. A booking of the other slot made from the test cycle on, while
+the window has made no decision of its own, comes from the earlier window: it
+is ``LAST`` at the rows cycle and takes its candidate's result from this test.
+A booking of the other slot after the window's own decisions comes from the
+later window: the rows keep the booking it replaced, which ``cfr_sched`` holds
+for each generator and antenna as ``PRIOR``, and the new booking is an outside
+pulse of the cluster when it is in the queue view and within reach.
 
 The scheduler decides in the cycle in which it takes the rows whether its new
 cluster replaces the waiting one, from ``slot_held``, and keeps ``cl_hold``
