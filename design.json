@@ -6,6 +6,7 @@
     "rtl/cfr_carry_save.sv",
     "rtl/cfr_clock_gate.sv",
     "rtl/cfr_combine.sv",
+    "rtl/cfr_correct.sv",
     "rtl/cfr_cordic_step.sv",
     "rtl/cfr_delay.sv",
     "rtl/cfr_divider.sv",

@@ -11,16 +11,15 @@ module cfr_backsub #(
   input  logic                     op_final,
   input  logic                     op_product,
   input  logic [$clog2(TAPS)-1:0]  op_tap,
+  input  logic                     op_outside,
   input  logic [TAG_W-1:0]         op_tag,
   input  logic [23:0]              rhs_re,
   input  logic [23:0]              rhs_im,
   input  logic [19:0]              diagonal,
-  output logic                     update_next_valid,
-  output logic [TAG_W-1:0]         update_next_tag,
-  output logic [23:0]              update_re,
-  output logic [23:0]              update_im,
-  output logic                     weight_next_valid,
-  output logic [TAG_W-1:0]         weight_next_tag,
+  output logic                     bus_next_valid,
+  output logic [TAG_W-1:0]         bus_next_tag,
+  output logic [23:0]              bus_re,
+  output logic [23:0]              bus_im,
   output logic [17:0]              weight_re,
   output logic [17:0]              weight_im,
   output logic                     weight_event
@@ -30,7 +29,9 @@ module cfr_backsub #(
   // diagonal two cycles later. Its update leaves through a register, three
   // cycles after the op, and a final op enters the dividers a cycle later.
   // The update's valid and tag leave a cycle ahead of its value, so that each
-  // working set can register its own select from them.
+  // working set can register its own select from them. The same bus carries
+  // every divider result back, a cycle after the weight register, into the
+  // word that it was solved from.
   localparam int DIVIDER_LATENCY = 15;
 
   // recent weights, tap 0 is the divider output register itself
@@ -85,6 +86,7 @@ module cfr_backsub #(
   logic [3:1]       valid_stage;
   logic             final_stage [1:3];
   logic             product_stage [1:3];
+  logic             outside_stage [1:3];
   logic [TAG_W-1:0] tag_stage [1:3];
 
   always_ff @(posedge clk) begin
@@ -98,10 +100,12 @@ module cfr_backsub #(
   always_ff @(posedge clk) begin
     final_stage[1] <= op_final;
     product_stage[1] <= op_product;
+    outside_stage[1] <= op_outside;
     tag_stage[1] <= op_tag;
     for (int stage = 2; stage <= 3; stage++) begin
       final_stage[stage] <= final_stage[stage-1];
       product_stage[stage] <= product_stage[stage-1];
+      outside_stage[stage] <= outside_stage[stage-1];
       tag_stage[stage] <= tag_stage[stage-1];
     end
   end
@@ -138,14 +142,17 @@ module cfr_backsub #(
     .sum(difference_im)
   );
 
-  // The difference is registered before it fans out to every working set,
-  // and a final op takes it from there into the dividers.
+  // The difference is registered for a final op, which takes it from there
+  // into the dividers, and on the bus for an update.
   logic             final_ready;
   logic [TAG_W-1:0] update_tag;
   logic [19:0]      diagonal_late;
+  logic             weight_next_valid;
+  logic [23:0]      update_re;
+  logic [23:0]      update_im;
+  logic             update_next_valid;
 
   assign update_next_valid = valid_stage[3] && !final_stage[3] && !(rst || clear);
-  assign update_next_tag = tag_stage[3];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -209,6 +216,8 @@ module cfr_backsub #(
   // final ops run beside the dividers up to the weight register
   logic [DIVIDER_LATENCY:1] weight_valid_stage;
   logic [TAG_W-1:0] weight_tag_stage [1:DIVIDER_LATENCY];
+  logic             weight_outside_stage [1:DIVIDER_LATENCY];
+  logic             outside_late;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -219,13 +228,66 @@ module cfr_backsub #(
   end
 
   always_ff @(posedge clk) begin
+    outside_late <= outside_stage[3];
     weight_tag_stage[1] <= update_tag;
+    weight_outside_stage[1] <= outside_late;
     for (int stage = 2; stage <= DIVIDER_LATENCY; stage++) begin
       weight_tag_stage[stage] <= weight_tag_stage[stage-1];
+      weight_outside_stage[stage] <= weight_outside_stage[stage-1];
     end
   end
 
   assign weight_next_valid = weight_valid_stage[DIVIDER_LATENCY];
-  assign weight_next_tag = weight_tag_stage[DIVIDER_LATENCY];
+
+  // write-back of the divider result, a cycle behind the weight register
+  logic             back_valid;
+  logic [TAG_W-1:0] back_tag;
+  logic             back_outside;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      back_valid <= 1'b0;
+    end else begin
+      back_valid <= weight_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    back_tag <= weight_tag_stage[DIVIDER_LATENCY];
+    back_outside <= weight_outside_stage[DIVIDER_LATENCY];
+  end
+
+  // An update of an outside column is saturated to 20 bits after each
+  // product. A weight goes back with its event in bit 18, an outside value
+  // sign-extended.
+  assign bus_next_valid = update_next_valid || (back_valid && !(rst || clear));
+  assign bus_next_tag = back_valid ? back_tag : tag_stage[3];
+
+  always_ff @(posedge clk) begin
+    if (back_valid) begin
+      if (back_outside) begin
+        bus_re <= 24'($signed(weight_re));
+        bus_im <= 24'($signed(weight_im));
+      end else begin
+        bus_re <= {5'd0, weight_event, weight_re};
+        bus_im <= {6'd0, weight_im};
+      end
+    end else if (outside_stage[3]) begin
+      bus_re <= 24'($signed(saturate(difference_re)));
+      bus_im <= 24'($signed(saturate(difference_im)));
+    end else begin
+      bus_re <= difference_re;
+      bus_im <= difference_im;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(update_next_valid && back_valid))
+        else $error("update and write-back meet on the bus");
+    end
+  end
+`endif
 
 endmodule

@@ -1,7 +1,10 @@
 module cfr_givens #(
-  parameter int NUM_GEN = 4
+  parameter int NUM_GEN = 4,
+  parameter int NUM_OUT = 3,
+  parameter int SECOND = 6
 ) (
   input  logic                       clk,
+  input  logic                       in_second,
   input  logic [19:0]                in_x,
   input  logic [19:0]                in_y,
   input  logic [(NUM_GEN+1)*20-1:0]  in_u,
@@ -34,6 +37,12 @@ module cfr_givens #(
   logic [LANES-1:0][19:0] lane_v [LATENCY];
   logic negate_q;
   logic first_turn_q;
+  logic [LATENCY-2:0] second;
+
+  // the issue kind travels beside the lanes
+  always_ff @(posedge clk) begin
+    second <= {second[LATENCY-3:0], in_second};
+  end
 
   // Every rotation lane has its own copy of the negation and of each
   // direction bit, because one register cannot drive the adders of all the
@@ -56,11 +65,36 @@ module cfr_givens #(
   logic [LANES-1:0] lane_first_turn;
   logic [LATENCY-1:1][LANES-1:0] direction;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
-    (* keep *)
+  // A second issue carries the outside columns in the first NUM_OUT lanes and
+  // takes the negation and every direction bit of its first issue, SECOND
+  // cycles older. The delays start from the copies of the last lane, which
+  // never takes a second issue.
+  logic [SECOND-1:0] negate_delay;
+  logic [SECOND-1:0] turn_delay;
+
+  assign negate_delay[0] = lane_negate[LANES-1];
+  assign turn_delay[0] = lane_first_turn[LANES-1];
+
+  for (genvar age = 1; age < SECOND; age++) begin : g_first_delay
     always_ff @(posedge clk) begin
-      lane_negate[lane] <= negate;
-      lane_first_turn[lane] <= negate ^ first_minus;
+      negate_delay[age] <= negate_delay[age-1];
+      turn_delay[age] <= turn_delay[age-1];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
+    if (lane < NUM_OUT) begin : g_outside
+      (* keep *)
+      always_ff @(posedge clk) begin
+        lane_negate[lane] <= in_second ? negate_delay[SECOND-1] : negate;
+        lane_first_turn[lane] <= in_second ? turn_delay[SECOND-1] : negate ^ first_minus;
+      end
+    end else begin : g_plain
+      (* keep *)
+      always_ff @(posedge clk) begin
+        lane_negate[lane] <= negate;
+        lane_first_turn[lane] <= negate ^ first_minus;
+      end
     end
   end
 
@@ -116,9 +150,29 @@ module cfr_givens #(
       lane_v[1][lane] <= first_v;
     end
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      direction[1][lane] <= first_y[19];
+    if (lane < NUM_OUT) begin : g_outside
+      (* keep *)
+      always_ff @(posedge clk) begin
+        direction[1][lane] <= second[0] ? direction_delay[1][SECOND-1] : first_y[19];
+      end
+    end else begin : g_plain
+      (* keep *)
+      always_ff @(posedge clk) begin
+        direction[1][lane] <= first_y[19];
+      end
+    end
+  end
+
+  // direction bits of the first issues, SECOND cycles older for the second
+  logic [SECOND-1:0] direction_delay [1:LATENCY-1];
+
+  for (genvar step = 1; step < LATENCY; step++) begin : g_direction_delay
+    assign direction_delay[step][0] = direction[step][LANES-1];
+
+    for (genvar age = 1; age < SECOND; age++) begin : g_age
+      always_ff @(posedge clk) begin
+        direction_delay[step][age] <= direction_delay[step][age-1];
+      end
     end
   end
 
@@ -159,9 +213,16 @@ module cfr_givens #(
         lane_v[step+1][lane] <= next_v;
       end
 
-      (* keep *)
-      always_ff @(posedge clk) begin
-        direction[step+1][lane] <= next_y[19];
+      if (lane < NUM_OUT) begin : g_outside
+        (* keep *)
+        always_ff @(posedge clk) begin
+          direction[step+1][lane] <= second[step] ? direction_delay[step+1][SECOND-1] : next_y[19];
+        end
+      end else begin : g_plain
+        (* keep *)
+        always_ff @(posedge clk) begin
+          direction[step+1][lane] <= next_y[19];
+        end
       end
     end
   end

@@ -1,5 +1,6 @@
 module cfr_solver #(
-  parameter int NUM_GEN = 4
+  parameter int NUM_GEN = 4,
+  parameter int NUM_OUT = NUM_GEN - 1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -12,11 +13,21 @@ module cfr_solver #(
   input  logic [NUM_GEN*10-1:0]   cl_idx,
   input  logic [NUM_GEN*20-1:0]   cl_c_re,
   input  logic [NUM_GEN*20-1:0]   cl_c_im,
+  input  logic [NUM_OUT-1:0]      cl_out_valid,
+  input  logic [NUM_OUT*$clog2(NUM_GEN)-1:0] cl_out_gen,
+  input  logic [NUM_OUT*10-1:0]   cl_out_idx,
+  input  logic [1:0]              cl_hold,
+  output logic [1:0]              slot_held,
   output logic [NUM_GEN-1:0]      wt_valid,
   output logic                    wt_ant,
   output logic [9:0]              wt_idx,
   output logic [17:0]             wt_re,
   output logic [17:0]             wt_im,
+  output logic [NUM_GEN-1:0]      rd_valid,
+  output logic                    rd_ant,
+  output logic [9:0]              rd_idx,
+  input  logic [NUM_GEN*18-1:0]   rd_re,
+  input  logic [NUM_GEN*18-1:0]   rd_im,
   input  logic                    pl_we,
   input  logic                    pl_re,
   input  logic [5:0]              pl_addr,
@@ -39,28 +50,51 @@ module cfr_solver #(
   end
 
   localparam int N = NUM_GEN;
+  localparam int K = NUM_OUT;
   localparam int SH = (N > 4) ? N - 4 : 0;
   localparam int PAIRS = N * (N - 1) / 2;
   localparam int OPS = PAIRS + 1;
   localparam int ROW_W = $clog2(N);
+  localparam int GEN_W = $clog2(N);
+  localparam int LOADS = PAIRS + 1 + N * K;
+  localparam int COLUMN_W = (K > 1) ? $clog2(K) : 1;
+
+  // A back-substitution op runs once for the target (kind 0) and once for
+  // each pair of outside columns (kind q takes columns 2q - 2 and 2q - 1).
+  localparam int OUT_KINDS = (K + 1) / 2;
+  localparam int KINDS = 1 + OUT_KINDS;
+  localparam int KIND_W = $clog2(KINDS);
+  localparam int ISSUES = OPS * KINDS;
 
   // pipeline distances in cycles
   localparam int LOAD_SPAN = 5;         // tap read to the tap readable in the working set
   localparam int ROTATION_SPAN = 18;    // row pair read to its new rows readable
   localparam int UPDATE_SPAN = 5;       // op to its updated right-hand side readable
-  localparam int ROW_SPAN = 20;         // final op to its weight on the port
+  localparam int ROW_SPAN = 20;         // final op to its value in the divider register
   localparam int RHS_LEAD = 2;          // op to its right-hand side read
+  localparam int BUS_UPDATE = 4;        // op to its update on the write bus
+  localparam int BUS_BACK = 21;         // final op to its value on the write bus
+  localparam int STORED = 22;           // final op to its value readable in the working set
+  localparam int PRODUCT_SPAN = 3;      // correction operand to its product
+  localparam int READ_SPAN = 3;         // weight read to the outside weight registered
+  localparam int WINDOW_SPAN = 31;      // the correction of a cluster runs in its last 31 cycles
 
   // static schedule, kept in flat vectors so that every simulator can evaluate
   // it at elaboration
   localparam int ROTATION_AT = 0;
-  localparam int OP_AT = ROTATION_AT + PAIRS * 10;
-  localparam int OP_ROW = OP_AT + OPS * 10;
-  localparam int OP_COLUMN = OP_ROW + OPS * 3;
-  localparam int OP_FINAL = OP_COLUMN + OPS * 3;
-  localparam int OP_PRODUCT = OP_FINAL + OPS;
-  localparam int OP_TAP = OP_PRODUCT + OPS;
-  localparam int PLAN_LATENCY = OP_TAP + OPS * 4;
+  localparam int PLAN_SECOND = ROTATION_AT + PAIRS * 10;
+  localparam int OP_AT = PLAN_SECOND + 5;
+  localparam int OP_ROW = OP_AT + ISSUES * 10;
+  localparam int OP_COLUMN = OP_ROW + ISSUES * 3;
+  localparam int OP_FINAL = OP_COLUMN + ISSUES * 3;
+  localparam int OP_PRODUCT = OP_FINAL + ISSUES;
+  localparam int OP_TAP = OP_PRODUCT + ISSUES;
+  localparam int OP_KIND = OP_TAP + ISSUES * 4;
+  localparam int ZERO_AT = OP_KIND + ISSUES * 2;
+  localparam int ZERO_DIRECT = ZERO_AT + K * 10;
+  localparam int ZERO_READY = ZERO_DIRECT + K;
+  localparam int PLAN_CAPTURE = ZERO_READY + K * 10;
+  localparam int PLAN_LATENCY = PLAN_CAPTURE + 10;
   localparam int PLAN_TAPS = PLAN_LATENCY + 10;
   localparam int PLAN_FITS = PLAN_TAPS + 4;
   localparam int PLAN_W = PLAN_FITS + 1;
@@ -97,45 +131,133 @@ module cfr_solver #(
     return result;
   endfunction
 
-  // rotations keep the sequential column order and issue once both rows are
-  // written back. Each lane takes a cycle modulo 32 at most once, so clusters
-  // started in different frames never meet in a lane.
+  // Tap reads by cycle of the frame: p(0) in the start cycle, then the
+  // matrix taps and the outside taps of rows 0 and 1, which the first
+  // rotation takes, then the rest. An entry is {valid, outside, diagonal,
+  // first row, second row or outside column}.
+  function automatic logic [8:0] load_entry(input int phase);
+    logic [8:0] result;
+    int count;
+    result = '0;
+    count = 1;
+    if (phase == 0) begin
+      result = {1'b1, 1'b0, 1'b1, 6'd0};
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (pair_first(pair) <= 1) begin
+        if (count == phase) begin
+          result = {1'b1, 1'b0, 1'b0, 3'(pair_first(pair)), 3'(pair_second(pair))};
+        end
+        count++;
+      end
+    end
+    for (int row = 0; row < N && row < 2; row++) begin
+      for (int column = 0; column < K; column++) begin
+        if (count == phase) begin
+          result = {1'b1, 1'b1, 1'b0, 3'(row), 3'(column)};
+        end
+        count++;
+      end
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (pair_first(pair) > 1) begin
+        if (count == phase) begin
+          result = {1'b1, 1'b0, 1'b0, 3'(pair_first(pair)), 3'(pair_second(pair))};
+        end
+        count++;
+      end
+    end
+    for (int row = 2; row < N; row++) begin
+      for (int column = 0; column < K; column++) begin
+        if (count == phase) begin
+          result = {1'b1, 1'b1, 1'b0, 3'(row), 3'(column)};
+        end
+        count++;
+      end
+    end
+    return result;
+  endfunction
+
+  // first free cycle from at on a lane, also checking a second resource
+  // (the write bus) a fixed distance later
+  function automatic int free_at(input int from, input logic [31:0] busy, input logic [31:0] other, input int distance);
+    int at;
+    at = from;
+    for (int step = 0; step < 32; step++) begin
+      if (busy[at % 32] || other[(at + distance) % 32]) begin
+        at++;
+      end
+    end
+    return at;
+  endfunction
+
+  // The rotations keep the sequential column order and issue once both rows
+  // are written back, the second issue of each a fixed SECOND cycles after
+  // its first. Each resource takes a cycle modulo 32 at most once, so that
+  // clusters started in different frames never meet.
   function automatic logic [PLAN_W-1:0] make_plan();
-    logic [PLAN_W-1:0] plan;
-    logic [N*10-1:0]   ready;
-    logic [N*10-1:0]   weight_at;
-    logic [N*10-1:0]   final_at;
-    logic [31:0]       rotation_busy;
-    logic [31:0]       op_busy;
+    logic [PLAN_W-1:0]      plan;
+    logic [N*10-1:0]        ready;
+    logic [N*10-1:0]        outside_ready;
+    logic [N*10-1:0]        outside_trial;
+    logic [KINDS*N*10-1:0]  value_at;
+    logic [KINDS*N*10-1:0]  final_at;
+    logic [31:0]            rotation_busy;
+    logic [31:0]            rotation_first;
+    logic [31:0]            rotation_trial;
+    logic [N*10-1:0]        outside_loaded;
+    logic [31:0]            op_busy;
+    logic [31:0]            bus_busy;
+    logic [K-1:0]           done;
+    logic [8:0]             entry_bits;
     int at;
     int entry;
     int op;
     int taps;
     int row;
+    int kind;
+    int second;
+    int fits;
+    int latest;
+    int read_at;
+    int first_slot;
+    int rows_end;
+    int window;
+    int found;
+    int cycle;
 
     plan = '0;
-    plan[PLAN_FITS] = 1'b1;
+    fits = 1;
     rotation_busy = '0;
     op_busy = '0;
+    bus_busy = '0;
     taps = 1;
-    weight_at = '0;
+    value_at = '0;
     final_at = '0;
+    ready = '0;
+    outside_ready = '0;
 
-    for (int r = 0; r < N; r++) begin
-      ready[r*10 +: 10] = 10'(LOAD_SPAN);
-    end
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      ready[pair_first(pair)*10 +: 10] = 10'(pair + 1 + LOAD_SPAN);
-      ready[pair_second(pair)*10 +: 10] = 10'(pair + 1 + LOAD_SPAN);
+    for (int phase = 0; phase < LOADS; phase++) begin
+      entry_bits = load_entry(phase);
+      for (int r = 0; r < N; r++) begin
+        if (!entry_bits[8]) begin
+          continue;
+        end
+        if ((entry_bits[6] && !entry_bits[7])
+            || (!entry_bits[7] && (int'(entry_bits[5:3]) == r || int'(entry_bits[2:0]) == r))) begin
+          ready[r*10 +: 10] = 10'(phase + LOAD_SPAN);
+        end
+        if (entry_bits[7] && int'(entry_bits[5:3]) == r) begin
+          outside_ready[r*10 +: 10] = 10'(phase + LOAD_SPAN);
+        end
+      end
     end
 
     entry = 0;
     for (int k = 0; k < N - 1; k++) begin
       for (int i = k + 1; i < N; i++) begin
         at = (ready[k*10 +: 10] > ready[i*10 +: 10]) ? int'(ready[k*10 +: 10]) : int'(ready[i*10 +: 10]);
-        while (rotation_busy[at % 32]) begin
-          at++;
-        end
+        at = free_at(at, rotation_busy, '0, 0);
         rotation_busy[at % 32] = 1'b1;
         plan[ROTATION_AT + entry*10 +: 10] = 10'(at);
         ready[k*10 +: 10] = 10'(at + ROTATION_SPAN);
@@ -144,96 +266,218 @@ module cfr_solver #(
       end
     end
 
-    // back-substitution, one final op per row while the others update a right-hand side
-    op = 0;
-    at = int'(ready[(N-1)*10 +: 10]) - RHS_LEAD;
-    while (op_busy[at % 32]) begin
-      at++;
+    // the smallest distance at which every second issue finds its outside
+    // taps loaded and a free cycle
+    second = 0;
+    rotation_first = rotation_busy;
+    outside_loaded = outside_ready;
+    for (int lag = 31; lag >= 1; lag--) begin
+      rotation_trial = rotation_first;
+      outside_trial = outside_loaded;
+      found = 1;
+      entry = 0;
+      for (int k = 0; k < N - 1; k++) begin
+        for (int i = k + 1; i < N; i++) begin
+          at = int'(plan[ROTATION_AT + entry*10 +: 10]) + lag;
+          if (rotation_trial[at % 32] || at < int'(outside_trial[k*10 +: 10]) || at < int'(outside_trial[i*10 +: 10])) begin
+            found = 0;
+          end
+          rotation_trial[at % 32] = 1'b1;
+          outside_trial[k*10 +: 10] = 10'(at + ROTATION_SPAN);
+          outside_trial[i*10 +: 10] = 10'(at + ROTATION_SPAN);
+          entry++;
+        end
+      end
+      if (found == 1) begin
+        second = lag;
+        rotation_busy = rotation_trial;
+        for (int r = 0; r < N; r++) begin
+          outside_ready[r*10 +: 10] = outside_trial[r*10 +: 10];
+        end
+      end
     end
-    op_busy[at % 32] = 1'b1;
-    plan[OP_AT + op*10 +: 10] = 10'(at);
-    plan[OP_ROW + op*3 +: 3] = 3'(N - 1);
-    plan[OP_FINAL + op] = 1'b1;
-    final_at[(N-1)*10 +: 10] = 10'(at);
-    weight_at[(N-1)*10 +: 10] = 10'(at + ROW_SPAN);
-    op++;
+    if (second == 0) begin
+      fits = 0;
+    end
+    plan[PLAN_SECOND +: 5] = 5'(second);
+
+    // back-substitution: the final ops of every kind first, row by row, then
+    // the updates in the cycles left
+    op = 0;
+    for (int q = 0; q < KINDS; q++) begin
+      at = ((q == 0) ? int'(ready[(N-1)*10 +: 10]) : int'(outside_ready[(N-1)*10 +: 10])) - RHS_LEAD;
+      at = free_at(at, op_busy, bus_busy, BUS_BACK);
+      op_busy[at % 32] = 1'b1;
+      bus_busy[(at + BUS_BACK) % 32] = 1'b1;
+      plan[OP_AT + op*10 +: 10] = 10'(at);
+      plan[OP_ROW + op*3 +: 3] = 3'(N - 1);
+      plan[OP_FINAL + op] = 1'b1;
+      plan[OP_KIND + op*2 +: 2] = 2'(q);
+      final_at[(q*N+N-1)*10 +: 10] = 10'(at);
+      value_at[(q*N+N-1)*10 +: 10] = 10'(at + ROW_SPAN);
+      op++;
+    end
 
     for (int j = N - 1; j > 0; j--) begin
-      at = int'(weight_at[j*10 +: 10]);
-      while (op_busy[at % 32]) begin
-        at++;
-      end
-      op_busy[at % 32] = 1'b1;
-      plan[OP_AT + op*10 +: 10] = 10'(at);
-      plan[OP_ROW + op*3 +: 3] = 3'(j - 1);
-      plan[OP_COLUMN + op*3 +: 3] = 3'(j);
-      plan[OP_FINAL + op] = 1'b1;
-      plan[OP_PRODUCT + op] = 1'b1;
-      plan[OP_TAP + op*4 +: 4] = 4'(at - int'(weight_at[j*10 +: 10]));
-      if (at - int'(weight_at[j*10 +: 10]) + 1 > taps) begin
-        taps = at - int'(weight_at[j*10 +: 10]) + 1;
-      end
-      final_at[(j-1)*10 +: 10] = 10'(at);
-      weight_at[(j-1)*10 +: 10] = 10'(at + ROW_SPAN);
-      op++;
-
-      for (int i = j - 2; i >= 0; i--) begin
-        at = int'(weight_at[j*10 +: 10]) + 1;
-        while (op_busy[at % 32]) begin
-          at++;
-        end
+      for (int q = 0; q < KINDS; q++) begin
+        at = free_at(int'(value_at[(q*N+j)*10 +: 10]), op_busy, bus_busy, BUS_BACK);
         op_busy[at % 32] = 1'b1;
+        bus_busy[(at + BUS_BACK) % 32] = 1'b1;
         plan[OP_AT + op*10 +: 10] = 10'(at);
-        plan[OP_ROW + op*3 +: 3] = 3'(i);
+        plan[OP_ROW + op*3 +: 3] = 3'(j - 1);
         plan[OP_COLUMN + op*3 +: 3] = 3'(j);
+        plan[OP_FINAL + op] = 1'b1;
         plan[OP_PRODUCT + op] = 1'b1;
-        plan[OP_TAP + op*4 +: 4] = 4'(at - int'(weight_at[j*10 +: 10]));
-        if (at - int'(weight_at[j*10 +: 10]) + 1 > taps) begin
-          taps = at - int'(weight_at[j*10 +: 10]) + 1;
+        plan[OP_KIND + op*2 +: 2] = 2'(q);
+        plan[OP_TAP + op*4 +: 4] = 4'(at - int'(value_at[(q*N+j)*10 +: 10]));
+        if (at - int'(value_at[(q*N+j)*10 +: 10]) + 1 > taps) begin
+          taps = at - int'(value_at[(q*N+j)*10 +: 10]) + 1;
         end
+        final_at[(q*N+j-1)*10 +: 10] = 10'(at);
+        value_at[(q*N+j-1)*10 +: 10] = 10'(at + ROW_SPAN);
         op++;
       end
     end
 
-    // every update must land before its row is read again
-    for (int first = 0; first < OPS; first++) begin
-      if (!plan[OP_FINAL + first]) begin
-        row = int'(plan[OP_ROW + first*3 +: 3]);
-        if (int'(plan[OP_AT + first*10 +: 10]) + UPDATE_SPAN > int'(final_at[row*10 +: 10]) + RHS_LEAD) begin
-          plan[PLAN_FITS] = 1'b0;
+    for (int j = N - 1; j > 0; j--) begin
+      for (int q = 0; q < KINDS; q++) begin
+        for (int i = j - 2; i >= 0; i--) begin
+          at = free_at(int'(value_at[(q*N+j)*10 +: 10]) + 1, op_busy, bus_busy, BUS_UPDATE);
+          op_busy[at % 32] = 1'b1;
+          bus_busy[(at + BUS_UPDATE) % 32] = 1'b1;
+          plan[OP_AT + op*10 +: 10] = 10'(at);
+          plan[OP_ROW + op*3 +: 3] = 3'(i);
+          plan[OP_COLUMN + op*3 +: 3] = 3'(j);
+          plan[OP_PRODUCT + op] = 1'b1;
+          plan[OP_KIND + op*2 +: 2] = 2'(q);
+          plan[OP_TAP + op*4 +: 4] = 4'(at - int'(value_at[(q*N+j)*10 +: 10]));
+          if (at - int'(value_at[(q*N+j)*10 +: 10]) + 1 > taps) begin
+            taps = at - int'(value_at[(q*N+j)*10 +: 10]) + 1;
+          end
+          op++;
         end
-        for (int second = 0; second < OPS; second++) begin
-          if (second != first && int'(plan[OP_ROW + second*3 +: 3]) == row
-              && plan[OP_AT + second*10 +: 10] > plan[OP_AT + first*10 +: 10]
-              && int'(plan[OP_AT + second*10 +: 10]) + RHS_LEAD < int'(plan[OP_AT + first*10 +: 10]) + UPDATE_SPAN) begin
-            plan[PLAN_FITS] = 1'b0;
+      end
+    end
+    if (ISSUES > 32 || 2 * PAIRS > 32 || LOADS > 32) begin
+      fits = 0;
+    end
+
+    // every op reads its row once the rotations have written it, and every
+    // update lands before its row is read again
+    for (int first = 0; first < ISSUES; first++) begin
+      row = int'(plan[OP_ROW + first*3 +: 3]);
+      kind = int'(plan[OP_KIND + first*2 +: 2]);
+      at = int'(plan[OP_AT + first*10 +: 10]);
+      if (at < int'(ready[row*10 +: 10]) - RHS_LEAD
+          || (kind != 0 && at + RHS_LEAD < int'(outside_ready[row*10 +: 10]))) begin
+        fits = 0;
+      end
+      if (!plan[OP_FINAL + first]) begin
+        if (at + UPDATE_SPAN > int'(final_at[(kind*N+row)*10 +: 10]) + RHS_LEAD) begin
+          fits = 0;
+        end
+        for (int other = 0; other < ISSUES; other++) begin
+          if (other != first && int'(plan[OP_ROW + other*3 +: 3]) == row
+              && int'(plan[OP_KIND + other*2 +: 2]) == kind
+              && int'(plan[OP_AT + other*10 +: 10]) > at
+              && int'(plan[OP_AT + other*10 +: 10]) + RHS_LEAD < at + UPDATE_SPAN) begin
+            fits = 0;
           end
         end
       end
     end
     if (taps > 15) begin
-      plan[PLAN_FITS] = 1'b0;
+      fits = 0;
     end
 
-    plan[PLAN_LATENCY +: 10] = weight_at[9:0];
+    // correction of row 0, one outside column per cycle, straight from the
+    // divider register in the cycle that shows it where that cycle is free
+    done = '0;
+    latest = 0;
+    cycle = 1023;
+    for (int column = 0; column < K; column++) begin
+      if (int'(value_at[((1 + column/2)*N)*10 +: 10]) < cycle) begin
+        cycle = int'(value_at[((1 + column/2)*N)*10 +: 10]);
+      end
+      plan[ZERO_READY + column*10 +: 10] = value_at[((1 + column/2)*N)*10 +: 10];
+    end
+    for (int step = 0; step < 64; step++) begin
+      found = -1;
+      for (int column = K - 1; column >= 0; column--) begin
+        if (!done[column] && int'(value_at[((1 + column/2)*N)*10 +: 10]) <= cycle) begin
+          if (found < 0 || int'(value_at[((1 + column/2)*N)*10 +: 10]) == cycle) begin
+            found = column;
+          end
+        end
+      end
+      if (found >= 0) begin
+        done[found] = 1'b1;
+        plan[ZERO_AT + found*10 +: 10] = 10'(cycle);
+        plan[ZERO_DIRECT + found] = (int'(value_at[((1 + found/2)*N)*10 +: 10]) == cycle);
+        latest = cycle;
+      end
+      cycle++;
+    end
+    plan[PLAN_CAPTURE +: 10] = value_at[9:0];
+    plan[PLAN_LATENCY +: 10] = 10'(latest + PRODUCT_SPAN + 1);
+
+    // the other rows from the working set, N - 1 down to 1, as soon as the
+    // outside weights are in
+    window = latest + PRODUCT_SPAN + 1 - WINDOW_SPAN;
+    read_at = window + 1;
+    first_slot = read_at + READ_SPAN;
+    for (int r = N - 1; r > 0; r--) begin
+      at = first_slot + (N - 1 - r) * K;
+      for (int q = 0; q < KINDS; q++) begin
+        if (at - 1 < int'(final_at[(q*N+r)*10 +: 10]) + STORED) begin
+          fits = 0;
+        end
+      end
+      if (at + K - 1 + PRODUCT_SPAN + 1 > latest + PRODUCT_SPAN + 1 - r - 1) begin
+        fits = 0;
+      end
+    end
+    rows_end = first_slot + (N - 1) * K;
+    if (N > 1 && int'(value_at[9:0]) <= first_slot + (N - 2) * K) begin
+      fits = 0;
+    end
+    for (int column = 0; column < K; column++) begin
+      if (int'(value_at[((1 + column/2)*N)*10 +: 10]) < rows_end) begin
+        fits = 0;
+      end
+    end
+
     plan[PLAN_TAPS +: 4] = 4'((taps < 2) ? 2 : taps);
+    plan[PLAN_FITS] = (fits == 1);
     return plan;
   endfunction
 
   localparam logic [PLAN_W-1:0] PLAN = make_plan();
+  localparam int L_SECOND = int'(PLAN[PLAN_SECOND +: 5]);
   localparam int L_SOLVE = int'(PLAN[PLAN_LATENCY +: 10]);
+  localparam int L_WINDOW = L_SOLVE - WINDOW_SPAN;
+  localparam int L_READ = L_WINDOW + 1;
+  localparam int L_CORRECT = L_READ + READ_SPAN;
+  localparam int L_CAPTURE = int'(PLAN[PLAN_CAPTURE +: 10]);
   localparam int SETS = (L_SOLVE + 31) / 32;
   localparam int SET_W = (SETS > 1) ? $clog2(SETS) : 1;
   localparam int TAPS = int'(PLAN[PLAN_TAPS +: 4]);
   localparam int TAP_W = $clog2(TAPS);
-  localparam int TAG_W = SET_W + ROW_W;
+  localparam int TAG_W = KIND_W + SET_W + ROW_W;
 
   // issue tables by cycle of the frame
-  function automatic logic [31:0] rotation_hits();
+  function automatic int rotation_time(input int issue);
+    return (issue < PAIRS) ? int'(PLAN[ROTATION_AT + issue*10 +: 10])
+                           : int'(PLAN[ROTATION_AT + (issue - PAIRS)*10 +: 10]) + L_SECOND;
+  endfunction
+
+  function automatic logic [31:0] rotation_hits(input logic second_only);
     logic [31:0] result;
     result = '0;
-    for (int entry = 0; entry < PAIRS; entry++) begin
-      result[PLAN[ROTATION_AT + entry*10 +: 10] % 32] = 1'b1;
+    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
+      if (!second_only || issue >= PAIRS) begin
+        result[rotation_time(issue) % 32] = 1'b1;
+      end
     end
     return result;
   endfunction
@@ -241,8 +485,8 @@ module cfr_solver #(
   function automatic logic [32*4-1:0] rotation_lags();
     logic [32*4-1:0] result;
     result = '0;
-    for (int entry = 0; entry < PAIRS; entry++) begin
-      result[(PLAN[ROTATION_AT + entry*10 +: 10] % 32)*4 +: 4] = 4'(PLAN[ROTATION_AT + entry*10 +: 10] / 32);
+    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
+      result[(rotation_time(issue) % 32)*4 +: 4] = 4'(rotation_time(issue) / 32);
     end
     return result;
   endfunction
@@ -254,7 +498,8 @@ module cfr_solver #(
     entry = 0;
     for (int k = 0; k < N - 1; k++) begin
       for (int i = k + 1; i < N; i++) begin
-        result[(PLAN[ROTATION_AT + entry*10 +: 10] % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
+        result[(rotation_time(entry) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
+        result[(rotation_time(entry + PAIRS) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
         entry++;
       end
     end
@@ -264,7 +509,7 @@ module cfr_solver #(
   function automatic logic [31:0] op_hits();
     logic [31:0] result;
     result = '0;
-    for (int op = 0; op < OPS; op++) begin
+    for (int op = 0; op < ISSUES; op++) begin
       result[PLAN[OP_AT + op*10 +: 5]] = 1'b1;
     end
     return result;
@@ -273,7 +518,7 @@ module cfr_solver #(
   function automatic logic [31:0] op_flags(input int field);
     logic [31:0] result;
     result = '0;
-    for (int op = 0; op < OPS; op++) begin
+    for (int op = 0; op < ISSUES; op++) begin
       result[PLAN[OP_AT + op*10 +: 5]] = PLAN[field + op];
     end
     return result;
@@ -282,7 +527,7 @@ module cfr_solver #(
   function automatic logic [32*4-1:0] op_lags();
     logic [32*4-1:0] result;
     result = '0;
-    for (int op = 0; op < OPS; op++) begin
+    for (int op = 0; op < ISSUES; op++) begin
       result[PLAN[OP_AT + op*10 +: 5]*4 +: 4] = PLAN[OP_AT + op*10 + 5 +: 4];
     end
     return result;
@@ -291,7 +536,7 @@ module cfr_solver #(
   function automatic logic [32*4-1:0] op_fields(input int field, input int width);
     logic [32*4-1:0] result;
     result = '0;
-    for (int op = 0; op < OPS; op++) begin
+    for (int op = 0; op < ISSUES; op++) begin
       for (int bit_index = 0; bit_index < width; bit_index++) begin
         result[PLAN[OP_AT + op*10 +: 5]*4 + bit_index] = PLAN[field + op*width + bit_index];
       end
@@ -299,28 +544,115 @@ module cfr_solver #(
     return result;
   endfunction
 
-  function automatic logic [32*3-1:0] load_rows(input logic second);
-    logic [32*3-1:0] result;
+  function automatic logic [32*9-1:0] load_table();
+    logic [32*9-1:0] result;
     result = '0;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      result[(pair+1)*3 +: 3] = second ? 3'(pair_second(pair)) : 3'(pair_first(pair));
+    for (int phase = 0; phase < 32; phase++) begin
+      result[phase*9 +: 9] = load_entry(phase);
     end
     return result;
   endfunction
 
-  localparam logic [31:0]     ROTATION_HIT = rotation_hits();
-  localparam logic [32*4-1:0] ROTATION_LAG = rotation_lags();
-  localparam logic [32*3-1:0] ROTATION_K = rotation_rows(1'b0);
-  localparam logic [32*3-1:0] ROTATION_I = rotation_rows(1'b1);
-  localparam logic [31:0]     OP_HIT = op_hits();
-  localparam logic [31:0]     OP_IS_FINAL = op_flags(OP_FINAL);
-  localparam logic [31:0]     OP_HAS_PRODUCT = op_flags(OP_PRODUCT);
-  localparam logic [32*4-1:0] OP_LAG = op_lags();
-  localparam logic [32*4-1:0] OP_ROW_TABLE = op_fields(OP_ROW, 3);
-  localparam logic [32*4-1:0] OP_COLUMN_TABLE = op_fields(OP_COLUMN, 3);
-  localparam logic [32*4-1:0] OP_TAP_TABLE = op_fields(OP_TAP, 4);
-  localparam logic [32*3-1:0] LOAD_FIRST = load_rows(1'b0);
-  localparam logic [32*3-1:0] LOAD_SECOND = load_rows(1'b1);
+  // Correction and weight port by cycle of the frame. The correction of a
+  // cluster runs in the 31 cycles up to L_SOLVE, so a cycle of the frame
+  // belongs to one cluster at most. An entry is {lag, read, weight load, row
+  // read, w capture, z captures, operand, send}, with their fields.
+  localparam int CT_READ = 0;           // rd_* on the port: go, column
+  localparam int CT_ROW = 4;            // working-set row read: go, row
+  localparam int CT_CAPTURE = 8;        // row 0's weight from the divider register
+  localparam int CT_Z = 9;              // row 0's outside values from the divider register, one bit per column
+  localparam int CT_OPERAND = CT_Z + 8; // go, column, direct, first, last, row
+  localparam int CT_SEND = CT_OPERAND + 10;  // go, row
+  localparam int CT_LAG = CT_SEND + 4;
+  localparam int CT_W = CT_LAG + 4;
+
+  function automatic logic [CT_W-1:0] correction_entry(input int cycle);
+    logic [CT_W-1:0] result;
+    int first_slot;
+    int slot;
+    int zero_first;
+    int zero_last;
+    result = '0;
+    first_slot = L_CORRECT;
+    zero_first = 1023;
+    zero_last = 0;
+    for (int column = 0; column < K; column++) begin
+      if (int'(PLAN[ZERO_AT + column*10 +: 10]) < zero_first) begin
+        zero_first = int'(PLAN[ZERO_AT + column*10 +: 10]);
+      end
+      if (int'(PLAN[ZERO_AT + column*10 +: 10]) > zero_last) begin
+        zero_last = int'(PLAN[ZERO_AT + column*10 +: 10]);
+      end
+    end
+    for (int column = 0; column < K; column++) begin
+      if (cycle == L_READ + column) begin
+        result[CT_READ +: 4] = {1'b1, 3'(column)};
+      end
+      if (cycle == int'(PLAN[ZERO_READY + column*10 +: 10])) begin
+        result[CT_Z + column] = 1'b1;
+      end
+      if (cycle == int'(PLAN[ZERO_AT + column*10 +: 10])) begin
+        result[CT_OPERAND +: 10] = {1'b1, 3'(column), PLAN[ZERO_DIRECT + column],
+                                    cycle == zero_first, cycle == zero_last, 3'd0};
+      end
+    end
+    for (int row = N - 1; row > 0; row--) begin
+      slot = first_slot + (N - 1 - row) * K;
+      if (cycle == slot - 1) begin
+        result[CT_ROW +: 4] = {1'b1, 3'(row)};
+      end
+      for (int column = 0; column < K; column++) begin
+        if (cycle == slot + column) begin
+          result[CT_OPERAND +: 10] = {1'b1, 3'(column), 1'b0, column == 0, column == K - 1, 3'(row)};
+        end
+      end
+    end
+    if (cycle == L_CAPTURE) begin
+      result[CT_CAPTURE] = 1'b1;
+    end
+    for (int row = 0; row < N; row++) begin
+      if (cycle == L_SOLVE - row - 1) begin
+        result[CT_SEND +: 4] = {1'b1, 3'(row)};
+      end
+    end
+    result[CT_LAG +: 4] = 4'(cycle / 32);
+    return result;
+  endfunction
+
+  function automatic logic [32*CT_W-1:0] correction_table();
+    logic [32*CT_W-1:0] result;
+    result = '0;
+    for (int cycle = L_WINDOW + 1; cycle <= L_SOLVE; cycle++) begin
+      result[(cycle % 32)*CT_W +: CT_W] = correction_entry(cycle);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] correction_hits();
+    logic [31:0] result;
+    result = '0;
+    for (int cycle = L_WINDOW + 1; cycle <= L_SOLVE; cycle++) begin
+      result[cycle % 32] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  localparam logic [31:0]       ROTATION_HIT = rotation_hits(1'b0);
+  localparam logic [31:0]       ROTATION_SECOND = rotation_hits(1'b1);
+  localparam logic [32*4-1:0]   ROTATION_LAG = rotation_lags();
+  localparam logic [32*3-1:0]   ROTATION_K = rotation_rows(1'b0);
+  localparam logic [32*3-1:0]   ROTATION_I = rotation_rows(1'b1);
+  localparam logic [31:0]       OP_HIT = op_hits();
+  localparam logic [31:0]       OP_IS_FINAL = op_flags(OP_FINAL);
+  localparam logic [31:0]       OP_HAS_PRODUCT = op_flags(OP_PRODUCT);
+  localparam logic [32*4-1:0]   OP_LAG = op_lags();
+  localparam logic [32*4-1:0]   OP_ROW_TABLE = op_fields(OP_ROW, 3);
+  localparam logic [32*4-1:0]   OP_COLUMN_TABLE = op_fields(OP_COLUMN, 3);
+  localparam logic [32*4-1:0]   OP_TAP_TABLE = op_fields(OP_TAP, 4);
+  localparam logic [32*4-1:0]   OP_KIND_TABLE = op_fields(OP_KIND, 2);
+  localparam logic [32*9-1:0]   LOAD_TABLE = load_table();
+  localparam logic [32*CT_W-1:0] CORRECTION_TABLE = correction_table();
+  localparam logic [31:0]       CORRECTION_HIT = correction_hits();
 
   function automatic logic [SET_W-1:0] set_after(input logic [SET_W-1:0] set);
     return (32'(set) == SETS - 1) ? '0 : set + 1'b1;
@@ -354,36 +686,60 @@ module cfr_solver #(
 
   assign frame_start = (phase == '0);
 
+  // Two cycles ahead of a frame cycle: its phase and the set of the frame
+  // that contains it.
+  logic [4:0]       ahead_phase;
+  logic [SET_W-1:0] ahead_base;
+
+  assign ahead_phase = phase + 5'd2;
+  assign ahead_base = (phase >= 5'd30) ? set_after(frame_set) : frame_set;
+
   // waiting slots, one per antenna
-  // After a timeout close, a second cluster of the antenna can arrive while the first still waits. It
-  // replaces the first, whose new peaks it holds again as earlier peaks.
+  // After a timeout close, a second cluster of the antenna can arrive while
+  // the first still waits. It replaces the first, whose rows it carries.
+  localparam int REF_W = 1 + GEN_W + 10;
+
   logic [1:0]             slot_valid;
   logic [N-1:0]           slot_active [2];
   logic [N*10-1:0]        slot_index [2];
   logic [N*20-1:0]        slot_re [2];
   logic [N*20-1:0]        slot_im [2];
+  logic [K*REF_W-1:0]     slot_refs [2];
   logic                   older;
+  logic [1:0]             held;
+  logic [1:0]             startable;
   logic                   start;
+  logic                   start_planned;
   logic                   chosen;
   logic [1:0]             slot_valid_next;
   logic                   older_next;
+  logic [1:0]             held_next;
   logic                   chosen_next;
 
-  assign start = frame_start && (slot_valid != '0) && !idle;
-  assign chosen = (slot_valid == 2'b11) ? older : slot_valid[1];
+  // A slot that the scheduler holds for replacement is passed over. The
+  // choice is taken from the hold of the cycle before, so that its copies can
+  // be registered, and a hold that rises in a frame start cancels that start.
+  assign startable = slot_valid & ~held;
+  assign chosen = (startable == 2'b11) ? older : startable[1];
+  assign start_planned = frame_start && (startable != '0) && !idle;
+  assign start = start_planned && !cl_hold[chosen];
+  assign slot_held = slot_valid;
 
   always_comb begin
     slot_valid_next = slot_valid;
     older_next = older;
+    held_next = cl_hold;
     if (reset || idle) begin
       slot_valid_next = '0;
       older_next = 1'b0;
+      held_next = '0;
     end else begin
       if (start) begin
         slot_valid_next[chosen] = 1'b0;
       end
       if (cl_valid) begin
         slot_valid_next[cl_ant] = 1'b1;
+        held_next[cl_ant] = 1'b0;
         if (slot_valid[!cl_ant] && !(start && chosen == !cl_ant)) begin
           older_next = !cl_ant;
         end else begin
@@ -393,11 +749,12 @@ module cfr_solver #(
     end
   end
 
-  assign chosen_next = (slot_valid_next == 2'b11) ? older_next : slot_valid_next[1];
+  assign chosen_next = ((slot_valid_next & ~held_next) == 2'b11) ? older_next : slot_valid_next[1] && !held_next[1];
 
   always_ff @(posedge clk) begin
     slot_valid <= slot_valid_next;
     older <= older_next;
+    held <= held_next;
   end
 
   always_ff @(posedge clk) begin
@@ -406,8 +763,35 @@ module cfr_solver #(
       slot_index[cl_ant] <= cl_idx;
       slot_re[cl_ant] <= cl_c_re;
       slot_im[cl_ant] <= cl_c_im;
+      for (int column = 0; column < K; column++) begin
+        slot_refs[cl_ant][column*REF_W +: REF_W] <= {cl_out_valid[column], cl_out_gen[column*GEN_W +: GEN_W],
+                                                     cl_out_idx[column*10 +: 10]};
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!reset && cl_valid) begin
+      assert ($countones(cl_out_valid) <= K)
+        else $error("more outside pulses than outside columns");
+      for (int first = 0; first < K; first++) begin
+        for (int second = first + 1; second < K; second++) begin
+          assert (!(cl_out_valid[first] && cl_out_valid[second]
+                    && cl_out_gen[first*GEN_W +: GEN_W] == cl_out_gen[second*GEN_W +: GEN_W]
+                    && cl_out_idx[first*10 +: 10] == cl_out_idx[second*10 +: 10]))
+            else $error("one outside pulse in two columns");
+        end
+      end
+    end
+    if (!reset && cl_valid) begin
+      for (int column = 0; column < K; column++) begin
+        assert (!cl_out_valid[column] || 32'(cl_out_gen[column*GEN_W +: GEN_W]) < N)
+          else $error("outside pulse of a generator that does not exist");
+      end
+    end
+  end
+`endif
 
   // The chosen slot's words, which a starting cluster writes into its working
   // set. Each word of each row has its own copy of the choice, so that no
@@ -415,10 +799,12 @@ module cfr_solver #(
   // and so always equals chosen. The copies are kept, or synthesis would merge
   // them.
   logic [N-1:0][2:0]      row_chosen;
+  logic [K-1:0]           ref_chosen;
   logic [1:0][N*20-1:0]   chosen_target;
   logic [1:0][N-1:0]      chosen_target_active;
   logic [N*10-1:0]        chosen_index;
   logic [N-1:0]           chosen_active;
+  logic [K*REF_W-1:0]     chosen_refs;
 
   // word 0 and 1 are the real and imaginary targets, word 2 the index
   for (genvar row = 0; row < N; row++) begin : g_choice
@@ -446,6 +832,26 @@ module cfr_solver #(
 `endif
   end
 
+  // each outside pulse reference has its own copy too
+  for (genvar column = 0; column < K; column++) begin : g_ref_choice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ref_chosen[column] <= chosen_next;
+    end
+
+    assign chosen_refs[column*REF_W +: REF_W] = ref_chosen[column] ? slot_refs[1][column*REF_W +: REF_W]
+                                                                  : slot_refs[0][column*REF_W +: REF_W];
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (!reset) begin
+        assert (ref_chosen[column] == chosen)
+          else $error("copy of the slot choice differs from chosen");
+      end
+    end
+`endif
+  end
+
   // a working set belongs to the cluster started in the last frame with its number
   logic [SETS-1:0] started;
   logic [SETS-1:0] frame_set_hot;
@@ -463,33 +869,44 @@ module cfr_solver #(
     frame_set_hot[frame_set] = 1'b1;
   end
 
-  // tap reads, p(0) in the start cycle and then one pair per cycle
-  logic [N-1:0]    loader_active;
-  logic [N*10-1:0] loader_index;
+  // tap reads, p(0) in the start cycle and then one tap per cycle
+  logic [N-1:0]       loader_active;
+  logic [N*10-1:0]    loader_index;
+  logic [K-1:0]       loader_out_valid;
+  logic [K*10-1:0]    loader_out_index;
 
   always_ff @(posedge clk) begin
     if (start) begin
       loader_active <= chosen_active;
       loader_index <= chosen_index;
+      for (int column = 0; column < K; column++) begin
+        loader_out_valid[column] <= chosen_refs[column*REF_W + REF_W - 1];
+        loader_out_index[column*10 +: 10] <= chosen_refs[column*REF_W +: 10];
+      end
     end
   end
 
   logic       load_run;
   logic       load_diagonal;
+  logic       load_outside;
   logic [2:0] load_first;
   logic [2:0] load_second;
 
-  assign load_diagonal = frame_start;
-  assign load_run = frame_start ? start : (32'(phase) <= PAIRS && started[frame_set]);
-  assign load_first = LOAD_FIRST[phase*3 +: 3];
-  assign load_second = LOAD_SECOND[phase*3 +: 3];
+  assign load_diagonal = LOAD_TABLE[phase*9 + 6];
+  assign load_outside = LOAD_TABLE[phase*9 + 7];
+  assign load_run = frame_start ? start : (LOAD_TABLE[phase*9 + 8] && started[frame_set]);
+  assign load_first = LOAD_TABLE[phase*9 + 3 +: 3];
+  assign load_second = LOAD_TABLE[phase*9 +: 3];
 
   // The pair and its indices are registered before the distance is taken, so
-  // that the table look-up and the subtraction fall in different cycles.
+  // that the table look-up and the subtraction fall in different cycles. An
+  // outside tap pairs a row with an outside pulse.
   logic [3:1]   load_valid_stage;
   logic         load_diagonal_stage [1:3];
+  logic         load_outside_stage [1:3];
   logic [N-1:0] load_first_stage [1:3];
   logic [N-1:0] load_second_stage [1:3];
+  logic [K-1:0] load_column_stage [1:3];
   logic [9:0]   first_index;
   logic [9:0]   second_index;
   logic         pair_active;
@@ -504,20 +921,32 @@ module cfr_solver #(
 
   always_ff @(posedge clk) begin
     load_diagonal_stage[1] <= load_diagonal;
+    load_outside_stage[1] <= load_outside;
     load_first_stage[1] <= '0;
     load_second_stage[1] <= '0;
+    load_column_stage[1] <= '0;
     load_first_stage[1][ROW_W'(load_first)] <= 1'b1;
-    load_second_stage[1][ROW_W'(load_second)] <= 1'b1;
+    if (load_outside) begin
+      load_column_stage[1][32'(load_second) % K] <= 1'b1;
+    end else begin
+      load_second_stage[1][ROW_W'(load_second)] <= 1'b1;
+    end
     for (int stage = 2; stage <= 3; stage++) begin
       load_diagonal_stage[stage] <= load_diagonal_stage[stage-1];
+      load_outside_stage[stage] <= load_outside_stage[stage-1];
       load_first_stage[stage] <= load_first_stage[stage-1];
       load_second_stage[stage] <= load_second_stage[stage-1];
+      load_column_stage[stage] <= load_column_stage[stage-1];
     end
     first_index <= loader_index[32'(load_first)*10 +: 10];
-    second_index <= loader_index[32'(load_second)*10 +: 10];
-    pair_active <= loader_active[ROW_W'(load_first)] && loader_active[ROW_W'(load_second)];
+    if (load_outside) begin
+      second_index <= loader_out_index[(32'(load_second) % K)*10 +: 10];
+      pair_active <= loader_active[ROW_W'(load_first)] && loader_out_valid[32'(load_second) % K];
+    end else begin
+      second_index <= loader_index[32'(load_second)*10 +: 10];
+      pair_active <= loader_active[ROW_W'(load_first)] && loader_active[ROW_W'(load_second)];
+    end
   end
-
   // tap address, p(|n_i - n_j|) or p(0) for the diagonal
   logic [9:0] forward;
   logic [9:0] backward;
@@ -592,19 +1021,16 @@ module cfr_solver #(
   end
 
   // rotation issue control, decided two cycles ahead
-  logic [4:0]       issue_phase;
-  logic [SET_W-1:0] issue_base;
   logic [SET_W-1:0] issue_set_next;
   logic             issue_run_next;
   logic             issue_run;
+  logic             issue_second;
   logic [SET_W-1:0] issue_set;
   logic [ROW_W-1:0] issue_k;
   logic [ROW_W-1:0] issue_i;
 
-  assign issue_phase = phase + 5'd2;
-  assign issue_base = (phase >= 5'd30) ? set_after(frame_set) : frame_set;
-  assign issue_set_next = set_before(issue_base, ROTATION_LAG[issue_phase*4 +: 4]);
-  assign issue_run_next = ROTATION_HIT[issue_phase] && started[issue_set_next] && !idle;
+  assign issue_set_next = set_before(ahead_base, ROTATION_LAG[ahead_phase*4 +: 4]);
+  assign issue_run_next = ROTATION_HIT[ahead_phase] && started[issue_set_next] && !idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -617,22 +1043,28 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     if (issue_run_next) begin
       issue_set <= issue_set_next;
-      issue_k <= ROW_W'(ROTATION_K[issue_phase*3 +: 3]);
-      issue_i <= ROW_W'(ROTATION_I[issue_phase*3 +: 3]);
+      issue_second <= ROTATION_SECOND[ahead_phase];
+      issue_k <= ROW_W'(ROTATION_K[ahead_phase*3 +: 3]);
+      issue_i <= ROW_W'(ROTATION_I[ahead_phase*3 +: 3]);
     end
   end
 
   // Row selects of the issue hold between issues so that the lanes see no new
   // data. Row k and row i each have a copy of their select for every word of
-  // the rotation unit's inputs (x, the N - 1 matrix columns and the two
-  // right-hand sides), so that no select register drives more than the 20 bits
-  // of one word. The copies are kept, or synthesis would merge them, and only
-  // those that the read multiplexers use are built.
+  // the rotation unit's inputs (x, the N - 1 matrix columns, the two
+  // right-hand sides and the outside columns), so that no select register
+  // drives more than the 20 bits of one word. The copies are kept, or
+  // synthesis would merge them, and only those that the read multiplexers use
+  // are built. A second issue clears the matrix selects of the lanes that it
+  // takes and a first issue the outside selects.
   localparam int WORDS = N + 2;
 
   logic                         rotation_run;
+  logic                         rotation_second;
   logic [WORDS*SETS*N-1:0]      pick_k;
   logic [WORDS*SETS*N-1:SETS*N] pick_i;
+  logic [K*SETS*N-1:0]          pick_ko;
+  logic [K*SETS*N-1:0]          pick_io;
   logic [SETS*PAIRS-1:0]        pick_y;
   logic [SET_W-1:0]             rotation_set;
   logic [ROW_W-1:0]             rotation_k;
@@ -649,8 +1081,11 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     if (issue_run) begin
       rotation_set <= issue_set;
+      rotation_second <= issue_second;
       rotation_k <= issue_k;
       rotation_i <= issue_i;
+    end
+    if (issue_run && !issue_second) begin
       for (int set = 0; set < SETS; set++) begin
         for (int row = 0; row < N; row++) begin
           for (int column = 0; column < N; column++) begin
@@ -665,7 +1100,7 @@ module cfr_solver #(
   end
 
   // word 0 is x or y, words 1 to N - 1 are the matrix columns, N and N + 1 the
-  // right-hand sides
+  // right-hand sides; the outside column of lane w - 1 shares the lane of word w
   for (genvar set = 0; set < SETS; set++) begin : g_pick_set
     for (genvar row = 0; row < N; row++) begin : g_pick_row
       logic hit_k;
@@ -676,20 +1111,61 @@ module cfr_solver #(
 
       for (genvar word = 0; word < WORDS; word++) begin : g_word
         if (row < N - 1 && (word == 0 || word > row)) begin : g_k
-          (* keep *)
-          always_ff @(posedge clk) begin
-            if (issue_run) begin
-              pick_k[(word*SETS+set)*N+row] <= hit_k;
+          if (word > 0 && word <= K) begin : g_shared
+            (* keep *)
+            always_ff @(posedge clk) begin
+              if (issue_run) begin
+                pick_k[(word*SETS+set)*N+row] <= hit_k && !issue_second;
+              end
+            end
+          end else begin : g_own
+            (* keep *)
+            always_ff @(posedge clk) begin
+              if (issue_run && !issue_second) begin
+                pick_k[(word*SETS+set)*N+row] <= hit_k;
+              end
             end
           end
         end
         if (row > 0 && word > 0) begin : g_i
+          if (word <= K) begin : g_shared
+            (* keep *)
+            always_ff @(posedge clk) begin
+              if (issue_run) begin
+                pick_i[(word*SETS+set)*N+row] <= hit_i && !issue_second;
+              end
+            end
+          end else begin : g_own
+            (* keep *)
+            always_ff @(posedge clk) begin
+              if (issue_run && !issue_second) begin
+                pick_i[(word*SETS+set)*N+row] <= hit_i;
+              end
+            end
+          end
+        end
+      end
+
+      for (genvar column = 0; column < K; column++) begin : g_outside
+        if (row < N - 1) begin : g_k
           (* keep *)
           always_ff @(posedge clk) begin
             if (issue_run) begin
-              pick_i[(word*SETS+set)*N+row] <= hit_i;
+              pick_ko[(column*SETS+set)*N+row] <= hit_k && issue_second;
             end
           end
+        end else begin : g_no_k
+          assign pick_ko[(column*SETS+set)*N+row] = 1'b0;
+        end
+        if (row > 0) begin : g_i
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run) begin
+              pick_io[(column*SETS+set)*N+row] <= hit_i && issue_second;
+            end
+          end
+        end else begin : g_no_i
+          assign pick_io[(column*SETS+set)*N+row] = 1'b0;
         end
       end
     end
@@ -700,6 +1176,7 @@ module cfr_solver #(
   localparam int WRITE_BACK = ROTATION_SPAN - 1;
 
   logic [WRITE_BACK-1:1] back_run;
+  logic                  back_second [1:WRITE_BACK-1];
   logic [SET_W-1:0]      back_set [1:WRITE_BACK-1];
   logic [ROW_W-1:0]      back_k [1:WRITE_BACK-1];
   logic [ROW_W-1:0]      back_i [1:WRITE_BACK-1];
@@ -713,10 +1190,12 @@ module cfr_solver #(
   end
 
   always_ff @(posedge clk) begin
+    back_second[1] <= rotation_second;
     back_set[1] <= rotation_set;
     back_k[1] <= rotation_k;
     back_i[1] <= rotation_i;
     for (int stage = 2; stage < WRITE_BACK; stage++) begin
+      back_second[stage] <= back_second[stage-1];
       back_set[stage] <= back_set[stage-1];
       back_k[stage] <= back_k[stage-1];
       back_i[stage] <= back_i[stage-1];
@@ -724,23 +1203,20 @@ module cfr_solver #(
   end
 
   // back-substitution op control, decided two cycles ahead
-  logic [4:0]       later_phase;
-  logic [SET_W-1:0] later_base;
   logic [SET_W-1:0] op_set_next;
   logic             op_run_next;
 
-  assign later_phase = phase + 5'd2;
-  assign later_base = (phase >= 5'd30) ? set_after(frame_set) : frame_set;
-  assign op_set_next = set_before(later_base, OP_LAG[later_phase*4 +: 4]);
-  assign op_run_next = OP_HIT[later_phase] && started[op_set_next] && !idle;
+  assign op_set_next = set_before(ahead_base, OP_LAG[ahead_phase*4 +: 4]);
+  assign op_run_next = OP_HIT[ahead_phase] && started[op_set_next] && !idle;
 
-  logic             early_run;
-  logic [SET_W-1:0] early_set;
-  logic [ROW_W-1:0] early_row;
-  logic [ROW_W-1:0] early_column;
-  logic             early_final;
-  logic             early_product;
-  logic [TAP_W-1:0] early_tap;
+  logic              early_run;
+  logic [SET_W-1:0]  early_set;
+  logic [ROW_W-1:0]  early_row;
+  logic [ROW_W-1:0]  early_column;
+  logic [KIND_W-1:0] early_kind;
+  logic              early_final;
+  logic              early_product;
+  logic [TAP_W-1:0]  early_tap;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -753,25 +1229,30 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     if (op_run_next) begin
       early_set <= op_set_next;
-      early_row <= ROW_W'(OP_ROW_TABLE[later_phase*4 +: 3]);
-      early_column <= ROW_W'(OP_COLUMN_TABLE[later_phase*4 +: 3]);
-      early_final <= OP_IS_FINAL[later_phase];
-      early_product <= OP_HAS_PRODUCT[later_phase];
-      early_tap <= TAP_W'(OP_TAP_TABLE[later_phase*4 +: 4]);
+      early_row <= ROW_W'(OP_ROW_TABLE[ahead_phase*4 +: 3]);
+      early_column <= ROW_W'(OP_COLUMN_TABLE[ahead_phase*4 +: 3]);
+      early_kind <= KIND_W'(OP_KIND_TABLE[ahead_phase*4 +: 2]);
+      early_final <= OP_IS_FINAL[ahead_phase];
+      early_product <= OP_HAS_PRODUCT[ahead_phase];
+      early_tap <= TAP_W'(OP_TAP_TABLE[ahead_phase*4 +: 4]);
     end
   end
 
-  // The op reads its coefficient in its own cycle and its right-hand side and
-  // diagonal two cycles later, in step with the multiplier.
-  logic              op_run;
-  logic              op_final;
-  logic              op_product;
-  logic [TAP_W-1:0]  op_tap;
-  logic [TAG_W-1:0]  op_tag;
-  logic [SETS*N-1:0] op_pick;
-  logic [N-1:0]      op_column_hot;
-  logic [TAG_W-1:0]  middle_tag;
-  logic [SETS*N-1:0] rhs_pick;
+  // The op reads its coefficient in its own cycle and its right-hand side or
+  // outside columns and diagonal two cycles later, in step with the
+  // multiplier.
+  logic                 op_run;
+  logic                 op_final;
+  logic                 op_product;
+  logic                 op_outside;
+  logic [TAP_W-1:0]     op_tap;
+  logic [TAG_W-1:0]     op_tag;
+  logic [SETS*N-1:0]    op_pick;
+  logic [N-1:0]         op_column_hot;
+  logic [TAG_W-1:0]     middle_tag;
+  logic [SETS*N-1:0]    rhs_pick;
+  logic [OUT_KINDS*SETS*N-1:0] out_pick;
+  logic [SETS*N-1:0]    diagonal_pick;
 
   always_ff @(posedge clk) begin
     if (reset || idle) begin
@@ -785,8 +1266,9 @@ module cfr_solver #(
     if (early_run) begin
       op_final <= early_final;
       op_product <= early_product;
+      op_outside <= (early_kind != '0);
       op_tap <= early_tap;
-      op_tag <= {early_set, early_row};
+      op_tag <= {early_kind, early_set, early_row};
       for (int set = 0; set < SETS; set++) begin
         for (int row = 0; row < N; row++) begin
           op_pick[set*N+row] <= (early_set == SET_W'(set)) && (early_row == ROW_W'(row));
@@ -799,29 +1281,63 @@ module cfr_solver #(
     middle_tag <= op_tag;
     for (int set = 0; set < SETS; set++) begin
       for (int row = 0; row < N; row++) begin
-        rhs_pick[set*N+row] <= (middle_tag == TAG_W'({SET_W'(set), ROW_W'(row)}));
+        rhs_pick[set*N+row] <= (middle_tag == TAG_W'({KIND_W'(0), SET_W'(set), ROW_W'(row)}));
+        diagonal_pick[set*N+row] <= (middle_tag[SET_W+ROW_W-1:0] == (SET_W+ROW_W)'({SET_W'(set), ROW_W'(row)}));
+        for (int kind = 1; kind < KINDS; kind++) begin
+          out_pick[((kind-1)*SETS+set)*N+row] <= (middle_tag == TAG_W'({KIND_W'(kind), SET_W'(set), ROW_W'(row)}));
+        end
       end
     end
   end
 
+  // correction control, decided two cycles ahead and registered once more
+  // for the datapath
+  logic [SET_W-1:0] correction_set_next;
+  logic             correction_run_next;
+  logic [CT_W-1:0]  control;
+  logic [SET_W-1:0] control_set;
+  logic [CT_W-1:0]  action;
+  logic [SET_W-1:0] action_set;
+
+  assign correction_set_next = set_before(ahead_base, CORRECTION_TABLE[ahead_phase*CT_W + CT_LAG +: 4]);
+  assign correction_run_next = CORRECTION_HIT[ahead_phase] && started[correction_set_next] && !idle;
+
+  always_ff @(posedge clk) begin
+    if (reset || idle || !correction_run_next) begin
+      control <= '0;
+    end else begin
+      control <= CORRECTION_TABLE[ahead_phase*CT_W +: CT_W];
+    end
+    if (reset || idle) begin
+      action <= '0;
+    end else begin
+      action <= control;
+    end
+    control_set <= correction_set_next;
+    action_set <= control_set;
+  end
+
   // working sets of Gram and R entries, right-hand sides widened to the 24-bit
-  // accumulator, row indices, activity and antenna
+  // accumulator, outside columns, row indices, activity and antenna, and the
+  // cluster's outside pulse references
   logic [SETS*N*N*20-1:0] gram_view;
   logic [SETS*N*2*24-1:0] rhs_view;
+  logic [SETS*N*K*20-1:0] outside_view;
   logic [SETS*N*10-1:0]   index_view;
   logic [SETS*N-1:0]      active_view;
   logic [SETS-1:0]        antenna_view;
+  logic [SETS*K*REF_W-1:0] refs_view;
 
   logic [19:0]             rotation_x;
   logic [(N+1)*20-1:0]     rotation_u;
   logic [(N+1)*20-1:0]     rotation_v;
-  logic                    update_next_valid;
-  logic [TAG_W-1:0]        update_next_tag;
-  logic [23:0]             update_re;
-  logic [23:0]             update_im;
+  logic                    bus_next_valid;
+  logic [TAG_W-1:0]        bus_next_tag;
+  logic [23:0]             bus_re;
+  logic [23:0]             bus_im;
 
   // Every write select of a row is registered in the cycle before the write,
-  // from the next values of the write-back, load, start and update decodes,
+  // from the next values of the write-back, load, start and bus decodes,
   // because one decode shared by all rows cannot reach every bit of them in
   // the write cycle itself. The frame set is taken here without its reset,
   // since reset also clears every term that is combined with it.
@@ -832,19 +1348,22 @@ module cfr_solver #(
 
   assign rotation_write_next = back_run[WRITE_BACK-1] && !(reset || idle);
   assign load_write_next = load_valid_stage[3] && !(reset || idle);
-  assign start_next = (phase == 5'd31) && (slot_valid_next != '0) && !clear;
+  assign start_next = (phase == 5'd31) && ((slot_valid_next & ~held_next) != '0) && !clear;
   assign frame_set_next = (phase == 5'd31) ? set_after(frame_set) : frame_set;
 
-  // A row is written by a rotation as row k (its diagonal and the columns to
-  // the right) or as row i (the columns right of the pivot). The entry that a
-  // rotation zeroes is never read again, so it is left as it is.
+  // A row is written by a first issue as row k (its diagonal and the columns
+  // to the right) or as row i (the columns right of the pivot), and by a
+  // second issue in its outside columns. The entry that a rotation zeroes is
+  // never read again, so it is left as it is.
   for (genvar set = 0; set < SETS; set++) begin : g_set
     for (genvar row = 0; row < N; row++) begin : g_row
       logic                   rotate_k_next;
       logic                   rotate_i_next;
+      logic                   second_k_next;
+      logic                   second_i_next;
       logic                   load_here_next;
       logic                   start_here_next;
-      logic                   update_here_next;
+      logic                   bus_here_next;
       logic                   row_open;
       logic                   row_start;
       logic                   row_clock;
@@ -853,36 +1372,50 @@ module cfr_solver #(
       logic [N-1:0][19:0]     gram_q;
       logic [1:0][23:0]       rhs_data;
       logic [1:0][23:0]       rhs_q;
+      logic [K-1:0]           outside_write;
+      logic [K-1:0][19:0]     outside_data;
+      logic [K-1:0][19:0]     outside_q;
       logic [9:0]             index_q;
       logic                   active_q;
 
       assign rotate_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_k[WRITE_BACK-1] == ROW_W'(row));
+                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && !back_second[WRITE_BACK-1];
       assign rotate_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_i[WRITE_BACK-1] == ROW_W'(row));
+                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && !back_second[WRITE_BACK-1];
+      assign second_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
+                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_second[WRITE_BACK-1];
+      assign second_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
+                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_second[WRITE_BACK-1];
       assign load_here_next = load_write_next && (frame_set_next == SET_W'(set))
                               && (load_diagonal_stage[3] || load_first_stage[3][row] || load_second_stage[3][row]);
       assign start_here_next = start_next && (frame_set_next == SET_W'(set));
-      assign update_here_next = update_next_valid && (update_next_tag == TAG_W'({SET_W'(set), ROW_W'(row)}));
+      assign bus_here_next = bus_next_valid
+                             && (bus_next_tag[SET_W+ROW_W-1:0] == (SET_W+ROW_W)'({SET_W'(set), ROW_W'(row)}));
 
 `ifndef SYNTHESIS
       // the selects as decoded in the write cycle from the last stages of their
       // pipelines, which every registered copy must equal
-      logic             back_last_run;
-      logic [SETS-1:0]  back_set_hot;
-      logic [N-1:0]     back_k_hot;
-      logic [N-1:0]     back_i_hot;
-      logic             load_last_valid;
-      logic             load_last_diagonal;
-      logic [N-1:0]     load_last_first;
-      logic [N-1:0]     load_last_second;
-      logic             update_valid;
-      logic [TAG_W-1:0] update_tag;
-      logic             rotate_k;
-      logic             rotate_i;
-      logic             load_here;
-      logic             start_here;
-      logic             update_here;
+      logic              back_last_run;
+      logic              back_last_second;
+      logic [SETS-1:0]   back_set_hot;
+      logic [N-1:0]      back_k_hot;
+      logic [N-1:0]      back_i_hot;
+      logic              load_last_valid;
+      logic              load_last_diagonal;
+      logic              load_last_outside;
+      logic [N-1:0]      load_last_first;
+      logic [N-1:0]      load_last_second;
+      logic [K-1:0]      load_last_column;
+      logic              bus_valid;
+      logic [TAG_W-1:0]  bus_tag;
+      logic              rotate_k;
+      logic              rotate_i;
+      logic              second_k;
+      logic              second_i;
+      logic              load_here;
+      logic              start_here;
+      logic              bus_here;
+      logic [KIND_W-1:0] bus_kind;
 
       always_ff @(posedge clk) begin
         if (reset || idle) begin
@@ -892,6 +1425,7 @@ module cfr_solver #(
           back_last_run <= back_run[WRITE_BACK-1];
           load_last_valid <= load_valid_stage[3];
         end
+        back_last_second <= back_second[WRITE_BACK-1];
         back_set_hot <= '0;
         back_k_hot <= '0;
         back_i_hot <= '0;
@@ -899,22 +1433,27 @@ module cfr_solver #(
         back_k_hot[back_k[WRITE_BACK-1]] <= 1'b1;
         back_i_hot[back_i[WRITE_BACK-1]] <= 1'b1;
         load_last_diagonal <= load_diagonal_stage[3];
+        load_last_outside <= load_outside_stage[3];
         load_last_first <= load_first_stage[3];
         load_last_second <= load_second_stage[3];
-        update_valid <= update_next_valid;
-        update_tag <= update_next_tag;
+        load_last_column <= load_column_stage[3];
+        bus_valid <= bus_next_valid;
+        bus_tag <= bus_next_tag;
       end
 
-      assign rotate_k = back_last_run && back_set_hot[set] && back_k_hot[row];
-      assign rotate_i = back_last_run && back_set_hot[set] && back_i_hot[row];
+      assign rotate_k = back_last_run && back_set_hot[set] && back_k_hot[row] && !back_last_second;
+      assign rotate_i = back_last_run && back_set_hot[set] && back_i_hot[row] && !back_last_second;
+      assign second_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_second;
+      assign second_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_second;
       assign load_here = load_last_valid && frame_set_hot[set]
                          && (load_last_diagonal || load_last_first[row] || load_last_second[row]);
-      assign start_here = start && frame_set_hot[set];
-      assign update_here = update_valid && (update_tag == TAG_W'({SET_W'(set), ROW_W'(row)}));
+      assign start_here = start_planned && frame_set_hot[set];
+      assign bus_here = bus_valid && (bus_tag[SET_W+ROW_W-1:0] == (SET_W+ROW_W)'({SET_W'(set), ROW_W'(row)}));
+      assign bus_kind = bus_tag[TAG_W-1 -: KIND_W];
 
       always @(posedge clk) begin
         if (!reset) begin
-          assert (row_open == (rotate_k || rotate_i || load_here || start_here || update_here))
+          assert (row_open == (rotate_k || rotate_i || second_k || second_i || load_here || start_here || bus_here))
             else $error("registered row clock enable differs from its decode");
           assert (row_start == start_here)
             else $error("registered row start differs from its decode");
@@ -924,7 +1463,8 @@ module cfr_solver #(
 
       // the row is clocked only in cycles that write it
       always_ff @(posedge clk) begin
-        row_open <= rotate_k_next || rotate_i_next || load_here_next || start_here_next || update_here_next;
+        row_open <= rotate_k_next || rotate_i_next || second_k_next || second_i_next || load_here_next
+                    || start_here_next || bus_here_next;
       end
 
       cfr_clock_gate row_gate (
@@ -1023,7 +1563,7 @@ module cfr_solver #(
         logic        from_start;
         logic        from_u;
         logic        from_v;
-        logic        from_update;
+        logic        from_bus;
 
         assign target = chosen_target[part][row*20 +: 20];
 
@@ -1034,7 +1574,7 @@ module cfr_solver #(
 
         (* keep *)
         always_ff @(posedge clk) begin
-          from_update <= update_here_next;
+          from_bus <= bus_here_next && (bus_next_tag[TAG_W-1 -: KIND_W] == '0);
         end
 
         if (row < N - 1) begin : g_upper
@@ -1062,14 +1602,14 @@ module cfr_solver #(
           end else if (from_v) begin
             rhs_data[part] = 24'($signed(rotation_v[(N-1+part)*20 +: 20]));
           end else if (part == 0) begin
-            rhs_data[part] = update_re;
+            rhs_data[part] = bus_re;
           end else begin
-            rhs_data[part] = update_im;
+            rhs_data[part] = bus_im;
           end
         end
 
         always_ff @(posedge row_clock) begin
-          if (from_start || from_u || from_v || from_update) begin
+          if (from_start || from_u || from_v || from_bus) begin
             rhs_q[part] <= rhs_data[part];
           end
         end
@@ -1077,10 +1617,83 @@ module cfr_solver #(
 `ifndef SYNTHESIS
         always @(posedge clk) begin
           if (!reset) begin
-            assert (from_start == start_here && from_update == update_here)
-              else $error("registered start or update select differs from its decode");
+            assert (from_start == start_here && from_bus == (bus_here && bus_kind == '0))
+              else $error("registered start or bus select differs from its decode");
             assert (from_u == ((row < N - 1) && rotate_k) && from_v == ((row > 0) && rotate_i))
               else $error("registered rotation select of a right-hand side differs from its decode");
+          end
+        end
+`endif
+      end
+
+      // Outside column k takes its tap, the second issues and the bus, where
+      // it is the real part of kind k / 2 + 1 for an even k and the
+      // imaginary part for an odd one.
+      for (genvar column = 0; column < K; column++) begin : g_outside
+        localparam int KIND = column / 2 + 1;
+
+        logic loaded;
+        logic from_u;
+        logic from_v;
+        logic from_bus;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          loaded <= load_here_next && load_outside_stage[3] && load_first_stage[3][row] && load_column_stage[3][column];
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          from_bus <= bus_here_next && (bus_next_tag[TAG_W-1 -: KIND_W] == KIND_W'(KIND));
+        end
+
+        if (row < N - 1) begin : g_upper
+          (* keep *)
+          always_ff @(posedge clk) begin
+            from_u <= second_k_next;
+          end
+        end else begin : g_last
+          assign from_u = 1'b0;
+        end
+        if (row > 0) begin : g_lower
+          (* keep *)
+          always_ff @(posedge clk) begin
+            from_v <= second_i_next;
+          end
+        end else begin : g_first
+          assign from_v = 1'b0;
+        end
+
+        always_comb begin
+          outside_write[column] = loaded || from_u || from_v || from_bus;
+          if (loaded) begin
+            outside_data[column] = load_value;
+          end else if (from_u) begin
+            outside_data[column] = rotation_u[column*20 +: 20];
+          end else if (from_v) begin
+            outside_data[column] = rotation_v[column*20 +: 20];
+          end else if (column % 2 == 0) begin
+            outside_data[column] = bus_re[19:0];
+          end else begin
+            outside_data[column] = bus_im[19:0];
+          end
+        end
+
+        always_ff @(posedge row_clock) begin
+          if (outside_write[column]) begin
+            outside_q[column] <= outside_data[column];
+          end
+        end
+
+`ifndef SYNTHESIS
+        always @(posedge clk) begin
+          if (!reset) begin
+            assert (loaded == (load_here && load_last_outside && load_last_first[row] && load_last_column[column]))
+              else $error("registered outside load select differs from its decode");
+            assert (from_bus == (bus_here && bus_kind == KIND_W'(KIND)))
+              else $error("registered outside bus select differs from its decode");
+            assert (from_u == ((row < N - 1) && second_k) && from_v == ((row > 0) && second_i))
+              else $error("registered second-issue select differs from its decode");
           end
         end
 `endif
@@ -1101,26 +1714,40 @@ module cfr_solver #(
 
       assign gram_view[(set*N+row)*N*20 +: N*20] = gram_q;
       assign rhs_view[(set*N+row)*48 +: 48] = rhs_q;
+      assign outside_view[(set*N+row)*K*20 +: K*20] = outside_q;
       assign index_view[(set*N+row)*10 +: 10] = index_q;
       assign active_view[set*N+row] = active_q;
 
+      // row 0 also keeps the antenna and the outside pulse references
       if (row == 0) begin : g_antenna
-        logic antenna_q;
+        logic               antenna_q;
+        logic [K*REF_W-1:0] refs_q;
+        logic               refs_start;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          refs_start <= start_here_next;
+        end
 
         always_ff @(posedge row_clock) begin
           if (row_start) begin
             antenna_q <= row_chosen[0][2];
           end
+          if (refs_start) begin
+            refs_q <= chosen_refs;
+          end
         end
 
         assign antenna_view[set] = antenna_q;
+        assign refs_view[set*K*REF_W +: K*REF_W] = refs_q;
       end
     end
   end
 
   // Rotation unit reads. Row k gives the pivot and the u lanes right of it,
-  // row i the entry below the pivot and the v lanes. Entries that the order
-  // of rotations never reads are left out of the multiplexers.
+  // row i the entry below the pivot and the v lanes, and a second issue their
+  // outside columns in the first K lanes. Entries that the order of rotations
+  // never reads are left out of the multiplexers.
   logic [19:0]         read_x;
   logic [19:0]         read_y;
   logic [(N+1)*20-1:0] read_u;
@@ -1143,6 +1770,9 @@ module cfr_solver #(
           for (int part = 0; part < 2; part++) begin
             read_u[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[((N+part)*SETS+set)*N+row]}};
           end
+          for (int column = 0; column < K; column++) begin
+            read_u[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*20 +: 20] & {20{pick_ko[(column*SETS+set)*N+row]}};
+          end
         end
         if (row > 0) begin
           for (int column = 0; column < N; column++) begin
@@ -1156,24 +1786,28 @@ module cfr_solver #(
           for (int part = 0; part < 2; part++) begin
             read_v[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[((N+part)*SETS+set)*N+row]}};
           end
+          for (int column = 0; column < K; column++) begin
+            read_v[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*20 +: 20] & {20{pick_io[(column*SETS+set)*N+row]}};
+          end
         end
       end
     end
   end
 
-  cfr_givens #(.NUM_GEN(N)) rotation_unit (
-    .clk  (clk),
-    .in_x (read_x),
-    .in_y (read_y),
-    .in_u (read_u),
-    .in_v (read_v),
-    .out_x(rotation_x),
-    .out_u(rotation_u),
-    .out_v(rotation_v)
+  cfr_givens #(.NUM_GEN(N), .NUM_OUT(K), .SECOND(L_SECOND)) rotation_unit (
+    .clk      (clk),
+    .in_second(rotation_second),
+    .in_x     (read_x),
+    .in_y     (read_y),
+    .in_u     (read_u),
+    .in_v     (read_v),
+    .out_x    (rotation_x),
+    .out_u    (rotation_u),
+    .out_v    (rotation_v)
   );
 
-  // back-substitution reads: R[i][j] in the op cycle, the right-hand side and
-  // R[i][i] two cycles later
+  // back-substitution reads: R[i][j] in the op cycle, the right-hand side or
+  // a pair of outside columns and R[i][i] two cycles later
   logic [19:0] coefficient;
   logic [23:0] rhs_re;
   logic [23:0] rhs_im;
@@ -1193,68 +1827,196 @@ module cfr_solver #(
         end
         rhs_re |= rhs_view[(set*N+row)*48 +: 24] & {24{rhs_pick[set*N+row]}};
         rhs_im |= rhs_view[(set*N+row)*48+24 +: 24] & {24{rhs_pick[set*N+row]}};
-        diagonal |= gram_view[((set*N+row)*N+row)*20 +: 20] & {20{rhs_pick[set*N+row]}};
+        for (int column = 0; column < K; column++) begin
+          if (column % 2 == 0) begin
+            rhs_re |= 24'($signed(outside_view[((set*N+row)*K+column)*20 +: 20])) & {24{out_pick[((column/2)*SETS+set)*N+row]}};
+          end else begin
+            rhs_im |= 24'($signed(outside_view[((set*N+row)*K+column)*20 +: 20])) & {24{out_pick[((column/2)*SETS+set)*N+row]}};
+          end
+        end
+        diagonal |= gram_view[((set*N+row)*N+row)*20 +: 20] & {20{diagonal_pick[set*N+row]}};
       end
     end
   end
 
-  logic             weight_next_valid;
-  logic [TAG_W-1:0] weight_next_tag;
-  logic             weight_event;
+  logic [17:0] divider_re;
+  logic [17:0] divider_im;
+  logic        divider_event;
 
   cfr_backsub #(.TAG_W(TAG_W), .TAPS(TAPS)) back_substitution (
-    .clk              (clk),
-    .rst              (reset),
-    .clear            (idle),
-    .pivot_floor      (pivot_floor),
-    .coefficient      (coefficient),
-    .op_valid         (op_run),
-    .op_final         (op_final),
-    .op_product       (op_product),
-    .op_tap           (op_tap),
-    .op_tag           (op_tag),
-    .rhs_re           (rhs_re),
-    .rhs_im           (rhs_im),
-    .diagonal         (diagonal),
-    .update_next_valid(update_next_valid),
-    .update_next_tag  (update_next_tag),
-    .update_re        (update_re),
-    .update_im        (update_im),
-    .weight_next_valid(weight_next_valid),
-    .weight_next_tag  (weight_next_tag),
-    .weight_re        (wt_re),
-    .weight_im        (wt_im),
-    .weight_event     (weight_event)
+    .clk           (clk),
+    .rst           (reset),
+    .clear         (idle),
+    .pivot_floor   (pivot_floor),
+    .coefficient   (coefficient),
+    .op_valid      (op_run),
+    .op_final      (op_final),
+    .op_product    (op_product),
+    .op_tap        (op_tap),
+    .op_outside    (op_outside),
+    .op_tag        (op_tag),
+    .rhs_re        (rhs_re),
+    .rhs_im        (rhs_im),
+    .diagonal      (diagonal),
+    .bus_next_valid(bus_next_valid),
+    .bus_next_tag  (bus_next_tag),
+    .bus_re        (bus_re),
+    .bus_im        (bus_im),
+    .weight_re     (divider_re),
+    .weight_im     (divider_im),
+    .weight_event  (divider_event)
   );
 
-  // weight output, with the row's index and antenna from its working set
-  logic [SET_W-1:0] weight_set;
-  logic [ROW_W-1:0] weight_row;
-  logic             weight_active;
+  // Weight read. The reference of the outside column is taken from the
+  // working set a cycle before rd_valid, and the answer, two cycles after
+  // it, goes to the correction with the column, so that an unused column
+  // reads 0.
+  logic             control_read;
+  logic [2:0]       control_read_column;
+  logic [REF_W-1:0] read_ref;
+  logic [COLUMN_W:0] read_stage [0:2];
+  logic [2:0]       read_used;
+  logic [GEN_W-1:0] read_gen [0:2];
+  logic [17:0]      answer_re;
+  logic [17:0]      answer_im;
 
-  assign weight_set = weight_next_tag[TAG_W-1:ROW_W];
-  assign weight_row = weight_next_tag[ROW_W-1:0];
-  assign weight_active = active_view[32'(weight_set)*N + 32'(weight_row)];
+  assign control_read = control[CT_READ + 3];
+  assign control_read_column = control[CT_READ +: 3];
+  assign read_ref = refs_view[(32'(control_set)*K + (32'(control_read_column) % K))*REF_W +: REF_W];
+
+  always_ff @(posedge clk) begin
+    if (reset || idle) begin
+      rd_valid <= '0;
+      read_stage[0] <= '0;
+      read_used[0] <= 1'b0;
+    end else begin
+      rd_valid <= '0;
+      if (control_read && read_ref[REF_W-1]) begin
+        rd_valid[read_ref[10 +: GEN_W]] <= 1'b1;
+      end
+      read_stage[0] <= {control_read, COLUMN_W'(control_read_column)};
+      read_used[0] <= control_read && read_ref[REF_W-1];
+    end
+    if (control_read) begin
+      rd_ant <= antenna_view[control_set];
+      rd_idx <= read_ref[9:0];
+    end
+    read_gen[0] <= read_ref[10 +: GEN_W];
+    for (int stage = 1; stage <= 2; stage++) begin
+      read_stage[stage] <= read_stage[stage-1];
+      read_used[stage] <= read_used[stage-1];
+      read_gen[stage] <= read_gen[stage-1];
+    end
+  end
+
+  assign answer_re = read_used[2] ? rd_re[32'(read_gen[2])*18 +: 18] : '0;
+  assign answer_im = read_used[2] ? rd_im[32'(read_gen[2])*18 +: 18] : '0;
+
+  // Correction reads of rows 1 to N - 1: their weight with its event and
+  // their outside values z, through multiplexers whose selects are
+  // registered a cycle ahead, one copy per word.
+  localparam int CORRECT_WORDS = 2 + K;
+
+  logic [CORRECT_WORDS*SETS*N-1:0] correct_pick;
+  logic [18:0]                     correct_w_re;
+  logic [17:0]                     correct_w_im;
+  logic [K*18-1:0]                 correct_z;
+
+  for (genvar set = 0; set < SETS; set++) begin : g_correct_pick
+    for (genvar row = 1; row < N; row++) begin : g_row
+      for (genvar word = 0; word < CORRECT_WORDS; word++) begin : g_word
+        (* keep *)
+        always_ff @(posedge clk) begin
+          correct_pick[(word*SETS+set)*N+row] <= control[CT_ROW + 3] && (control_set == SET_W'(set))
+                                                 && (control[CT_ROW +: 3] == 3'(row));
+        end
+      end
+    end
+    for (genvar word = 0; word < CORRECT_WORDS; word++) begin : g_row_zero
+      assign correct_pick[(word*SETS+set)*N] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    correct_w_re = '0;
+    correct_w_im = '0;
+    correct_z = '0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int row = 1; row < N; row++) begin
+        correct_w_re |= rhs_view[(set*N+row)*48 +: 19] & {19{correct_pick[set*N+row]}};
+        correct_w_im |= rhs_view[(set*N+row)*48+24 +: 18] & {18{correct_pick[(SETS+set)*N+row]}};
+        for (int column = 0; column < K; column++) begin
+          correct_z[column*18 +: 18] |= outside_view[((set*N+row)*K+column)*20 +: 18]
+                                        & {18{correct_pick[((2+column)*SETS+set)*N+row]}};
+        end
+      end
+    end
+  end
+
+  logic        correction_event;
+  logic [17:0] correction_re;
+  logic [17:0] correction_im;
+
+  cfr_correct #(.NUM_GEN(N), .NUM_OUT(K)) correction (
+    .clk            (clk),
+    .rst            (reset),
+    .clear          (idle),
+    .load_valid     (read_stage[2][COLUMN_W]),
+    .load_column    (read_stage[2][COLUMN_W-1:0]),
+    .load_re        (answer_re),
+    .load_im        (answer_im),
+    .row_load       (action[CT_ROW + 3]),
+    .row_w_re       (correct_w_re[17:0]),
+    .row_w_im       (correct_w_im),
+    .row_event      (correct_w_re[18]),
+    .row_z          (correct_z),
+    .capture        (action[CT_CAPTURE]),
+    .capture_z      (action[CT_Z +: K]),
+    .divider_re     (divider_re),
+    .divider_im     (divider_im),
+    .divider_event  (divider_event),
+    .operand_valid  (action[CT_OPERAND + 9]),
+    .operand_column (COLUMN_W'(action[CT_OPERAND + 6 +: 3])),
+    .operand_direct (action[CT_OPERAND + 5]),
+    .operand_first  (action[CT_OPERAND + 4]),
+    .operand_last   (action[CT_OPERAND + 3]),
+    .operand_row    (action[CT_OPERAND +: 3]),
+    .send_valid     (action[CT_SEND + 3]),
+    .send_row       (action[CT_SEND +: 3]),
+    .weight_re      (correction_re),
+    .weight_im      (correction_im),
+    .weight_event   (correction_event)
+  );
+
+  assign wt_re = correction_re;
+  assign wt_im = correction_im;
+
+  // weight port, with the row's index and antenna from its working set
+  logic             send;
+  logic [ROW_W-1:0] send_row;
+
+  assign send = action[CT_SEND + 3];
+  assign send_row = ROW_W'(action[CT_SEND +: 3]);
 
   always_ff @(posedge clk) begin
     if (reset || idle) begin
       wt_valid <= '0;
-    end else if (weight_next_valid && weight_active) begin
-      wt_valid <= N'(1) << weight_row;
+    end else if (send && active_view[32'(action_set)*N + 32'(send_row)]) begin
+      wt_valid <= N'(1) << send_row;
     end else begin
       wt_valid <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (weight_next_valid) begin
-      wt_ant <= antenna_view[weight_set];
-      wt_idx <= index_view[(32'(weight_set)*N + 32'(weight_row))*10 +: 10];
+    if (send) begin
+      wt_ant <= antenna_view[action_set];
+      wt_idx <= index_view[(32'(action_set)*N + 32'(send_row))*10 +: 10];
     end
   end
 
-  assign ev_solve[0] = (wt_valid != '0) && weight_event && !wt_ant;
-  assign ev_solve[1] = (wt_valid != '0) && weight_event && wt_ant;
+  assign ev_solve[0] = (wt_valid != '0) && correction_event && !wt_ant;
+  assign ev_solve[1] = (wt_valid != '0) && correction_event && wt_ant;
 
 `ifndef SYNTHESIS
   // independent check of the issue tables, where the age of every working set is
@@ -1265,8 +2027,8 @@ module cfr_solver #(
   function automatic int rotations_at(input int offset);
     int count;
     count = 0;
-    for (int entry = 0; entry < PAIRS; entry++) begin
-      if (int'(PLAN[ROTATION_AT + entry*10 +: 10]) == offset) begin
+    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
+      if (rotation_time(issue) == offset) begin
         count++;
       end
     end
@@ -1276,7 +2038,7 @@ module cfr_solver #(
   function automatic int ops_at(input int offset);
     int count;
     count = 0;
-    for (int op = 0; op < OPS; op++) begin
+    for (int op = 0; op < ISSUES; op++) begin
       if (int'(PLAN[OP_AT + op*10 +: 10]) == offset) begin
         count++;
       end
@@ -1287,8 +2049,8 @@ module cfr_solver #(
   function automatic int weights_at(input int offset);
     int count;
     count = 0;
-    for (int op = 0; op < OPS; op++) begin
-      if (PLAN[OP_FINAL + op] && int'(PLAN[OP_AT + op*10 +: 10]) + ROW_SPAN == offset) begin
+    for (int row = 0; row < N; row++) begin
+      if (L_SOLVE - row - 1 == offset) begin
         count++;
       end
     end
@@ -1338,10 +2100,14 @@ module cfr_solver #(
         else $error("two clusters issue to one lane in the same cycle");
       assert (rotation_run == (rotations_due == 1) && op_run == (ops_due == 1))
         else $error("issue tables disagree with the schedule");
+      assert (idle || send == (weights_due == 1))
+        else $error("weight port disagrees with the schedule");
       assert (in_flight <= SETS)
         else $error("more clusters in flight than working sets");
       assert (!(start && alive[frame_set] && int'(age[frame_set]) < L_SOLVE))
         else $error("cluster started in a working set that is still in use");
+      assert ($onehot0(rd_valid) && $onehot0(wt_valid))
+        else $error("two generators read or written in one cycle");
     end
   end
 `endif
