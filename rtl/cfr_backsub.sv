@@ -22,7 +22,8 @@ module cfr_backsub #(
   output logic [23:0]              bus_im,
   output logic [17:0]              weight_re,
   output logic [17:0]              weight_im,
-  output logic                     weight_event
+  output logic                     weight_event,
+  output logic [1:0]               weight_lane_event
 );
 
   // An op takes its coefficient in its own cycle and its right-hand side and
@@ -64,18 +65,19 @@ module cfr_backsub #(
     operand_q <= operand;
   end
 
-  // products R[i][j] * w_j >>> 15, two stages
-  logic [22:0] product_re;
-  logic [22:0] product_im;
+  // products R[i][j] * w_j >>> 12, two stages, shifted by 3 more for a
+  // right-hand side, whose values have 15 fractional bits
+  logic [25:0] product_re;
+  logic [25:0] product_im;
 
-  cfr_mult #(.AW(20), .BW(18), .DROP(15)) multiply_re (
+  cfr_mult #(.AW(20), .BW(18), .DROP(12)) multiply_re (
     .clk    (clk),
     .a      (coefficient_q),
     .b      (operand_q[35:18]),
     .product(product_re)
   );
 
-  cfr_mult #(.AW(20), .BW(18), .DROP(15)) multiply_im (
+  cfr_mult #(.AW(20), .BW(18), .DROP(12)) multiply_im (
     .clk    (clk),
     .a      (coefficient_q),
     .b      (operand_q[17:0]),
@@ -110,7 +112,8 @@ module cfr_backsub #(
     end
   end
 
-  // acc - (R[i][j] * w_j >>> 15), exact in 24 bits
+  // acc - (R[i][j] * w_j >>> 15) or acc - (R[i][j] * z_j >>> 12), exact in
+  // 24 bits
   logic [23:0] rhs_re_q;
   logic [23:0] rhs_im_q;
   logic [19:0] diagonal_q;
@@ -125,8 +128,17 @@ module cfr_backsub #(
     diagonal_q <= diagonal;
   end
 
-  assign subtrahend_re = product_stage[3] ? 24'($signed(product_re)) : '0;
-  assign subtrahend_im = product_stage[3] ? 24'($signed(product_im)) : '0;
+  always_comb begin
+    subtrahend_re = '0;
+    subtrahend_im = '0;
+    if (product_stage[3] && outside_stage[3]) begin
+      subtrahend_re = product_re[23:0];
+      subtrahend_im = product_im[23:0];
+    end else if (product_stage[3]) begin
+      subtrahend_re = 24'($signed(product_re[25:3]));
+      subtrahend_im = 24'($signed(product_im[25:3]));
+    end
+  end
 
   cfr_prefix_add #(.W(24)) accumulate_re (
     .a  (rhs_re_q),
@@ -148,6 +160,7 @@ module cfr_backsub #(
   logic [TAG_W-1:0] update_tag;
   logic [19:0]      diagonal_late;
   logic             weight_next_valid;
+  logic             outside_late;
   logic [23:0]      update_re;
   logic [23:0]      update_im;
   logic             update_next_valid;
@@ -190,11 +203,21 @@ module cfr_backsub #(
     .sum(magnitude)
   );
 
+  // An outside column divides its sum by 2^3 first, so that z has 12
+  // fractional bits. Its saturation there counts as an event of the column.
+  logic [23:0] dividend_re;
+  logic [23:0] dividend_im;
+  logic [1:0]  y_clipped;
+
+  assign dividend_re = outside_late ? 24'($signed(update_re[23:3])) : update_re;
+  assign dividend_im = outside_late ? 24'($signed(update_im[23:3])) : update_im;
+
   // the dividers and the weight registers only take final ops
   always_ff @(posedge clk) begin
     if (final_ready) begin
-      y_re <= saturate(update_re);
-      y_im <= saturate(update_im);
+      y_re <= saturate(dividend_re);
+      y_im <= saturate(dividend_im);
+      y_clipped <= {24'($signed(saturate(dividend_im))) != dividend_im, 24'($signed(saturate(dividend_re))) != dividend_re};
       divisor <= magnitude;
       divisor_negative <= diagonal_late[19];
     end
@@ -204,20 +227,21 @@ module cfr_backsub #(
     .clk             (clk),
     .y_re            (y_re),
     .y_im            (y_im),
+    .y_clipped       (y_clipped),
     .divisor         (divisor),
     .divisor_negative(divisor_negative),
     .pivot_floor     (pivot_floor),
     .update          (weight_next_valid),
     .quotient_re     (weight_re),
     .quotient_im     (weight_im),
-    .event_flag      (weight_event)
+    .event_flag      (weight_event),
+    .lane_event      (weight_lane_event)
   );
 
   // final ops run beside the dividers up to the weight register
   logic [DIVIDER_LATENCY:1] weight_valid_stage;
   logic [TAG_W-1:0] weight_tag_stage [1:DIVIDER_LATENCY];
   logic             weight_outside_stage [1:DIVIDER_LATENCY];
-  logic             outside_late;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -257,24 +281,20 @@ module cfr_backsub #(
     back_outside <= weight_outside_stage[DIVIDER_LATENCY];
   end
 
-  // An update of an outside column is saturated to 20 bits after each
-  // product. A weight goes back with its event in bit 18, an outside value
-  // sign-extended.
+  // A weight goes back with its event in bit 18, an outside value with the
+  // saturation flag of its lane there.
   assign bus_next_valid = update_next_valid || (back_valid && !(rst || clear));
   assign bus_next_tag = back_valid ? back_tag : tag_stage[3];
 
   always_ff @(posedge clk) begin
     if (back_valid) begin
       if (back_outside) begin
-        bus_re <= 24'($signed(weight_re));
-        bus_im <= 24'($signed(weight_im));
+        bus_re <= {5'd0, weight_lane_event[0], weight_re};
+        bus_im <= {5'd0, weight_lane_event[1], weight_im};
       end else begin
         bus_re <= {5'd0, weight_event, weight_re};
         bus_im <= {6'd0, weight_im};
       end
-    end else if (outside_stage[3]) begin
-      bus_re <= 24'($signed(saturate(difference_re)));
-      bus_im <= 24'($signed(saturate(difference_im)));
     end else begin
       bus_re <= difference_re;
       bus_im <= difference_im;

@@ -6,6 +6,7 @@ module cfr_correct #(
   input  logic                                  rst,
   input  logic                                  clear,
   input  logic                                  load_valid,
+  input  logic                                  load_used,
   input  logic [((NUM_OUT > 1) ? $clog2(NUM_OUT) : 1)-1:0] load_column,
   input  logic [17:0]                           load_re,
   input  logic [17:0]                           load_im,
@@ -13,12 +14,13 @@ module cfr_correct #(
   input  logic [17:0]                           row_w_re,
   input  logic [17:0]                           row_w_im,
   input  logic                                  row_event,
-  input  logic [NUM_OUT*18-1:0]                 row_z,
+  input  logic [NUM_OUT*19-1:0]                 row_z,
   input  logic                                  capture,
   input  logic [NUM_OUT-1:0]                    capture_z,
   input  logic [17:0]                           divider_re,
   input  logic [17:0]                           divider_im,
   input  logic                                  divider_event,
+  input  logic [1:0]                            divider_lane_event,
   input  logic                                  operand_valid,
   input  logic [((NUM_OUT > 1) ? $clog2(NUM_OUT) : 1)-1:0] operand_column,
   input  logic                                  operand_direct,
@@ -34,17 +36,19 @@ module cfr_correct #(
 
   localparam int N = NUM_GEN;
   localparam int K = NUM_OUT;
-  localparam int PRODUCT_W = 21;
-  localparam int SUM_W = 23;
+  localparam int PRODUCT_W = 24;
+  localparam int SUM_W = 24;
 
   // outside weights as read, 0 for an unused column
   logic [K-1:0][17:0] outside_re;
   logic [K-1:0][17:0] outside_im;
+  logic [K-1:0]       outside_used;
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
       outside_re[load_column] <= load_re;
       outside_im[load_column] <= load_im;
+      outside_used[load_column] <= load_used;
     end
   end
 
@@ -54,6 +58,7 @@ module cfr_correct #(
   logic [17:0]        held_im;
   logic               held_event;
   logic [K-1:0][17:0] held_z;
+  logic [K-1:0]       held_clipped;
 
   always_ff @(posedge clk) begin
     if (row_load) begin
@@ -67,18 +72,21 @@ module cfr_correct #(
     end
     for (int column = 0; column < K; column++) begin
       if (row_load) begin
-        held_z[column] <= row_z[column*18 +: 18];
+        held_z[column] <= row_z[column*19 +: 18];
+        held_clipped[column] <= row_z[column*19 + 18];
       end else if (capture_z[column]) begin
         held_z[column] <= (column % 2 == 0) ? divider_re : divider_im;
+        held_clipped[column] <= divider_lane_event[column % 2];
       end
     end
   end
 
   // operands W_k and z_k of one column per cycle, and the row's weight with
-  // the first of them
+  // the first of them. A saturated z of a used column is an event of the row.
   logic [17:0] factor_re;
   logic [17:0] factor_im;
   logic [17:0] value;
+  logic        clipped_stage [1:3];
   logic [36:0] weight_stage [1:3];
   logic [3:1]  valid_stage;
   logic        first_stage [1:3];
@@ -91,8 +99,10 @@ module cfr_correct #(
       factor_im <= outside_im[operand_column];
       if (operand_direct) begin
         value <= operand_column[0] ? divider_im : divider_re;
+        clipped_stage[1] <= outside_used[operand_column] && divider_lane_event[operand_column[0]];
       end else begin
         value <= held_z[operand_column];
+        clipped_stage[1] <= outside_used[operand_column] && held_clipped[operand_column];
       end
     end
     if (operand_valid && operand_first) begin
@@ -100,6 +110,7 @@ module cfr_correct #(
     end
     for (int stage = 2; stage <= 3; stage++) begin
       weight_stage[stage] <= weight_stage[stage-1];
+      clipped_stage[stage] <= clipped_stage[stage-1];
     end
   end
 
@@ -122,18 +133,18 @@ module cfr_correct #(
     end
   end
 
-  // (W_k * z_k) >>> 15, two stages
+  // (W_k * z_k) >>> 12, two stages
   logic [PRODUCT_W-1:0] product_re;
   logic [PRODUCT_W-1:0] product_im;
 
-  cfr_mult #(.AW(18), .BW(18), .DROP(15)) multiply_re (
+  cfr_mult #(.AW(18), .BW(18), .DROP(12)) multiply_re (
     .clk    (clk),
     .a      (factor_re),
     .b      (value),
     .product(product_re)
   );
 
-  cfr_mult #(.AW(18), .BW(18), .DROP(15)) multiply_im (
+  cfr_mult #(.AW(18), .BW(18), .DROP(12)) multiply_im (
     .clk    (clk),
     .a      (factor_im),
     .b      (value),
@@ -144,6 +155,7 @@ module cfr_correct #(
   logic [SUM_W-1:0] sum_re;
   logic [SUM_W-1:0] sum_im;
   logic             sum_event;
+  logic             base_event;
   logic [SUM_W-1:0] base_re;
   logic [SUM_W-1:0] base_im;
   logic [SUM_W-1:0] next_re;
@@ -181,14 +193,14 @@ module cfr_correct #(
 
   assign result_re = clip(next_re);
   assign result_im = clip(next_im);
-  assign result_event = (first_stage[3] ? weight_stage[3][36] : sum_event)
-                        || (SUM_W'($signed(result_re)) != next_re) || (SUM_W'($signed(result_im)) != next_im);
+  assign base_event = (first_stage[3] ? weight_stage[3][36] : sum_event) || clipped_stage[3];
+  assign result_event = base_event || (SUM_W'($signed(result_re)) != next_re) || (SUM_W'($signed(result_im)) != next_im);
 
   always_ff @(posedge clk) begin
     if (valid_stage[3]) begin
       sum_re <= next_re;
       sum_im <= next_im;
-      sum_event <= first_stage[3] ? weight_stage[3][36] : sum_event;
+      sum_event <= base_event;
     end
   end
 
@@ -220,9 +232,9 @@ module cfr_correct #(
         else $error("row 0 sent before its correction ends");
     end
     if (!rst && valid_stage[3] && last_stage[3]) begin
-      assert ($signed(next_re) >= -(1 <<< 20) && $signed(next_re) < (1 <<< 20)
-              && $signed(next_im) >= -(1 <<< 20) && $signed(next_im) < (1 <<< 20))
-        else $error("correction sum exceeds 21 bits");
+      assert ($signed(next_re) >= -(1 <<< 22) && $signed(next_re) < (1 <<< 22)
+              && $signed(next_im) >= -(1 <<< 22) && $signed(next_im) < (1 <<< 22))
+        else $error("correction sum reaches 2^22");
     end
   end
 `endif

@@ -2,13 +2,15 @@ module cfr_divider (
   input  logic        clk,
   input  logic [19:0] y_re,
   input  logic [19:0] y_im,
+  input  logic [1:0]  y_clipped,
   input  logic [19:0] divisor,
   input  logic        divisor_negative,
   input  logic [19:0] pivot_floor,
   input  logic        update,
   output logic [17:0] quotient_re,
   output logic [17:0] quotient_im,
-  output logic        event_flag
+  output logic        event_flag,
+  output logic [1:0]  lane_event
 );
 
   // both components divide by the same |d|, so the divisor and the pivot test
@@ -17,6 +19,7 @@ module cfr_divider (
   logic [19:0] unused_floor_bits;
   logic [19:0] divisor_stage [1:14];
   logic        small_stage [1:14];
+  logic [1:0]  clipped_stage [1:14];
 
   cfr_prefix_add #(.W(21), .FULL_TREE(1'b1)) floor_compare (
     .a  ({1'b0, divisor}),
@@ -28,9 +31,11 @@ module cfr_divider (
   always_ff @(posedge clk) begin
     divisor_stage[1] <= divisor;
     small_stage[1] <= floor_negative;
+    clipped_stage[1] <= y_clipped;
     for (int step = 2; step <= 14; step++) begin
       divisor_stage[step] <= divisor_stage[step-1];
       small_stage[step] <= small_stage[step-1];
+      clipped_stage[step] <= clipped_stage[step-1];
     end
   end
 
@@ -177,6 +182,7 @@ module cfr_divider (
       quotient_re <= result[0];
       quotient_im <= result[1];
       event_flag <= small_stage[14] || (lane_overflow != '0);
+      lane_event <= (lane_overflow & {2{!small_stage[14]}}) | clipped_stage[14];
     end
   end
 

@@ -14,7 +14,10 @@ module cfr_solver #(
   input  logic [NUM_GEN*20-1:0]   cl_c_re,
   input  logic [NUM_GEN*20-1:0]   cl_c_im,
   input  logic [NUM_OUT-1:0]      cl_out_valid,
+  // the generator that holds an outside pulse answers its read by itself
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_OUT*$clog2(NUM_GEN)-1:0] cl_out_gen,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NUM_OUT*10-1:0]   cl_out_idx,
   input  logic [1:0]              cl_hold,
   output logic [1:0]              slot_held,
@@ -55,7 +58,6 @@ module cfr_solver #(
   localparam int PAIRS = N * (N - 1) / 2;
   localparam int OPS = PAIRS + 1;
   localparam int ROW_W = $clog2(N);
-  localparam int GEN_W = $clog2(N);
   localparam int LOADS = PAIRS + 1 + N * K;
   localparam int COLUMN_W = (K > 1) ? $clog2(K) : 1;
 
@@ -77,7 +79,7 @@ module cfr_solver #(
   localparam int STORED = 22;           // final op to its value readable in the working set
   localparam int PRODUCT_SPAN = 3;      // correction operand to its product
   localparam int READ_SPAN = 3;         // weight read to the outside weight registered
-  localparam int WINDOW_SPAN = 31;      // the correction of a cluster runs in its last 31 cycles
+  localparam int WINDOW_SPAN = 29;      // the correction of a cluster runs in its last 29 cycles
 
   // static schedule, kept in flat vectors so that every simulator can evaluate
   // it at elaboration
@@ -465,6 +467,11 @@ module cfr_solver #(
   localparam int TAP_W = $clog2(TAPS);
   localparam int TAG_W = KIND_W + SET_W + ROW_W;
 
+  // A NUM_GEN whose issues do not fit a frame is refused here.
+  if (!PLAN[PLAN_FITS]) begin : g_plan_check
+    $error("solver schedule does not fit its pipelines for NUM_GEN %0d", NUM_GEN);
+  end
+
   // issue tables by cycle of the frame
   function automatic int rotation_time(input int issue);
     return (issue < PAIRS) ? int'(PLAN[ROTATION_AT + issue*10 +: 10])
@@ -697,7 +704,7 @@ module cfr_solver #(
   // waiting slots, one per antenna
   // After a timeout close, a second cluster of the antenna can arrive while
   // the first still waits. It replaces the first, whose rows it carries.
-  localparam int REF_W = 1 + GEN_W + 10;
+  localparam int REF_W = 1 + 10;
 
   logic [1:0]             slot_valid;
   logic [N-1:0]           slot_active [2];
@@ -764,8 +771,7 @@ module cfr_solver #(
       slot_re[cl_ant] <= cl_c_re;
       slot_im[cl_ant] <= cl_c_im;
       for (int column = 0; column < K; column++) begin
-        slot_refs[cl_ant][column*REF_W +: REF_W] <= {cl_out_valid[column], cl_out_gen[column*GEN_W +: GEN_W],
-                                                     cl_out_idx[column*10 +: 10]};
+        slot_refs[cl_ant][column*REF_W +: REF_W] <= {cl_out_valid[column], cl_out_idx[column*10 +: 10]};
       end
     end
   end
@@ -773,21 +779,11 @@ module cfr_solver #(
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!reset && cl_valid) begin
-      assert ($countones(cl_out_valid) <= K)
-        else $error("more outside pulses than outside columns");
       for (int first = 0; first < K; first++) begin
         for (int second = first + 1; second < K; second++) begin
-          assert (!(cl_out_valid[first] && cl_out_valid[second]
-                    && cl_out_gen[first*GEN_W +: GEN_W] == cl_out_gen[second*GEN_W +: GEN_W]
-                    && cl_out_idx[first*10 +: 10] == cl_out_idx[second*10 +: 10]))
+          assert (!(cl_out_valid[first] && cl_out_valid[second] && cl_out_idx[first*10 +: 10] == cl_out_idx[second*10 +: 10]))
             else $error("one outside pulse in two columns");
         end
-      end
-    end
-    if (!reset && cl_valid) begin
-      for (int column = 0; column < K; column++) begin
-        assert (!cl_out_valid[column] || 32'(cl_out_gen[column*GEN_W +: GEN_W]) < N)
-          else $error("outside pulse of a generator that does not exist");
       end
     end
   end
@@ -1322,7 +1318,7 @@ module cfr_solver #(
   // cluster's outside pulse references
   logic [SETS*N*N*20-1:0] gram_view;
   logic [SETS*N*2*24-1:0] rhs_view;
-  logic [SETS*N*K*20-1:0] outside_view;
+  logic [SETS*N*K*24-1:0] outside_view;
   logic [SETS*N*10-1:0]   index_view;
   logic [SETS*N-1:0]      active_view;
   logic [SETS-1:0]        antenna_view;
@@ -1373,8 +1369,8 @@ module cfr_solver #(
       logic [1:0][23:0]       rhs_data;
       logic [1:0][23:0]       rhs_q;
       logic [K-1:0]           outside_write;
-      logic [K-1:0][19:0]     outside_data;
-      logic [K-1:0][19:0]     outside_q;
+      logic [K-1:0][23:0]     outside_data;
+      logic [K-1:0][23:0]     outside_q;
       logic [9:0]             index_q;
       logic                   active_q;
 
@@ -1667,15 +1663,15 @@ module cfr_solver #(
         always_comb begin
           outside_write[column] = loaded || from_u || from_v || from_bus;
           if (loaded) begin
-            outside_data[column] = load_value;
+            outside_data[column] = 24'($signed(load_value));
           end else if (from_u) begin
-            outside_data[column] = rotation_u[column*20 +: 20];
+            outside_data[column] = 24'($signed(rotation_u[column*20 +: 20]));
           end else if (from_v) begin
-            outside_data[column] = rotation_v[column*20 +: 20];
+            outside_data[column] = 24'($signed(rotation_v[column*20 +: 20]));
           end else if (column % 2 == 0) begin
-            outside_data[column] = bus_re[19:0];
+            outside_data[column] = bus_re;
           end else begin
-            outside_data[column] = bus_im[19:0];
+            outside_data[column] = bus_im;
           end
         end
 
@@ -1714,7 +1710,7 @@ module cfr_solver #(
 
       assign gram_view[(set*N+row)*N*20 +: N*20] = gram_q;
       assign rhs_view[(set*N+row)*48 +: 48] = rhs_q;
-      assign outside_view[(set*N+row)*K*20 +: K*20] = outside_q;
+      assign outside_view[(set*N+row)*K*24 +: K*24] = outside_q;
       assign index_view[(set*N+row)*10 +: 10] = index_q;
       assign active_view[set*N+row] = active_q;
 
@@ -1771,7 +1767,7 @@ module cfr_solver #(
             read_u[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[((N+part)*SETS+set)*N+row]}};
           end
           for (int column = 0; column < K; column++) begin
-            read_u[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*20 +: 20] & {20{pick_ko[(column*SETS+set)*N+row]}};
+            read_u[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*24 +: 20] & {20{pick_ko[(column*SETS+set)*N+row]}};
           end
         end
         if (row > 0) begin
@@ -1787,7 +1783,7 @@ module cfr_solver #(
             read_v[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[((N+part)*SETS+set)*N+row]}};
           end
           for (int column = 0; column < K; column++) begin
-            read_v[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*20 +: 20] & {20{pick_io[(column*SETS+set)*N+row]}};
+            read_v[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*24 +: 20] & {20{pick_io[(column*SETS+set)*N+row]}};
           end
         end
       end
@@ -1829,9 +1825,9 @@ module cfr_solver #(
         rhs_im |= rhs_view[(set*N+row)*48+24 +: 24] & {24{rhs_pick[set*N+row]}};
         for (int column = 0; column < K; column++) begin
           if (column % 2 == 0) begin
-            rhs_re |= 24'($signed(outside_view[((set*N+row)*K+column)*20 +: 20])) & {24{out_pick[((column/2)*SETS+set)*N+row]}};
+            rhs_re |= outside_view[((set*N+row)*K+column)*24 +: 24] & {24{out_pick[((column/2)*SETS+set)*N+row]}};
           end else begin
-            rhs_im |= 24'($signed(outside_view[((set*N+row)*K+column)*20 +: 20])) & {24{out_pick[((column/2)*SETS+set)*N+row]}};
+            rhs_im |= outside_view[((set*N+row)*K+column)*24 +: 24] & {24{out_pick[((column/2)*SETS+set)*N+row]}};
           end
         end
         diagonal |= gram_view[((set*N+row)*N+row)*20 +: 20] & {20{diagonal_pick[set*N+row]}};
@@ -1842,6 +1838,7 @@ module cfr_solver #(
   logic [17:0] divider_re;
   logic [17:0] divider_im;
   logic        divider_event;
+  logic [1:0]  divider_lane_event;
 
   cfr_backsub #(.TAG_W(TAG_W), .TAPS(TAPS)) back_substitution (
     .clk           (clk),
@@ -1864,19 +1861,20 @@ module cfr_solver #(
     .bus_im        (bus_im),
     .weight_re     (divider_re),
     .weight_im     (divider_im),
-    .weight_event  (divider_event)
+    .weight_event  (divider_event),
+    .weight_lane_event(divider_lane_event)
   );
 
   // Weight read. The reference of the outside column is taken from the
-  // working set a cycle before rd_valid, and the answer, two cycles after
-  // it, goes to the correction with the column, so that an unused column
-  // reads 0.
+  // working set a cycle before rd_valid and goes to every generator. The one
+  // that holds the entry answers two cycles later, the others answer 0, and
+  // the answer goes to the correction with the column, so that an unused
+  // column reads 0.
   logic             control_read;
   logic [2:0]       control_read_column;
   logic [REF_W-1:0] read_ref;
   logic [COLUMN_W:0] read_stage [0:2];
   logic [2:0]       read_used;
-  logic [GEN_W-1:0] read_gen [0:2];
   logic [17:0]      answer_re;
   logic [17:0]      answer_im;
 
@@ -1890,10 +1888,7 @@ module cfr_solver #(
       read_stage[0] <= '0;
       read_used[0] <= 1'b0;
     end else begin
-      rd_valid <= '0;
-      if (control_read && read_ref[REF_W-1]) begin
-        rd_valid[read_ref[10 +: GEN_W]] <= 1'b1;
-      end
+      rd_valid <= {N{control_read && read_ref[REF_W-1]}};
       read_stage[0] <= {control_read, COLUMN_W'(control_read_column)};
       read_used[0] <= control_read && read_ref[REF_W-1];
     end
@@ -1901,16 +1896,24 @@ module cfr_solver #(
       rd_ant <= antenna_view[control_set];
       rd_idx <= read_ref[9:0];
     end
-    read_gen[0] <= read_ref[10 +: GEN_W];
     for (int stage = 1; stage <= 2; stage++) begin
       read_stage[stage] <= read_stage[stage-1];
       read_used[stage] <= read_used[stage-1];
-      read_gen[stage] <= read_gen[stage-1];
     end
   end
 
-  assign answer_re = read_used[2] ? rd_re[32'(read_gen[2])*18 +: 18] : '0;
-  assign answer_im = read_used[2] ? rd_im[32'(read_gen[2])*18 +: 18] : '0;
+  always_comb begin
+    answer_re = '0;
+    answer_im = '0;
+    for (int gen = 0; gen < N; gen++) begin
+      answer_re |= rd_re[gen*18 +: 18];
+      answer_im |= rd_im[gen*18 +: 18];
+    end
+    if (!read_used[2]) begin
+      answer_re = '0;
+      answer_im = '0;
+    end
+  end
 
   // Correction reads of rows 1 to N - 1: their weight with its event and
   // their outside values z, through multiplexers whose selects are
@@ -1920,7 +1923,7 @@ module cfr_solver #(
   logic [CORRECT_WORDS*SETS*N-1:0] correct_pick;
   logic [18:0]                     correct_w_re;
   logic [17:0]                     correct_w_im;
-  logic [K*18-1:0]                 correct_z;
+  logic [K*19-1:0]                 correct_z;
 
   for (genvar set = 0; set < SETS; set++) begin : g_correct_pick
     for (genvar row = 1; row < N; row++) begin : g_row
@@ -1946,8 +1949,8 @@ module cfr_solver #(
         correct_w_re |= rhs_view[(set*N+row)*48 +: 19] & {19{correct_pick[set*N+row]}};
         correct_w_im |= rhs_view[(set*N+row)*48+24 +: 18] & {18{correct_pick[(SETS+set)*N+row]}};
         for (int column = 0; column < K; column++) begin
-          correct_z[column*18 +: 18] |= outside_view[((set*N+row)*K+column)*20 +: 18]
-                                        & {18{correct_pick[((2+column)*SETS+set)*N+row]}};
+          correct_z[column*19 +: 19] |= outside_view[((set*N+row)*K+column)*24 +: 19]
+                                        & {19{correct_pick[((2+column)*SETS+set)*N+row]}};
         end
       end
     end
@@ -1963,6 +1966,7 @@ module cfr_solver #(
     .clear          (idle),
     .load_valid     (read_stage[2][COLUMN_W]),
     .load_column    (read_stage[2][COLUMN_W-1:0]),
+    .load_used      (read_used[2]),
     .load_re        (answer_re),
     .load_im        (answer_im),
     .row_load       (action[CT_ROW + 3]),
@@ -1975,6 +1979,7 @@ module cfr_solver #(
     .divider_re     (divider_re),
     .divider_im     (divider_im),
     .divider_event  (divider_event),
+    .divider_lane_event(divider_lane_event),
     .operand_valid  (action[CT_OPERAND + 9]),
     .operand_column (COLUMN_W'(action[CT_OPERAND + 6 +: 3])),
     .operand_direct (action[CT_OPERAND + 5]),
@@ -2106,8 +2111,8 @@ module cfr_solver #(
         else $error("more clusters in flight than working sets");
       assert (!(start && alive[frame_set] && int'(age[frame_set]) < L_SOLVE))
         else $error("cluster started in a working set that is still in use");
-      assert ($onehot0(rd_valid) && $onehot0(wt_valid))
-        else $error("two generators read or written in one cycle");
+      assert ((rd_valid == '0 || rd_valid == '1) && $onehot0(wt_valid))
+        else $error("weight read not sent to every generator, or two generators written in one cycle");
     end
   end
 `endif
