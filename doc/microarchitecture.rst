@@ -228,7 +228,7 @@ these latencies when it is given ``RTL_TIMING``.
    * - cluster start
      - the first frame start after ``cl_valid``, the cluster that has waited longest first
    * - ``wt_valid`` of row ``g``
-     - start ``+ 179``, ``159``, ``139`` and ``119`` for ``g = 0`` to 3
+     - start ``+ 191``, ``190``, ``189`` and ``188`` for ``g = 0`` to 3 (Solver)
    * - weight taken by the generator
      - ``wt_valid + 1``, if that cycle comes before the start of its pulse at L0
 
@@ -388,25 +388,60 @@ Solver
 ======
 
 The solver starts a cluster only on cycle 0 of a 32-cycle frame counted from
-reset. Each cluster in flight has its own working set: the ``N x (N + 2)``
-matrix of 20-bit values. The rotation unit takes one row pair per cycle; each
-cluster uses a fixed table of issue cycles, relative to its start, whose values
-are distinct modulo 32, so that two clusters never issue in the same cycle.
-The back-substitution lanes follow the same rule. The tables are constants of
-the RTL, derived for the value of ``N``.
+reset. Each cluster in flight has its own working set: the ``N x N`` matrix
+of 20-bit values, the two 24-bit right-hand sides and the ``K`` outside
+columns of 24 bits of every row, the row's index and active bit, and for each
+outside column the pulse's index and a used bit. The rotation unit, the
+back-substitution lanes, the write bus and the pulse copy each follow a fixed
+table of cycles relative to the start, whose values are distinct modulo 32,
+so that two clusters never use one of them in the same cycle. The tables are
+constants of the RTL, computed at elaboration by its plan function for the
+value of ``N``, and an elaboration check refuses an ``N`` for which they do
+not fit.
 
-A cluster starts from the waiting slot that ``chosen`` names, the one that has
-waited longest. In the start cycle the slot's targets, indices and active bits
-are written into every row of the frame's working set, and the tap loader takes
-the indices and active bits. Each word of a row passes one multiplexer between
-the two slots, shared by all working sets, whose select is a copy of ``chosen``
-for that word alone, because a single register cannot drive the selects of all
-words in one cycle. The copies are registered from the next values of
-``slot_valid`` and ``older``, so each equals ``chosen`` in every cycle.
-Synthesis must keep them, and an assertion in the RTL compares each with
-``chosen`` in simulation.
+.. list-table:: Solver latencies from the start of a cluster (``N = 4``)
+   :header-rows: 1
 
-.. list-table:: Copies of the slot choice, one set for each row (``N = 4``)
+   * - quantity
+     - cycles
+   * - taps read from the pulse copy
+     - 0 to 18 (19 reads)
+   * - first issue of each rotation
+     - 10, 28, 46, 47, 65, 83 for (0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)
+   * - ``L_SECOND``, first to second issue of a rotation
+     - 6
+   * - ``L_READ``, first ``rd_valid`` (one column per cycle)
+     - 163, 164, 165
+   * - row 0 weight and outside values in the divider register
+     - 179, 185 (columns 0 and 1), 186 (column 2)
+   * - ``L_SOLVE``, last ``wt_valid``
+     - 191
+   * - ``wt_valid`` of row ``g``
+     - ``L_SOLVE - g``: 191, 190, 189, 188
+   * - working sets
+     - 6
+
+``L_SECOND`` is the smallest distance at which every second issue finds the
+outside taps of its rows loaded and a free cycle. The outside taps of rows 0
+and 1 are the last of the first twelve reads, so the second issue of
+``(0, 1)`` can come no earlier than cycle 16.
+
+A cluster starts from the waiting slot that ``chosen`` names, the one that
+has waited longest among the slots that ``cl_hold`` does not hold. The choice
+uses the hold of the cycle before, so that its copies can be registered, and
+a hold that rises in a frame start cancels that start, so that a frame then
+starts nothing. In the start cycle the slot's targets, indices, active bits
+and outside pulse references are written into the frame's working set, and
+the tap loader takes the indices, active bits and references. Each word
+passes one multiplexer between the two slots, shared by all working sets,
+whose select is a copy of ``chosen`` for that word alone, because a single
+register cannot drive the selects of all words in one cycle. The copies are
+registered from the next values of ``slot_valid``, ``older`` and the hold, so
+each equals ``chosen`` in every cycle. Synthesis must keep them, and an
+assertion in the RTL compares each with ``chosen`` in simulation.
+``slot_held`` is ``slot_valid``.
+
+.. list-table:: Copies of the slot choice (``N = 4``)
    :header-rows: 1
 
    * - copy
@@ -421,14 +456,30 @@ Synthesis must keep them, and an assertion in the RTL compares each with
    * - ``row_chosen[row][2]``
      - index and active bit, for the working sets and the tap loader, and the antenna in row 0
      - 4
+   * - ``ref_chosen[k]``
+     - reference of outside column ``k``
+     - 3
+
+Each rotation is issued twice. The first issue carries the matrix and both
+right-hand sides as in release 1.0. The second issue, ``L_SECOND`` cycles
+later, carries the outside columns of rows ``k`` and ``i`` in rotation lanes
+0 to ``K - 1``. These lanes take the negation and each stage's direction bit
+of the first issue through ``L_SECOND`` more registers, which start from the
+copies of the last lane, and the vectoring lane and the other lanes run
+without effect.
 
 The rotation unit reads its two rows from the working sets through AND-OR
 multiplexers, one per input word, whose row selects are registered in the
 cycle before the read and hold between issues. A select register drives the
-20 bits of one word alone, so row k and row i have one register for each word
-that the multiplexers take from that row. Synthesis must keep these copies.
+20 bits of one word alone, so row k and row i have one register for each
+word that the multiplexers take from that row. A second issue clears the
+matrix selects of the lanes that it uses, and a first issue clears the
+outside selects. The back-substitution reads the coefficient, the right-hand
+side or a pair of outside columns, and the diagonal through selects of the
+same kind, and the correction reads the weight, its event bit and the
+outside values of one row. Synthesis must keep these copies.
 
-.. list-table:: Row select registers (``N = 4``, six working sets)
+.. list-table:: Read select registers (``N = 4``, six working sets)
    :header-rows: 1
 
    * - select
@@ -443,18 +494,32 @@ that the multiplexers take from that row. Synthesis must keep these copies.
    * - ``pick_y`` (entry below the pivot)
      - ``y``, one register for each row and column
      - 36
+   * - ``pick_ko``, ``pick_io`` (second issue)
+     - each outside column of rows 0 to ``N - 2`` and 1 to ``N - 1``
+     - 54, 54
+   * - ``op_pick``
+     - the coefficient row of a back-substitution op
+     - 24
+   * - ``rhs_pick``, ``out_pick``, ``diagonal_pick``
+     - both right-hand sides, a pair of outside columns for each of the two outside kinds, the diagonal
+     - 24, 48, 24
+   * - ``correct_pick``
+     - weight with its event bit, imaginary weight and each outside value of rows 1 to ``N - 1``
+     - 90
 
-A row of a working set is written by its rotations (as row k or row i), by the
-tap loads, by the start of its cluster and by the back-substitution updates of
-its right-hand sides. Each of these write selects is registered in the cycle
-before the write, from the next values of its decodes. These come from the
-last stages of the write-back and load pipelines, from the next frame set and
-slot state, and from the update's valid and tag, which the back-substitution
-unit gives a cycle ahead of the value. A row has its own copies for every word that it writes, so that no
-select register drives more than one 20-bit matrix word or one 24-bit
-right-hand side, and a register of its own for the enable of its clock gate.
-The copies equal the selects decoded in the write cycle, so the row clock opens
-in the same cycles, and an assertion in the RTL checks every copy in
+A row of a working set is written by the first issues of its rotations (as
+row k or row i), by the second issues in its outside columns, by the tap
+loads, by the start of its cluster and by the write bus of the
+back-substitution. The bus carries the update of a right-hand side or outside
+column four cycles after its op, and every divider result 21 cycles after its
+final op, a cycle after the divider register: a weight with its event in bit
+18 into the right-hand sides, an outside value with the saturation flag of its
+lane in bit 18 into its column. Each write select is registered in the cycle
+before the write, from the next values of its decodes. A row has its own
+copies for every word that it writes, so that no select register drives more
+than one word, and a register of its own for the enable of its clock gate.
+The copies equal the selects decoded in the write cycle, so the row clock
+opens in the same cycles, and an assertion in the RTL checks every copy in
 simulation. Synthesis must keep them.
 
 .. list-table:: Write select registers of the working sets (``N = 4``, six working sets)
@@ -464,23 +529,47 @@ simulation. Synthesis must keep them.
      - words of one row
      - registers
    * - ``loaded``
-     - each matrix word, for a tap load
-     - 96
+     - each matrix word and each outside column, for a tap load
+     - 96, 72
    * - ``from_x``, ``from_u``
      - the diagonal and the columns right of it, written as row k
      - 24, 36
    * - ``from_v``
      - columns 1 to ``N - 1`` of rows 1 to ``N - 1``, written as row i
      - 54
-   * - ``from_start``, ``from_update``
+   * - ``from_start``, ``from_bus``
      - each right-hand side
      - 48, 48
    * - ``from_u``, ``from_v`` (right-hand side)
      - each right-hand side of rows 0 to ``N - 2`` and 1 to ``N - 1``
      - 36, 36
-   * - ``row_start``
-     - index, active bit and antenna
-     - 24
+   * - ``from_u``, ``from_v``, ``from_bus`` (outside column)
+     - each outside column of rows 0 to ``N - 2``, 1 to ``N - 1``, and of every row
+     - 54, 54, 72
+   * - ``row_start``, ``refs_start``
+     - index, active bit and antenna; the outside pulse references in row 0
+     - 24, 6
    * - ``row_open``
      - enable of the row's clock gate
      - 24
+
+The back-substitution runs each op once for the target (kind 0) and once for
+each pair of outside columns (kind 1 for columns 0 and 1, kind 2 for column
+2), 21 issues a frame. The final ops of every kind take the earliest free
+cycles row by row, and the updates take the cycles left. The products of
+both kinds come from one multiplier per lane with 12 fractional bits
+dropped, and an op of kind 0 drops 3 more.
+
+The correction runs in the last 29 cycles of the solve, so that a cycle of
+the frame belongs to one cluster at most. The weight read of column ``k`` is
+sent to every generator in cycle ``L_READ + k`` with the antenna and the
+index, the answers of the generators are ORed two cycles later, and an
+unused column reads 0 without a read. Rows 3, 2 and 1 are read from the
+working set one after the other from cycle 165 and multiplied one column per
+cycle by the two multipliers of the correction. Row 0 takes its weight and
+its outside values from the divider register in the cycles that show them,
+column 0 at 185 and column 2 at 186 straight into the multipliers, and
+column 1 at 187 from the held value. Each corrected row waits in a register
+of its own until its ``wt_valid`` cycle, and row 0 goes to the weight port
+from the last sum.
+
