@@ -1,6 +1,8 @@
 module cfr_solver #(
   parameter int NUM_GEN = 4,
-  parameter int NUM_OUT = NUM_GEN - 1
+  parameter int NUM_OUT = NUM_GEN - 1,
+  // the scheduler's horizon is built on this latency
+  parameter int L_SOLVE_USED = 191
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -470,6 +472,10 @@ module cfr_solver #(
   // A NUM_GEN whose issues do not fit a frame is refused here.
   if (!PLAN[PLAN_FITS]) begin : g_plan_check
     $error("solver schedule does not fit its pipelines for NUM_GEN %0d", NUM_GEN);
+  end
+
+  if (L_SOLVE != L_SOLVE_USED) begin : g_latency_check
+    $error("solver latency %0d differs from the %0d that the scheduler's horizon assumes", L_SOLVE, L_SOLVE_USED);
   end
 
   // issue tables by cycle of the frame

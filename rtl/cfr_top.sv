@@ -35,7 +35,7 @@ module cfr_top #(
   // outside pulses a cluster can carry, the solver's latency from a start
   // to its last weight, and the horizon read point that follows from it
   localparam int NUM_OUT = NUM_GEN - 1;
-  localparam int L_SOLVE = 192;
+  localparam int L_SOLVE = 191;
   localparam int L_HORIZON = L_SOLVE + 83;
 
   // release 1.1 is built for three or four generators only
@@ -338,8 +338,9 @@ module cfr_top #(
   logic [NUM_GEN*18-1:0] rd_im;
 
   cfr_solver #(
-    .NUM_GEN(NUM_GEN),
-    .NUM_OUT(NUM_OUT)
+    .NUM_GEN     (NUM_GEN),
+    .NUM_OUT     (NUM_OUT),
+    .L_SOLVE_USED(L_SOLVE)
   ) u_solver (
     .clk            (clk_dsp),
     .rst            (rst),
