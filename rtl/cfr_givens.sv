@@ -64,30 +64,37 @@ module cfr_givens #(
   logic [LANES-1:0] lane_negate;
   logic [LANES-1:0] lane_first_turn;
   logic [LATENCY-1:1][LANES-1:0] direction;
+  logic [LATENCY-1:1]            delayed_direction;
 
   // A second issue carries the outside columns in the first NUM_OUT lanes and
   // takes the negation and every direction bit of its first issue, SECOND
   // cycles older. The delays start from the copies of the last lane, which
   // never takes a second issue.
-  logic [SECOND-1:0] negate_delay;
-  logic [SECOND-1:0] turn_delay;
+  logic delayed_negate;
+  logic delayed_turn;
 
-  assign negate_delay[0] = lane_negate[LANES-1];
-  assign turn_delay[0] = lane_first_turn[LANES-1];
+  if (SECOND > 1) begin : g_first_delay
+    logic [SECOND-1:1] negate_chain;
+    logic [SECOND-1:1] turn_chain;
 
-  for (genvar age = 1; age < SECOND; age++) begin : g_first_delay
     always_ff @(posedge clk) begin
-      negate_delay[age] <= negate_delay[age-1];
-      turn_delay[age] <= turn_delay[age-1];
+      negate_chain <= {negate_chain[SECOND-1:1] << 1} | (SECOND-1)'(lane_negate[LANES-1]);
+      turn_chain <= {turn_chain[SECOND-1:1] << 1} | (SECOND-1)'(lane_first_turn[LANES-1]);
     end
+
+    assign delayed_negate = negate_chain[SECOND-1];
+    assign delayed_turn = turn_chain[SECOND-1];
+  end else begin : g_first_direct
+    assign delayed_negate = lane_negate[LANES-1];
+    assign delayed_turn = lane_first_turn[LANES-1];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
     if (lane < NUM_OUT) begin : g_outside
       (* keep *)
       always_ff @(posedge clk) begin
-        lane_negate[lane] <= in_second ? negate_delay[SECOND-1] : negate;
-        lane_first_turn[lane] <= in_second ? turn_delay[SECOND-1] : negate ^ first_minus;
+        lane_negate[lane] <= in_second ? delayed_negate : negate;
+        lane_first_turn[lane] <= in_second ? delayed_turn : negate ^ first_minus;
       end
     end else begin : g_plain
       (* keep *)
@@ -153,7 +160,7 @@ module cfr_givens #(
     if (lane < NUM_OUT) begin : g_outside
       (* keep *)
       always_ff @(posedge clk) begin
-        direction[1][lane] <= second[0] ? direction_delay[1][SECOND-1] : first_y[19];
+        direction[1][lane] <= second[0] ? delayed_direction[1] : first_y[19];
       end
     end else begin : g_plain
       (* keep *)
@@ -164,15 +171,17 @@ module cfr_givens #(
   end
 
   // direction bits of the first issues, SECOND cycles older for the second
-  logic [SECOND-1:0] direction_delay [1:LATENCY-1];
-
   for (genvar step = 1; step < LATENCY; step++) begin : g_direction_delay
-    assign direction_delay[step][0] = direction[step][LANES-1];
+    if (SECOND > 1) begin : g_chain
+      logic [SECOND-1:1] chain;
 
-    for (genvar age = 1; age < SECOND; age++) begin : g_age
       always_ff @(posedge clk) begin
-        direction_delay[step][age] <= direction_delay[step][age-1];
+        chain <= {chain[SECOND-1:1] << 1} | (SECOND-1)'(direction[step][LANES-1]);
       end
+
+      assign delayed_direction[step] = chain[SECOND-1];
+    end else begin : g_direct
+      assign delayed_direction[step] = direction[step][LANES-1];
     end
   end
 
@@ -216,7 +225,7 @@ module cfr_givens #(
       if (lane < NUM_OUT) begin : g_outside
         (* keep *)
         always_ff @(posedge clk) begin
-          direction[step+1][lane] <= second[step] ? direction_delay[step+1][SECOND-1] : next_y[19];
+          direction[step+1][lane] <= second[step] ? delayed_direction[step+1] : next_y[19];
         end
       end else begin : g_plain
         (* keep *)

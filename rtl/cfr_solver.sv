@@ -1150,8 +1150,6 @@ module cfr_solver #(
               pick_ko[(column*SETS+set)*N+row] <= hit_k && issue_second;
             end
           end
-        end else begin : g_no_k
-          assign pick_ko[(column*SETS+set)*N+row] = 1'b0;
         end
         if (row > 0) begin : g_i
           (* keep *)
@@ -1160,8 +1158,6 @@ module cfr_solver #(
               pick_io[(column*SETS+set)*N+row] <= hit_i && issue_second;
             end
           end
-        end else begin : g_no_i
-          assign pick_io[(column*SETS+set)*N+row] = 1'b0;
         end
       end
     end
@@ -1934,9 +1930,6 @@ module cfr_solver #(
                                                  && (control[CT_ROW +: 3] == 3'(row));
         end
       end
-    end
-    for (genvar word = 0; word < CORRECT_WORDS; word++) begin : g_row_zero
-      assign correct_pick[(word*SETS+set)*N] = 1'b0;
     end
   end
 
