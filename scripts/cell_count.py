@@ -18,6 +18,7 @@ UNITS = [
     ("scheduler", r"u_sched\."),
     ("rotation unit", r"u_solver\.rotation_unit\."),
     ("back-substitution", r"u_solver\.back_substitution\."),
+    ("correction", r"u_solver\.correction\."),
     ("working sets", r"u_solver\.g_set\["),
     ("working-set reads and selects",
      r"u_solver\.(read_[xyuv]|coefficient|rhs_re|rhs_im|diagonal|pick_[kiy]|op_pick|rhs_pick|op_column_hot"
