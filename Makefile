@@ -76,6 +76,14 @@ place: scan_stitch
 check_floorplan: scan_stitch
 	CHECK_ODB=$(FLOW_BUILD)/3_2_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
 
+# The table of flow/pins_macros.tsv from a release's final DEF (or any database), as
+#   make pins-macros TABLE_SOURCE=<build folder>/final.def TABLE_RELEASE="release 1.0 (commit 62c4f7a)"
+.PHONY: pins-macros
+pins-macros: settings
+	test -f "$(TABLE_SOURCE)" && test -n "$(TABLE_RELEASE)"
+	TABLE_SOURCE=$(abspath $(TABLE_SOURCE)) TABLE_RELEASE="$(TABLE_RELEASE)" TABLE_FILE=flow/pins_macros.tsv \
+	  $(OPENROAD) scripts/pins_macros.tcl
+
 # each supply net of the power grid whole, VDD and VSS side by side
 check_grid: pdn
 	@status=0; \
