@@ -51,9 +51,10 @@ synth:
 settings:
 	$(call stage,$(SETTINGS),flow/config.mk,$(ORFS) DONT_USE_CELLS="$(DONT_USE)" vars)
 
-# floorplan, power grid and scan flops
+# floorplan, power grid and scan flops, with the outline, macros and pins of the table
+PINS_MACROS = flow/pins_macros.tcl flow/pins_macros.tsv
 floorplan: synth settings
-	$(call stage,$(FLOW_BUILD)/2_1_floorplan.odb,$(RESULTS)/1_synth.v $(SETTINGS) flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,$(FLOW_BUILD)/2_1_floorplan.odb,$(RESULTS)/1_synth.v $(SETTINGS) flow/floorplan.tcl $(PINS_MACROS),$(OPENROAD) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,$(FLOW_BUILD)/2_2_pdn.odb,$(FLOW_BUILD)/2_1_floorplan.odb $(SETTINGS) flow/pdn.tcl,$(OPENROAD) flow/pdn.tcl)
