@@ -225,6 +225,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set planned west
   }
+  set side_of($name) $side
   if {$side ne $planned} {
     lappend side_miss "$name on the $side edge, $planned planned"
   }
@@ -254,6 +255,126 @@ if {[info exists delay_rams] && [llength $delay_rams] == 2 && [llength $inputs] 
 } else {
   check pin_channel 0 "no channel between two delay-line macros, or not 34 sample inputs"
 }
+
+# Outline, macros and pins must equal release 1.0's table (flow/pins_macros.tsv) exactly, because the chip's
+# top level is built on that release's abstract.
+set table_file [file normalize [file join [file dirname [info script]] .. flow pins_macros.tsv]]
+if {[catch {
+  source [file join [file dirname $table_file] pins_macros.tcl]
+  set table [read_pins_macros $table_file]
+} message]} {
+  puts "FAIL  read: $message"
+  exit 1
+}
+
+proc box_text {x0 y0 x1 y1} {
+  return [format "(%.3f %.3f) (%.3f %.3f)" [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# a pin shape from its layer, twice its centre and its size in database units
+proc pin_text {layer x2 y2 width height {side ""}} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [string trim [format "%s (%.3f %.3f) %.3f x %.3f %s" $layer [expr {$x2 / 2.0 / $units}] \
+    [expr {$y2 / 2.0 / $units}] [expr {double($width) / $units}] [expr {double($height) / $units}] $side]]
+}
+
+check release_units [expr {[dict get $table dbu] == [$block getDbUnitsPerMicron]}] \
+  "[$block getDbUnitsPerMicron] database units a micron, [dict get $table dbu] in the table"
+foreach {kind box} [list die $die core $core] {
+  set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  check release_$kind [expr {$actual eq [dict get $table $kind]}] \
+    "[box_text {*}$actual], table [box_text {*}[dict get $table $kind]]"
+}
+
+set moved {}
+set found {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [clean [$inst getName]]
+  lassign [$inst getLocation] x y
+  set actual [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  if {![dict exists $table macros $name]} {
+    lappend moved "$name has no row"
+    continue
+  }
+  lappend found $name
+  set planned [dict get $table macros $name]
+  if {$actual ne $planned} {
+    lassign $planned planned_master planned_x planned_y planned_orient
+    lappend moved [format "%s %s at (%.3f %.3f) %s, table %s at (%.3f %.3f) %s" $name [lindex $actual 0] [um $x] [um $y] \
+      [lindex $actual 3] $planned_master [um $planned_x] [um $planned_y] $planned_orient]
+  }
+}
+foreach name [dict keys [dict get $table macros]] {
+  if {$name ni $found} {
+    lappend moved "$name of the table is missing"
+  }
+}
+check release_macros [expr {[llength $moved] == 0}] [expr {[llength $moved] ?
+  "[llength $moved] differ: [join [lrange $moved 0 4] {; }]" :
+  "[llength $found] macros at their master, origin and orientation"}]
+
+set moved {}
+set found {}
+set supply {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set boxes [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]]
+  set shapes [lmap pin_box $boxes {
+    list [[$pin_box getTechLayer] getName] [expr {[$pin_box xMin] + [$pin_box xMax]}] \
+      [expr {[$pin_box yMin] + [$pin_box yMax]}] [$pin_box getDX] [$pin_box getDY]
+  }]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach shape $shapes {
+      lappend supply [concat [list $name] $shape]
+    }
+    continue
+  }
+  if {![dict exists $table pins $name]} {
+    lappend moved "$name has no row"
+    continue
+  }
+  lappend found $name
+  lassign [dict get $table pins $name] layer x y width height side
+  set planned [list $layer [expr {2 * $x}] [expr {2 * $y}] $width $height]
+  if {[llength $shapes] != 1} {
+    lappend moved "$name has [llength $shapes] shapes"
+  } elseif {[lindex $shapes 0] ne $planned || $side_of($name) ne $side} {
+    lappend moved "$name [pin_text {*}[lindex $shapes 0] $side_of($name)], table [pin_text {*}$planned $side]"
+  }
+}
+foreach name [dict keys [dict get $table pins]] {
+  if {$name ni $found} {
+    lappend moved "$name of the table is missing"
+  }
+}
+check release_pins [expr {[llength $moved] == 0}] [expr {[llength $moved] ?
+  "[llength $moved] differ: [join [lrange $moved 0 4] {; }]" :
+  "[llength $found] signal pins at their layer, centre, size and edge"}]
+
+set planned [lmap shape [dict get $table supply] {
+  lassign $shape name layer x y width height
+  list $name $layer [expr {2 * $x}] [expr {2 * $y}] $width $height
+}]
+set extra {}
+set missing {}
+foreach shape [lsort $supply] {
+  set index [lsearch -exact $planned $shape]
+  if {$index < 0} {
+    lappend extra "[lindex $shape 0] [pin_text {*}[lrange $shape 1 end]]"
+  } else {
+    set planned [lreplace $planned $index $index]
+  }
+}
+foreach shape $planned {
+  lappend missing "[lindex $shape 0] [pin_text {*}[lrange $shape 1 end]]"
+}
+check release_supply_pins [expr {[llength $supply] > 0 && [llength $extra] == 0 && [llength $missing] == 0}] \
+  [expr {[llength $extra] + [llength $missing] ?
+    "[llength $extra] shapes not in the table ([join [lrange $extra 0 2] {; }]), [llength $missing] of the table missing ([join [lrange $missing 0 2] {; }])" :
+    "[llength $supply] shapes, every one in the table"}]
 
 # routing layers
 set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
