@@ -495,6 +495,18 @@ stage does not give.
      - 0
      - 25,734
      - ``signoff-7.rst``
+   * - floorplan-table-1
+     - floorplan through scan stitching and the floorplan check on
+       release 1.0's RTL, with the outline, macros and pins of
+       ``flow/pins_macros.tsv``; every DEF equal to a rebuild of ``62c4f7a``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``floorplan-table-1.rst``
 
 Other records, of checks and measurements rather than flow runs:
 
