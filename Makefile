@@ -51,9 +51,10 @@ synth:
 settings:
 	$(call stage,$(SETTINGS),flow/config.mk,$(ORFS) DONT_USE_CELLS="$(DONT_USE)" vars)
 
-# floorplan, power grid and scan flops
+# floorplan, power grid and scan flops, with the outline, macros and pins of the table
+PINS_MACROS = flow/pins_macros.tcl flow/pins_macros.tsv
 floorplan: synth settings
-	$(call stage,$(FLOW_BUILD)/2_1_floorplan.odb,$(RESULTS)/1_synth.v $(SETTINGS) flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,$(FLOW_BUILD)/2_1_floorplan.odb,$(RESULTS)/1_synth.v $(SETTINGS) flow/floorplan.tcl $(PINS_MACROS),$(OPENROAD) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,$(FLOW_BUILD)/2_2_pdn.odb,$(FLOW_BUILD)/2_1_floorplan.odb $(SETTINGS) flow/pdn.tcl,$(OPENROAD) flow/pdn.tcl)
@@ -75,6 +76,14 @@ place: scan_stitch
 # checks on the globally placed and stitched database, which CI builds
 check_floorplan: scan_stitch
 	CHECK_ODB=$(FLOW_BUILD)/3_2_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+
+# The table of flow/pins_macros.tsv from a release's final DEF (or any database), as
+#   make pins-macros TABLE_SOURCE=<build folder>/final.def TABLE_RELEASE="release 1.0 (commit 62c4f7a)"
+.PHONY: pins-macros
+pins-macros: settings
+	test -f "$(TABLE_SOURCE)" && test -n "$(TABLE_RELEASE)"
+	TABLE_SOURCE=$(abspath $(TABLE_SOURCE)) TABLE_RELEASE="$(TABLE_RELEASE)" TABLE_FILE=flow/pins_macros.tsv \
+	  $(OPENROAD) scripts/pins_macros.tcl
 
 # each supply net of the power grid whole, VDD and VSS side by side
 check_grid: pdn
