@@ -507,6 +507,17 @@ stage does not give.
      - \-
      - \-
      - ``floorplan-table-1.rst``
+   * - rebuild-1
+     - ``make gds views`` from an empty build folder on a clone of
+       ``62c4f7a`` (release 1.0), eight threads, 2 h 09 min
+     - 182,746 placed
+     - +10.0 extracted
+     - 0.0
+     - +3.2
+     - 0
+     - \-
+     - 25,862
+     - ``rebuild-1.rst``
 
 Other records, of checks and measurements rather than flow runs:
 
@@ -524,3 +535,7 @@ Other records, of checks and measurements rather than flow runs:
   with signoff 1.6d.
 * ``mutants-1.rst``: the solver's surviving control mutants applied by hand,
   and why the sign-off bench can't observe them inside the design.
+* ``floorplan-table-1.rst``: the outline, macros and pins of release 1.0
+  read from a table, and the floorplan check against it.
+* ``rebuild-1.rst``: release 1.0 built again from its commit on the
+  present machine, with the figures of signoff-6.
