@@ -45,9 +45,11 @@ foreach inst [$floorplan_block getInsts] {
 set floorplan_core [$floorplan_block getCoreArea]
 set core_area [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]]}]
 set utilization [expr {100.0 * $synthesized / $core_area}]
-check utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 0.5}] \
-  [format "%.2f%% at the floorplan (%.1f um2 over %.1f um2), %s%% planned within 0.5" \
-    $utilization $synthesized $core_area $::env(CORE_UTILIZATION)]
+# The outline is release 1.0's, set at CORE_UTILIZATION by that release's netlist, and the chip is built on
+# it, so a later netlist fills it to whatever its area gives. The figure is reported; release_die and
+# release_core hold the outline.
+puts [format "note  utilization: %.2f%% at the floorplan (%.1f um2 over %.1f um2), outline set at %s%% by release 1.0" \
+  $utilization $synthesized $core_area $::env(CORE_UTILIZATION)]
 check core [expr {[$core xMin] == [$floorplan_core xMin] && [$core yMin] == [$floorplan_core yMin] &&
                   [$core xMax] == [$floorplan_core xMax] && [$core yMax] == [$floorplan_core yMax]}] \
   "the placed core equals the floorplan's"
