@@ -119,7 +119,7 @@ def gram(active, idx, c_re, c_im, taps, num_gen, out_idx=()):
     """The solver matrix: Gram rows, both targets, then one column per outside pulse.
 
     out_idx holds the index of outside pulse k, or None for an unused column.
-    The outside columns enter at 2^-S_U of a tap.
+    The outside columns enter at the scale of the Gram entries.
     """
     n = num_gen
     sh = shift_of(num_gen)
@@ -135,7 +135,7 @@ def gram(active, idx, c_re, c_im, taps, num_gen, out_idx=()):
             m[row][n + 1] = c_im[row]
             for k, n_p in enumerate(out_idx):
                 if n_p is not None:
-                    m[row][n + 2 + k] = tap(taps, abs(delta(idx[row], n_p))) >> (sh + OUTSIDE_SHIFT)
+                    m[row][n + 2 + k] = tap(taps, abs(delta(idx[row], n_p))) >> sh
     return m
 
 
@@ -230,10 +230,11 @@ def back_substitute(r, num_gen, pivot_floor, peak_acc):
 def back_substitute_outside(r, num_gen, pivot_floor, column, peak=None):
     """Back-substitution of outside column number column of r.
 
-    The sum is kept in 20 bits and saturated after each product, from row
-    N-1 down. Returns (z, y, saturated): z and the divider input y of every
-    row, inactive rows included, and which rows saturated either the sum or
-    the division. peak, when given, keeps the largest sum before saturation.
+    The sum is exact in 24 bits, with products of z (12 fractional bits)
+    shifted by 12, and divides as (acc >>> S_U) saturated to 20 bits.
+    Returns (z, y, saturated): z and the divider input y of every row,
+    inactive rows included, and which rows saturated the divider input or
+    the division. peak, when given, keeps the largest sum before any wrap.
     """
     n = num_gen
     z = [0] * n
@@ -242,14 +243,13 @@ def back_substitute_outside(r, num_gen, pivot_floor, column, peak=None):
     for i in range(n - 1, -1, -1):
         acc = r[i][column]
         for j in range(n - 1, i, -1):
-            acc -= (r[i][j] * z[j]) >> 15
+            acc -= (r[i][j] * z[j]) >> CORRECTION_SHIFT
             if peak is not None:
                 peak[0] = max(peak[0], abs(acc))
-            clipped = saturate(acc, 20)
-            saturated[i] = saturated[i] or clipped != acc
-            acc = clipped
-        y[i] = acc
-        z[i], event = divide(acc, r[i][i], pivot_floor)
+        acc = wrap(acc, 24) >> OUTSIDE_SHIFT
+        y[i] = saturate(acc, 20)
+        saturated[i] = y[i] != acc
+        z[i], event = divide(y[i], r[i][i], pivot_floor)
         if event and abs(r[i][i]) >= pivot_floor:
             saturated[i] = True
     return z, y, saturated
@@ -289,7 +289,7 @@ def solve(active, idx, c_re, c_im, taps, pivot_floor, num_gen, stats=None,
 
     stats, when given, is a dict that receives
       qr_peak, acc_peak  largest QR value and weight sum before any wrap
-      out_peak           largest outside sum before its 20-bit saturation
+      out_peak           largest outside sum before its 24-bit wrap
       out_qr_peak        largest QR value in the outside columns
       r                  the matrix after QR, outside columns included
       weights            uncorrected (w_re, w_im, event) of every row
