@@ -50,22 +50,19 @@ READ_AHEAD = 28
 # scheduler's antenna alternation and to the solver's frames, and the
 # testbench starts such a case in that alignment.
 #
-# Entries marked as placeholders are not yet fixed by the RTL of release 1.1.
 RTL_TIMING = {
-    "issue": 7,              # close on the port to its ranking's first issue slot
+    "issue": 7,              # close on the port to the first cycle in which its ranking can issue
     "issue_step": 2,         # one issue per antenna every second cycle
-    "decide": 35,            # issue to the booking decision
-    "status_lag": 1,         # generator status registered in the scheduler
+    "decide": 36,            # issue to the booking decision
     "load": 1,               # decision to RECENT and LAST loaded
-    "queued": 3,             # decision to the entry counted in its queue
-    "test": 40,              # L_TEST, close on the port to the timeliness test of the kept candidates and of LAST (placeholder)
-    "rows": 52,              # close on the port to the cycle in which the rows are taken (placeholder)
-    "rows_view": 1,          # the rows see the generator status this many cycles earlier (placeholder)
-    "hold": 52,              # close on the port to the replacement decision and cl_hold (placeholder)
-    "present": 56,           # close on the port to the cluster at the solver (cl_valid)
-    "solve": 192,            # L_SOLVE, cluster start to its last weight port cycle (placeholder)
-    "read": 164,             # L_READ, cluster start to the outside weight read, at least L_SOLVE - 28 (placeholder)
-    "weight": (192, 191, 190, 189),  # cluster start to each row's weight port (placeholder)
+    "counted": 2,            # decision to the entry counted in its generator's queue
+    "status_lag": 1,         # generator status and queue view registered in the scheduler
+    "test": 41,              # L_TEST, close to the timeliness test of the kept candidates and of LAST
+    "rows": 51,              # close to the rows cycle, in which the replacement is decided
+    "present": 56,           # close to the cluster at the solver (cl_valid)
+    "solve": 191,            # L_SOLVE, cluster start to its last weight port cycle
+    "read": 163,             # L_READ, cluster start to the read of outside column 0
+    "weight": (191, 190, 189, 188),  # cluster start to each row's weight port
     "take": 1,               # L_TAKE, weight port to the generator's update, at most 4
     "issue_phase": 0,        # antenna 0 issues in even case cycles
     "frame_phase": 0,        # frames start at case cycles 0 mod 32
@@ -129,7 +126,7 @@ def new_detector():
 
 def new_context():
     return {"queue": [], "last": None, "target": (0, 0), "booked": None,
-            "last_entry": None, "load": None}
+            "last_entry": None, "decided": None, "prior": (None, (0, 0), None)}
 
 
 def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
@@ -180,20 +177,21 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
     epoch = 0
     if timing is not None and num_gen != len(timing["weight"]):
         raise ValueError("exact timing is given for %d generators" % len(timing["weight"]))
-    if timing is not None and timing["hold"] != timing["rows"]:
-        raise ValueError("the replacement is decided in the cycle in which the rows are taken")
     if timing is not None and not timing["take"] <= TAKE_MAX:
         raise ValueError("L_TAKE %d is above the %d cycles of the horizon" % (timing["take"], TAKE_MAX))
     if timing is not None and timing["read"] < timing["solve"] - READ_AHEAD:
         raise ValueError("L_READ %d is below L_SOLVE - %d" % (timing["read"], READ_AHEAD))
-    if timing is not None and timing["read"] + 2 >= min(timing["weight"]):
+    if timing is not None and timing["read"] + num_gen + 1 >= min(timing["weight"]):
         raise ValueError("the outside weights return after the first weight is sent")
     if timing is not None and max(timing["weight"]) != timing["solve"]:
         raise ValueError("the last weight is not on the port L_SOLVE cycles after the start")
-    if timing is not None and not timing["test"] <= timing["rows"]:
-        raise ValueError("the timeliness test comes after the rows")
+    if timing is not None and not timing["test"] < timing["issue"] + timing["decide"]:
+        raise ValueError("the timeliness test comes after the first booking decision")
     waiting = [None, None]
-    rows_cycle = [None, None]
+    lane_next = [None, None]
+    windows = [[], []]
+    formed_last = [None, None]
+    holds = [[], []]
     wrapped = [False, False]
     num_out = num_gen - 1
     reads = []
@@ -202,7 +200,10 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         for a in range(2):
             detector[a] = new_detector()
             last_cluster[a] = None
-            rows_cycle[a] = None
+            lane_next[a] = None
+            windows[a] = []
+            formed_last[a] = None
+            holds[a] = []
         del formed[:]
         waiting[0] = waiting[1] = None
         for g in range(num_gen):
@@ -271,71 +272,6 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             occupancy[chosen] += 1
             recent[chosen] = True
             last[chosen] = n
-        return tuple(decisions)
-
-    # generator status at exact cycles
-
-    def live_entries(context, time):
-        return [entry for entry in context["queue"]
-                if entry["queued"] <= time and present(entry, time)]
-
-    def exact_row(antenna, g, time):
-        """What the scheduler sees of generator g in cycle time."""
-        context = contexts[g][antenna]
-        status = time - timing["status_lag"]
-        live = live_entries(context, status)
-        started = len(live) == 1 and live[0]["started"] is not None and live[0]["started"] < status
-        recent = (context["load"] is not None
-                  and samples_between(antenna, context["load"] - 1, time - 2) < RECENT_LOAD)
-        return {"room": len(live) < QUEUE_DEPTH, "recent": recent, "last": context["last"],
-                "last_open": bool(live) and not started}
-
-    def exact_view(antenna, status):
-        """Queue view and LAST of every generator as the state of cycle status."""
-        rows = []
-        for g in range(num_gen):
-            context = contexts[g][antenna]
-            live = live_entries(context, status)
-            entries = [(entry, entry["started"] is not None and entry["started"] < status)
-                       for entry in live]
-            last_entry = context["last_entry"]
-            recent = (context["load"] is not None and context["load"] <= status
-                      and samples_between(antenna, context["load"] - 1, status - 1) < RECENT_LOAD)
-            last_open = any(entry is last_entry and not started for entry, started in entries)
-            rows.append({"recent": recent, "last": context["last"], "target": context["target"],
-                         "last_entry": last_entry, "last_open": last_open, "entries": entries})
-        return rows
-
-    def exact_plan(antenna, kept, decide, horizon):
-        """Bookings with each decision at its own cycle, after the refusal of
-        every candidate that is not timely against the cluster's horizon."""
-        booked_now = {}
-        decisions = []
-        for position, cand in enumerate(kept):
-            if not cand["e_pos"]:
-                decisions.append(None)
-                continue
-            n = cand["idx"]
-            if not timely(antenna, n, horizon):
-                decisions.append("refused")
-                continue
-            rows = [exact_row(antenna, g, decide[position]) for g in range(num_gen)]
-            for g, earlier_position in booked_now.items():
-                rows[g]["recent"] = True
-                rows[g]["last"] = kept[earlier_position]["idx"]
-            qualifying = [g for g in range(num_gen)
-                          if rows[g]["room"]
-                          and (not rows[g]["recent"] or abs(delta(n, rows[g]["last"])) >= MIN_SPACING)]
-            if not qualifying:
-                decisions.append(None)
-                continue
-            latest = [g for g in qualifying if rows[g]["recent"]]
-            if latest:
-                chosen = min(latest, key=lambda g: delta(n, rows[g]["last"]))
-            else:
-                chosen = qualifying[0]
-            decisions.append(chosen)
-            booked_now[chosen] = position
         return tuple(decisions)
 
     # start samples: refusal and horizon
@@ -407,20 +343,269 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         return (tuple((g, id(entry), kind) for g, (entry, kind, _) in rows.items()),
                 tuple((g, id(entry)) for g, entry in outside))
 
-    # waiting slots
+    # scheduler at the RTL's latencies
 
-    def start_cluster(time):
-        """Frame start: the cluster that has waited longest leaves its slot."""
+    def counted(entry, time):
+        """The entry is in its generator's queue count in cycle time."""
+        return entry["counted"] <= time and present(entry, time - 1)
+
+    def live_at(entry, time):
+        """The entry is in its generator's live count (room, last open) in cycle time."""
+        return entry["counted"] <= time and present(entry, time)
+
+    def recent_at(context, antenna, time):
+        """RECENT of a generator is not 0 in cycle time."""
+        decided = context["decided"]
+        if decided is None or decided + timing["load"] > time:
+            return False
+        return samples_between(antenna, decided - 1, time - 2) < RECENT_LOAD
+
+    def open_at(context, time):
+        """gen_last_open as the scheduler's register holds it in cycle time."""
+        status = time - timing["status_lag"]
+        live = [entry for entry in context["queue"] if live_at(entry, status)]
+        running = (len(live) == 1 and live[0]["started"] is not None
+                   and live[0]["started"] < status)
+        return bool(live) and not running
+
+    def room_at(context, time):
+        """gen_room as the scheduler's register holds it in cycle time."""
+        status = time - timing["status_lag"]
+        return sum(1 for entry in context["queue"] if live_at(entry, status)) < QUEUE_DEPTH
+
+    def exact_close(antenna, close_time, kept, record):
+        """Issue, decision, test, rows and presentation cycles of a closed window."""
+        shared = record["shared"]
+        first = close_time + timing["issue"] + shared
+        if lane_next[antenna] is not None:
+            first = max(first, lane_next[antenna])
+        if (first + timing["issue_phase"]) % 2 != antenna:
+            first += 1
+        issues = [first + timing["issue_step"] * k for k in range(len(kept))]
+        lane_next[antenna] = issues[-1] + timing["issue_step"]
+        window = {"ant": antenna, "close": close_time, "kept": kept, "record": record,
+                  "decide": [issue + timing["decide"] for issue in issues],
+                  "test": close_time + timing["test"] + shared,
+                  "rows": close_time + timing["rows"] + shared,
+                  "valid": close_time + timing["present"] + shared,
+                  "other": windows[antenna][-1] if windows[antenna] else None,
+                  "cand_ok": None, "earlier_ok": [], "last_ok": None,
+                  "booked_early": {}, "booked_after": set(), "begun": None,
+                  "booked": {}, "targets": {}}
+        if window["decide"][-1] >= window["rows"]:
+            raise RuntimeError("cycle %d antenna %d: a booking decision at %d comes after the "
+                               "rows cycle %d" % (close_time, antenna, window["decide"][-1],
+                                                  window["rows"]))
+        window["horizon"] = horizon_of(window["valid"], timing["solve"])
+        windows[antenna] = windows[antenna][-1:] + [window]
+        events[window["test"]].append(("test", window))
+        for position, cycle in enumerate(window["decide"]):
+            events[cycle].append(("decide", window, position))
+        events[window["rows"]].append(("rows", window))
+
+    def test_event(window, time):
+        """L_TEST: the kept candidates of both window slots and LAST of every
+        generator against the horizon of this window's cl_valid."""
+        antenna = window["ant"]
+        horizon = window["horizon"]
+        window["cand_ok"] = [timely(antenna, cand["idx"], horizon) for cand in window["kept"]]
+        other = window["other"]
+        if other is not None:
+            window["earlier_ok"] = [timely(antenna, cand["idx"], horizon) for cand in other["kept"]]
+        last_ok = []
+        for g in range(num_gen):
+            context = contexts[g][antenna]
+            fresh = context["decided"] is not None and time - 2 <= context["decided"] <= time - 1
+            last_ok.append(context["last"] is not None and recent_at(context, antenna, time)
+                           and (open_at(context, time) or fresh)
+                           and timely(antenna, context["last"], horizon))
+        window["last_ok"] = last_ok
+
+    def decide_event(window, position, time):
+        """Booking decision, refusal or drop of one kept candidate."""
+        antenna = window["ant"]
+        cand = window["kept"][position]
+        record = window["record"]
+        if window["begun"] is None:
+            window["begun"] = time
+        if not cand["e_pos"]:
+            count(antenna, "DROP")
+            record["dropped"] += 1
+            return
+        if not window["cand_ok"][position]:
+            count(antenna, "LATE")
+            trace["refused"].append((time, antenna, cand["idx"], cand["serial"]))
+            return
+        n = cand["idx"]
+        qualify = []
+        latest = []
+        for g in range(num_gen):
+            context = contexts[g][antenna]
+            recent = recent_at(context, antenna, time - 1)
+            if room_at(context, time - 1) and (
+                    not recent or abs(delta(n, context["last"])) >= MIN_SPACING):
+                qualify.append(g)
+                if recent:
+                    latest.append(g)
+        if not qualify:
+            count(antenna, "DROP")
+            record["dropped"] += 1
+            return
+        if latest:
+            chosen = min(latest, key=lambda g: delta(n, contexts[g][antenna]["last"]))
+        else:
+            chosen = qualify[0]
+
+        context = contexts[chosen][antenna]
+        entry = {"idx": n, "weight": (0, 0), "valid": False,
+                 "started": None, "removed": None, "running": False,
+                 "booked": time, "late": None, "queued": time + timing["counted"],
+                 "counted": time + timing["counted"], "history": [],
+                 "epoch": epoch, "source": None}
+        context["queue"].append(entry)
+        live = sum(1 for item in context["queue"] if item["removed"] is None)
+        trace["max_queue"] = max(trace["max_queue"], live)
+        context["prior"] = (context["last"], context["target"], context["last_entry"])
+        context["last"] = n
+        context["target"] = (cand["c_re"], cand["c_im"])
+        context["last_entry"] = entry
+        context["decided"] = time
+        window["booked"][chosen] = entry
+        window["targets"][id(entry)] = (cand["c_re"], cand["c_im"])
+        trace["bookings"].append({"time": window["close"], "ant": antenna, "idx": n,
+                                  "gen": chosen, "serial": cand["serial"], "epoch": epoch,
+                                  "m": cand["m"], "c": (cand["c_re"], cand["c_im"])})
+
+        # the other window of the antenna, between its test and its rows
+        for other in windows[antenna]:
+            if other is window or not other["test"] <= time < other["rows"]:
+                continue
+            if chosen in other["booked_early"] or chosen in other["booked_after"]:
+                raise RuntimeError("cycle %d antenna %d: generator %d booked twice around the "
+                                   "test of the window closed at %d" % (
+                                       time, antenna, chosen, other["close"]))
+            if time > other["test"] and other["begun"] is not None and other["begun"] < time:
+                other["booked_after"].add(chosen)
+            else:
+                other["booked_early"][chosen] = position
+
+    def join_round(taken, free, near):
+        return taken | {g for g in free if any(near(g, h) for h in taken)}
+
+    def rows_event(window, time):
+        """Rows cycle: new peaks, carried rows, the joining rounds, the
+        replacement and the outside pulses of the queue view."""
+        antenna = window["ant"]
+        record = window["record"]
+        new = set(window["booked"])
+        record["booked"] = len(new)
+        if not new:
+            return
+        row = {}
+        ok = {}
+        for g in range(num_gen):
+            context = contexts[g][antenna]
+            if g in window["booked_after"]:
+                row[g] = context["prior"]
+            else:
+                row[g] = (context["last"], context["target"], context["last_entry"])
+            if g in window["booked_early"]:
+                rank = window["booked_early"][g]
+                ok[g] = window["earlier_ok"][rank]
+            else:
+                ok[g] = window["last_ok"][g]
+            if g in new and row[g][2] is not window["booked"][g]:
+                raise RuntimeError("cycle %d antenna %d: the row of generator %d is not its "
+                                   "new peak" % (time, antenna, g))
+        joinable = {g for g in range(num_gen) if g not in new and ok[g] and row[g][0] is not None}
+
+        def near(g, h):
+            return (g != h and row[g][0] is not None and row[h][0] is not None
+                    and abs(delta(row[g][0], row[h][0])) <= CLUSTER_SPAN)
+
+        previous = formed_last[antenna]
+        since = SLOT_SPACING
+        if previous is not None:
+            since = min(time - previous["rows_cycle"], SLOT_SPACING)
+        present_after = timing["present"] - timing["rows"]
+        held = waiting[antenna]
+        replacing = since < SLOT_SPACING and (held is not None or since <= present_after)
+
+        rounds = [set(new)]
+        kinds = {g: ("new", 0) for g in new}
+        if replacing:
+            carried = previous["rounds"][min(since, len(previous["rounds"]) - 1)]
+            for g in sorted(carried & joinable):
+                rounds[0].add(g)
+                kinds[g] = ("carried", 0)
+        for joining in range(1, num_gen):
+            rounds.append(join_round(rounds[-1], joinable, near))
+            for g in rounds[-1] - rounds[-2]:
+                kinds[g] = ("joined", joining)
+        final = rounds[-1]
+
+        view = time - timing["status_lag"]
+        outside = []
+        for g in range(num_gen):
+            for entry in contexts[g][antenna]["queue"]:
+                if not counted(entry, view):
+                    continue
+                if g in final and entry["idx"] == row[g][0]:
+                    continue
+                if any(abs(delta(entry["idx"], row[h][0])) <= CLUSTER_SPAN for h in final):
+                    outside.append((g, entry))
+        if len(outside) > num_out:
+            raise RuntimeError("cycle %d antenna %d: %d outside pulses reach the cluster of %s" % (
+                time, antenna, len(outside), [row[g][0] for g in sorted(final)]))
+
+        targets = {id(row[g][2]): row[g][1] for g in final}
+        rows = {g: row[g][2] for g in sorted(final)}
+        record["rows"] = len(rows)
+        cluster = {"ant": antenna, "close": window["close"], "event": None, "held": None,
+                   "start": None, "rows": rows, "outside": outside, "targets": targets,
+                   "replaced_by": None}
+        cluster["trace"] = {"time": window["close"], "ant": antenna, "epoch": epoch,
+                            "rows": [(g, rows[g]["idx"], targets[id(rows[g])][0],
+                                      targets[id(rows[g])][1], kinds[g][0] == "new")
+                                     for g in rows],
+                            "kinds": [(g, kinds[g][0], kinds[g][1]) for g in rows],
+                            "outside": [(g, entry["idx"]) for g, entry in outside],
+                            "read": [], "weights": [], "uncorrected": [], "z": [],
+                            "qr_peak": None, "acc_peak": None, "replaced": False,
+                            "start": None}
+        trace["clusters"].append(cluster["trace"])
+        if replacing:
+            old = previous["cluster"]
+            old["held"] = time
+            holds[antenna].append([time, window["valid"]])
+            if since < present_after:
+                events[old["valid"]] = [record for record in events[old["valid"]]
+                                        if not (record[0] == "form" and record[1] is old)]
+            replace(old, window["close"])
+        formed_last[antenna] = {"rows_cycle": time, "rounds": rounds, "cluster": cluster}
+        formed.append(cluster)
+        cluster["valid"] = window["valid"]
+        events[window["valid"]].append(("form", cluster))
+
+    def hold_at(antenna, time):
+        return any(low <= time <= high for low, high in holds[antenna])
+
+    def start_exact(time):
+        """Frame start: the cluster that has waited longest among the slots
+        not held in the cycle before; a hold that rises now cancels the start."""
         ready = [c for c in waiting if c is not None and c["formed"] < time
-                 and not (c["held"] is not None and c["held"] <= time)]
+                 and not (hold_at(c["ant"], time - 1) and c["formed"] != time - 1)]
         if not ready:
             return
         cluster = min(ready, key=lambda c: (c["formed"], c["ant"]))
+        if hold_at(cluster["ant"], time):
+            return
         waiting[cluster["ant"]] = None
         cluster["trace"]["start"] = time
         cluster["start"] = time
-        # the answer, two cycles after the read, is where every update it sees is known
-        events[time + timing["read"] + 2].append(("read", cluster))
+        events[time + timing["read"] + num_out + 1].append(("read", cluster))
+
+    # waiting slots
 
     def formation(cluster):
         """Cycle in which a cluster reaches the solver.
@@ -480,30 +665,20 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             e_pos, e, c_re, c_im = excess(cand["i"], cand["q"], cand["t"], num_gen)
             cand.update(e_pos=e_pos, e=e, c_re=c_re, c_im=c_im)
 
-        if timing is None:
-            horizons = [horizon_of(close_time + FORM_MIN - margin, SOLVE_MIN),
-                        horizon_of(close_time + FORM_MAX + margin + 1, SOLVE_MAX)]
-            refused_low = [not timely(antenna, cand["idx"], horizons[0]) for cand in kept]
-            refused_high = [not timely(antenna, cand["idx"], horizons[1]) for cand in kept]
-            plan_low = plan(view(antenna, low, True), kept, refused_low)
-            plan_high = plan(view(antenna, high, False), kept, refused_high)
-            if plan_low != plan_high:
-                ambiguous(close_time, antenna, "booking or refusal differs between "
-                          "formation at +%d and +%d" % (FORM_MIN, FORM_MAX), close_time)
-            decisions = plan_high
-            decide = [now] * len(kept)
-        else:
-            first = close_time + timing["issue"] + record["shared"]
-            if (first + timing["issue_phase"]) % 2 != antenna:
-                first += 1
-            decide = [first + timing["issue_step"] * k + timing["decide"] for k in range(len(kept))]
-            if now <= decide[-1]:
-                raise ValueError("the rows are taken before the last booking decision")
-            if close_time + timing["test"] + record["shared"] > decide[0]:
-                raise ValueError("the timeliness test comes after the first booking decision")
-            valid_cycle = close_time + timing["present"] + record["shared"]
-            horizons = [horizon_of(valid_cycle, timing["solve"])]
-            decisions = exact_plan(antenna, kept, decide, horizons[0])
+        if timing is not None:
+            exact_close(antenna, close_time, kept, record)
+            return
+        horizons = [horizon_of(close_time + FORM_MIN - margin, SOLVE_MIN),
+                    horizon_of(close_time + FORM_MAX + margin + 1, SOLVE_MAX)]
+        refused_low = [not timely(antenna, cand["idx"], horizons[0]) for cand in kept]
+        refused_high = [not timely(antenna, cand["idx"], horizons[1]) for cand in kept]
+        plan_low = plan(view(antenna, low, True), kept, refused_low)
+        plan_high = plan(view(antenna, high, False), kept, refused_high)
+        if plan_low != plan_high:
+            ambiguous(close_time, antenna, "booking or refusal differs between "
+                      "formation at +%d and +%d" % (FORM_MIN, FORM_MAX), close_time)
+        decisions = plan_high
+        decide = [now] * len(kept)
 
         new_rows = {}
         targets = {}
@@ -521,9 +696,6 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
                      "started": None, "removed": None, "running": False,
                      "booked": now, "late": None, "queued": now, "history": [],
                      "epoch": epoch, "source": None}
-            if timing is not None:
-                entry["queued"] = decide[position] + timing["queued"]
-                context["load"] = decide[position] + timing["load"]
             context["queue"].append(entry)
             live = sum(1 for item in context["queue"] if item["removed"] is None)
             trace["max_queue"] = max(trace["max_queue"], live)
@@ -553,49 +725,26 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
 
         # a cluster replaces its antenna's waiting one that has not started
         previous = None
-        if timing is not None:
-            held = waiting[antenna]
-            if held is not None and held["held"] is None:
-                held["held"] = now
-                previous = held
-
-            # LAST is tested at L_TEST and the rows are taken later, so a booking
-            # of this window that comes first leaves the earlier cluster's rows
-            # undefined unless this cluster replaces it
-            earlier = rows_cycle[antenna]
-            if (earlier is not None and earlier[1] == epoch and earlier[3] is not previous
-                    and any(chosen not in (None, "refused") and decide[position] < earlier[0]
-                            for position, chosen in enumerate(decisions))):
-                ambiguous(close_time, antenna, "a booking at cycle %d changes LAST before the "
-                          "rows of the cluster closed at %d are taken in cycle %d" % (
-                              min(decide), earlier[2], earlier[0]), close_time)
-            rows_cycle[antenna] = (now, epoch, close_time, cluster)
-        else:
-            last = last_cluster[antenna]
-            if last is not None and close_time - last["close"] < SLOT_SPACING:
-                answers = still_waiting(last, cluster)
-                if answers == {True}:
-                    previous = last
-                elif answers != {False}:
-                    ambiguous(close_time, antenna, "cluster of %d may replace the one of "
-                              "%d or follow it" % (close_time, last["close"]), close_time)
+        last = last_cluster[antenna]
+        if last is not None and close_time - last["close"] < SLOT_SPACING:
+            answers = still_waiting(last, cluster)
+            if answers == {True}:
+                previous = last
+            elif answers != {False}:
+                ambiguous(close_time, antenna, "cluster of %d may replace the one of "
+                          "%d or follow it" % (close_time, last["close"]), close_time)
         carried = []
         if previous is not None:
             carried = [(g, entry) for g, entry in previous["rows"].items()]
             for entry in previous["rows"].values():
                 targets.setdefault(id(entry), previous["targets"][id(entry)])
 
-        if timing is not None:
-            status = now - timing["rows_view"]
-            rows, outside = take_rows(antenna, new_rows, carried, exact_view(antenna, status),
-                                      horizons[0])
-        else:
-            taken = [take_rows(antenna, new_rows, carried, view(antenna, time, early), horizon)
-                     for time, early, horizon in ((low, True, horizons[0]), (high, False, horizons[1]))]
-            if rows_key(taken[0]) != rows_key(taken[1]):
-                ambiguous(close_time, antenna, "rows or outside pulses differ between the "
-                          "ends of the formation and horizon ranges", close_time)
-            rows, outside = taken[1]
+        taken = [take_rows(antenna, new_rows, carried, view(antenna, time, early), horizon)
+                 for time, early, horizon in ((low, True, horizons[0]), (high, False, horizons[1]))]
+        if rows_key(taken[0]) != rows_key(taken[1]):
+            ambiguous(close_time, antenna, "rows or outside pulses differ between the "
+                      "ends of the formation and horizon ranges", close_time)
+        rows, outside = taken[1]
         if len(outside) > num_out:
             raise RuntimeError("cycle %d antenna %d: %d outside pulses reach the cluster of %s" % (
                 now, antenna, len(outside), [entry["idx"] for entry, _, _ in rows.values()]))
@@ -621,20 +770,17 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
         last_cluster[antenna] = cluster
         formed.append(cluster)
 
-        if timing is not None:
-            events[close_time + timing["present"] + record["shared"]].append(("form", cluster))
-        else:
-            arrive_low = close_time + FORM_MIN + WEIGHT_MIN - margin
-            arrive_high = close_time + FORM_MAX + WAIT_MAX + WEIGHT_MAX + margin
-            cluster["event"] = (arrive_high, ("solve", cluster, arrive_low, arrive_high))
-            events[arrive_high].append(cluster["event"][1])
+        arrive_low = close_time + FORM_MIN + WEIGHT_MIN - margin
+        arrive_high = close_time + FORM_MAX + WAIT_MAX + WEIGHT_MAX + margin
+        cluster["event"] = (arrive_high, ("solve", cluster, arrive_low, arrive_high))
+        events[arrive_high].append(cluster["event"][1])
 
     def form_event(cluster, time):
         """cl_valid: the cluster enters its slot, in place of a held one."""
         if not settings["enable"]:
             return
         held = waiting[cluster["ant"]]
-        if held is not None and held["held"] is None:
+        if held is not None and held["held"] is None and held["start"] is None:
             raise RuntimeError("cycle %d antenna %d: a cluster arrives at a slot that "
                                "holds one not due to be replaced" % (
                                    cluster["close"], cluster["ant"]))
@@ -643,14 +789,14 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
 
     def weight_at(entry, time):
         """Weight that a read issued in cycle time returns: the one the entry
-        holds in cycle time + 1, after any update of that cycle, and 0 when the
-        entry no longer exists then or has no valid weight."""
-        held = time + 1
-        if not present(entry, held):
+        holds in cycle time + 1, that is after the updates of the cycles up to
+        time, and 0 when the entry is no longer in its queue then or has no
+        valid weight."""
+        if not present(entry, time):
             return (0, 0)
         weight = (0, 0)
         for arrive, value in entry["history"]:
-            if arrive <= held:
+            if arrive <= time:
                 weight = value
         return weight
 
@@ -672,7 +818,8 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             out_weights = [entry["weight"] if entry["valid"] else (0, 0)
                            for _, entry in cluster["outside"]]
         else:
-            out_weights = [weight_at(entry, read_time) for _, entry in cluster["outside"]]
+            out_weights = [weight_at(entry, read_time + k)
+                           for k, (_, entry) in enumerate(cluster["outside"])]
         out_idx += [None] * (num_out - len(out_idx))
         stats = {}
         weights, qr_peak = solve(active, idx, c_re, c_im, settings["taps"],
@@ -694,10 +841,10 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             reads.append((cluster, out_weights))
         return results
 
-    def read_event(cluster, time):
+    def read_event(cluster):
         if not settings["enable"]:
             return
-        results = solve_cluster(cluster, time)
+        results = solve_cluster(cluster, cluster["start"] + timing["read"])
         for result in results:
             arrive = cluster["start"] + timing["weight"][result[0]] + timing["take"]
             events[arrive].append(("weights", cluster["ant"], arrive, arrive, [result],
@@ -712,7 +859,7 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             events[arrive_high].remove(record)
             if not events[arrive_high]:
                 del events[arrive_high]
-        if waiting[previous["ant"]] is previous:
+        if timing is None and waiting[previous["ant"]] is previous:
             waiting[previous["ant"]] = None
         solve_cluster(previous, None, count_events=False)
         previous["trace"]["replaced"] = True
@@ -832,10 +979,9 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             events[time + FORM_MAX + margin].append(("close", antenna, time, kept, record))
         elif kept:
             # antenna 1's close waits a cycle when both antennas close together
-            record["shared"] = antenna == 1 and any(
-                c["ant"] == 0 and c["time"] == time and c["epoch"] == epoch for c in trace["closes"])
-            events[time + timing["rows"] + record["shared"]].append(
-                ("close", antenna, time, kept, record))
+            record["shared"] = int(antenna == 1 and any(
+                c["ant"] == 0 and c["time"] == time and c["epoch"] == epoch for c in trace["closes"]))
+            close_event(antenna, time, kept, record, time)
 
     def detect(antenna, n, value_i, value_q, time):
         state = detector[antenna]
@@ -887,20 +1033,30 @@ def simulate(setup, stim, num_gen=4, changes=None, margin=2, timing=None):
             outputs.append((out_cycle, antenna, out_i & 0xFFFF, out_q & 0xFFFF))
             trace["outputs"][(sample_epoch, antenna, number)] = (out_cycle, out_i, out_q)
 
-        # rows and replacement, then the frame start, which a hold of this cycle blocks
+        # tests and rows read the scheduler's registers before the decisions
+        # of this cycle, then the frame start, which a hold of this cycle blocks
         records = events.pop(t, [])
         for record in records:
             if record[0] == "close":
                 close_event(record[1], record[2], record[3], record[4], t)
+        if settings["enable"]:
+            for kind in ("test", "rows", "decide"):
+                for record in records:
+                    if record[0] == kind == "test":
+                        test_event(record[1], t)
+                    elif record[0] == kind == "rows":
+                        rows_event(record[1], t)
+                    elif record[0] == kind == "decide":
+                        decide_event(record[1], record[2], t)
         if timing is not None and settings["enable"] and (t - timing["frame_phase"]) % FRAME == 0:
-            start_cluster(t)
+            start_exact(t)
 
         # solver events
         for record in records:
             if record[0] == "form":
                 form_event(record[1], t)
             elif record[0] == "read":
-                read_event(record[1], t - 2)
+                read_event(record[1])
             elif record[0] == "solve":
                 cluster = record[1]
                 if settings["enable"]:

@@ -4,8 +4,9 @@
 Every cluster is solved with the bit-exact QR and back-substitution, outside
 columns and correction included, and the largest magnitude met before any
 wrap is compared with the 20-bit range of the QR and the 24-bit range of the
-back-substitution sum. The outside columns saturate at 20 bits by design, so
-their sums are only reported. Exits 1 if a value would wrap.
+back-substitution sums, those of the outside columns included, whose
+division input saturates at 20 bits by design. Exits 1 if a value would
+wrap.
 
 The second part solves random clusters in which every peak within reach is a
 row, with outside pulses of fixed weight, cancels each peak sample through the
@@ -111,8 +112,8 @@ def measure(active, idx, c_re, c_im, taps, num_gen, scale, out_idx, out_weights)
     """Largest QR and back-substitution magnitudes of one cluster.
 
     Returns the largest value of the rows and targets in QR, of the weight
-    sums, of the outside columns in QR and of the outside sums before their
-    saturation, and whether a value z saturated.
+    sums, of the outside columns in QR and of the outside sums, and whether a
+    value z saturated.
     """
     n = num_gen
     matrix = gram(active, idx, c_re, c_im, taps, num_gen, out_idx)
@@ -166,10 +167,11 @@ def sweep(label, taps, num_gen, count, scale, seed):
               label, num_gen, scale, count, qr_peak, guard, worst_acc[0],
               math.log2((ACC_LIMIT + 1) / max(worst_acc[0], 1))))
     print("       worst QR cluster (row, index, c_re, c_im): %s" % rows)
-    print("       outside columns: QR max %d (%.2f bits below 2^19), sum max %d before "
-          "saturation, z saturated in %d clusters" % (
-              worst_out, math.log2((QR_LIMIT + 1) / max(worst_out, 1)), worst_out_sum, saturated))
-    return max(qr_peak, worst_out) <= QR_LIMIT and worst_acc[0] <= ACC_LIMIT
+    print("       outside columns: QR max %d (%.2f bits below 2^19), sum max %d (%.2f bits "
+          "below 2^23), z saturated in %d clusters" % (
+              worst_out, math.log2((QR_LIMIT + 1) / max(worst_out, 1)), worst_out_sum,
+              math.log2((ACC_LIMIT + 1) / max(worst_out_sum, 1)), saturated))
+    return max(qr_peak, worst_out) <= QR_LIMIT and max(worst_acc[0], worst_out_sum) <= ACC_LIMIT
 
 
 def chained_cluster(rng, num_gen, threshold):
