@@ -445,8 +445,8 @@ Every ``W_P`` is final when the solver reads it. A weight for ``P`` can only
 come from a cluster in which ``P`` is a row, which started before this one
 (Clusters), and every such cluster has updated its generators by
 ``L_SOLVE - 32 + L_TAKE`` cycles after this one started. A read issued in
-cycle ``r`` returns, two cycles later, the weight that the entry holds in
-cycle ``r + 1``, after any update of that cycle, so the first read is issued
+cycle ``r`` returns, two cycles later, the weight that the entry holds after
+the updates of cycle ``r``, so the first read is issued
 ``L_READ >= L_SOLVE - 28`` cycles after the start, which allows the same 4
 cycles for ``L_TAKE`` as the horizon (Schedule). The read goes to every
 generator with the antenna and the index, and the one generator that holds
@@ -577,8 +577,8 @@ in the excess, the QR and the division, the 15 fractional bits of the weights,
 the 12 of the outside values and the rounding of the output. It is roughly
 constant in sample units and largest for a single row, where the truncations
 add up on a small target: the model's sweep of 30,000 random clusters of one
-to four rows with up to three outside pulses gives 31.2 sample units at worst
-(0.19% of ``A`` at ``T = 1024``), excluding clusters with a ``SOLVE`` event.
+to four rows with up to three outside pulses gives 36.1 sample units at worst
+(0.22% of ``A`` at ``T = 1024``), excluding clusters with a ``SOLVE`` event.
 One unit of a weight component moves its peak by ``p(0) / 2^14``, about 2
 sample units. ``model/check_growth.py`` repeats the sweep against the
 tolerance.
