@@ -31,12 +31,12 @@ module cfr_delay #(
 
   // A slot at the horizon read point is registered in the ring and again
   // here, and then reaches L0 after L_HORIZON cycles, so the point trails
-  // the write pointer by D - 12 - L_HORIZON slots.
-  localparam logic [11:0] HORIZON_FIXED = 12'(L_HORIZON + 12);
+  // the write pointer by D - 12 - L_HORIZON slots, L_HORIZON - 4 fewer than
+  // the ring's output.
+  localparam int AHEAD = L_HORIZON - 4;
 
   logic        held_restart;
   logic [10:0] ring_delay;
-  logic [11:0] horizon_delay;
   logic        clear;
 
   // local copies of the restart and the delay, so that their broadcast from
@@ -45,7 +45,6 @@ module cfr_delay #(
   always_ff @(posedge clk) begin
     held_restart <= restart;
     ring_delay <= cfg_delay - FIXED;
-    horizon_delay <= {1'b0, cfg_delay} - HORIZON_FIXED;
   end
 
   assign clear = rst || held_restart;
@@ -57,20 +56,19 @@ module cfr_delay #(
   logic ring_hz_ant;
   logic ring_hz_inside;
 
-  cfr_slot_ring ring (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .restart      (held_restart),
-    .ring_delay   (ring_delay),
-    .horizon_delay(horizon_delay),
-    .in_valid     (acc_valid),
-    .in_ant       (acc_ant),
-    .out_valid    (ring_valid),
-    .out_ant      (ring_ant),
-    .hz_valid     (ring_hz_valid),
-    .hz_ant       (ring_hz_ant),
-    .hz_inside    (ring_hz_inside)
+  cfr_slot_ring #(.AHEAD(AHEAD)) ring (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .restart   (held_restart),
+    .ring_delay(ring_delay),
+    .in_valid  (acc_valid),
+    .in_ant    (acc_ant),
+    .out_valid (ring_valid),
+    .out_ant   (ring_ant),
+    .hz_valid  (ring_hz_valid),
+    .hz_ant    (ring_hz_ant),
+    .hz_inside (ring_hz_inside)
   );
 
   // horizon toward the scheduler
