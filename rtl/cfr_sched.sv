@@ -390,18 +390,15 @@ module cfr_sched #(
   logic [RANKS-1:0]   earlier_ok [2][2];
   logic [NUM_GEN-1:0] last_ok [2][2];
   logic [NUM_GEN-1:0] booked_early [2][2];
-  logic [NUM_GEN-1:0] booked_after [2][2];
   logic [1:0]         early_rank [2][NUM_GEN];
   logic [1:0]         own_begun [2];
+  logic [1:0]         rows_due [2];
 
-  // last booking of each generator and antenna, and the one before it
+  // last booking of each generator and antenna
   logic [9:0]  last_idx [NUM_GEN][2];
   logic [19:0] last_c_re [NUM_GEN][2];
   logic [19:0] last_c_im [NUM_GEN][2];
   logic [9:0]  recent [NUM_GEN][2];
-  logic [9:0]  prior_idx [NUM_GEN][2];
-  logic [19:0] prior_c_re [NUM_GEN][2];
-  logic [19:0] prior_c_im [NUM_GEN][2];
 
   // qualification of the result leaving an excess lane
   logic              result_valid;
@@ -534,9 +531,6 @@ module cfr_sched #(
           last_idx[g][a] <= choose_n;
           last_c_re[g][a] <= choose_c_re;
           last_c_im[g][a] <= choose_c_im;
-          prior_idx[g][a] <= last_idx[g][a];
-          prior_c_re[g][a] <= last_c_re[g][a];
-          prior_c_im[g][a] <= last_c_im[g][a];
         end
       end
     end
@@ -692,18 +686,20 @@ module cfr_sched #(
           last_ok[a][s] <= last_ahead[a] & last_live[a];
           own_begun[a][s] <= 1'b0;
           booked_early[a][s] <= (book && choose_ant == 1'(a)) ? pick : '0;
-          booked_after[a][s] <= '0;
         end else begin
           if (choose_valid && choose_ant == 1'(a) && choose_slot == 1'(s)) begin
             own_begun[a][s] <= 1'b1;
           end
-          if (book && choose_ant == 1'(a) && choose_slot != 1'(s)) begin
-            if (own_begun[a][s]) begin
-              booked_after[a][s] <= booked_after[a][s] | pick;
-            end else begin
-              booked_early[a][s] <= booked_early[a][s] | pick;
-            end
+          if (book && choose_ant == 1'(a) && choose_slot != 1'(s) && !own_begun[a][s]) begin
+            booked_early[a][s] <= booked_early[a][s] | pick;
           end
+        end
+        if (reset || idle) begin
+          rows_due[a][s] <= 1'b0;
+        end else if (testing[a][s]) begin
+          rows_due[a][s] <= 1'b1;
+        end else if (rows_soon[a] && form_slot[a] == 1'(s)) begin
+          rows_due[a][s] <= 1'b0;
         end
       end
       for (int g = 0; g < NUM_GEN; g++) begin
@@ -738,9 +734,9 @@ module cfr_sched #(
   logic [1:0]         forms_soon;
   logic [1:0]         replace;
   logic [9:0]         row_idx [2][NUM_GEN];
-  logic [19:0]        row_c_re [2][NUM_GEN];
-  logic [19:0]        row_c_im [2][NUM_GEN];
   logic [NUM_GEN-1:0] row_ok [2];
+  logic [NUM_GEN-1:0] save [2];
+  logic [NUM_GEN-1:0] saved [2];
   logic [NUM_GEN*NUM_GEN-1:0] row_pairs [2];
   logic [NUM_GEN-1:0] join_ok [2];
   logic [NUM_GEN-1:0] first_rows [2];
@@ -771,15 +767,7 @@ module cfr_sched #(
       forms_soon[a] = rows_soon[a] & ((|window_booked[a][form_slot[a]]) | (book & (choose_ant == 1'(a)) & (choose_slot == form_slot[a])));
       replace[a] = (since[a] <= 7'd63) & (slot_held[a] | (since[a] <= 7'd5));
       for (int g = 0; g < NUM_GEN; g++) begin
-        if (booked_after[a][rows_slot[a]][g]) begin
-          row_idx[a][g] = prior_idx[g][a];
-          row_c_re[a][g] = prior_c_re[g][a];
-          row_c_im[a][g] = prior_c_im[g][a];
-        end else begin
-          row_idx[a][g] = last_idx[g][a];
-          row_c_re[a][g] = last_c_re[g][a];
-          row_c_im[a][g] = last_c_im[g][a];
-        end
+        row_idx[a][g] = saved[a][g] ? form_idx[a][g] : last_idx[g][a];
         if (booked_early[a][rows_slot[a]][g]) begin
           row_ok[a][g] = earlier_ok[a][rows_slot[a]][early_rank[a][g]];
         end else begin
@@ -819,9 +807,35 @@ module cfr_sched #(
     end
   end
 
+  // A booking of the later window before the earlier one's rows cycle
+  // replaces LAST of a row. The generator's copy then takes LAST in the
+  // booking cycle and keeps it over the rows cycle.
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int g = 0; g < NUM_GEN; g++) begin
+        save[a][g] = 1'b0;
+        for (int s = 0; s < 2; s++) begin
+          if (book && pick[g] && choose_ant == 1'(a) && choose_slot != 1'(s) && rows_due[a][s] && own_begun[a][s]) begin
+            save[a][g] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (reset || idle || at_rows[a]) begin
+        saved[a] <= '0;
+      end else begin
+        saved[a] <= saved[a] | save[a];
+      end
+    end
+  end
+
   // The copies of the rows cycle and the queue view are loaded once a
   // cluster, each behind its own clock gate, so that their enables do not
-  // fan out from the booking decision.
+  // fan out from the booking decision, except for a saved LAST.
   logic [1:0] form_clk;
   logic [1:0] view_clk;
 
@@ -842,20 +856,12 @@ module cfr_sched #(
 
     logic [NUM_GEN-1:0] joinable_held;
     logic [NUM_GEN*NUM_GEN-1:0] pairs_held;
-    logic [9:0]         idx_held [NUM_GEN];
-    logic [19:0]        c_re_held [NUM_GEN];
-    logic [19:0]        c_im_held [NUM_GEN];
     logic [ENTRIES-1:0] view_valid;
     logic [9:0]         view_idx [ENTRIES];
 
     always_ff @(posedge form_clk[a]) begin
       joinable_held <= join_ok[a];
       pairs_held <= row_pairs[a];
-      for (int g = 0; g < NUM_GEN; g++) begin
-        idx_held[g] <= row_idx[a][g];
-        c_re_held[g] <= row_c_re[a][g];
-        c_im_held[g] <= row_c_im[a][g];
-      end
     end
 
     // queue view of the antenna, taken in the cycle before the rows
@@ -873,9 +879,27 @@ module cfr_sched #(
     assign entry_valid[a] = view_valid;
 
     for (genvar g = 0; g < NUM_GEN; g++) begin : g_held
-      assign form_idx[a][g] = idx_held[g];
-      assign form_c_re[a][g] = c_re_held[g];
-      assign form_c_im[a][g] = c_im_held[g];
+      logic        held_clk;
+      logic [9:0]  idx_held;
+      logic [19:0] c_re_held;
+      logic [19:0] c_im_held;
+
+      cfr_clock_gate held_gate (
+        .clk (clk),
+        .en  ((forms[a] & ~saved[a][g]) | save[a][g]),
+        .se  (scan_en),
+        .gclk(held_clk)
+      );
+
+      always_ff @(posedge held_clk) begin
+        idx_held <= last_idx[g][a];
+        c_re_held <= last_c_re[g][a];
+        c_im_held <= last_c_im[g][a];
+      end
+
+      assign form_idx[a][g] = idx_held;
+      assign form_c_re[a][g] = c_re_held;
+      assign form_c_im[a][g] = c_im_held;
     end
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_view
@@ -1161,8 +1185,12 @@ module cfr_sched #(
             else $error("more than NUM_OUT outside pulses");
         end
         if (at_rows[a]) begin
-          assert ((booked_early[a][rows_slot[a]] & booked_after[a][rows_slot[a]]) == '0 && ((booked_early[a][rows_slot[a]] | booked_after[a][rows_slot[a]]) & new_peaks[a]) == '0)
+          assert ((booked_early[a][rows_slot[a]] & saved[a]) == '0 && ((booked_early[a][rows_slot[a]] | saved[a]) & new_peaks[a]) == '0)
             else $error("a generator booked twice around one window's test");
+        end
+        if (save[a] != '0) begin
+          assert ((save[a] & saved[a]) == '0 && stage[a] == '0)
+            else $error("a saved LAST replaced, or saved while a cluster is formed");
         end
       end
     end
