@@ -1082,11 +1082,16 @@ module cfr_sched #(
       cl_out_valid <= choice_valid[present_ant];
       cl_out_gen <= choice_gen[present_ant];
       cl_out_idx <= choice_idx[present_ant];
-      for (int g = 0; g < NUM_GEN; g++) begin
-        cl_idx[g*10 +: 10] <= form_idx[present_ant][g];
-        cl_c_re[g*20 +: 20] <= form_c_re[present_ant][g];
-        cl_c_im[g*20 +: 20] <= form_c_im[present_ant][g];
-      end
+    end
+  end
+
+  // The rows' indices and targets are read from the antenna's copies, which
+  // are not loaded in the cycle before cl_valid.
+  always_comb begin
+    for (int g = 0; g < NUM_GEN; g++) begin
+      cl_idx[g*10 +: 10] = form_idx[cl_ant][g];
+      cl_c_re[g*20 +: 20] = form_c_re[cl_ant][g];
+      cl_c_im[g*20 +: 20] = form_c_im[cl_ant][g];
     end
   end
 
@@ -1191,6 +1196,10 @@ module cfr_sched #(
         if (save[a] != '0) begin
           assert ((save[a] & saved[a]) == '0 && stage[a] == '0)
             else $error("a saved LAST replaced, or saved while a cluster is formed");
+        end
+        if (presenting[a]) begin
+          assert (save[a] == '0)
+            else $error("copies of a presented cluster loaded before its cl_valid");
         end
       end
     end
