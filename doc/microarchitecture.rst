@@ -349,7 +349,14 @@ in one cycle, ``L_TEST = 41`` cycles after the close, 15 cycles before
 
 The read point trails the ring's write pointer by ``D - 12 - L_HORIZON``
 slots, and it is read like the output: from the slot register at 0, from the
-row being assembled up to 32, and from its own read row above that.
+row being assembled up to 32, and from its own read row above that. The ring
+keeps two slots of a row in three bits (both valid bits, and the antenna of
+the first valid one), which holds because two accepted samples of one
+antenna are never in adjacent slots. Both read rows are loaded through one
+row multiplexer, in the cycles before their pointers enter a new row. The
+output read point trails the horizon read point by ``L_HORIZON - 4`` slots,
+so the two loads fall in different cycles as long as ``L_HORIZON - 4`` is not
+a multiple of 32, which the ring checks at elaboration.
 ``hz_inside`` is high for ``D >= L_HORIZON + 12`` (287). Below that every
 sample in flight reaches L0 within ``L_HORIZON`` cycles of being counted, so
 no peak is timely and every candidate is refused. After a restart ``hz_valid``
@@ -372,7 +379,10 @@ stays low until the point has refilled.
 generator's own queue register (``count`` and the entry's index), and
 ``cfr_sched`` registers the view of one antenna where it enters, in the cycle
 before that antenna's rows are taken, behind a clock gate of its own. The
-indices and targets of the rows cycle are copied behind a second gate. The outside pulses are therefore the
+indices and targets of the rows cycle are copied behind a gate for each
+generator. ``cl_idx``, ``cl_c_re`` and ``cl_c_im`` are these copies of the
+antenna ``cl_ant``, unregistered, and they are valid in the ``cl_valid``
+cycle alone. The outside pulses are therefore the
 entries as they stand then. An entry booked in that cycle or the cycle before
 is not in the view, and it is a row.
 
@@ -408,9 +418,10 @@ slot for this. A booking of the other slot made from the test cycle on, while
 the window has made no decision of its own, comes from the earlier window: it
 is ``LAST`` at the rows cycle and takes its candidate's result from this test.
 A booking of the other slot after the window's own decisions comes from the
-later window: the rows keep the booking it replaced, which ``cfr_sched`` holds
-for each generator and antenna as ``PRIOR``, and the new booking is an outside
-pulse of the cluster when it is in the queue view and within reach.
+later window, and the rows keep the booking it replaced. The generator's copy
+for the rows cycle takes that ``LAST`` in the cycle of the later booking and
+keeps it over the rows cycle. The new booking is an outside pulse of the
+cluster when it is in the queue view and within reach.
 
 The scheduler decides in the cycle in which it takes the rows whether its new
 cluster replaces the waiting one, from ``slot_held``, and keeps ``cl_hold``
