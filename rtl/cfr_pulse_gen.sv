@@ -266,7 +266,7 @@ module cfr_pulse_gen #(
       found_re[a] = '0;
       found_im[a] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        found[i] = (count > 3'(i)) && weight_ok[i] && (peak[i] == read_idx);
+        found[i] = read_valid && (read_ant == a[0]) && (count > 3'(i)) && weight_ok[i] && (peak[i] == read_idx);
         found_re[a] = found_re[a] | (weight_re[i] & {18{found[i]}});
         found_im[a] = found_im[a] | (weight_im[i] & {18{found[i]}});
       end
@@ -284,12 +284,12 @@ module cfr_pulse_gen #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !read_valid) begin
+    if (reset) begin
       rd_re <= '0;
       rd_im <= '0;
     end else begin
-      rd_re <= found_re[read_ant];
-      rd_im <= found_im[read_ant];
+      rd_re <= found_re[0] | found_re[1];
+      rd_im <= found_im[0] | found_im[1];
     end
   end
 
