@@ -13,6 +13,7 @@ module cfr_backsub #(
   input  logic [$clog2(TAPS)-1:0]  op_tap,
   input  logic                     op_outside,
   input  logic [TAG_W-1:0]         op_tag,
+  input  logic                     history_shift,
   input  logic [23:0]              rhs_re,
   input  logic [23:0]              rhs_im,
   input  logic [19:0]              diagonal,
@@ -35,16 +36,20 @@ module cfr_backsub #(
   // word that it was solved from.
   localparam int DIVIDER_LATENCY = 15;
 
-  // recent weights, tap 0 is the divider output register itself
+  // Recent values, tap 0 is the divider output register itself. The
+  // history moves only where the schedule can bring a new value, so a tap
+  // counts values, not cycles.
   logic [35:0] history [1:TAPS-1];
   logic [35:0] operand;
   logic [35:0] operand_q;
   logic [19:0] coefficient_q;
 
   always_ff @(posedge clk) begin
-    history[1] <= {weight_re, weight_im};
-    for (int tap = 2; tap < TAPS; tap++) begin
-      history[tap] <= history[tap-1];
+    if (history_shift) begin
+      history[1] <= {weight_re, weight_im};
+      for (int tap = 2; tap < TAPS; tap++) begin
+        history[tap] <= history[tap-1];
+      end
     end
   end
 
@@ -306,6 +311,8 @@ module cfr_backsub #(
     if (!rst) begin
       assert (!(update_next_valid && back_valid))
         else $error("update and write-back meet on the bus");
+      assert (!weight_next_valid || history_shift)
+        else $error("divider value outside the cycles in which the history shifts");
     end
   end
 `endif

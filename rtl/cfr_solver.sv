@@ -101,7 +101,8 @@ module cfr_solver #(
   localparam int PLAN_LATENCY = PLAN_CAPTURE + 10;
   localparam int PLAN_TAPS = PLAN_LATENCY + 10;
   localparam int PLAN_FITS = PLAN_TAPS + 4;
-  localparam int PLAN_W = PLAN_FITS + 1;
+  localparam int PLAN_VALUES = PLAN_FITS + 1;
+  localparam int PLAN_W = PLAN_VALUES + 32;
 
   function automatic int pair_first(input int pair);
     int count;
@@ -214,6 +215,7 @@ module cfr_solver #(
     logic [31:0]            bus_busy;
     logic [K-1:0]           done;
     logic [8:0]             entry_bits;
+    logic [31:0]            value_hit;
     int at;
     int entry;
     int op;
@@ -333,10 +335,6 @@ module cfr_solver #(
         plan[OP_FINAL + op] = 1'b1;
         plan[OP_PRODUCT + op] = 1'b1;
         plan[OP_KIND + op*2 +: 2] = 2'(q);
-        plan[OP_TAP + op*4 +: 4] = 4'(at - int'(value_at[(q*N+j)*10 +: 10]));
-        if (at - int'(value_at[(q*N+j)*10 +: 10]) + 1 > taps) begin
-          taps = at - int'(value_at[(q*N+j)*10 +: 10]) + 1;
-        end
         final_at[(q*N+j-1)*10 +: 10] = 10'(at);
         value_at[(q*N+j-1)*10 +: 10] = 10'(at + ROW_SPAN);
         op++;
@@ -354,10 +352,6 @@ module cfr_solver #(
           plan[OP_COLUMN + op*3 +: 3] = 3'(j);
           plan[OP_PRODUCT + op] = 1'b1;
           plan[OP_KIND + op*2 +: 2] = 2'(q);
-          plan[OP_TAP + op*4 +: 4] = 4'(at - int'(value_at[(q*N+j)*10 +: 10]));
-          if (at - int'(value_at[(q*N+j)*10 +: 10]) + 1 > taps) begin
-            taps = at - int'(value_at[(q*N+j)*10 +: 10]) + 1;
-          end
           op++;
         end
       end
@@ -390,9 +384,36 @@ module cfr_solver #(
         end
       end
     end
+    // An op takes w_j from the divider register or from the history behind
+    // it, which shifts in the cycles in which a value can arrive. Its tap is
+    // the number of values that can arrive after w_j up to the op.
+    value_hit = '0;
+    for (int q = 0; q < KINDS; q++) begin
+      for (int r = 0; r < N; r++) begin
+        value_hit[int'(value_at[(q*N+r)*10 +: 10]) % 32] = 1'b1;
+      end
+    end
+    taps = 1;
+    for (int first = 0; first < ISSUES; first++) begin
+      if (plan[OP_PRODUCT + first]) begin
+        row = int'(plan[OP_COLUMN + first*3 +: 3]);
+        kind = int'(plan[OP_KIND + first*2 +: 2]);
+        found = 0;
+        for (int c = int'(value_at[(kind*N+row)*10 +: 10]) + 1; c <= int'(plan[OP_AT + first*10 +: 10]); c++) begin
+          if (value_hit[c % 32]) begin
+            found++;
+          end
+        end
+        plan[OP_TAP + first*4 +: 4] = 4'(found);
+        if (found + 1 > taps) begin
+          taps = found + 1;
+        end
+      end
+    end
     if (taps > 15) begin
       fits = 0;
     end
+    plan[PLAN_VALUES +: 32] = value_hit;
 
     // correction of row 0, one outside column per cycle, straight from the
     // divider register in the cycle that shows it where that cycle is free
@@ -664,6 +685,7 @@ module cfr_solver #(
   localparam logic [32*4-1:0]   OP_TAP_TABLE = op_fields(OP_TAP, 4);
   localparam logic [32*4-1:0]   OP_KIND_TABLE = op_fields(OP_KIND, 2);
   localparam logic [32*9-1:0]   LOAD_TABLE = load_table();
+  localparam logic [31:0]       VALUE_HIT = PLAN[PLAN_VALUES +: 32];
   localparam logic [32*CT_W-1:0] CORRECTION_TABLE = correction_table();
   localparam logic [31:0]       CORRECTION_HIT = correction_hits();
 
@@ -1841,6 +1863,13 @@ module cfr_solver #(
   logic [17:0] divider_im;
   logic        divider_event;
   logic [1:0]  divider_lane_event;
+  logic        history_shift;
+
+  // the history of divider values shifts before every cycle in which the
+  // table can bring a value, whether or not a cluster brings one
+  always_ff @(posedge clk) begin
+    history_shift <= VALUE_HIT[5'(phase + 5'd2)];
+  end
 
   cfr_backsub #(.TAG_W(TAG_W), .TAPS(TAPS)) back_substitution (
     .clk           (clk),
@@ -1854,6 +1883,7 @@ module cfr_solver #(
     .op_tap        (op_tap),
     .op_outside    (op_outside),
     .op_tag        (op_tag),
+    .history_shift (history_shift),
     .rhs_re        (rhs_re),
     .rhs_im        (rhs_im),
     .diagonal      (diagonal),
