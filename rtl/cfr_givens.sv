@@ -1,23 +1,43 @@
 module cfr_givens #(
   parameter int NUM_GEN = 4,
   parameter int NUM_OUT = 3,
-  parameter int SECOND = 6
+  parameter int LANES = 3,
+  parameter int SECOND = 6,
+  parameter int RHS = 3
 ) (
-  input  logic                       clk,
-  input  logic                       in_second,
-  input  logic [19:0]                in_x,
-  input  logic [19:0]                in_y,
-  input  logic [(NUM_GEN+1)*20-1:0]  in_u,
-  input  logic [(NUM_GEN+1)*20-1:0]  in_v,
-  output logic [19:0]                out_x,
-  output logic [(NUM_GEN+1)*20-1:0]  out_u,
-  output logic [(NUM_GEN+1)*20-1:0]  out_v
+  input  logic                  clk,
+  input  logic [1:0]            in_kind,
+  input  logic [19:0]           in_x,
+  input  logic [19:0]           in_y,
+  input  logic [LANES*20-1:0]   in_u,
+  input  logic [LANES*20-1:0]   in_v,
+  output logic [19:0]           out_x,
+  output logic [LANES*20-1:0]   out_u,
+  output logic [LANES*20-1:0]   out_v
 );
 
   // results leave 17 cycles after the inputs, from the registers of the last
   // iteration
   localparam int LATENCY = 16;
-  localparam int LANES = NUM_GEN + 1;
+
+  // issue kinds: the matrix columns with the vectoring lane, then the outside
+  // columns SECOND and the right-hand sides RHS cycles later, which take the
+  // direction bits of the matrix issue
+  localparam logic [1:0] MATRIX = 2'd0;
+  localparam logic [1:0] OUTSIDE = 2'd1;
+  localparam logic [1:0] RIGHT = 2'd2;
+  localparam int DEPTH = (SECOND > RHS) ? SECOND : RHS;
+
+  // lanes that each issue kind uses
+  function automatic logic takes(input int lane, input logic [1:0] issue);
+    if (issue == MATRIX) begin
+      return lane < NUM_GEN - 1;
+    end
+    if (issue == OUTSIDE) begin
+      return lane < NUM_OUT;
+    end
+    return lane < 2;
+  endfunction
 
   // both rows are negated when M[k][k] < 0, and the first direction is taken
   // from the negated y, which is still 0 or -2^19 when y is
@@ -37,11 +57,14 @@ module cfr_givens #(
   logic [LANES-1:0][19:0] lane_v [LATENCY];
   logic negate_q;
   logic first_turn_q;
-  logic [LATENCY-2:0] second;
+  logic [1:0] kind [0:LATENCY-2];
 
   // the issue kind travels beside the lanes
   always_ff @(posedge clk) begin
-    second <= {second[LATENCY-3:0], in_second};
+    kind[0] <= in_kind;
+    for (int step = 1; step < LATENCY - 1; step++) begin
+      kind[step] <= kind[step-1];
+    end
   end
 
   // Every rotation lane has its own copy of the negation and of each
@@ -64,41 +87,48 @@ module cfr_givens #(
   logic [LANES-1:0] lane_negate;
   logic [LANES-1:0] lane_first_turn;
   logic [LATENCY-1:1][LANES-1:0] direction;
-  logic [LATENCY-1:1]            delayed_direction;
+  logic [LATENCY-1:1]            second_direction;
+  logic [LATENCY-1:1]            rhs_direction;
+  logic [LATENCY-1:1]            turn;
 
-  // A second issue carries the outside columns in the first NUM_OUT lanes and
-  // takes the negation and every direction bit of its first issue, SECOND
-  // cycles older. The delays start from the copies of the last lane, which
-  // never takes a second issue.
-  logic delayed_negate;
-  logic delayed_turn;
+  // The later issues take the negation and every direction bit of their
+  // matrix issue, SECOND or RHS cycles older. The delays start from copies of
+  // their own, which always carry the matrix issue's bits.
+  logic [DEPTH-1:0] negate_delay;
+  logic [DEPTH-1:0] turn_delay;
+  logic             second_negate;
+  logic             second_turn;
+  logic             rhs_negate;
+  logic             rhs_turn;
 
-  if (SECOND > 1) begin : g_first_delay
-    logic [SECOND-1:1] negate_chain;
-    logic [SECOND-1:1] turn_chain;
-
-    always_ff @(posedge clk) begin
-      negate_chain <= {negate_chain[SECOND-1:1] << 1} | (SECOND-1)'(lane_negate[LANES-1]);
-      turn_chain <= {turn_chain[SECOND-1:1] << 1} | (SECOND-1)'(lane_first_turn[LANES-1]);
-    end
-
-    assign delayed_negate = negate_chain[SECOND-1];
-    assign delayed_turn = turn_chain[SECOND-1];
-  end else begin : g_first_direct
-    assign delayed_negate = lane_negate[LANES-1];
-    assign delayed_turn = lane_first_turn[LANES-1];
+  (* keep *)
+  always_ff @(posedge clk) begin
+    negate_delay[0] <= negate;
+    turn_delay[0] <= negate ^ first_minus;
   end
 
+  if (DEPTH > 1) begin : g_first_delay
+    always_ff @(posedge clk) begin
+      negate_delay[DEPTH-1:1] <= negate_delay[DEPTH-2:0];
+      turn_delay[DEPTH-1:1] <= turn_delay[DEPTH-2:0];
+    end
+  end
+
+  assign second_negate = negate_delay[SECOND-1];
+  assign second_turn = turn_delay[SECOND-1];
+  assign rhs_negate = negate_delay[RHS-1];
+  assign rhs_turn = turn_delay[RHS-1];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
-    if (lane < NUM_OUT) begin : g_outside
-      (* keep *)
-      always_ff @(posedge clk) begin
-        lane_negate[lane] <= in_second ? delayed_negate : negate;
-        lane_first_turn[lane] <= in_second ? delayed_turn : negate ^ first_minus;
-      end
-    end else begin : g_plain
-      (* keep *)
-      always_ff @(posedge clk) begin
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (takes(lane, OUTSIDE) && in_kind == OUTSIDE) begin
+        lane_negate[lane] <= second_negate;
+        lane_first_turn[lane] <= second_turn;
+      end else if (takes(lane, RIGHT) && in_kind == RIGHT) begin
+        lane_negate[lane] <= rhs_negate;
+        lane_first_turn[lane] <= rhs_turn;
+      end else begin
         lane_negate[lane] <= negate;
         lane_first_turn[lane] <= negate ^ first_minus;
       end
@@ -132,6 +162,8 @@ module cfr_givens #(
     vector_y[1] <= first_y;
   end
 
+  assign turn[1] = first_y[19];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_first_lane
     logic [19:0] first_u;
     logic [19:0] first_v;
@@ -157,32 +189,36 @@ module cfr_givens #(
       lane_v[1][lane] <= first_v;
     end
 
-    if (lane < NUM_OUT) begin : g_outside
-      (* keep *)
-      always_ff @(posedge clk) begin
-        direction[1][lane] <= second[0] ? delayed_direction[1] : first_y[19];
-      end
-    end else begin : g_plain
-      (* keep *)
-      always_ff @(posedge clk) begin
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (takes(lane, OUTSIDE) && kind[0] == OUTSIDE) begin
+        direction[1][lane] <= second_direction[1];
+      end else if (takes(lane, RIGHT) && kind[0] == RIGHT) begin
+        direction[1][lane] <= rhs_direction[1];
+      end else begin
         direction[1][lane] <= first_y[19];
       end
     end
   end
 
-  // direction bits of the first issues, SECOND cycles older for the second
+  // direction bits of the matrix issues, SECOND and RHS cycles older for the
+  // later issues, from a copy of each bit that only the delay takes
   for (genvar step = 1; step < LATENCY; step++) begin : g_direction_delay
-    if (SECOND > 1) begin : g_chain
-      logic [SECOND-1:1] chain;
+    logic [DEPTH-1:0] chain;
 
-      always_ff @(posedge clk) begin
-        chain <= {chain[SECOND-1:1] << 1} | (SECOND-1)'(direction[step][LANES-1]);
-      end
-
-      assign delayed_direction[step] = chain[SECOND-1];
-    end else begin : g_direct
-      assign delayed_direction[step] = direction[step][LANES-1];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      chain[0] <= turn[step];
     end
+
+    if (DEPTH > 1) begin : g_chain
+      always_ff @(posedge clk) begin
+        chain[DEPTH-1:1] <= chain[DEPTH-2:0];
+      end
+    end
+
+    assign second_direction[step] = chain[SECOND-1];
+    assign rhs_direction[step] = chain[RHS-1];
   end
 
   // iterations 1 .. 14, where the rotation lanes follow the registered
@@ -190,6 +226,8 @@ module cfr_givens #(
   for (genvar step = 1; step < LATENCY - 1; step++) begin : g_step
     logic [19:0] next_x;
     logic [19:0] next_y;
+
+    assign turn[step+1] = next_y[19];
 
     cfr_cordic_step #(.W(20), .SHIFT(step)) vector_step (
       .minus (vector_y[step][19]),
@@ -222,14 +260,13 @@ module cfr_givens #(
         lane_v[step+1][lane] <= next_v;
       end
 
-      if (lane < NUM_OUT) begin : g_outside
-        (* keep *)
-        always_ff @(posedge clk) begin
-          direction[step+1][lane] <= second[step] ? delayed_direction[step+1] : next_y[19];
-        end
-      end else begin : g_plain
-        (* keep *)
-        always_ff @(posedge clk) begin
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (takes(lane, OUTSIDE) && kind[step] == OUTSIDE) begin
+          direction[step+1][lane] <= second_direction[step+1];
+        end else if (takes(lane, RIGHT) && kind[step] == RIGHT) begin
+          direction[step+1][lane] <= rhs_direction[step+1];
+        end else begin
           direction[step+1][lane] <= next_y[19];
         end
       end

@@ -87,7 +87,8 @@ module cfr_solver #(
   // it at elaboration
   localparam int ROTATION_AT = 0;
   localparam int PLAN_SECOND = ROTATION_AT + PAIRS * 10;
-  localparam int OP_AT = PLAN_SECOND + 5;
+  localparam int PLAN_RHS = PLAN_SECOND + 5;
+  localparam int OP_AT = PLAN_RHS + 5;
   localparam int OP_ROW = OP_AT + ISSUES * 10;
   localparam int OP_COLUMN = OP_ROW + ISSUES * 3;
   localparam int OP_FINAL = OP_COLUMN + ISSUES * 3;
@@ -211,6 +212,8 @@ module cfr_solver #(
     logic [31:0]            rotation_first;
     logic [31:0]            rotation_trial;
     logic [N*10-1:0]        outside_loaded;
+    logic [N*10-1:0]        rhs_ready;
+    logic [N*10-1:0]        rhs_trial;
     logic [31:0]            op_busy;
     logic [31:0]            bus_busy;
     logic [K-1:0]           done;
@@ -223,6 +226,7 @@ module cfr_solver #(
     int row;
     int kind;
     int second;
+    int rhs_lag;
     int fits;
     int latest;
     int read_at;
@@ -307,11 +311,44 @@ module cfr_solver #(
     end
     plan[PLAN_SECOND +: 5] = 5'(second);
 
+    // the right-hand sides in a third issue, the smallest distance at which
+    // every one finds a free cycle
+    rhs_lag = 0;
+    rhs_ready = '0;
+    rotation_first = rotation_busy;
+    for (int lag = 31; lag >= 1; lag--) begin
+      rotation_trial = rotation_first;
+      rhs_trial = '0;
+      found = 1;
+      entry = 0;
+      for (int k = 0; k < N - 1; k++) begin
+        for (int i = k + 1; i < N; i++) begin
+          at = int'(plan[ROTATION_AT + entry*10 +: 10]) + lag;
+          if (rotation_trial[at % 32]) begin
+            found = 0;
+          end
+          rotation_trial[at % 32] = 1'b1;
+          rhs_trial[k*10 +: 10] = 10'(at + ROTATION_SPAN);
+          rhs_trial[i*10 +: 10] = 10'(at + ROTATION_SPAN);
+          entry++;
+        end
+      end
+      if (found == 1) begin
+        rhs_lag = lag;
+        rotation_busy = rotation_trial;
+        rhs_ready = rhs_trial;
+      end
+    end
+    if (rhs_lag == 0) begin
+      fits = 0;
+    end
+    plan[PLAN_RHS +: 5] = 5'(rhs_lag);
+
     // back-substitution: the final ops of every kind first, row by row, then
     // the updates in the cycles left
     op = 0;
     for (int q = 0; q < KINDS; q++) begin
-      at = ((q == 0) ? int'(ready[(N-1)*10 +: 10]) : int'(outside_ready[(N-1)*10 +: 10])) - RHS_LEAD;
+      at = ((q == 0) ? int'(rhs_ready[(N-1)*10 +: 10]) : int'(outside_ready[(N-1)*10 +: 10])) - RHS_LEAD;
       at = free_at(at, op_busy, bus_busy, BUS_BACK);
       op_busy[at % 32] = 1'b1;
       bus_busy[(at + BUS_BACK) % 32] = 1'b1;
@@ -356,7 +393,7 @@ module cfr_solver #(
         end
       end
     end
-    if (ISSUES > 32 || 2 * PAIRS > 32 || LOADS > 32) begin
+    if (ISSUES > 32 || 3 * PAIRS > 32 || LOADS > 32) begin
       fits = 0;
     end
 
@@ -367,6 +404,7 @@ module cfr_solver #(
       kind = int'(plan[OP_KIND + first*2 +: 2]);
       at = int'(plan[OP_AT + first*10 +: 10]);
       if (at < int'(ready[row*10 +: 10]) - RHS_LEAD
+          || (kind == 0 && at + RHS_LEAD < int'(rhs_ready[row*10 +: 10]))
           || (kind != 0 && at + RHS_LEAD < int'(outside_ready[row*10 +: 10]))) begin
         fits = 0;
       end
@@ -479,6 +517,7 @@ module cfr_solver #(
 
   localparam logic [PLAN_W-1:0] PLAN = make_plan();
   localparam int L_SECOND = int'(PLAN[PLAN_SECOND +: 5]);
+  localparam int L_RHS = int'(PLAN[PLAN_RHS +: 5]);
   localparam int L_SOLVE = int'(PLAN[PLAN_LATENCY +: 10]);
   localparam int L_WINDOW = L_SOLVE - WINDOW_SPAN;
   localparam int L_READ = L_WINDOW + 1;
@@ -499,19 +538,34 @@ module cfr_solver #(
     $error("solver latency %0d differs from the %0d that the scheduler's horizon assumes", L_SOLVE, L_SOLVE_USED);
   end
 
-  // issue tables by cycle of the frame
+  // Issue tables by cycle of the frame. A rotation is issued three times:
+  // the matrix columns, then the outside columns L_SECOND and the right-hand
+  // sides L_RHS cycles later, all in the same lanes.
+  localparam logic [1:0] ISSUE_MATRIX = 2'd0;
+  localparam logic [1:0] ISSUE_OUTSIDE = 2'd1;
+  localparam logic [1:0] ISSUE_RHS = 2'd2;
+  localparam int ROTATIONS = 3 * PAIRS;
+
   function automatic int rotation_time(input int issue);
-    return (issue < PAIRS) ? int'(PLAN[ROTATION_AT + issue*10 +: 10])
-                           : int'(PLAN[ROTATION_AT + (issue - PAIRS)*10 +: 10]) + L_SECOND;
+    int pair;
+    pair = issue % PAIRS;
+    return int'(PLAN[ROTATION_AT + pair*10 +: 10]) + ((issue < PAIRS) ? 0 : (issue < 2 * PAIRS) ? L_SECOND : L_RHS);
   endfunction
 
-  function automatic logic [31:0] rotation_hits(input logic second_only);
+  function automatic logic [31:0] rotation_hits();
     logic [31:0] result;
     result = '0;
-    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
-      if (!second_only || issue >= PAIRS) begin
-        result[rotation_time(issue) % 32] = 1'b1;
-      end
+    for (int issue = 0; issue < ROTATIONS; issue++) begin
+      result[rotation_time(issue) % 32] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [32*2-1:0] rotation_kinds();
+    logic [32*2-1:0] result;
+    result = '0;
+    for (int issue = PAIRS; issue < ROTATIONS; issue++) begin
+      result[(rotation_time(issue) % 32)*2 +: 2] = (issue < 2 * PAIRS) ? ISSUE_OUTSIDE : ISSUE_RHS;
     end
     return result;
   endfunction
@@ -519,7 +573,7 @@ module cfr_solver #(
   function automatic logic [32*4-1:0] rotation_lags();
     logic [32*4-1:0] result;
     result = '0;
-    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
+    for (int issue = 0; issue < ROTATIONS; issue++) begin
       result[(rotation_time(issue) % 32)*4 +: 4] = 4'(rotation_time(issue) / 32);
     end
     return result;
@@ -532,8 +586,9 @@ module cfr_solver #(
     entry = 0;
     for (int k = 0; k < N - 1; k++) begin
       for (int i = k + 1; i < N; i++) begin
-        result[(rotation_time(entry) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
-        result[(rotation_time(entry + PAIRS) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
+        for (int copy = 0; copy < 3; copy++) begin
+          result[(rotation_time(entry + copy * PAIRS) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
+        end
         entry++;
       end
     end
@@ -671,8 +726,8 @@ module cfr_solver #(
     return result;
   endfunction
 
-  localparam logic [31:0]       ROTATION_HIT = rotation_hits(1'b0);
-  localparam logic [31:0]       ROTATION_SECOND = rotation_hits(1'b1);
+  localparam logic [31:0]       ROTATION_HIT = rotation_hits();
+  localparam logic [32*2-1:0]   ROTATION_KIND = rotation_kinds();
   localparam logic [32*4-1:0]   ROTATION_LAG = rotation_lags();
   localparam logic [32*3-1:0]   ROTATION_K = rotation_rows(1'b0);
   localparam logic [32*3-1:0]   ROTATION_I = rotation_rows(1'b1);
@@ -1048,7 +1103,7 @@ module cfr_solver #(
   logic [SET_W-1:0] issue_set_next;
   logic             issue_run_next;
   logic             issue_run;
-  logic             issue_second;
+  logic [1:0]       issue_kind;
   logic [SET_W-1:0] issue_set;
   logic [ROW_W-1:0] issue_k;
   logic [ROW_W-1:0] issue_i;
@@ -1067,24 +1122,25 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     if (issue_run_next) begin
       issue_set <= issue_set_next;
-      issue_second <= ROTATION_SECOND[ahead_phase];
+      issue_kind <= ROTATION_KIND[ahead_phase*2 +: 2];
       issue_k <= ROW_W'(ROTATION_K[ahead_phase*3 +: 3]);
       issue_i <= ROW_W'(ROTATION_I[ahead_phase*3 +: 3]);
     end
   end
 
-  // Row selects of the issue hold between issues so that the lanes see no new
-  // data. Row k and row i each have a copy of their select for every word of
-  // the rotation unit's inputs (x, the N - 1 matrix columns, the two
-  // right-hand sides and the outside columns), so that no select register
-  // drives more than the 20 bits of one word. The copies are kept, or
-  // synthesis would merge them, and only those that the read multiplexers use
-  // are built. A second issue clears the matrix selects of the lanes that it
-  // takes and a first issue the outside selects.
+  // Row k and row i each have a copy of their select for every word of the
+  // rotation unit's inputs (x, the N - 1 matrix columns, the two right-hand
+  // sides and the outside columns), so that no select register drives more
+  // than the 20 bits of one word. The copies are kept, or synthesis would
+  // merge them, and only those that the read multiplexers use are built.
+  // The lanes take the words of one issue kind at a time, so every issue
+  // loads the selects of its own words and clears the others. The selects of
+  // x and y hold between matrix issues.
   localparam int WORDS = N + 2;
+  localparam int LANES = (N - 1 > 2) ? ((N - 1 > K) ? N - 1 : K) : ((K > 2) ? K : 2);
 
   logic                         rotation_run;
-  logic                         rotation_second;
+  logic [1:0]                   rotation_kind;
   logic [WORDS*SETS*N-1:0]      pick_k;
   logic [WORDS*SETS*N-1:SETS*N] pick_i;
   logic [K*SETS*N-1:0]          pick_ko;
@@ -1105,11 +1161,11 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     if (issue_run) begin
       rotation_set <= issue_set;
-      rotation_second <= issue_second;
+      rotation_kind <= issue_kind;
       rotation_k <= issue_k;
       rotation_i <= issue_i;
     end
-    if (issue_run && !issue_second) begin
+    if (issue_run && issue_kind == ISSUE_MATRIX) begin
       for (int set = 0; set < SETS; set++) begin
         for (int row = 0; row < N; row++) begin
           for (int column = 0; column < N; column++) begin
@@ -1123,8 +1179,9 @@ module cfr_solver #(
     end
   end
 
-  // word 0 is x or y, words 1 to N - 1 are the matrix columns, N and N + 1 the
-  // right-hand sides; the outside column of lane w - 1 shares the lane of word w
+  // word 0 is x, words 1 to N - 1 are the matrix columns in lanes 0 to N - 2,
+  // N and N + 1 the right-hand sides in lanes 0 and 1; outside column c takes
+  // lane c
   for (genvar set = 0; set < SETS; set++) begin : g_pick_set
     for (genvar row = 0; row < N; row++) begin : g_pick_row
       logic hit_k;
@@ -1134,37 +1191,29 @@ module cfr_solver #(
       assign hit_i = (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row));
 
       for (genvar word = 0; word < WORDS; word++) begin : g_word
-        if (row < N - 1 && (word == 0 || word > row)) begin : g_k
-          if (word > 0 && word <= K) begin : g_shared
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run) begin
-                pick_k[(word*SETS+set)*N+row] <= hit_k && !issue_second;
-              end
+        localparam logic [1:0] KIND = (word < N) ? ISSUE_MATRIX : ISSUE_RHS;
+
+        if (row < N - 1 && word == 0) begin : g_x
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run && issue_kind == ISSUE_MATRIX) begin
+              pick_k[(word*SETS+set)*N+row] <= hit_k;
             end
-          end else begin : g_own
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run && !issue_second) begin
-                pick_k[(word*SETS+set)*N+row] <= hit_k;
-              end
+          end
+        end
+        if (row < N - 1 && word > row) begin : g_k
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run) begin
+              pick_k[(word*SETS+set)*N+row] <= hit_k && issue_kind == KIND;
             end
           end
         end
         if (row > 0 && word > 0) begin : g_i
-          if (word <= K) begin : g_shared
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run) begin
-                pick_i[(word*SETS+set)*N+row] <= hit_i && !issue_second;
-              end
-            end
-          end else begin : g_own
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run && !issue_second) begin
-                pick_i[(word*SETS+set)*N+row] <= hit_i;
-              end
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run) begin
+              pick_i[(word*SETS+set)*N+row] <= hit_i && issue_kind == KIND;
             end
           end
         end
@@ -1175,7 +1224,7 @@ module cfr_solver #(
           (* keep *)
           always_ff @(posedge clk) begin
             if (issue_run) begin
-              pick_ko[(column*SETS+set)*N+row] <= hit_k && issue_second;
+              pick_ko[(column*SETS+set)*N+row] <= hit_k && issue_kind == ISSUE_OUTSIDE;
             end
           end
         end
@@ -1183,7 +1232,7 @@ module cfr_solver #(
           (* keep *)
           always_ff @(posedge clk) begin
             if (issue_run) begin
-              pick_io[(column*SETS+set)*N+row] <= hit_i && issue_second;
+              pick_io[(column*SETS+set)*N+row] <= hit_i && issue_kind == ISSUE_OUTSIDE;
             end
           end
         end
@@ -1196,7 +1245,7 @@ module cfr_solver #(
   localparam int WRITE_BACK = ROTATION_SPAN - 1;
 
   logic [WRITE_BACK-1:1] back_run;
-  logic                  back_second [1:WRITE_BACK-1];
+  logic [1:0]            back_kind [1:WRITE_BACK-1];
   logic [SET_W-1:0]      back_set [1:WRITE_BACK-1];
   logic [ROW_W-1:0]      back_k [1:WRITE_BACK-1];
   logic [ROW_W-1:0]      back_i [1:WRITE_BACK-1];
@@ -1210,12 +1259,12 @@ module cfr_solver #(
   end
 
   always_ff @(posedge clk) begin
-    back_second[1] <= rotation_second;
+    back_kind[1] <= rotation_kind;
     back_set[1] <= rotation_set;
     back_k[1] <= rotation_k;
     back_i[1] <= rotation_i;
     for (int stage = 2; stage < WRITE_BACK; stage++) begin
-      back_second[stage] <= back_second[stage-1];
+      back_kind[stage] <= back_kind[stage-1];
       back_set[stage] <= back_set[stage-1];
       back_k[stage] <= back_k[stage-1];
       back_i[stage] <= back_i[stage-1];
@@ -1349,8 +1398,8 @@ module cfr_solver #(
   logic [SETS*K*REF_W-1:0] refs_view;
 
   logic [19:0]             rotation_x;
-  logic [(N+1)*20-1:0]     rotation_u;
-  logic [(N+1)*20-1:0]     rotation_v;
+  logic [LANES*20-1:0]     rotation_u;
+  logic [LANES*20-1:0]     rotation_v;
   logic                    bus_next_valid;
   logic [TAG_W-1:0]        bus_next_tag;
   logic [23:0]             bus_re;
@@ -1381,6 +1430,8 @@ module cfr_solver #(
       logic                   rotate_i_next;
       logic                   second_k_next;
       logic                   second_i_next;
+      logic                   rhs_k_next;
+      logic                   rhs_i_next;
       logic                   load_here_next;
       logic                   start_here_next;
       logic                   bus_here_next;
@@ -1399,13 +1450,17 @@ module cfr_solver #(
       logic                   active_q;
 
       assign rotate_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && !back_second[WRITE_BACK-1];
+                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_MATRIX;
       assign rotate_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && !back_second[WRITE_BACK-1];
+                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_MATRIX;
       assign second_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_second[WRITE_BACK-1];
+                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_OUTSIDE;
       assign second_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_second[WRITE_BACK-1];
+                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_OUTSIDE;
+      assign rhs_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
+                          && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_RHS;
+      assign rhs_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
+                          && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_RHS;
       assign load_here_next = load_write_next && (frame_set_next == SET_W'(set))
                               && (load_diagonal_stage[3] || load_first_stage[3][row] || load_second_stage[3][row]);
       assign start_here_next = start_next && (frame_set_next == SET_W'(set));
@@ -1416,7 +1471,7 @@ module cfr_solver #(
       // the selects as decoded in the write cycle from the last stages of their
       // pipelines, which every registered copy must equal
       logic              back_last_run;
-      logic              back_last_second;
+      logic [1:0]        back_last_kind;
       logic [SETS-1:0]   back_set_hot;
       logic [N-1:0]      back_k_hot;
       logic [N-1:0]      back_i_hot;
@@ -1432,6 +1487,8 @@ module cfr_solver #(
       logic              rotate_i;
       logic              second_k;
       logic              second_i;
+      logic              rhs_k;
+      logic              rhs_i;
       logic              load_here;
       logic              start_here;
       logic              bus_here;
@@ -1445,7 +1502,7 @@ module cfr_solver #(
           back_last_run <= back_run[WRITE_BACK-1];
           load_last_valid <= load_valid_stage[3];
         end
-        back_last_second <= back_second[WRITE_BACK-1];
+        back_last_kind <= back_kind[WRITE_BACK-1];
         back_set_hot <= '0;
         back_k_hot <= '0;
         back_i_hot <= '0;
@@ -1461,10 +1518,12 @@ module cfr_solver #(
         bus_tag <= bus_next_tag;
       end
 
-      assign rotate_k = back_last_run && back_set_hot[set] && back_k_hot[row] && !back_last_second;
-      assign rotate_i = back_last_run && back_set_hot[set] && back_i_hot[row] && !back_last_second;
-      assign second_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_second;
-      assign second_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_second;
+      assign rotate_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_kind == ISSUE_MATRIX;
+      assign rotate_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_kind == ISSUE_MATRIX;
+      assign second_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_kind == ISSUE_OUTSIDE;
+      assign second_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_kind == ISSUE_OUTSIDE;
+      assign rhs_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_kind == ISSUE_RHS;
+      assign rhs_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_kind == ISSUE_RHS;
       assign load_here = load_last_valid && frame_set_hot[set]
                          && (load_last_diagonal || load_last_first[row] || load_last_second[row]);
       assign start_here = start_planned && frame_set_hot[set];
@@ -1473,7 +1532,8 @@ module cfr_solver #(
 
       always @(posedge clk) begin
         if (!reset) begin
-          assert (row_open == (rotate_k || rotate_i || second_k || second_i || load_here || start_here || bus_here))
+          assert (row_open == (rotate_k || rotate_i || second_k || second_i || rhs_k || rhs_i || load_here || start_here
+                               || bus_here))
             else $error("registered row clock enable differs from its decode");
           assert (row_start == start_here)
             else $error("registered row start differs from its decode");
@@ -1483,8 +1543,8 @@ module cfr_solver #(
 
       // the row is clocked only in cycles that write it
       always_ff @(posedge clk) begin
-        row_open <= rotate_k_next || rotate_i_next || second_k_next || second_i_next || load_here_next
-                    || start_here_next || bus_here_next;
+        row_open <= rotate_k_next || rotate_i_next || second_k_next || second_i_next || rhs_k_next || rhs_i_next
+                    || load_here_next || start_here_next || bus_here_next;
       end
 
       cfr_clock_gate row_gate (
@@ -1600,7 +1660,7 @@ module cfr_solver #(
         if (row < N - 1) begin : g_upper
           (* keep *)
           always_ff @(posedge clk) begin
-            from_u <= rotate_k_next;
+            from_u <= rhs_k_next;
           end
         end else begin : g_last
           assign from_u = 1'b0;
@@ -1608,7 +1668,7 @@ module cfr_solver #(
         if (row > 0) begin : g_lower
           (* keep *)
           always_ff @(posedge clk) begin
-            from_v <= rotate_i_next;
+            from_v <= rhs_i_next;
           end
         end else begin : g_first
           assign from_v = 1'b0;
@@ -1618,9 +1678,9 @@ module cfr_solver #(
           if (from_start) begin
             rhs_data[part] = chosen_target_active[part][row] ? 24'($signed(target)) : '0;
           end else if (from_u) begin
-            rhs_data[part] = 24'($signed(rotation_u[(N-1+part)*20 +: 20]));
+            rhs_data[part] = 24'($signed(rotation_u[part*20 +: 20]));
           end else if (from_v) begin
-            rhs_data[part] = 24'($signed(rotation_v[(N-1+part)*20 +: 20]));
+            rhs_data[part] = 24'($signed(rotation_v[part*20 +: 20]));
           end else if (part == 0) begin
             rhs_data[part] = bus_re;
           end else begin
@@ -1639,7 +1699,7 @@ module cfr_solver #(
           if (!reset) begin
             assert (from_start == start_here && from_bus == (bus_here && bus_kind == '0))
               else $error("registered start or bus select differs from its decode");
-            assert (from_u == ((row < N - 1) && rotate_k) && from_v == ((row > 0) && rotate_i))
+            assert (from_u == ((row < N - 1) && rhs_k) && from_v == ((row > 0) && rhs_i))
               else $error("registered rotation select of a right-hand side differs from its decode");
           end
         end
@@ -1765,13 +1825,14 @@ module cfr_solver #(
   end
 
   // Rotation unit reads. Row k gives the pivot and the u lanes right of it,
-  // row i the entry below the pivot and the v lanes, and a second issue their
-  // outside columns in the first K lanes. Entries that the order of rotations
-  // never reads are left out of the multiplexers.
+  // row i the entry below the pivot and the v lanes, an outside issue their
+  // outside columns and a right-hand side issue their right-hand sides in the
+  // same lanes. Entries that the order of rotations never reads are left out
+  // of the multiplexers.
   logic [19:0]         read_x;
   logic [19:0]         read_y;
-  logic [(N+1)*20-1:0] read_u;
-  logic [(N+1)*20-1:0] read_v;
+  logic [LANES*20-1:0] read_u;
+  logic [LANES*20-1:0] read_v;
 
   always_comb begin
     read_x = '0;
@@ -1788,7 +1849,7 @@ module cfr_solver #(
             end
           end
           for (int part = 0; part < 2; part++) begin
-            read_u[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[((N+part)*SETS+set)*N+row]}};
+            read_u[part*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[((N+part)*SETS+set)*N+row]}};
           end
           for (int column = 0; column < K; column++) begin
             read_u[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*24 +: 20] & {20{pick_ko[(column*SETS+set)*N+row]}};
@@ -1804,7 +1865,7 @@ module cfr_solver #(
             read_v[(column-1)*20 +: 20] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_i[(column*SETS+set)*N+row]}};
           end
           for (int part = 0; part < 2; part++) begin
-            read_v[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[((N+part)*SETS+set)*N+row]}};
+            read_v[part*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[((N+part)*SETS+set)*N+row]}};
           end
           for (int column = 0; column < K; column++) begin
             read_v[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*24 +: 20] & {20{pick_io[(column*SETS+set)*N+row]}};
@@ -1814,9 +1875,9 @@ module cfr_solver #(
     end
   end
 
-  cfr_givens #(.NUM_GEN(N), .NUM_OUT(K), .SECOND(L_SECOND)) rotation_unit (
+  cfr_givens #(.NUM_GEN(N), .NUM_OUT(K), .LANES(LANES), .SECOND(L_SECOND), .RHS(L_RHS)) rotation_unit (
     .clk      (clk),
-    .in_second(rotation_second),
+    .in_kind  (rotation_kind),
     .in_x     (read_x),
     .in_y     (read_y),
     .in_u     (read_u),
@@ -2061,7 +2122,7 @@ module cfr_solver #(
   function automatic int rotations_at(input int offset);
     int count;
     count = 0;
-    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
+    for (int issue = 0; issue < ROTATIONS; issue++) begin
       if (rotation_time(issue) == offset) begin
         count++;
       end
