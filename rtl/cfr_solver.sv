@@ -103,7 +103,8 @@ module cfr_solver #(
   localparam int PLAN_TAPS = PLAN_LATENCY + 10;
   localparam int PLAN_FITS = PLAN_TAPS + 4;
   localparam int PLAN_VALUES = PLAN_FITS + 1;
-  localparam int PLAN_W = PLAN_VALUES + 32;
+  localparam int PLAN_Y = PLAN_VALUES + 32;
+  localparam int PLAN_W = PLAN_Y + N * 6;
 
   function automatic int pair_first(input int pair);
     int count;
@@ -219,6 +220,7 @@ module cfr_solver #(
     logic [K-1:0]           done;
     logic [8:0]             entry_bits;
     logic [31:0]            value_hit;
+    logic [31:0]            load_busy;
     int at;
     int entry;
     int op;
@@ -343,6 +345,42 @@ module cfr_solver #(
       fits = 0;
     end
     plan[PLAN_RHS +: 5] = 5'(rhs_lag);
+
+    // The words M[i][0] below the diagonal are not stored. Rotation (0, i)
+    // takes its y from a register that holds the tap of pair (0, i), caught
+    // as the tap passes to row 0, or read again from the pulse copy where
+    // the rotation comes more than 36 cycles after that read. An entry is
+    // {read again, phase}.
+    load_busy = '0;
+    for (int phase = 0; phase < LOADS; phase++) begin
+      load_busy[phase] = 1'b1;
+    end
+    for (int i = 1; i < N; i++) begin
+      at = int'(plan[ROTATION_AT + (i-1)*10 +: 10]);
+      found = -1;
+      for (int phase = 0; phase < LOADS; phase++) begin
+        entry_bits = load_entry(phase);
+        if (!entry_bits[7] && !entry_bits[6] && int'(entry_bits[5:3]) == 0 && int'(entry_bits[2:0]) == i) begin
+          found = phase;
+        end
+      end
+      if (found >= 0 && at <= found + 36) begin
+        plan[PLAN_Y + i*6 +: 6] = {1'b0, 5'(found)};
+      end else begin
+        found = -1;
+        for (int phase = 31; phase >= 0; phase--) begin
+          if (!load_busy[phase] && phase + 5 <= at && at <= phase + 36) begin
+            found = phase;
+          end
+        end
+        if (found < 0) begin
+          fits = 0;
+        end else begin
+          load_busy[found] = 1'b1;
+          plan[PLAN_Y + i*6 +: 6] = {1'b1, 5'(found)};
+        end
+      end
+    end
 
     // back-substitution: the final ops of every kind first, row by row, then
     // the updates in the cycles left
@@ -633,11 +671,20 @@ module cfr_solver #(
     return result;
   endfunction
 
-  function automatic logic [32*9-1:0] load_table();
-    logic [32*9-1:0] result;
+  // the loads with two more bits: catch the tap for the y of rotation
+  // (0, second row), and a read for that alone, which no working set takes
+  function automatic logic [32*11-1:0] load_table();
+    logic [32*11-1:0] result;
     result = '0;
     for (int phase = 0; phase < 32; phase++) begin
-      result[phase*9 +: 9] = load_entry(phase);
+      result[phase*11 +: 9] = load_entry(phase);
+    end
+    for (int i = 1; i < N; i++) begin
+      if (PLAN[PLAN_Y + i*6 + 5]) begin
+        result[int'(PLAN[PLAN_Y + i*6 +: 5])*11 +: 11] = {1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, 3'(i)};
+      end else begin
+        result[int'(PLAN[PLAN_Y + i*6 +: 5])*11 + 9] = 1'b1;
+      end
     end
     return result;
   endfunction
@@ -739,7 +786,7 @@ module cfr_solver #(
   localparam logic [32*4-1:0]   OP_COLUMN_TABLE = op_fields(OP_COLUMN, 3);
   localparam logic [32*4-1:0]   OP_TAP_TABLE = op_fields(OP_TAP, 4);
   localparam logic [32*4-1:0]   OP_KIND_TABLE = op_fields(OP_KIND, 2);
-  localparam logic [32*9-1:0]   LOAD_TABLE = load_table();
+  localparam logic [32*11-1:0]  LOAD_TABLE = load_table();
   localparam logic [31:0]       VALUE_HIT = PLAN[PLAN_VALUES +: 32];
   localparam logic [32*CT_W-1:0] CORRECTION_TABLE = correction_table();
   localparam logic [31:0]       CORRECTION_HIT = correction_hits();
@@ -970,12 +1017,16 @@ module cfr_solver #(
   logic       load_outside;
   logic [2:0] load_first;
   logic [2:0] load_second;
+  logic       load_catch;
+  logic       load_alone;
 
-  assign load_diagonal = LOAD_TABLE[phase*9 + 6];
-  assign load_outside = LOAD_TABLE[phase*9 + 7];
-  assign load_run = frame_start ? start : (LOAD_TABLE[phase*9 + 8] && started[frame_set]);
-  assign load_first = LOAD_TABLE[phase*9 + 3 +: 3];
-  assign load_second = LOAD_TABLE[phase*9 +: 3];
+  assign load_diagonal = LOAD_TABLE[phase*11 + 6];
+  assign load_outside = LOAD_TABLE[phase*11 + 7];
+  assign load_run = frame_start ? start : (LOAD_TABLE[phase*11 + 8] && started[frame_set]);
+  assign load_first = LOAD_TABLE[phase*11 + 3 +: 3];
+  assign load_second = LOAD_TABLE[phase*11 +: 3];
+  assign load_catch = LOAD_TABLE[phase*11 + 9];
+  assign load_alone = LOAD_TABLE[phase*11 + 10];
 
   // The pair and its indices are registered before the distance is taken, so
   // that the table look-up and the subtraction fall in different cycles. An
@@ -986,6 +1037,8 @@ module cfr_solver #(
   logic [N-1:0] load_first_stage [1:3];
   logic [N-1:0] load_second_stage [1:3];
   logic [K-1:0] load_column_stage [1:3];
+  logic         load_catch_stage [1:3];
+  logic         load_alone_stage [1:3];
   logic [9:0]   first_index;
   logic [9:0]   second_index;
   logic         pair_active;
@@ -1001,6 +1054,8 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     load_diagonal_stage[1] <= load_diagonal;
     load_outside_stage[1] <= load_outside;
+    load_catch_stage[1] <= load_catch;
+    load_alone_stage[1] <= load_alone;
     load_first_stage[1] <= '0;
     load_second_stage[1] <= '0;
     load_column_stage[1] <= '0;
@@ -1016,6 +1071,8 @@ module cfr_solver #(
       load_first_stage[stage] <= load_first_stage[stage-1];
       load_second_stage[stage] <= load_second_stage[stage-1];
       load_column_stage[stage] <= load_column_stage[stage-1];
+      load_catch_stage[stage] <= load_catch_stage[stage-1];
+      load_alone_stage[stage] <= load_alone_stage[stage-1];
     end
     first_index <= loader_index[32'(load_first)*10 +: 10];
     if (load_outside) begin
@@ -1099,6 +1156,20 @@ module cfr_solver #(
     load_value <= load_request_stage[3] ? 20'($signed(ram_rdata[15:0]) >>> SH) : '0;
   end
 
+  // y of rotation (0, i), caught from the tap register with a select of its
+  // own; it is held until the next cluster's catch, at least 32 cycles
+  logic [N-1:1]       y_catch;
+  logic [N-1:1][19:0] y_tap;
+
+  for (genvar row = 1; row < N; row++) begin : g_y_tap
+    always_ff @(posedge clk) begin
+      y_catch[row] <= load_valid_stage[3] && !(reset || idle) && load_catch_stage[3] && load_second_stage[3][row];
+      if (y_catch[row]) begin
+        y_tap[row] <= load_value;
+      end
+    end
+  end
+
   // rotation issue control, decided two cycles ahead
   logic [SET_W-1:0] issue_set_next;
   logic             issue_run_next;
@@ -1145,7 +1216,10 @@ module cfr_solver #(
   logic [WORDS*SETS*N-1:SETS*N] pick_i;
   logic [K*SETS*N-1:0]          pick_ko;
   logic [K*SETS*N-1:0]          pick_io;
-  logic [SETS*PAIRS-1:0]        pick_y;
+  localparam int LOWER = (N - 1) * (N - 2) / 2;
+
+  logic [SETS*LOWER-1:0]        pick_y;
+  logic [N-1:1]                 pick_tap;
   logic [SET_W-1:0]             rotation_set;
   logic [ROW_W-1:0]             rotation_k;
   logic [ROW_W-1:0]             rotation_i;
@@ -1167,14 +1241,15 @@ module cfr_solver #(
     end
     if (issue_run && issue_kind == ISSUE_MATRIX) begin
       for (int set = 0; set < SETS; set++) begin
-        for (int row = 0; row < N; row++) begin
-          for (int column = 0; column < N; column++) begin
-            if (column < row) begin
-              pick_y[set*PAIRS + row*(row-1)/2 + column] <= (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row))
-                                                            && (issue_k == ROW_W'(column));
-            end
+        for (int row = 2; row < N; row++) begin
+          for (int column = 1; column < row; column++) begin
+            pick_y[set*LOWER + (row-1)*(row-2)/2 + column - 1] <= (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row))
+                                                                  && (issue_k == ROW_W'(column));
           end
         end
+      end
+      for (int row = 1; row < N; row++) begin
+        pick_tap[row] <= (issue_i == ROW_W'(row)) && (issue_k == '0);
       end
     end
   end
@@ -1416,7 +1491,7 @@ module cfr_solver #(
   logic [SET_W-1:0] frame_set_next;
 
   assign rotation_write_next = back_run[WRITE_BACK-1] && !(reset || idle);
-  assign load_write_next = load_valid_stage[3] && !(reset || idle);
+  assign load_write_next = load_valid_stage[3] && !load_alone_stage[3] && !(reset || idle);
   assign start_next = (phase == 5'd31) && ((slot_valid_next & ~held_next) != '0) && !clear;
   assign frame_set_next = (phase == 5'd31) ? set_after(frame_set) : frame_set;
 
@@ -1438,8 +1513,6 @@ module cfr_solver #(
       logic                   row_open;
       logic                   row_start;
       logic                   row_clock;
-      logic [N-1:0]           gram_write;
-      logic [N-1:0][19:0]     gram_data;
       logic [N-1:0][19:0]     gram_q;
       logic [1:0][23:0]       rhs_data;
       logic [1:0][23:0]       rhs_q;
@@ -1462,7 +1535,8 @@ module cfr_solver #(
       assign rhs_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
                           && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_RHS;
       assign load_here_next = load_write_next && (frame_set_next == SET_W'(set))
-                              && (load_diagonal_stage[3] || load_first_stage[3][row] || load_second_stage[3][row]);
+                              && (load_diagonal_stage[3] || load_first_stage[3][row]
+                                  || (load_second_stage[3][row] && !load_first_stage[3][0]));
       assign start_here_next = start_next && (frame_set_next == SET_W'(set));
       assign bus_here_next = bus_next_valid
                              && (bus_next_tag[SET_W+ROW_W-1:0] == (SET_W+ROW_W)'({SET_W'(set), ROW_W'(row)}));
@@ -1500,7 +1574,7 @@ module cfr_solver #(
           load_last_valid <= 1'b0;
         end else begin
           back_last_run <= back_run[WRITE_BACK-1];
-          load_last_valid <= load_valid_stage[3];
+          load_last_valid <= load_valid_stage[3] && !load_alone_stage[3];
         end
         back_last_kind <= back_kind[WRITE_BACK-1];
         back_set_hot <= '0;
@@ -1525,7 +1599,7 @@ module cfr_solver #(
       assign rhs_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_kind == ISSUE_RHS;
       assign rhs_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_kind == ISSUE_RHS;
       assign load_here = load_last_valid && frame_set_hot[set]
-                         && (load_last_diagonal || load_last_first[row] || load_last_second[row]);
+                         && (load_last_diagonal || load_last_first[row] || (load_last_second[row] && !load_last_first[0]));
       assign start_here = start_planned && frame_set_hot[set];
       assign bus_here = bus_valid && (bus_tag[SET_W+ROW_W-1:0] == (SET_W+ROW_W)'({SET_W'(set), ROW_W'(row)}));
       assign bus_kind = bus_tag[TAG_W-1 -: KIND_W];
@@ -1557,85 +1631,91 @@ module cfr_solver #(
       // Each word of the row has its own copy of every select that it takes.
       // The copies are kept, or synthesis would merge them.
       for (genvar column = 0; column < N; column++) begin : g_column
-        logic        loaded;
-        logic        from_x;
-        logic        from_u;
-        logic        from_v;
-        logic [19:0] rotated_u;
-        logic [19:0] rotated_v;
+        if (column == 0 && row > 0) begin : g_absent
+          assign gram_q[column] = '0;
+        end else begin : g_word
+          logic        loaded;
+          logic        from_x;
+          logic        from_u;
+          logic        from_v;
+          logic [19:0] rotated_u;
+          logic [19:0] rotated_v;
+          logic        word_write;
+          logic [19:0] word_data;
 
-        (* keep *)
-        always_ff @(posedge clk) begin
-          loaded <= load_here_next && (load_diagonal_stage[3] ? (row == column)
-                    : ((load_first_stage[3][row] && load_second_stage[3][column])
-                       || (load_second_stage[3][row] && load_first_stage[3][column])));
-        end
-
-        // sources that the rotation order can reach
-        if (column == row) begin : g_diagonal
           (* keep *)
           always_ff @(posedge clk) begin
-            from_x <= rotate_k_next;
+            loaded <= load_here_next && (load_diagonal_stage[3] ? (row == column)
+                      : ((load_first_stage[3][row] && load_second_stage[3][column])
+                         || (load_second_stage[3][row] && load_first_stage[3][column])));
           end
-        end else begin : g_off_diagonal
-          assign from_x = 1'b0;
-        end
-        if (column > row) begin : g_upper
-          (* keep *)
-          always_ff @(posedge clk) begin
-            from_u <= rotate_k_next;
-          end
-        end else begin : g_lower
-          assign from_u = 1'b0;
-        end
-        if (column > 0 && row > 0) begin : g_inner
-          (* keep *)
-          always_ff @(posedge clk) begin
-            from_v <= rotate_i_next && (back_k[WRITE_BACK-1] < ROW_W'(column));
-          end
-        end else begin : g_edge
-          assign from_v = 1'b0;
-        end
-        if (column > 0) begin : g_lane
-          assign rotated_u = rotation_u[(column-1)*20 +: 20];
-          assign rotated_v = rotation_v[(column-1)*20 +: 20];
-        end else begin : g_first
-          assign rotated_u = '0;
-          assign rotated_v = '0;
-        end
 
-        always_comb begin
-          gram_write[column] = from_x || from_u || from_v || loaded;
-          gram_data[column] = load_value;
-          if (from_x) begin
-            gram_data[column] = rotation_x;
-          end else if (from_u) begin
-            gram_data[column] = rotated_u;
-          end else if (from_v) begin
-            gram_data[column] = rotated_v;
+          // sources that the rotation order can reach
+          if (column == row) begin : g_diagonal
+            (* keep *)
+            always_ff @(posedge clk) begin
+              from_x <= rotate_k_next;
+            end
+          end else begin : g_off_diagonal
+            assign from_x = 1'b0;
           end
-        end
+          if (column > row) begin : g_upper
+            (* keep *)
+            always_ff @(posedge clk) begin
+              from_u <= rotate_k_next;
+            end
+          end else begin : g_lower
+            assign from_u = 1'b0;
+          end
+          if (column > 0 && row > 0) begin : g_inner
+            (* keep *)
+            always_ff @(posedge clk) begin
+              from_v <= rotate_i_next && (back_k[WRITE_BACK-1] < ROW_W'(column));
+            end
+          end else begin : g_edge
+            assign from_v = 1'b0;
+          end
+          if (column > 0) begin : g_lane
+            assign rotated_u = rotation_u[(column-1)*20 +: 20];
+            assign rotated_v = rotation_v[(column-1)*20 +: 20];
+          end else begin : g_first
+            assign rotated_u = '0;
+            assign rotated_v = '0;
+          end
 
-        always_ff @(posedge row_clock) begin
-          if (gram_write[column]) begin
-            gram_q[column] <= gram_data[column];
+          always_comb begin
+            word_write = from_x || from_u || from_v || loaded;
+            word_data = load_value;
+            if (from_x) begin
+              word_data = rotation_x;
+            end else if (from_u) begin
+              word_data = rotated_u;
+            end else if (from_v) begin
+              word_data = rotated_v;
+            end
           end
-        end
+
+          always_ff @(posedge row_clock) begin
+            if (word_write) begin
+              gram_q[column] <= word_data;
+            end
+          end
 
 `ifndef SYNTHESIS
-        always @(posedge clk) begin
-          if (!reset) begin
-            assert (loaded == (load_here && (load_last_diagonal ? (row == column)
-                               : ((load_last_first[row] && load_last_second[column])
-                                  || (load_last_second[row] && load_last_first[column])))))
-              else $error("registered load select differs from its decode");
-            assert (from_x == ((column == row) && rotate_k) && from_u == ((column > row) && rotate_k))
-              else $error("registered row k select differs from its decode");
-            assert (from_v == ((column > 0) && (row > 0) && rotate_i && ((back_k_hot & N'((1 << column) - 1)) != '0)))
-              else $error("registered row i select differs from its decode");
+          always @(posedge clk) begin
+            if (!reset) begin
+              assert (loaded == (load_here && (load_last_diagonal ? (row == column)
+                                 : ((load_last_first[row] && load_last_second[column])
+                                    || (load_last_second[row] && load_last_first[column])))))
+                else $error("registered load select differs from its decode");
+              assert (from_x == ((column == row) && rotate_k) && from_u == ((column > row) && rotate_k))
+                else $error("registered row k select differs from its decode");
+              assert (from_v == ((column > 0) && (row > 0) && rotate_i && ((back_k_hot & N'((1 << column) - 1)) != '0)))
+                else $error("registered row i select differs from its decode");
+            end
           end
-        end
 `endif
+        end
       end
 
       for (genvar part = 0; part < 2; part++) begin : g_rhs
@@ -1837,6 +1917,9 @@ module cfr_solver #(
   always_comb begin
     read_x = '0;
     read_y = '0;
+    for (int row = 1; row < N; row++) begin
+      read_y |= y_tap[row] & {20{pick_tap[row]}};
+    end
     read_u = '0;
     read_v = '0;
     for (int set = 0; set < SETS; set++) begin
@@ -1856,10 +1939,8 @@ module cfr_solver #(
           end
         end
         if (row > 0) begin
-          for (int column = 0; column < N; column++) begin
-            if (column < row) begin
-              read_y |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_y[set*PAIRS + row*(row-1)/2 + column]}};
-            end
+          for (int column = 1; column < row; column++) begin
+            read_y |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_y[set*LOWER + (row-1)*(row-2)/2 + column - 1]}};
           end
           for (int column = 1; column < N; column++) begin
             read_v[(column-1)*20 +: 20] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_i[(column*SETS+set)*N+row]}};
