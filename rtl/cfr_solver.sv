@@ -1441,7 +1441,11 @@ module cfr_solver #(
   logic [CT_W-1:0]  control;
   logic [SET_W-1:0] control_set;
   logic [CT_W-1:0]  action;
-  logic [SET_W-1:0] action_set;
+  logic [SETS*K-1:0] read_pick;
+  logic [SETS*N-1:0] send_pick;
+  logic [CT_W-1:0]  control_next;
+
+  assign control_next = CORRECTION_TABLE[ahead_phase*CT_W +: CT_W];
 
   assign correction_set_next = set_before(ahead_base, CORRECTION_TABLE[ahead_phase*CT_W + CT_LAG +: 4]);
   assign correction_run_next = CORRECTION_HIT[ahead_phase] && started[correction_set_next] && !idle;
@@ -1458,7 +1462,22 @@ module cfr_solver #(
       action <= control;
     end
     control_set <= correction_set_next;
-    action_set <= control_set;
+  end
+
+  // The reference of the weight read and the row of the weight port are
+  // taken through one-hot selects registered with the control word.
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < SETS; set++) begin
+      for (int column = 0; column < K; column++) begin
+        read_pick[set*K+column] <= correction_run_next && control_next[CT_READ + 3]
+                                   && (correction_set_next == SET_W'(set)) && (control_next[CT_READ +: 3] == 3'(column));
+      end
+    end
+    for (int set = 0; set < SETS; set++) begin
+      for (int row = 0; row < N; row++) begin
+        send_pick[set*N+row] <= (control_set == SET_W'(set)) && (control[CT_SEND +: 3] == 3'(row));
+      end
+    end
   end
 
   // working sets of Gram and R entries, right-hand sides widened to the 24-bit
@@ -2044,17 +2063,27 @@ module cfr_solver #(
   // that holds the entry answers two cycles later, the others answer 0, and
   // the answer goes to the correction with the column, so that an unused
   // column reads 0.
-  logic             control_read;
-  logic [2:0]       control_read_column;
-  logic [REF_W-1:0] read_ref;
-  logic [COLUMN_W:0] read_stage [0:2];
-  logic [2:0]       read_used;
-  logic [17:0]      answer_re;
-  logic [17:0]      answer_im;
+  logic                control_read;
+  logic [COLUMN_W-1:0] control_read_column;
+  logic [REF_W-1:0]    read_ref;
+  logic                read_antenna;
+  logic [COLUMN_W:0]   read_stage [0:2];
+  logic [2:0]          read_used;
+  logic [17:0]         answer_re;
+  logic [17:0]         answer_im;
 
   assign control_read = control[CT_READ + 3];
-  assign control_read_column = control[CT_READ +: 3];
-  assign read_ref = refs_view[(32'(control_set)*K + (32'(control_read_column) % K))*REF_W +: REF_W];
+  assign control_read_column = control[CT_READ +: COLUMN_W];
+  always_comb begin
+    read_ref = '0;
+    read_antenna = 1'b0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int column = 0; column < K; column++) begin
+        read_ref |= refs_view[(set*K+column)*REF_W +: REF_W] & {REF_W{read_pick[set*K+column]}};
+        read_antenna |= antenna_view[set] && read_pick[set*K+column];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || idle) begin
@@ -2063,11 +2092,11 @@ module cfr_solver #(
       read_used[0] <= 1'b0;
     end else begin
       rd_valid <= {N{control_read && read_ref[REF_W-1]}};
-      read_stage[0] <= {control_read, COLUMN_W'(control_read_column)};
+      read_stage[0] <= {control_read, control_read_column};
       read_used[0] <= control_read && read_ref[REF_W-1];
     end
     if (control_read) begin
-      rd_ant <= antenna_view[control_set];
+      rd_ant <= read_antenna;
       rd_idx <= read_ref[9:0];
     end
     for (int stage = 1; stage <= 2; stage++) begin
@@ -2170,14 +2199,30 @@ module cfr_solver #(
   // weight port, with the row's index and antenna from its working set
   logic             send;
   logic [ROW_W-1:0] send_row;
+  logic             send_active;
+  logic             send_antenna;
+  logic [9:0]       send_index;
 
   assign send = action[CT_SEND + 3];
   assign send_row = ROW_W'(action[CT_SEND +: 3]);
 
+  always_comb begin
+    send_active = 1'b0;
+    send_antenna = 1'b0;
+    send_index = '0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int row = 0; row < N; row++) begin
+        send_active |= active_view[set*N+row] && send_pick[set*N+row];
+        send_antenna |= antenna_view[set] && send_pick[set*N+row];
+        send_index |= index_view[(set*N+row)*10 +: 10] & {10{send_pick[set*N+row]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || idle) begin
       wt_valid <= '0;
-    end else if (send && active_view[32'(action_set)*N + 32'(send_row)]) begin
+    end else if (send && send_active) begin
       wt_valid <= N'(1) << send_row;
     end else begin
       wt_valid <= '0;
@@ -2186,8 +2231,8 @@ module cfr_solver #(
 
   always_ff @(posedge clk) begin
     if (send) begin
-      wt_ant <= antenna_view[action_set];
-      wt_idx <= index_view[(32'(action_set)*N + 32'(send_row))*10 +: 10];
+      wt_ant <= send_antenna;
+      wt_idx <= send_index;
     end
   end
 
