@@ -471,9 +471,10 @@ Solver
 
 The solver starts a cluster only on cycle 0 of a 32-cycle frame counted from
 reset. Each cluster in flight has its own working set: the ``N x N`` matrix
-of 20-bit values, the two 24-bit right-hand sides and the ``K`` outside
-columns of 24 bits of every row, the row's index and active bit, and for each
-outside column the pulse's index and a used bit. The rotation unit, the
+of 20-bit values less the ``N - 1`` words below the diagonal of column 0, the
+two 24-bit right-hand sides and the ``K`` outside columns of 24 bits of every
+row, the row's index and active bit, and for each outside column the pulse's
+index and a used bit, 818 bits at ``N = 4``. The rotation unit, the
 back-substitution lanes, the write bus and the pulse copy each follow a fixed
 table of cycles relative to the start, whose values are distinct modulo 32,
 so that two clusters never use one of them in the same cycle. The tables are
@@ -487,15 +488,17 @@ not fit.
    * - quantity
      - cycles
    * - taps read from the pulse copy
-     - 0 to 18 (19 reads)
-   * - first issue of each rotation
+     - 0 to 18 (19 reads), and 19 for the ``y`` of rotation (0, 3)
+   * - matrix issue of each rotation
      - 10, 28, 46, 47, 65, 83 for (0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)
-   * - ``L_SECOND``, first to second issue of a rotation
+   * - ``L_RHS``, matrix issue to right-hand side issue
+     - 3
+   * - ``L_SECOND``, matrix issue to outside issue
      - 6
    * - ``L_READ``, first ``rd_valid`` (one column per cycle)
      - 163, 164, 165
    * - row 0 weight and outside values in the divider register
-     - 179, 185 (columns 0 and 1), 186 (column 2)
+     - 182, 185 (columns 0 and 1), 187 (column 2)
    * - ``L_SOLVE``, last ``wt_valid``
      - 191
    * - ``wt_valid`` of row ``g``
@@ -503,10 +506,16 @@ not fit.
    * - working sets
      - 6
 
-``L_SECOND`` is the smallest distance at which every second issue finds the
+``L_SECOND`` is the smallest distance at which every outside issue finds the
 outside taps of its rows loaded and a free cycle. The outside taps of rows 0
-and 1 are the last of the first twelve reads, so the second issue of
-``(0, 1)`` can come no earlier than cycle 16.
+and 1 are the last of the first twelve reads, so the outside issue of
+``(0, 1)`` can come no earlier than cycle 16. ``L_RHS`` is then the smallest
+distance at which the right-hand side issues find free cycles. At 1 and 2
+they would meet the matrix issues of (1, 2) and (0, 3), which come one cycle
+apart, or the outside issues. The back-substitution of the targets therefore
+starts three cycles after the last rotation's matrix issue allows, which the
+schedule absorbs: row 0's weight is in the divider register at 182, before
+its outside values, and ``L_SOLVE`` stays 191.
 
 A cluster starts from the waiting slot that ``chosen`` names, the one that
 has waited longest among the slots that ``cl_hold`` does not hold. The choice
@@ -542,21 +551,37 @@ assertion in the RTL compares each with ``chosen`` in simulation.
      - reference of outside column ``k``
      - 3
 
-Each rotation is issued twice. The first issue carries the matrix and both
-right-hand sides as in release 1.0. The second issue, ``L_SECOND`` cycles
-later, carries the outside columns of rows ``k`` and ``i`` in rotation lanes
-0 to ``K - 1``. These lanes take the negation and each stage's direction bit
-of the first issue through ``L_SECOND`` more registers, which start from the
-copies of the last lane, and the vectoring lane and the other lanes run
-without effect.
+Each rotation is issued three times to a rotation unit of one vectoring lane
+and ``max(N - 1, K, 2)`` rotation lanes, three at ``N = 4``, 18 issues in 32
+cycles. The matrix issue carries the columns right of the pivot, column ``j``
+in lane ``j - 1``, through the vectoring lane. The right-hand side issue,
+``L_RHS`` cycles later, carries both right-hand sides of rows ``k`` and ``i``
+in lanes 0 and 1, and the outside issue, ``L_SECOND`` cycles later, the
+outside columns in lanes 0 to ``K - 1``. These issues take the negation and
+each stage's direction bit of their matrix issue through ``L_RHS`` or
+``L_SECOND`` more registers. The delays start from a copy of each bit that
+only they take, and every lane has a three-way select of its own for each
+bit, so that the vectoring lane's registers drive no more than before. The
+vectoring lane runs without effect in the later issues.
 
 The rotation unit reads its two rows from the working sets through AND-OR
 multiplexers, one per input word, whose row selects are registered in the
-cycle before the read and hold between issues. A select register drives the
-20 bits of one word alone, so row k and row i have one register for each
-word that the multiplexers take from that row. A second issue clears the
-matrix selects of the lanes that it uses, and a first issue clears the
-outside selects. The back-substitution reads the coefficient, the right-hand
+cycle before the read. A select register drives the 20 bits of one word
+alone, so row k and row i have one register for each word that the
+multiplexers take from that row. Every issue loads the selects of its own
+words and clears those of the other kinds, and the selects of ``x`` and ``y``
+hold between matrix issues.
+
+The words ``M[i][0]`` below the diagonal are not stored. They are taps that
+no rotation changes before ``(0, i)`` takes them as ``y``, so each is held in
+one of ``N - 1`` registers shared by all working sets. The register of row
+``i`` catches the tap of pair ``(0, i)`` from the tap register as it goes to
+row 0, where rotation ``(0, i)`` comes at most 36 cycles after that read, so
+that the next cluster's catch comes after the rotation. Otherwise the pulse
+copy is read again for that register alone in a free cycle of the load
+table: at ``N = 4`` pairs (0, 1) and (0, 2) are caught at reads 1 and 2, and
+pair (0, 3), whose rotation comes at 46, is read again at 19. The pulse copy
+therefore takes 20 reads a cluster at ``N = 4``. The back-substitution reads the coefficient, the right-hand
 side or a pair of outside columns, and the diagonal through selects of the
 same kind, and the correction reads the weight, its event bit and the
 outside values of one row. Synthesis must keep these copies.
@@ -574,9 +599,12 @@ outside values of one row. Synthesis must keep these copies.
      - columns 1 to ``N - 1``, both right-hand sides
      - 90
    * - ``pick_y`` (entry below the pivot)
-     - ``y``, one register for each row and column
-     - 36
-   * - ``pick_ko``, ``pick_io`` (second issue)
+     - ``y`` of columns 1 to ``N - 2``, one register for each row and column
+     - 18
+   * - ``pick_tap``
+     - ``y`` of rotation (0, ``i``) from its tap register, shared by the sets
+     - 3
+   * - ``pick_ko``, ``pick_io`` (outside issue)
      - each outside column of rows 0 to ``N - 2`` and 1 to ``N - 1``
      - 54, 54
    * - ``op_pick``
@@ -588,10 +616,13 @@ outside values of one row. Synthesis must keep these copies.
    * - ``correct_pick``
      - weight with its event bit, imaginary weight and each outside value of rows 1 to ``N - 1``
      - 90
+   * - ``read_pick``, ``send_pick``
+     - the reference and antenna of a weight read; the index, active bit and antenna of a sent weight
+     - 18, 24
 
-A row of a working set is written by the first issues of its rotations (as
-row k or row i), by the second issues in its outside columns, by the tap
-loads, by the start of its cluster and by the write bus of the
+A row of a working set is written by the matrix issues of its rotations (as
+row k or row i), by the right-hand side and outside issues in those words,
+by the tap loads, by the start of its cluster and by the write bus of the
 back-substitution. The bus carries the update of a right-hand side or outside
 column four cycles after its op, and every divider result 21 cycles after its
 final op, a cycle after the divider register: a weight with its event in bit
@@ -611,8 +642,8 @@ simulation. Synthesis must keep them.
      - words of one row
      - registers
    * - ``loaded``
-     - each matrix word and each outside column, for a tap load
-     - 96, 72
+     - each stored matrix word and each outside column, for a tap load
+     - 78, 72
    * - ``from_x``, ``from_u``
      - the diagonal and the columns right of it, written as row k
      - 24, 36
@@ -642,6 +673,14 @@ cycles row by row, and the updates take the cycles left. The products of
 both kinds come from one multiplier per lane with 12 fractional bits
 dropped, and an op of kind 0 drops 3 more.
 
+An op multiplies by a value ``w_j`` or ``z_j`` that the divider register
+shows in one cycle of the table, up to 14 cycles before the op. The values
+behind that register are kept in a history of three registers that shifts
+only before the cycles in which the table can bring a value, whether or not
+a cluster brings one, so that an op's tap counts the values that can arrive
+after its own and stays a constant of the table. At ``N = 4`` at most three
+arrive, where a history that shifted every cycle would need 14 registers.
+
 The correction runs in the last 29 cycles of the solve, so that a cycle of
 the frame belongs to one cluster at most. The weight read of column ``k`` is
 sent to every generator in cycle ``L_READ + k`` with the antenna and the
@@ -650,8 +689,8 @@ unused column reads 0 without a read. Rows 3, 2 and 1 are read from the
 working set one after the other from cycle 165 and multiplied one column per
 cycle by the two multipliers of the correction. Row 0 takes its weight and
 its outside values from the divider register in the cycles that show them,
-column 0 at 185 and column 2 at 186 straight into the multipliers, and
-column 1 at 187 from the held value. Each corrected row waits in a register
+column 0 at 185 and column 2 at 187 straight into the multipliers, and
+column 1 at 186 from the held value. Each corrected row waits in a register
 of its own until its ``wt_valid`` cycle, and row 0 goes to the weight port
 from the last sum.
 
