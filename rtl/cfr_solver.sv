@@ -87,7 +87,8 @@ module cfr_solver #(
   // it at elaboration
   localparam int ROTATION_AT = 0;
   localparam int PLAN_SECOND = ROTATION_AT + PAIRS * 10;
-  localparam int OP_AT = PLAN_SECOND + 5;
+  localparam int PLAN_RHS = PLAN_SECOND + 5;
+  localparam int OP_AT = PLAN_RHS + 5;
   localparam int OP_ROW = OP_AT + ISSUES * 10;
   localparam int OP_COLUMN = OP_ROW + ISSUES * 3;
   localparam int OP_FINAL = OP_COLUMN + ISSUES * 3;
@@ -101,7 +102,9 @@ module cfr_solver #(
   localparam int PLAN_LATENCY = PLAN_CAPTURE + 10;
   localparam int PLAN_TAPS = PLAN_LATENCY + 10;
   localparam int PLAN_FITS = PLAN_TAPS + 4;
-  localparam int PLAN_W = PLAN_FITS + 1;
+  localparam int PLAN_VALUES = PLAN_FITS + 1;
+  localparam int PLAN_Y = PLAN_VALUES + 32;
+  localparam int PLAN_W = PLAN_Y + N * 6;
 
   function automatic int pair_first(input int pair);
     int count;
@@ -210,10 +213,14 @@ module cfr_solver #(
     logic [31:0]            rotation_first;
     logic [31:0]            rotation_trial;
     logic [N*10-1:0]        outside_loaded;
+    logic [N*10-1:0]        rhs_ready;
+    logic [N*10-1:0]        rhs_trial;
     logic [31:0]            op_busy;
     logic [31:0]            bus_busy;
     logic [K-1:0]           done;
     logic [8:0]             entry_bits;
+    logic [31:0]            value_hit;
+    logic [31:0]            load_busy;
     int at;
     int entry;
     int op;
@@ -221,6 +228,7 @@ module cfr_solver #(
     int row;
     int kind;
     int second;
+    int rhs_lag;
     int fits;
     int latest;
     int read_at;
@@ -305,11 +313,80 @@ module cfr_solver #(
     end
     plan[PLAN_SECOND +: 5] = 5'(second);
 
+    // the right-hand sides in a third issue, the smallest distance at which
+    // every one finds a free cycle
+    rhs_lag = 0;
+    rhs_ready = '0;
+    rotation_first = rotation_busy;
+    for (int lag = 31; lag >= 1; lag--) begin
+      rotation_trial = rotation_first;
+      rhs_trial = '0;
+      found = 1;
+      entry = 0;
+      for (int k = 0; k < N - 1; k++) begin
+        for (int i = k + 1; i < N; i++) begin
+          at = int'(plan[ROTATION_AT + entry*10 +: 10]) + lag;
+          if (rotation_trial[at % 32]) begin
+            found = 0;
+          end
+          rotation_trial[at % 32] = 1'b1;
+          rhs_trial[k*10 +: 10] = 10'(at + ROTATION_SPAN);
+          rhs_trial[i*10 +: 10] = 10'(at + ROTATION_SPAN);
+          entry++;
+        end
+      end
+      if (found == 1) begin
+        rhs_lag = lag;
+        rotation_busy = rotation_trial;
+        rhs_ready = rhs_trial;
+      end
+    end
+    if (rhs_lag == 0) begin
+      fits = 0;
+    end
+    plan[PLAN_RHS +: 5] = 5'(rhs_lag);
+
+    // The words M[i][0] below the diagonal are not stored. Rotation (0, i)
+    // takes its y from a register that holds the tap of pair (0, i), caught
+    // as the tap passes to row 0, or read again from the pulse copy where
+    // the rotation comes more than 36 cycles after that read. An entry is
+    // {read again, phase}.
+    load_busy = '0;
+    for (int phase = 0; phase < LOADS; phase++) begin
+      load_busy[phase] = 1'b1;
+    end
+    for (int i = 1; i < N; i++) begin
+      at = int'(plan[ROTATION_AT + (i-1)*10 +: 10]);
+      found = -1;
+      for (int phase = 0; phase < LOADS; phase++) begin
+        entry_bits = load_entry(phase);
+        if (!entry_bits[7] && !entry_bits[6] && int'(entry_bits[5:3]) == 0 && int'(entry_bits[2:0]) == i) begin
+          found = phase;
+        end
+      end
+      if (found >= 0 && at <= found + 36) begin
+        plan[PLAN_Y + i*6 +: 6] = {1'b0, 5'(found)};
+      end else begin
+        found = -1;
+        for (int phase = 31; phase >= 0; phase--) begin
+          if (!load_busy[phase] && phase + 5 <= at && at <= phase + 36) begin
+            found = phase;
+          end
+        end
+        if (found < 0) begin
+          fits = 0;
+        end else begin
+          load_busy[found] = 1'b1;
+          plan[PLAN_Y + i*6 +: 6] = {1'b1, 5'(found)};
+        end
+      end
+    end
+
     // back-substitution: the final ops of every kind first, row by row, then
     // the updates in the cycles left
     op = 0;
     for (int q = 0; q < KINDS; q++) begin
-      at = ((q == 0) ? int'(ready[(N-1)*10 +: 10]) : int'(outside_ready[(N-1)*10 +: 10])) - RHS_LEAD;
+      at = ((q == 0) ? int'(rhs_ready[(N-1)*10 +: 10]) : int'(outside_ready[(N-1)*10 +: 10])) - RHS_LEAD;
       at = free_at(at, op_busy, bus_busy, BUS_BACK);
       op_busy[at % 32] = 1'b1;
       bus_busy[(at + BUS_BACK) % 32] = 1'b1;
@@ -333,10 +410,6 @@ module cfr_solver #(
         plan[OP_FINAL + op] = 1'b1;
         plan[OP_PRODUCT + op] = 1'b1;
         plan[OP_KIND + op*2 +: 2] = 2'(q);
-        plan[OP_TAP + op*4 +: 4] = 4'(at - int'(value_at[(q*N+j)*10 +: 10]));
-        if (at - int'(value_at[(q*N+j)*10 +: 10]) + 1 > taps) begin
-          taps = at - int'(value_at[(q*N+j)*10 +: 10]) + 1;
-        end
         final_at[(q*N+j-1)*10 +: 10] = 10'(at);
         value_at[(q*N+j-1)*10 +: 10] = 10'(at + ROW_SPAN);
         op++;
@@ -354,15 +427,11 @@ module cfr_solver #(
           plan[OP_COLUMN + op*3 +: 3] = 3'(j);
           plan[OP_PRODUCT + op] = 1'b1;
           plan[OP_KIND + op*2 +: 2] = 2'(q);
-          plan[OP_TAP + op*4 +: 4] = 4'(at - int'(value_at[(q*N+j)*10 +: 10]));
-          if (at - int'(value_at[(q*N+j)*10 +: 10]) + 1 > taps) begin
-            taps = at - int'(value_at[(q*N+j)*10 +: 10]) + 1;
-          end
           op++;
         end
       end
     end
-    if (ISSUES > 32 || 2 * PAIRS > 32 || LOADS > 32) begin
+    if (ISSUES > 32 || 3 * PAIRS > 32 || LOADS > 32) begin
       fits = 0;
     end
 
@@ -373,6 +442,7 @@ module cfr_solver #(
       kind = int'(plan[OP_KIND + first*2 +: 2]);
       at = int'(plan[OP_AT + first*10 +: 10]);
       if (at < int'(ready[row*10 +: 10]) - RHS_LEAD
+          || (kind == 0 && at + RHS_LEAD < int'(rhs_ready[row*10 +: 10]))
           || (kind != 0 && at + RHS_LEAD < int'(outside_ready[row*10 +: 10]))) begin
         fits = 0;
       end
@@ -390,9 +460,36 @@ module cfr_solver #(
         end
       end
     end
+    // An op takes w_j from the divider register or from the history behind
+    // it, which shifts in the cycles in which a value can arrive. Its tap is
+    // the number of values that can arrive after w_j up to the op.
+    value_hit = '0;
+    for (int q = 0; q < KINDS; q++) begin
+      for (int r = 0; r < N; r++) begin
+        value_hit[int'(value_at[(q*N+r)*10 +: 10]) % 32] = 1'b1;
+      end
+    end
+    taps = 1;
+    for (int first = 0; first < ISSUES; first++) begin
+      if (plan[OP_PRODUCT + first]) begin
+        row = int'(plan[OP_COLUMN + first*3 +: 3]);
+        kind = int'(plan[OP_KIND + first*2 +: 2]);
+        found = 0;
+        for (int c = int'(value_at[(kind*N+row)*10 +: 10]) + 1; c <= int'(plan[OP_AT + first*10 +: 10]); c++) begin
+          if (value_hit[c % 32]) begin
+            found++;
+          end
+        end
+        plan[OP_TAP + first*4 +: 4] = 4'(found);
+        if (found + 1 > taps) begin
+          taps = found + 1;
+        end
+      end
+    end
     if (taps > 15) begin
       fits = 0;
     end
+    plan[PLAN_VALUES +: 32] = value_hit;
 
     // correction of row 0, one outside column per cycle, straight from the
     // divider register in the cycle that shows it where that cycle is free
@@ -458,6 +555,7 @@ module cfr_solver #(
 
   localparam logic [PLAN_W-1:0] PLAN = make_plan();
   localparam int L_SECOND = int'(PLAN[PLAN_SECOND +: 5]);
+  localparam int L_RHS = int'(PLAN[PLAN_RHS +: 5]);
   localparam int L_SOLVE = int'(PLAN[PLAN_LATENCY +: 10]);
   localparam int L_WINDOW = L_SOLVE - WINDOW_SPAN;
   localparam int L_READ = L_WINDOW + 1;
@@ -478,19 +576,34 @@ module cfr_solver #(
     $error("solver latency %0d differs from the %0d that the scheduler's horizon assumes", L_SOLVE, L_SOLVE_USED);
   end
 
-  // issue tables by cycle of the frame
+  // Issue tables by cycle of the frame. A rotation is issued three times:
+  // the matrix columns, then the outside columns L_SECOND and the right-hand
+  // sides L_RHS cycles later, all in the same lanes.
+  localparam logic [1:0] ISSUE_MATRIX = 2'd0;
+  localparam logic [1:0] ISSUE_OUTSIDE = 2'd1;
+  localparam logic [1:0] ISSUE_RHS = 2'd2;
+  localparam int ROTATIONS = 3 * PAIRS;
+
   function automatic int rotation_time(input int issue);
-    return (issue < PAIRS) ? int'(PLAN[ROTATION_AT + issue*10 +: 10])
-                           : int'(PLAN[ROTATION_AT + (issue - PAIRS)*10 +: 10]) + L_SECOND;
+    int pair;
+    pair = issue % PAIRS;
+    return int'(PLAN[ROTATION_AT + pair*10 +: 10]) + ((issue < PAIRS) ? 0 : (issue < 2 * PAIRS) ? L_SECOND : L_RHS);
   endfunction
 
-  function automatic logic [31:0] rotation_hits(input logic second_only);
+  function automatic logic [31:0] rotation_hits();
     logic [31:0] result;
     result = '0;
-    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
-      if (!second_only || issue >= PAIRS) begin
-        result[rotation_time(issue) % 32] = 1'b1;
-      end
+    for (int issue = 0; issue < ROTATIONS; issue++) begin
+      result[rotation_time(issue) % 32] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [32*2-1:0] rotation_kinds();
+    logic [32*2-1:0] result;
+    result = '0;
+    for (int issue = PAIRS; issue < ROTATIONS; issue++) begin
+      result[(rotation_time(issue) % 32)*2 +: 2] = (issue < 2 * PAIRS) ? ISSUE_OUTSIDE : ISSUE_RHS;
     end
     return result;
   endfunction
@@ -498,7 +611,7 @@ module cfr_solver #(
   function automatic logic [32*4-1:0] rotation_lags();
     logic [32*4-1:0] result;
     result = '0;
-    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
+    for (int issue = 0; issue < ROTATIONS; issue++) begin
       result[(rotation_time(issue) % 32)*4 +: 4] = 4'(rotation_time(issue) / 32);
     end
     return result;
@@ -511,8 +624,9 @@ module cfr_solver #(
     entry = 0;
     for (int k = 0; k < N - 1; k++) begin
       for (int i = k + 1; i < N; i++) begin
-        result[(rotation_time(entry) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
-        result[(rotation_time(entry + PAIRS) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
+        for (int copy = 0; copy < 3; copy++) begin
+          result[(rotation_time(entry + copy * PAIRS) % 32)*3 +: 3] = second ? 3'(i) : 3'(k);
+        end
         entry++;
       end
     end
@@ -557,11 +671,20 @@ module cfr_solver #(
     return result;
   endfunction
 
-  function automatic logic [32*9-1:0] load_table();
-    logic [32*9-1:0] result;
+  // the loads with two more bits: catch the tap for the y of rotation
+  // (0, second row), and a read for that alone, which no working set takes
+  function automatic logic [32*11-1:0] load_table();
+    logic [32*11-1:0] result;
     result = '0;
     for (int phase = 0; phase < 32; phase++) begin
-      result[phase*9 +: 9] = load_entry(phase);
+      result[phase*11 +: 9] = load_entry(phase);
+    end
+    for (int i = 1; i < N; i++) begin
+      if (PLAN[PLAN_Y + i*6 + 5]) begin
+        result[int'(PLAN[PLAN_Y + i*6 +: 5])*11 +: 11] = {1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, 3'(i)};
+      end else begin
+        result[int'(PLAN[PLAN_Y + i*6 +: 5])*11 + 9] = 1'b1;
+      end
     end
     return result;
   endfunction
@@ -650,8 +773,8 @@ module cfr_solver #(
     return result;
   endfunction
 
-  localparam logic [31:0]       ROTATION_HIT = rotation_hits(1'b0);
-  localparam logic [31:0]       ROTATION_SECOND = rotation_hits(1'b1);
+  localparam logic [31:0]       ROTATION_HIT = rotation_hits();
+  localparam logic [32*2-1:0]   ROTATION_KIND = rotation_kinds();
   localparam logic [32*4-1:0]   ROTATION_LAG = rotation_lags();
   localparam logic [32*3-1:0]   ROTATION_K = rotation_rows(1'b0);
   localparam logic [32*3-1:0]   ROTATION_I = rotation_rows(1'b1);
@@ -663,7 +786,8 @@ module cfr_solver #(
   localparam logic [32*4-1:0]   OP_COLUMN_TABLE = op_fields(OP_COLUMN, 3);
   localparam logic [32*4-1:0]   OP_TAP_TABLE = op_fields(OP_TAP, 4);
   localparam logic [32*4-1:0]   OP_KIND_TABLE = op_fields(OP_KIND, 2);
-  localparam logic [32*9-1:0]   LOAD_TABLE = load_table();
+  localparam logic [32*11-1:0]  LOAD_TABLE = load_table();
+  localparam logic [31:0]       VALUE_HIT = PLAN[PLAN_VALUES +: 32];
   localparam logic [32*CT_W-1:0] CORRECTION_TABLE = correction_table();
   localparam logic [31:0]       CORRECTION_HIT = correction_hits();
 
@@ -893,12 +1017,16 @@ module cfr_solver #(
   logic       load_outside;
   logic [2:0] load_first;
   logic [2:0] load_second;
+  logic       load_catch;
+  logic       load_alone;
 
-  assign load_diagonal = LOAD_TABLE[phase*9 + 6];
-  assign load_outside = LOAD_TABLE[phase*9 + 7];
-  assign load_run = frame_start ? start : (LOAD_TABLE[phase*9 + 8] && started[frame_set]);
-  assign load_first = LOAD_TABLE[phase*9 + 3 +: 3];
-  assign load_second = LOAD_TABLE[phase*9 +: 3];
+  assign load_diagonal = LOAD_TABLE[phase*11 + 6];
+  assign load_outside = LOAD_TABLE[phase*11 + 7];
+  assign load_run = frame_start ? start : (LOAD_TABLE[phase*11 + 8] && started[frame_set]);
+  assign load_first = LOAD_TABLE[phase*11 + 3 +: 3];
+  assign load_second = LOAD_TABLE[phase*11 +: 3];
+  assign load_catch = LOAD_TABLE[phase*11 + 9];
+  assign load_alone = LOAD_TABLE[phase*11 + 10];
 
   // The pair and its indices are registered before the distance is taken, so
   // that the table look-up and the subtraction fall in different cycles. An
@@ -909,6 +1037,8 @@ module cfr_solver #(
   logic [N-1:0] load_first_stage [1:3];
   logic [N-1:0] load_second_stage [1:3];
   logic [K-1:0] load_column_stage [1:3];
+  logic         load_catch_stage [1:3];
+  logic         load_alone_stage [1:3];
   logic [9:0]   first_index;
   logic [9:0]   second_index;
   logic         pair_active;
@@ -924,6 +1054,8 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     load_diagonal_stage[1] <= load_diagonal;
     load_outside_stage[1] <= load_outside;
+    load_catch_stage[1] <= load_catch;
+    load_alone_stage[1] <= load_alone;
     load_first_stage[1] <= '0;
     load_second_stage[1] <= '0;
     load_column_stage[1] <= '0;
@@ -939,6 +1071,8 @@ module cfr_solver #(
       load_first_stage[stage] <= load_first_stage[stage-1];
       load_second_stage[stage] <= load_second_stage[stage-1];
       load_column_stage[stage] <= load_column_stage[stage-1];
+      load_catch_stage[stage] <= load_catch_stage[stage-1];
+      load_alone_stage[stage] <= load_alone_stage[stage-1];
     end
     first_index <= loader_index[32'(load_first)*10 +: 10];
     if (load_outside) begin
@@ -1022,11 +1156,25 @@ module cfr_solver #(
     load_value <= load_request_stage[3] ? 20'($signed(ram_rdata[15:0]) >>> SH) : '0;
   end
 
+  // y of rotation (0, i), caught from the tap register with a select of its
+  // own; it is held until the next cluster's catch, at least 32 cycles
+  logic [N-1:1]       y_catch;
+  logic [N-1:1][19:0] y_tap;
+
+  for (genvar row = 1; row < N; row++) begin : g_y_tap
+    always_ff @(posedge clk) begin
+      y_catch[row] <= load_valid_stage[3] && !(reset || idle) && load_catch_stage[3] && load_second_stage[3][row];
+      if (y_catch[row]) begin
+        y_tap[row] <= load_value;
+      end
+    end
+  end
+
   // rotation issue control, decided two cycles ahead
   logic [SET_W-1:0] issue_set_next;
   logic             issue_run_next;
   logic             issue_run;
-  logic             issue_second;
+  logic [1:0]       issue_kind;
   logic [SET_W-1:0] issue_set;
   logic [ROW_W-1:0] issue_k;
   logic [ROW_W-1:0] issue_i;
@@ -1045,29 +1193,33 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     if (issue_run_next) begin
       issue_set <= issue_set_next;
-      issue_second <= ROTATION_SECOND[ahead_phase];
+      issue_kind <= ROTATION_KIND[ahead_phase*2 +: 2];
       issue_k <= ROW_W'(ROTATION_K[ahead_phase*3 +: 3]);
       issue_i <= ROW_W'(ROTATION_I[ahead_phase*3 +: 3]);
     end
   end
 
-  // Row selects of the issue hold between issues so that the lanes see no new
-  // data. Row k and row i each have a copy of their select for every word of
-  // the rotation unit's inputs (x, the N - 1 matrix columns, the two
-  // right-hand sides and the outside columns), so that no select register
-  // drives more than the 20 bits of one word. The copies are kept, or
-  // synthesis would merge them, and only those that the read multiplexers use
-  // are built. A second issue clears the matrix selects of the lanes that it
-  // takes and a first issue the outside selects.
+  // Row k and row i each have a copy of their select for every word of the
+  // rotation unit's inputs (x, the N - 1 matrix columns, the two right-hand
+  // sides and the outside columns), so that no select register drives more
+  // than the 20 bits of one word. The copies are kept, or synthesis would
+  // merge them, and only those that the read multiplexers use are built.
+  // The lanes take the words of one issue kind at a time, so every issue
+  // loads the selects of its own words and clears the others. The selects of
+  // x and y hold between matrix issues.
   localparam int WORDS = N + 2;
+  localparam int LANES = (N - 1 > 2) ? ((N - 1 > K) ? N - 1 : K) : ((K > 2) ? K : 2);
 
   logic                         rotation_run;
-  logic                         rotation_second;
+  logic [1:0]                   rotation_kind;
   logic [WORDS*SETS*N-1:0]      pick_k;
   logic [WORDS*SETS*N-1:SETS*N] pick_i;
   logic [K*SETS*N-1:0]          pick_ko;
   logic [K*SETS*N-1:0]          pick_io;
-  logic [SETS*PAIRS-1:0]        pick_y;
+  localparam int LOWER = (N - 1) * (N - 2) / 2;
+
+  logic [SETS*LOWER-1:0]        pick_y;
+  logic [N-1:1]                 pick_tap;
   logic [SET_W-1:0]             rotation_set;
   logic [ROW_W-1:0]             rotation_k;
   logic [ROW_W-1:0]             rotation_i;
@@ -1083,26 +1235,28 @@ module cfr_solver #(
   always_ff @(posedge clk) begin
     if (issue_run) begin
       rotation_set <= issue_set;
-      rotation_second <= issue_second;
+      rotation_kind <= issue_kind;
       rotation_k <= issue_k;
       rotation_i <= issue_i;
     end
-    if (issue_run && !issue_second) begin
+    if (issue_run && issue_kind == ISSUE_MATRIX) begin
       for (int set = 0; set < SETS; set++) begin
-        for (int row = 0; row < N; row++) begin
-          for (int column = 0; column < N; column++) begin
-            if (column < row) begin
-              pick_y[set*PAIRS + row*(row-1)/2 + column] <= (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row))
-                                                            && (issue_k == ROW_W'(column));
-            end
+        for (int row = 2; row < N; row++) begin
+          for (int column = 1; column < row; column++) begin
+            pick_y[set*LOWER + (row-1)*(row-2)/2 + column - 1] <= (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row))
+                                                                  && (issue_k == ROW_W'(column));
           end
         end
+      end
+      for (int row = 1; row < N; row++) begin
+        pick_tap[row] <= (issue_i == ROW_W'(row)) && (issue_k == '0);
       end
     end
   end
 
-  // word 0 is x or y, words 1 to N - 1 are the matrix columns, N and N + 1 the
-  // right-hand sides; the outside column of lane w - 1 shares the lane of word w
+  // word 0 is x, words 1 to N - 1 are the matrix columns in lanes 0 to N - 2,
+  // N and N + 1 the right-hand sides in lanes 0 and 1; outside column c takes
+  // lane c
   for (genvar set = 0; set < SETS; set++) begin : g_pick_set
     for (genvar row = 0; row < N; row++) begin : g_pick_row
       logic hit_k;
@@ -1112,37 +1266,29 @@ module cfr_solver #(
       assign hit_i = (issue_set == SET_W'(set)) && (issue_i == ROW_W'(row));
 
       for (genvar word = 0; word < WORDS; word++) begin : g_word
-        if (row < N - 1 && (word == 0 || word > row)) begin : g_k
-          if (word > 0 && word <= K) begin : g_shared
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run) begin
-                pick_k[(word*SETS+set)*N+row] <= hit_k && !issue_second;
-              end
+        localparam logic [1:0] KIND = (word < N) ? ISSUE_MATRIX : ISSUE_RHS;
+
+        if (row < N - 1 && word == 0) begin : g_x
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run && issue_kind == ISSUE_MATRIX) begin
+              pick_k[(word*SETS+set)*N+row] <= hit_k;
             end
-          end else begin : g_own
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run && !issue_second) begin
-                pick_k[(word*SETS+set)*N+row] <= hit_k;
-              end
+          end
+        end
+        if (row < N - 1 && word > row) begin : g_k
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run) begin
+              pick_k[(word*SETS+set)*N+row] <= hit_k && issue_kind == KIND;
             end
           end
         end
         if (row > 0 && word > 0) begin : g_i
-          if (word <= K) begin : g_shared
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run) begin
-                pick_i[(word*SETS+set)*N+row] <= hit_i && !issue_second;
-              end
-            end
-          end else begin : g_own
-            (* keep *)
-            always_ff @(posedge clk) begin
-              if (issue_run && !issue_second) begin
-                pick_i[(word*SETS+set)*N+row] <= hit_i;
-              end
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (issue_run) begin
+              pick_i[(word*SETS+set)*N+row] <= hit_i && issue_kind == KIND;
             end
           end
         end
@@ -1153,7 +1299,7 @@ module cfr_solver #(
           (* keep *)
           always_ff @(posedge clk) begin
             if (issue_run) begin
-              pick_ko[(column*SETS+set)*N+row] <= hit_k && issue_second;
+              pick_ko[(column*SETS+set)*N+row] <= hit_k && issue_kind == ISSUE_OUTSIDE;
             end
           end
         end
@@ -1161,7 +1307,7 @@ module cfr_solver #(
           (* keep *)
           always_ff @(posedge clk) begin
             if (issue_run) begin
-              pick_io[(column*SETS+set)*N+row] <= hit_i && issue_second;
+              pick_io[(column*SETS+set)*N+row] <= hit_i && issue_kind == ISSUE_OUTSIDE;
             end
           end
         end
@@ -1174,7 +1320,7 @@ module cfr_solver #(
   localparam int WRITE_BACK = ROTATION_SPAN - 1;
 
   logic [WRITE_BACK-1:1] back_run;
-  logic                  back_second [1:WRITE_BACK-1];
+  logic [1:0]            back_kind [1:WRITE_BACK-1];
   logic [SET_W-1:0]      back_set [1:WRITE_BACK-1];
   logic [ROW_W-1:0]      back_k [1:WRITE_BACK-1];
   logic [ROW_W-1:0]      back_i [1:WRITE_BACK-1];
@@ -1188,12 +1334,12 @@ module cfr_solver #(
   end
 
   always_ff @(posedge clk) begin
-    back_second[1] <= rotation_second;
+    back_kind[1] <= rotation_kind;
     back_set[1] <= rotation_set;
     back_k[1] <= rotation_k;
     back_i[1] <= rotation_i;
     for (int stage = 2; stage < WRITE_BACK; stage++) begin
-      back_second[stage] <= back_second[stage-1];
+      back_kind[stage] <= back_kind[stage-1];
       back_set[stage] <= back_set[stage-1];
       back_k[stage] <= back_k[stage-1];
       back_i[stage] <= back_i[stage-1];
@@ -1295,7 +1441,11 @@ module cfr_solver #(
   logic [CT_W-1:0]  control;
   logic [SET_W-1:0] control_set;
   logic [CT_W-1:0]  action;
-  logic [SET_W-1:0] action_set;
+  logic [SETS*K-1:0] read_pick;
+  logic [SETS*N-1:0] send_pick;
+  logic [CT_W-1:0]  control_next;
+
+  assign control_next = CORRECTION_TABLE[ahead_phase*CT_W +: CT_W];
 
   assign correction_set_next = set_before(ahead_base, CORRECTION_TABLE[ahead_phase*CT_W + CT_LAG +: 4]);
   assign correction_run_next = CORRECTION_HIT[ahead_phase] && started[correction_set_next] && !idle;
@@ -1312,7 +1462,22 @@ module cfr_solver #(
       action <= control;
     end
     control_set <= correction_set_next;
-    action_set <= control_set;
+  end
+
+  // The reference of the weight read and the row of the weight port are
+  // taken through one-hot selects registered with the control word.
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < SETS; set++) begin
+      for (int column = 0; column < K; column++) begin
+        read_pick[set*K+column] <= correction_run_next && control_next[CT_READ + 3]
+                                   && (correction_set_next == SET_W'(set)) && (control_next[CT_READ +: 3] == 3'(column));
+      end
+    end
+    for (int set = 0; set < SETS; set++) begin
+      for (int row = 0; row < N; row++) begin
+        send_pick[set*N+row] <= (control_set == SET_W'(set)) && (control[CT_SEND +: 3] == 3'(row));
+      end
+    end
   end
 
   // working sets of Gram and R entries, right-hand sides widened to the 24-bit
@@ -1327,8 +1492,8 @@ module cfr_solver #(
   logic [SETS*K*REF_W-1:0] refs_view;
 
   logic [19:0]             rotation_x;
-  logic [(N+1)*20-1:0]     rotation_u;
-  logic [(N+1)*20-1:0]     rotation_v;
+  logic [LANES*20-1:0]     rotation_u;
+  logic [LANES*20-1:0]     rotation_v;
   logic                    bus_next_valid;
   logic [TAG_W-1:0]        bus_next_tag;
   logic [23:0]             bus_re;
@@ -1345,7 +1510,7 @@ module cfr_solver #(
   logic [SET_W-1:0] frame_set_next;
 
   assign rotation_write_next = back_run[WRITE_BACK-1] && !(reset || idle);
-  assign load_write_next = load_valid_stage[3] && !(reset || idle);
+  assign load_write_next = load_valid_stage[3] && !load_alone_stage[3] && !(reset || idle);
   assign start_next = (phase == 5'd31) && ((slot_valid_next & ~held_next) != '0) && !clear;
   assign frame_set_next = (phase == 5'd31) ? set_after(frame_set) : frame_set;
 
@@ -1359,14 +1524,14 @@ module cfr_solver #(
       logic                   rotate_i_next;
       logic                   second_k_next;
       logic                   second_i_next;
+      logic                   rhs_k_next;
+      logic                   rhs_i_next;
       logic                   load_here_next;
       logic                   start_here_next;
       logic                   bus_here_next;
       logic                   row_open;
       logic                   row_start;
       logic                   row_clock;
-      logic [N-1:0]           gram_write;
-      logic [N-1:0][19:0]     gram_data;
       logic [N-1:0][19:0]     gram_q;
       logic [1:0][23:0]       rhs_data;
       logic [1:0][23:0]       rhs_q;
@@ -1377,15 +1542,20 @@ module cfr_solver #(
       logic                   active_q;
 
       assign rotate_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && !back_second[WRITE_BACK-1];
+                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_MATRIX;
       assign rotate_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && !back_second[WRITE_BACK-1];
+                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_MATRIX;
       assign second_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_second[WRITE_BACK-1];
+                             && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_OUTSIDE;
       assign second_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
-                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_second[WRITE_BACK-1];
+                             && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_OUTSIDE;
+      assign rhs_k_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
+                          && (back_k[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_RHS;
+      assign rhs_i_next = rotation_write_next && (back_set[WRITE_BACK-1] == SET_W'(set))
+                          && (back_i[WRITE_BACK-1] == ROW_W'(row)) && back_kind[WRITE_BACK-1] == ISSUE_RHS;
       assign load_here_next = load_write_next && (frame_set_next == SET_W'(set))
-                              && (load_diagonal_stage[3] || load_first_stage[3][row] || load_second_stage[3][row]);
+                              && (load_diagonal_stage[3] || load_first_stage[3][row]
+                                  || (load_second_stage[3][row] && !load_first_stage[3][0]));
       assign start_here_next = start_next && (frame_set_next == SET_W'(set));
       assign bus_here_next = bus_next_valid
                              && (bus_next_tag[SET_W+ROW_W-1:0] == (SET_W+ROW_W)'({SET_W'(set), ROW_W'(row)}));
@@ -1394,7 +1564,7 @@ module cfr_solver #(
       // the selects as decoded in the write cycle from the last stages of their
       // pipelines, which every registered copy must equal
       logic              back_last_run;
-      logic              back_last_second;
+      logic [1:0]        back_last_kind;
       logic [SETS-1:0]   back_set_hot;
       logic [N-1:0]      back_k_hot;
       logic [N-1:0]      back_i_hot;
@@ -1410,6 +1580,8 @@ module cfr_solver #(
       logic              rotate_i;
       logic              second_k;
       logic              second_i;
+      logic              rhs_k;
+      logic              rhs_i;
       logic              load_here;
       logic              start_here;
       logic              bus_here;
@@ -1421,9 +1593,9 @@ module cfr_solver #(
           load_last_valid <= 1'b0;
         end else begin
           back_last_run <= back_run[WRITE_BACK-1];
-          load_last_valid <= load_valid_stage[3];
+          load_last_valid <= load_valid_stage[3] && !load_alone_stage[3];
         end
-        back_last_second <= back_second[WRITE_BACK-1];
+        back_last_kind <= back_kind[WRITE_BACK-1];
         back_set_hot <= '0;
         back_k_hot <= '0;
         back_i_hot <= '0;
@@ -1439,19 +1611,22 @@ module cfr_solver #(
         bus_tag <= bus_next_tag;
       end
 
-      assign rotate_k = back_last_run && back_set_hot[set] && back_k_hot[row] && !back_last_second;
-      assign rotate_i = back_last_run && back_set_hot[set] && back_i_hot[row] && !back_last_second;
-      assign second_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_second;
-      assign second_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_second;
+      assign rotate_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_kind == ISSUE_MATRIX;
+      assign rotate_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_kind == ISSUE_MATRIX;
+      assign second_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_kind == ISSUE_OUTSIDE;
+      assign second_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_kind == ISSUE_OUTSIDE;
+      assign rhs_k = back_last_run && back_set_hot[set] && back_k_hot[row] && back_last_kind == ISSUE_RHS;
+      assign rhs_i = back_last_run && back_set_hot[set] && back_i_hot[row] && back_last_kind == ISSUE_RHS;
       assign load_here = load_last_valid && frame_set_hot[set]
-                         && (load_last_diagonal || load_last_first[row] || load_last_second[row]);
+                         && (load_last_diagonal || load_last_first[row] || (load_last_second[row] && !load_last_first[0]));
       assign start_here = start_planned && frame_set_hot[set];
       assign bus_here = bus_valid && (bus_tag[SET_W+ROW_W-1:0] == (SET_W+ROW_W)'({SET_W'(set), ROW_W'(row)}));
       assign bus_kind = bus_tag[TAG_W-1 -: KIND_W];
 
       always @(posedge clk) begin
         if (!reset) begin
-          assert (row_open == (rotate_k || rotate_i || second_k || second_i || load_here || start_here || bus_here))
+          assert (row_open == (rotate_k || rotate_i || second_k || second_i || rhs_k || rhs_i || load_here || start_here
+                               || bus_here))
             else $error("registered row clock enable differs from its decode");
           assert (row_start == start_here)
             else $error("registered row start differs from its decode");
@@ -1461,8 +1636,8 @@ module cfr_solver #(
 
       // the row is clocked only in cycles that write it
       always_ff @(posedge clk) begin
-        row_open <= rotate_k_next || rotate_i_next || second_k_next || second_i_next || load_here_next
-                    || start_here_next || bus_here_next;
+        row_open <= rotate_k_next || rotate_i_next || second_k_next || second_i_next || rhs_k_next || rhs_i_next
+                    || load_here_next || start_here_next || bus_here_next;
       end
 
       cfr_clock_gate row_gate (
@@ -1475,85 +1650,91 @@ module cfr_solver #(
       // Each word of the row has its own copy of every select that it takes.
       // The copies are kept, or synthesis would merge them.
       for (genvar column = 0; column < N; column++) begin : g_column
-        logic        loaded;
-        logic        from_x;
-        logic        from_u;
-        logic        from_v;
-        logic [19:0] rotated_u;
-        logic [19:0] rotated_v;
+        if (column == 0 && row > 0) begin : g_absent
+          assign gram_q[column] = '0;
+        end else begin : g_word
+          logic        loaded;
+          logic        from_x;
+          logic        from_u;
+          logic        from_v;
+          logic [19:0] rotated_u;
+          logic [19:0] rotated_v;
+          logic        word_write;
+          logic [19:0] word_data;
 
-        (* keep *)
-        always_ff @(posedge clk) begin
-          loaded <= load_here_next && (load_diagonal_stage[3] ? (row == column)
-                    : ((load_first_stage[3][row] && load_second_stage[3][column])
-                       || (load_second_stage[3][row] && load_first_stage[3][column])));
-        end
-
-        // sources that the rotation order can reach
-        if (column == row) begin : g_diagonal
           (* keep *)
           always_ff @(posedge clk) begin
-            from_x <= rotate_k_next;
+            loaded <= load_here_next && (load_diagonal_stage[3] ? (row == column)
+                      : ((load_first_stage[3][row] && load_second_stage[3][column])
+                         || (load_second_stage[3][row] && load_first_stage[3][column])));
           end
-        end else begin : g_off_diagonal
-          assign from_x = 1'b0;
-        end
-        if (column > row) begin : g_upper
-          (* keep *)
-          always_ff @(posedge clk) begin
-            from_u <= rotate_k_next;
-          end
-        end else begin : g_lower
-          assign from_u = 1'b0;
-        end
-        if (column > 0 && row > 0) begin : g_inner
-          (* keep *)
-          always_ff @(posedge clk) begin
-            from_v <= rotate_i_next && (back_k[WRITE_BACK-1] < ROW_W'(column));
-          end
-        end else begin : g_edge
-          assign from_v = 1'b0;
-        end
-        if (column > 0) begin : g_lane
-          assign rotated_u = rotation_u[(column-1)*20 +: 20];
-          assign rotated_v = rotation_v[(column-1)*20 +: 20];
-        end else begin : g_first
-          assign rotated_u = '0;
-          assign rotated_v = '0;
-        end
 
-        always_comb begin
-          gram_write[column] = from_x || from_u || from_v || loaded;
-          gram_data[column] = load_value;
-          if (from_x) begin
-            gram_data[column] = rotation_x;
-          end else if (from_u) begin
-            gram_data[column] = rotated_u;
-          end else if (from_v) begin
-            gram_data[column] = rotated_v;
+          // sources that the rotation order can reach
+          if (column == row) begin : g_diagonal
+            (* keep *)
+            always_ff @(posedge clk) begin
+              from_x <= rotate_k_next;
+            end
+          end else begin : g_off_diagonal
+            assign from_x = 1'b0;
           end
-        end
+          if (column > row) begin : g_upper
+            (* keep *)
+            always_ff @(posedge clk) begin
+              from_u <= rotate_k_next;
+            end
+          end else begin : g_lower
+            assign from_u = 1'b0;
+          end
+          if (column > 0 && row > 0) begin : g_inner
+            (* keep *)
+            always_ff @(posedge clk) begin
+              from_v <= rotate_i_next && (back_k[WRITE_BACK-1] < ROW_W'(column));
+            end
+          end else begin : g_edge
+            assign from_v = 1'b0;
+          end
+          if (column > 0) begin : g_lane
+            assign rotated_u = rotation_u[(column-1)*20 +: 20];
+            assign rotated_v = rotation_v[(column-1)*20 +: 20];
+          end else begin : g_first
+            assign rotated_u = '0;
+            assign rotated_v = '0;
+          end
 
-        always_ff @(posedge row_clock) begin
-          if (gram_write[column]) begin
-            gram_q[column] <= gram_data[column];
+          always_comb begin
+            word_write = from_x || from_u || from_v || loaded;
+            word_data = load_value;
+            if (from_x) begin
+              word_data = rotation_x;
+            end else if (from_u) begin
+              word_data = rotated_u;
+            end else if (from_v) begin
+              word_data = rotated_v;
+            end
           end
-        end
+
+          always_ff @(posedge row_clock) begin
+            if (word_write) begin
+              gram_q[column] <= word_data;
+            end
+          end
 
 `ifndef SYNTHESIS
-        always @(posedge clk) begin
-          if (!reset) begin
-            assert (loaded == (load_here && (load_last_diagonal ? (row == column)
-                               : ((load_last_first[row] && load_last_second[column])
-                                  || (load_last_second[row] && load_last_first[column])))))
-              else $error("registered load select differs from its decode");
-            assert (from_x == ((column == row) && rotate_k) && from_u == ((column > row) && rotate_k))
-              else $error("registered row k select differs from its decode");
-            assert (from_v == ((column > 0) && (row > 0) && rotate_i && ((back_k_hot & N'((1 << column) - 1)) != '0)))
-              else $error("registered row i select differs from its decode");
+          always @(posedge clk) begin
+            if (!reset) begin
+              assert (loaded == (load_here && (load_last_diagonal ? (row == column)
+                                 : ((load_last_first[row] && load_last_second[column])
+                                    || (load_last_second[row] && load_last_first[column])))))
+                else $error("registered load select differs from its decode");
+              assert (from_x == ((column == row) && rotate_k) && from_u == ((column > row) && rotate_k))
+                else $error("registered row k select differs from its decode");
+              assert (from_v == ((column > 0) && (row > 0) && rotate_i && ((back_k_hot & N'((1 << column) - 1)) != '0)))
+                else $error("registered row i select differs from its decode");
+            end
           end
-        end
 `endif
+        end
       end
 
       for (genvar part = 0; part < 2; part++) begin : g_rhs
@@ -1578,7 +1759,7 @@ module cfr_solver #(
         if (row < N - 1) begin : g_upper
           (* keep *)
           always_ff @(posedge clk) begin
-            from_u <= rotate_k_next;
+            from_u <= rhs_k_next;
           end
         end else begin : g_last
           assign from_u = 1'b0;
@@ -1586,7 +1767,7 @@ module cfr_solver #(
         if (row > 0) begin : g_lower
           (* keep *)
           always_ff @(posedge clk) begin
-            from_v <= rotate_i_next;
+            from_v <= rhs_i_next;
           end
         end else begin : g_first
           assign from_v = 1'b0;
@@ -1596,9 +1777,9 @@ module cfr_solver #(
           if (from_start) begin
             rhs_data[part] = chosen_target_active[part][row] ? 24'($signed(target)) : '0;
           end else if (from_u) begin
-            rhs_data[part] = 24'($signed(rotation_u[(N-1+part)*20 +: 20]));
+            rhs_data[part] = 24'($signed(rotation_u[part*20 +: 20]));
           end else if (from_v) begin
-            rhs_data[part] = 24'($signed(rotation_v[(N-1+part)*20 +: 20]));
+            rhs_data[part] = 24'($signed(rotation_v[part*20 +: 20]));
           end else if (part == 0) begin
             rhs_data[part] = bus_re;
           end else begin
@@ -1617,7 +1798,7 @@ module cfr_solver #(
           if (!reset) begin
             assert (from_start == start_here && from_bus == (bus_here && bus_kind == '0))
               else $error("registered start or bus select differs from its decode");
-            assert (from_u == ((row < N - 1) && rotate_k) && from_v == ((row > 0) && rotate_i))
+            assert (from_u == ((row < N - 1) && rhs_k) && from_v == ((row > 0) && rhs_i))
               else $error("registered rotation select of a right-hand side differs from its decode");
           end
         end
@@ -1743,17 +1924,21 @@ module cfr_solver #(
   end
 
   // Rotation unit reads. Row k gives the pivot and the u lanes right of it,
-  // row i the entry below the pivot and the v lanes, and a second issue their
-  // outside columns in the first K lanes. Entries that the order of rotations
-  // never reads are left out of the multiplexers.
+  // row i the entry below the pivot and the v lanes, an outside issue their
+  // outside columns and a right-hand side issue their right-hand sides in the
+  // same lanes. Entries that the order of rotations never reads are left out
+  // of the multiplexers.
   logic [19:0]         read_x;
   logic [19:0]         read_y;
-  logic [(N+1)*20-1:0] read_u;
-  logic [(N+1)*20-1:0] read_v;
+  logic [LANES*20-1:0] read_u;
+  logic [LANES*20-1:0] read_v;
 
   always_comb begin
     read_x = '0;
     read_y = '0;
+    for (int row = 1; row < N; row++) begin
+      read_y |= y_tap[row] & {20{pick_tap[row]}};
+    end
     read_u = '0;
     read_v = '0;
     for (int set = 0; set < SETS; set++) begin
@@ -1766,23 +1951,21 @@ module cfr_solver #(
             end
           end
           for (int part = 0; part < 2; part++) begin
-            read_u[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[((N+part)*SETS+set)*N+row]}};
+            read_u[part*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_k[((N+part)*SETS+set)*N+row]}};
           end
           for (int column = 0; column < K; column++) begin
             read_u[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*24 +: 20] & {20{pick_ko[(column*SETS+set)*N+row]}};
           end
         end
         if (row > 0) begin
-          for (int column = 0; column < N; column++) begin
-            if (column < row) begin
-              read_y |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_y[set*PAIRS + row*(row-1)/2 + column]}};
-            end
+          for (int column = 1; column < row; column++) begin
+            read_y |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_y[set*LOWER + (row-1)*(row-2)/2 + column - 1]}};
           end
           for (int column = 1; column < N; column++) begin
             read_v[(column-1)*20 +: 20] |= gram_view[((set*N+row)*N+column)*20 +: 20] & {20{pick_i[(column*SETS+set)*N+row]}};
           end
           for (int part = 0; part < 2; part++) begin
-            read_v[(N-1+part)*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[((N+part)*SETS+set)*N+row]}};
+            read_v[part*20 +: 20] |= rhs_view[((set*N+row)*2+part)*24 +: 20] & {20{pick_i[((N+part)*SETS+set)*N+row]}};
           end
           for (int column = 0; column < K; column++) begin
             read_v[column*20 +: 20] |= outside_view[((set*N+row)*K+column)*24 +: 20] & {20{pick_io[(column*SETS+set)*N+row]}};
@@ -1792,9 +1975,9 @@ module cfr_solver #(
     end
   end
 
-  cfr_givens #(.NUM_GEN(N), .NUM_OUT(K), .SECOND(L_SECOND)) rotation_unit (
+  cfr_givens #(.NUM_GEN(N), .NUM_OUT(K), .LANES(LANES), .SECOND(L_SECOND), .RHS(L_RHS)) rotation_unit (
     .clk      (clk),
-    .in_second(rotation_second),
+    .in_kind  (rotation_kind),
     .in_x     (read_x),
     .in_y     (read_y),
     .in_u     (read_u),
@@ -1841,6 +2024,13 @@ module cfr_solver #(
   logic [17:0] divider_im;
   logic        divider_event;
   logic [1:0]  divider_lane_event;
+  logic        history_shift;
+
+  // the history of divider values shifts before every cycle in which the
+  // table can bring a value, whether or not a cluster brings one
+  always_ff @(posedge clk) begin
+    history_shift <= VALUE_HIT[5'(phase + 5'd2)];
+  end
 
   cfr_backsub #(.TAG_W(TAG_W), .TAPS(TAPS)) back_substitution (
     .clk           (clk),
@@ -1854,6 +2044,7 @@ module cfr_solver #(
     .op_tap        (op_tap),
     .op_outside    (op_outside),
     .op_tag        (op_tag),
+    .history_shift (history_shift),
     .rhs_re        (rhs_re),
     .rhs_im        (rhs_im),
     .diagonal      (diagonal),
@@ -1872,17 +2063,27 @@ module cfr_solver #(
   // that holds the entry answers two cycles later, the others answer 0, and
   // the answer goes to the correction with the column, so that an unused
   // column reads 0.
-  logic             control_read;
-  logic [2:0]       control_read_column;
-  logic [REF_W-1:0] read_ref;
-  logic [COLUMN_W:0] read_stage [0:2];
-  logic [2:0]       read_used;
-  logic [17:0]      answer_re;
-  logic [17:0]      answer_im;
+  logic                control_read;
+  logic [COLUMN_W-1:0] control_read_column;
+  logic [REF_W-1:0]    read_ref;
+  logic                read_antenna;
+  logic [COLUMN_W:0]   read_stage [0:2];
+  logic [2:0]          read_used;
+  logic [17:0]         answer_re;
+  logic [17:0]         answer_im;
 
   assign control_read = control[CT_READ + 3];
-  assign control_read_column = control[CT_READ +: 3];
-  assign read_ref = refs_view[(32'(control_set)*K + (32'(control_read_column) % K))*REF_W +: REF_W];
+  assign control_read_column = control[CT_READ +: COLUMN_W];
+  always_comb begin
+    read_ref = '0;
+    read_antenna = 1'b0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int column = 0; column < K; column++) begin
+        read_ref |= refs_view[(set*K+column)*REF_W +: REF_W] & {REF_W{read_pick[set*K+column]}};
+        read_antenna |= antenna_view[set] && read_pick[set*K+column];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || idle) begin
@@ -1891,11 +2092,11 @@ module cfr_solver #(
       read_used[0] <= 1'b0;
     end else begin
       rd_valid <= {N{control_read && read_ref[REF_W-1]}};
-      read_stage[0] <= {control_read, COLUMN_W'(control_read_column)};
+      read_stage[0] <= {control_read, control_read_column};
       read_used[0] <= control_read && read_ref[REF_W-1];
     end
     if (control_read) begin
-      rd_ant <= antenna_view[control_set];
+      rd_ant <= read_antenna;
       rd_idx <= read_ref[9:0];
     end
     for (int stage = 1; stage <= 2; stage++) begin
@@ -1998,14 +2199,30 @@ module cfr_solver #(
   // weight port, with the row's index and antenna from its working set
   logic             send;
   logic [ROW_W-1:0] send_row;
+  logic             send_active;
+  logic             send_antenna;
+  logic [9:0]       send_index;
 
   assign send = action[CT_SEND + 3];
   assign send_row = ROW_W'(action[CT_SEND +: 3]);
 
+  always_comb begin
+    send_active = 1'b0;
+    send_antenna = 1'b0;
+    send_index = '0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int row = 0; row < N; row++) begin
+        send_active |= active_view[set*N+row] && send_pick[set*N+row];
+        send_antenna |= antenna_view[set] && send_pick[set*N+row];
+        send_index |= index_view[(set*N+row)*10 +: 10] & {10{send_pick[set*N+row]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || idle) begin
       wt_valid <= '0;
-    end else if (send && active_view[32'(action_set)*N + 32'(send_row)]) begin
+    end else if (send && send_active) begin
       wt_valid <= N'(1) << send_row;
     end else begin
       wt_valid <= '0;
@@ -2014,8 +2231,8 @@ module cfr_solver #(
 
   always_ff @(posedge clk) begin
     if (send) begin
-      wt_ant <= antenna_view[action_set];
-      wt_idx <= index_view[(32'(action_set)*N + 32'(send_row))*10 +: 10];
+      wt_ant <= send_antenna;
+      wt_idx <= send_index;
     end
   end
 
@@ -2031,7 +2248,7 @@ module cfr_solver #(
   function automatic int rotations_at(input int offset);
     int count;
     count = 0;
-    for (int issue = 0; issue < 2 * PAIRS; issue++) begin
+    for (int issue = 0; issue < ROTATIONS; issue++) begin
       if (rotation_time(issue) == offset) begin
         count++;
       end
