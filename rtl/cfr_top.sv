@@ -38,9 +38,9 @@ module cfr_top #(
   localparam int L_SOLVE = 191;
   localparam int L_HORIZON = L_SOLVE + 83;
 
-  // release 1.1 is built for three or four generators only
-  if (NUM_GEN != 3 && NUM_GEN != 4) begin : g_num_gen
-    $error("NUM_GEN must be 3 or 4");
+  // the solver's issue tables fit a frame at four generators only
+  if (NUM_GEN != 4) begin : g_num_gen
+    $error("NUM_GEN must be 4");
   end
 
   // resets
