@@ -61,9 +61,10 @@ Data flow
 
 ``NUM_GEN`` is a parameter of ``cfr_top``. Its value, 4, was set from the cell
 count of the first full synthesis, as recorded in ``runs/``. The solver with
-outside pulses supports 3 and 4 only: at 5 its back-substitution lanes would
-need 33 issues in a 32-cycle frame, so an elaboration check refuses larger
-values (Sizes and margins).
+outside pulses supports 4 only: at 5 its back-substitution lanes would
+need 33 issues in a 32-cycle frame, and at 3 the issue tables do not fit
+either, so an elaboration check refuses every other value (Sizes and
+margins).
 
 Sample stream
 =============
@@ -493,8 +494,10 @@ and each rotation lane applies the same ``s_i`` to its pair
 
 ``M[k][k]`` becomes the final ``x`` and ``M[i][k]`` becomes 0. Both rows see the
 same gain, so no gain correction is needed. The rotation unit has one vectoring
-lane and ``N + 1`` rotation lanes, one iteration per register stage, and the
-direction bits reach the rotation lanes through registers.
+lane and ``N - 1`` rotation lanes, one iteration per register stage, and the
+direction bits reach the rotation lanes through registers. Each rotation
+passes the lanes three times (Schedule): the matrix columns right of the
+pivot, the two right-hand sides, and the outside columns.
 
 *Back-substitution.* With ``R = M`` after QR, for ``i = N-1`` down to 0 and for
 each of the two right-hand sides ``b = M[i][N]`` and ``b = M[i][N+1]``:
@@ -588,25 +591,27 @@ Schedule
 
 A cluster reads ``N (N-1) / 2 + 1 + N NUM_OUT`` taps from the solver's own
 ``fakeram7_64x21`` pulse copy, 19 at ``N = 4``, one per cycle in the first
-cycles of its frame, and ``N - 1`` more for the words below the diagonal of
-column 0 in the cycles of the rotations ``(0, i)``, 22 in all. The taps of
-rows 0 and 1 come first, the matrix taps and then the outside taps, because
-the first rotation takes these two rows.
+cycles of its frame. The taps of rows 0 and 1 come first, the matrix taps and
+then the outside taps, because the first rotation takes these two rows. The
+words below the diagonal of column 0 are not kept in the working set: the
+tap of each pair ``(0, i)`` is caught in a register as it is loaded, and read
+again from the pulse copy where its rotation comes too late for that (pair
+``(0, 3)`` at ``N = 4``), 20 reads in all.
 
 The rotation steps follow the dependencies of the sequential order: rotation
 ``(k, i)`` needs ``(k, i-1)`` and ``(k-1, i)``, so the QR takes ``2N - 3``
-dependent steps. Each rotation is issued twice to the rotation unit: once for
-the matrix and the right-hand sides, and a fixed ``L_SECOND`` cycles later for
-the outside columns of rows ``k`` and ``i``, which take the first ``NUM_OUT``
-rotation lanes. Each stage's direction bit reaches the second issue through
-``L_SECOND`` more registers, so the vectoring lane runs once. The
-back-substitution issues each step for the two components of ``c`` and, in
-two more cycles, for the outside columns, two at a time in the two lanes.
-Each cluster issues to a lane only in cycles that are distinct modulo 32, so
-that clusters started in different frames never meet: at ``N = 4`` a cluster
-takes 12 of 32 cycles of the rotation unit, 21 of 32 of the
-back-substitution lanes and 22 of 32 of the pulse copy. An elaboration check
-of the RTL refuses a ``NUM_GEN`` for which any of these exceeds 32.
+dependent steps. Each rotation is issued three times to the ``N - 1``
+rotation lanes: for the matrix columns right of the pivot, ``L_RHS = 3``
+cycles later for the two right-hand sides, and ``L_SECOND = 6`` cycles after
+the first for the outside columns of rows ``k`` and ``i``. Each stage's
+direction bit reaches the later issues through registers, so the vectoring
+lane runs once. The back-substitution issues each step for the two
+components of ``c`` and, in two more cycles, for the outside columns, two at
+a time in the two lanes. Each cluster issues to a lane only in cycles that
+are distinct modulo 32, so that clusters started in different frames never
+meet: at ``N = 4`` a cluster takes 18 of 32 cycles of the rotation unit, 21
+of 32 of the back-substitution lanes and 20 of 32 of the pulse copy. An
+elaboration check of the RTL refuses a ``NUM_GEN`` whose tables do not fit.
 
 The solver reads the outside weights from the generators ``L_READ`` cycles
 after the start, once every cluster started before has sent its last weight,
@@ -615,8 +620,9 @@ the ``N`` weights in the last ``N`` cycles of the solve. ``L_SOLVE``, the
 latency from the start of a cluster to its last weight on the weight port, is
 a constant of the RTL's issue tables, and the solver holds
 ``ceil(L_SOLVE / 32)`` working sets, one for each cluster in flight. At
-``N = 4`` the tables aim at 192 cycles, six working sets, and the timing
-budget allows up to 217.
+``N = 4`` the tables give ``L_SOLVE = 191`` cycles, six working sets, with
+``L_READ = 163`` and the weight of row ``g`` on the port 191 - ``g`` cycles
+after the start; the timing budget allows up to 217.
 
 Pulse generators
 ================
@@ -871,8 +877,8 @@ the ``NUM_OUT`` outside columns of 20 bits, the two 24-bit right-hand sides,
 and the row's index and active bit, and for each outside column the pulse's
 index and a used bit. The ``N - 1`` words below the diagonal of column 0 are
 not kept: they are taps that no rotation changes before ``(0, i)`` uses them,
-so the pulse copy is read again for each of them in the cycle that the
-rotation needs it. A set therefore holds
+so each is caught in one of ``N - 1`` registers shared by all sets as it is
+loaded, or read again from the pulse copy (Schedule). A set therefore holds
 ``N (20 N + 24 NUM_OUT + 59) + 1 + 11 NUM_OUT - 20 (N - 1)`` bits, 818 at
 ``N = 4``, with the outside columns in 24 bits like the right-hand sides. The weights and the outside values ``z``
 replace the right-hand sides and the outside columns as they are solved, so
@@ -894,13 +900,14 @@ Outside pulses
 Rotation unit occupancy
 -----------------------
 
-A cluster issues ``N (N - 1) / 2`` row pairs to the rotation unit twice, 12
-issues at ``N = 4``, in table cycles that are distinct modulo 32. All
-clusters use the same table and start on frame boundaries, so in any 32
-consecutive cycles the unit takes at most ``N (N - 1)`` issues, however many
-clusters are in flight: 38% of its cycles at ``N = 4``. The back-substitution
-lanes take ``3 (N (N - 1) / 2 + 1)`` issues per frame, 21 at ``N = 4`` and 33
-at 5, which is why ``NUM_GEN`` is limited to 4, and the pulse copy 22 reads.
+A cluster issues ``N (N - 1) / 2`` row pairs to the rotation unit three
+times, 18 issues at ``N = 4``, in table cycles that are distinct modulo 32.
+All clusters use the same table and start on frame boundaries, so in any 32
+consecutive cycles the unit takes at most ``3 N (N - 1) / 2`` issues, however
+many clusters are in flight: 56% of its cycles at ``N = 4``. The
+back-substitution lanes take ``3 (N (N - 1) / 2 + 1)`` issues per frame, 21
+at ``N = 4`` and 33 at 5, which is why ``NUM_GEN`` is limited to 4, and the
+pulse copy 20 reads.
 
 Formats and guard bits
 ----------------------
@@ -1316,8 +1323,8 @@ about 6,200 cells, to about 175,700. At the placement growth of release 1.0
   that ``L_SOLVE`` can stay within the six working sets of release 1.0.
 * An outside pulse is referred to by its index alone, since the generator
   that holds it answers the read.
-* The words below the diagonal of column 0 are read again from the pulse
-  copy instead of being kept, which saves 360 bits.
+* The words below the diagonal of column 0 are caught in three registers or
+  read again from the pulse copy instead of being kept, which saves 360 bits.
 * No outside weight is subtracted before the solve, because that would add a
   read and a multiplier at the start and save no column (Weight solver).
 * The values ``z`` and the weights replace the columns from which they are
