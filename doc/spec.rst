@@ -1330,6 +1330,13 @@ about 6,200 cells, to about 175,700. At the placement growth of release 1.0
 * The values ``z`` and the weights replace the columns from which they are
   solved, so the correction has no storage of its own.
 
+The RTL as built (run size-2) has 168,698 cells at synthesis, 23,689 µm²
+with the macros, 60.5% of the core at the floorplan. It came to 188,775
+cells before the reductions of that run, of which the three rotation lanes
+(below, Schedule) and the slot ring's shared row multiplexer were not in the
+estimate. The correction, at 6,301 cells, and the scheduler, at 22,039, came
+out above it.
+
 The correction keeps two multipliers of its own. Its 24 products a cluster
 would need 12 cycles of both multiplier lanes of the back-substitution, which
 have 11 free cycles a frame at ``N = 4``.
