@@ -603,6 +603,41 @@ from its final DEF, and the scan chains from its scan-shift simulation and
 the stitching stage's chain report. ``scripts/check_floorplan.tcl`` was run
 on its final database for these notes.
 
+Release 1.1
+===========
+
+Release 1.1 changes the solver and the scheduler, not the block's boundary.
+Its floorplan places the outline, the seven macros and every pin at release
+1.0's coordinates, read from ``flow/pins_macros.tsv``, a table written from
+release 1.0's final DEF, and ``make check_floorplan`` fails on any
+difference. A chip built on release 1.0's abstract therefore needs no change
+at the pins. The abstract of release 1.1 obstructs M1 to M9 up to the die's
+east edge, so the 2.16 µm strip described under Outline and abutment is no
+longer open. Its timing views are not built yet, and the figures of this
+manual stay release 1.0's until they are.
+
+Software sees these differences at the counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - release 1.1
+   * - ``LATE``
+     - also counts candidates refused at booking, because their pulse would
+       start before their weight could arrive or their start sample was
+       never accepted (after a reset, a DELAY write or a stop)
+   * - ``DROP``
+     - no longer counts those refused candidates
+   * - ``DISCARD``
+     - stays 0 in normal operation, because every row of a cluster gets its
+       weight before its pulse starts
+
+Below ``D`` of about 537 cycles at 491.52 Msps and 742 at 245.76 Msps new
+peaks are refused and counted in ``LATE`` instead of being cancelled
+(specification, Timing budget). At ``D = 1,040`` the output is exact where
+pulses overlap, within the specification's tolerance.
+
 Known limits
 ============
 

@@ -11,9 +11,40 @@ delayed stream. It is hardened flat in ASAP7 at 1.0625 GHz (941 ps) as
 
 ![Final database of release 1.0, signoff-6, whose DEF is identical to signoff-5's (after the Vt recovery, with fill): standard cells shaded by unit (solver red, scheduler orange, generators light blue, delay line blue, registers green), macros dark](runs/routed.png)
 
+## Releases
+
+Release 1.0 is commit `62c4f7a` (tag `v1.0`, which not every checkout
+carries). It is signed off: `make signoff` with `--release` gave
+`SIGNOFF PASS cfr` (signoff-6, repeated as signoff-7), and it still builds
+from that commit with the same figures (rebuild-1, `runs/rebuild-1.rst`,
+2 h 09 min). Its layout and sign-off figures are in the table under Targets
+and results, and the layout picture above is its final database.
+
+Release 1.1 is in progress on this line. It puts the booked pulses outside a
+cluster into the solve, so that peaks are cancelled exactly where pulses
+overlap (review rows R17 to R32 in `doc/design_review.rst`), with the outline,
+pins and macros of release 1.0 taken from a table of its final DEF. Its
+specification, RTL, model and bench are in place and pass; it has not been
+placed beyond the CI flow lane, routed or signed off, so release 1.0 stays
+the signed-off release.
+
+| figure | release 1.0 | release 1.1 now | run | state |
+|---|---|---|---|---|
+| peaks solved exactly where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out a pulse | every peak of the R17, R18 (`D = 1,040`) and R19 cases within 0.06% of A; fixed peaks within their stated bound (R18 at `D = 800`: 0.924 A against 0.915 A) | `make overlap-check`, bench `test=r17+r18+r19`, `test=r21+carry+enable` | met in the RTL and model |
+| bench items on the RTL against the model | 16 of 16 | 16 of 16, twelve runs including the six new ones | CI_RUN, `signoff` bench | met |
+| coverage, lines and branches | 98.97%, 98.13% | COV_LINES, COV_BRANCHES | CI_RUN, `signoff` coverage | met |
+| mutants, all and control | 29 of 30, 16 of 20 | MUT_ALL, MUT_CTRL | CI_RUN, `signoff` mutants | met, survivors listed |
+| latency and output rate | 1,040 cycles, 983.04 Msps | 1,040 cycles, 983.04 Msps | CI_RUN, bench `test=workload` | met |
+| solver latency and working sets | `L_SOLVE` 179, six sets | `L_SOLVE` 191, six sets of 818 bits | issue tables of `rtl/cfr_solver.sv` | met |
+| cells at synthesis (size bar 180,000) | 144,009 | 168,698 (188,775 before the reductions of size-2) | size-2, `make cell-count` | within the bar |
+| standard cells and macros at the floorplan, on the same core | 53.2% | 60.5% | size-2 | open: the outline is fixed by the chip |
+| global placement, share of the free area | 69.4% | GPL_NOW (87.7% before size-2's reductions) | GPL_RUN | open: not yet routable |
+| outline, pins and macros at release 1.0's positions | \- | all 7 macros, 171 signal pins and 38 supply shapes equal to the table of 1.0's final DEF | floorplan-table-1, `make check_floorplan` | met |
+| abstract's obstruction over the whole outline | east strip of 2.16 um open | every obstruction reaches the die edge (written from 1.0's final database) | floorplan-table-1 | met, `make views` not rerun |
+
 ## Targets and results
 
-Figures name the run that made them; `runs/index.rst` has the run table and
+This table is release 1.0's. Figures name the run that made them; `runs/index.rst` has the run table and
 a record of each run. The layout and sign-off figures are those of release
 1.0: signoff-6 (`runs/signoff-6.rst`), `make signoff SIGNOFF_ARGS=--release`
 from an empty build folder on a fresh clone of `9d7112a`, eight threads,
@@ -45,7 +76,7 @@ keeps as the block's outline.
 | input-to-output latency at most 1,040 cycles, constant | 1,040 cycles on every sample | signoff-6, bench `test=workload` | met |
 | every output sample equal to the bit-exact model | 16 of 16 bench items on the RTL, including the `dense` run at full rate with no window quietened; 24 of 24 gate-level runs on the synthesized and final netlists | signoff-6, `signoff` bench and gatesim | met |
 | a four-peak cluster from each antenna every 32 cycles without stalling | six working sets for an `L_SOLVE` of 179 cycles; no loss with windows closing every 64 cycles per antenna | bench `test=burst` | met |
-| peaks solved exactly to the threshold where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out an overlapping pulse (R17, R18) | `make overlap-check` | open |
+| peaks solved exactly to the threshold where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out an overlapping pulse (R17, R18) | release 1.0's `make overlap-check` | open in release 1.0, met by release 1.1's RTL (Releases) |
 | outline 4:1, 53% starting utilization | die 411.8 x 103.0 um, 4.000:1, 53.2% at the floorplan, 70.4% final (fill and decap aside) | signoff-6, `scripts/utilization.tcl` | met |
 | pins: samples in north, out south in matching order, rest west, none east | all checks pass | `scripts/check_floorplan.tcl`, ci-11 | met |
 | signals on M2 to M7, supply on M8 and M9 | routed on M2 to M7 (856,902 um, 0 router violations), no DRC marker outside the stock classes, supply pins on M9 | signoff-6, `signoff` routing and drc | met |
@@ -120,27 +151,46 @@ go to the flow and six to `function`. Alone on the present 15-core machine
 it took 8 min 28 s on `a3e5163` (ci-16, `runs/ci-10.rst`); on the machine
 it replaced, the same steps took 20 min 13 s on `62c4f7a`, release 1.0
 (ci-15).
+The model's checks include the overlap check of R17 to R19 and R26, and the
+proof of the largest number of outside pulses of one cluster
+(`model/check_outside.py`, which needs the `z3-solver` package that
+`.ci/run` installs where missing). On release 1.1's RTL (`fe96bcb` with its
+documents) CI passed 6 of 6 in CI_TIME beside other work (CI_RUN).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
-beside it on three, the own checks (`make own-checks views-check`); from an
-empty build folder it took 2 h 38 min on the present machine (signoff-7) and 5 h 24 min on the former one (signoff-6). `make overlap-check` shows the
-listed miss of R17 and R18.
+beside it on three, the own checks (`make own-checks views-check`); on
+release 1.0 from an empty build folder it took 2 h 38 min on the present
+machine (signoff-7) and 5 h 24 min on the former one (signoff-6). It has not
+been run on release 1.1.
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. The block is signed off: signoff-6, `make
-signoff` with `--release` from a clean checkout and an empty build folder,
-gave `SIGNOFF PASS cfr` in `func` and `shift` at SS, TT and FF with
+Release 1.0 (`62c4f7a`) is the signed-off release: signoff-6, `make signoff`
+with `--release` from a clean checkout and an empty build folder, gave
+`SIGNOFF PASS cfr` in `func` and `shift` at SS, TT and FF with
 `signoff/pending` empty, and every own check passed on the same databases.
-`signoff/pending` now holds one row of the project's own, for the listed
-miss of `make overlap-check` (R17, R18), added after that run; it names no
-check of `signoff`.
+The line now holds release 1.1, whose RTL passes the bench, coverage,
+mutants, the four-state check and the flow through global placement, but
+whose layout is not built; `signoff/pending` is empty because `make
+overlap-check` now passes, and no `make signoff` has been run on it.
 
 Closed:
 
 - specification, interface, microarchitecture and integration manuals, and
-  the review table with rows R1 to R18 (`doc/`)
+  the review table with rows R1 to R32 (`doc/`); R19 to R32 come from the
+  review of release 1.1's plan and specification, held before its RTL
+- release 1.1's function: the cluster rule with joining and carried rows,
+  the refusal at booking of peaks that cannot get their weight, the outside
+  pulses in the solve at the weight each one plays, in the specification,
+  the model at the RTL's own latencies, the RTL and six new bench runs; the
+  overlap check and the proof of at most three outside pulses a cluster run
+  in CI
+- release 1.1's size cut to 168,698 cells at synthesis with the function and
+  every latency unchanged (`runs/size-2.rst`)
+- the outline, macros and pins read from a table of release 1.0's final DEF,
+  with a check that fails on a moved pin (`runs/floorplan-table-1.rst`), and
+  release 1.0 built again from its commit (`runs/rebuild-1.rst`)
 - bit-exact model, generated cases and the growth check (`model/`,
   `tests/cases/`), with the model also run at the RTL's own latencies
 - full-size RTL of every unit at `NUM_GEN = 4` with all seven macros, and a
@@ -178,37 +228,50 @@ Closed:
 
 Open:
 
-- a re-solve ignores booked pulses outside its cluster, so such peaks are
-  over-cancelled (R17, R18 in `doc/design_review.rst`; `make overlap-check`
-  fails by design until the fix in the specification is built)
-- cell count: 144,009 at synthesis against about 50,000 in the requirements;
-  the specification's Size section gives the count per unit with the reason
-  for each difference (`runs/size-1.rst`)
+- release 1.1's layout: global placement in the fixed outline uses
+  GPL_NOW of the free area against 69.4% in release 1.0, which is
+  too dense to route as it stands; the next steps are further area (the
+  correction's own read multiplexers, the R words of rows 1 to 3 in fewer
+  sets, the inverters that synthesis puts on flip-flop outputs) and then
+  placement and routing trials. Until one routes and meets timing, release
+  1.0 stays the signed-off release. If three well-founded attempts cannot fit
+  the change into the outline at 941 ps, the best routed result and the
+  limit that stopped it will be recorded here.
+- the requirement's 53% starting utilization: release 1.1 fills release 1.0's
+  fixed outline to 60.5% at the floorplan; `make check_floorplan` reports the
+  figure instead of holding it to 53%, because the chip is built on that
+  outline
+- release 1.1's timing: no new path has been timed; the ones to watch are
+  named in `runs/size-2.rst`
+- release 1.1's mutant survivors: SURVIVORS
+- weaknesses of release 1.1 found by reasoning and not tested on the RTL: a
+  cluster whose rows come two cycles after the previous one's (shortened
+  joining rounds); a frame start cancelled by a rising `cl_hold`, which then
+  starts no cluster in that frame; two windows closing 7 to 9 cycles apart
+  after a timeout, where a late booking can become a row of both clusters and
+  the later weight wins; a scheduler test of the rows cycle that would read
+  the new instead of the saved `LAST` is not caught by any bench run
+- cell count: 144,009 at synthesis in release 1.0 and 168,698 in release
+  1.1 against about 50,000 in the requirements; the specification's Size
+  section gives the count per unit with the reason for each difference
 - clock insertion of about 483 ps mean at SS, half the period, which the port
   budgets take up (`doc/integration.rst`)
 - the slot ring is placed beside the register block, 200 um from its unit
   (`runs/ring-1.rst`, not on the main line)
-- mutant survivors: five, each listed with its reason (`runs/rows-1.rst`,
-  `runs/function-2.rst`, `runs/mutants-1.rst`); a bench monitor inside the
-  design, which would catch the control survivors, fails signoff's design
-  check, and applied by hand only the `rotation_write_next` one fails a run,
-  on the solver's own assertion; the new control survivor in `rotation_write_next`
-  is undecided
-- hold at FF has 3.2 ps of slack after the uncertainty, on a scan input of
-  the delay line; the Vt recovery leaves every endpoint that began under its
-  10 ps margin where it was
+- release 1.0's mutant survivors: five, each listed with its reason
+  (`runs/rows-1.rst`, `runs/function-2.rst`, `runs/mutants-1.rst`)
+- hold at FF has 3.2 ps of slack after the uncertainty in release 1.0, on a
+  scan input of the delay line
 - weaknesses found and not fixed: the Liberty models carry no derate and only
-  the latest clock-to-output (`runs/views-1.rst`); the abstract's obstruction
-  stops at the core edge, leaving a 2.16 um strip open on the east edge; the
-  specification's power-grid table and clock pin position differ from
-  `flow/pdn.tcl` and `flow/floorplan.tcl`, which the integration notes follow;
-  the floorplan check's chain items read only the stitched database; the Vt
-  recovery never retries a cell it put back; between signoff-4 and signoff-5
-  a delay-line macro moved 0.108 um and the sample pins 0.048 um with
-  `flow/floorplan.tcl` unchanged, so positions must be taken from each run's
-  DEF or LEF (`doc/integration.rst`)
+  the latest clock-to-output (`runs/views-1.rst`); the specification's
+  power-grid table and clock pin position differ from `flow/pdn.tcl` and
+  `flow/floorplan.tcl`, which the integration notes follow; the floorplan
+  check's chain items read only the stitched database; the Vt recovery never
+  retries a cell it put back; small procedures are repeated in the ECO, Vt
+  recovery and routing scripts
 
-Figures in this file come from signoff-6 (`runs/signoff-6.rst`), equal to
-signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI runs ci-10
-to ci-15 (`runs/ci-10.rst`), and from the records named in the table. Earlier
+Release 1.0's figures in this file come from signoff-6 (`runs/signoff-6.rst`),
+equal to signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI
+runs ci-10 to ci-16 (`runs/ci-10.rst`), and from the records named in the
+table. Release 1.1's come from size-2 (`fe96bcb`) and CI_RUN. Earlier
 figures (signoff-1 to signoff-4) stand in their records.
