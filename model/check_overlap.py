@@ -29,7 +29,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cfr_model  # noqa: E402
 from cfr_numeric import delta, tap  # noqa: E402
 from gen_cases import (PHASE_MODULUS, RATE_FULL_KHZ, RATE_HALF_KHZ, build_stim,  # noqa: E402
-                       design_pulse, schedule, setup_writes)
+                       design_pulse, raised_cosine, schedule, setup_writes)
 
 THRESHOLD = 1024
 AMPLITUDE = 16 * THRESHOLD
@@ -37,13 +37,6 @@ PEAK_SIZE = 1.3
 TOLERANCE = 1.0
 TOLERANCE_UNITS = 48
 OFFSET = 256
-
-
-def raised_cosine(half_width):
-    """Taps of p0 cos^2(pi k / 2 half_width) out to half_width, zero beyond."""
-    peak = design_pulse()[0]
-    return [int(round(peak * math.cos(math.pi * k / (2 * half_width)) ** 2)) if k < half_width else 0
-            for k in range(64)]
 
 
 def chain_pulse():
