@@ -858,22 +858,24 @@ Working sets and solver latency
      - about 5
    * - total
      - about 196
-   * - target of the issue tables
-     - 192
-   * - bound ``L_SOLVE``
+   * - issue tables of the RTL, ``L_SOLVE``
+     - 191
+   * - bound
      - 217
 
 The outside weights are read ``L_READ`` cycles after the start, at least
 ``L_SOLVE - 28`` so that the cluster started one frame earlier has updated its
 generators (Weight solver, Outside pulses), and the read is over before the
 last outside values of row 0 are ready, so it adds nothing to the path. The
-steps above add up to about 196 cycles, so the issue tables must save about
-four cycles on them to reach 192. At ``L_SOLVE <= 192`` six working sets
-suffice, as in release 1.0, and every cycle above 192 costs a seventh set. The solver starts at
-most one cluster per frame and keeps each one for ``L_SOLVE`` cycles.
+steps above add up to about 196 cycles, and the issue tables of the RTL place
+them in 191 (163 for the first read, row 0's value at the divider at 182 and
+its outside values at 185 and 187), so six working sets suffice, as in
+release 1.0; every cycle above 192 would cost a seventh set. The solver
+starts at most one cluster per frame and keeps each one for ``L_SOLVE``
+cycles.
 
-A working set holds, for each of the ``N`` rows, the ``N`` matrix words and
-the ``NUM_OUT`` outside columns of 20 bits, the two 24-bit right-hand sides,
+A working set holds, for each of the ``N`` rows, the ``N`` matrix words of 20
+bits, the ``NUM_OUT`` outside columns and the two right-hand sides of 24 bits,
 and the row's index and active bit, and for each outside column the pulse's
 index and a used bit. The ``N - 1`` words below the diagonal of column 0 are
 not kept: they are taps that no rotation changes before ``(0, i)`` uses them,

@@ -368,3 +368,43 @@ compared byte for byte.
 The aim of under 20 minutes is met on this machine, by the machine and not by
 a change of the project: the same steps took 20 min 13 s on the former one
 (ci-15).
+
+ci-17: release 1.1's RTL
+------------------------
+
+``bash .ci/run`` on a fresh clone of ``fe96bcb`` (release 1.1's RTL after the
+reductions of size-2, with its model, cases and documents), with an empty
+HOME, six flow threads and five for ``function``, beside two synthesis and
+placement runs of the same RTL on the machine: 6 passed, 0 failed, in
+12 min 55 s.
+
+.. code-block:: none
+
+   model-check      passed     31 s  threads 1
+   function         passed    742 s  threads 5
+   xcheck           passed    251 s  threads 1
+   check_grid       passed     39 s  threads 1
+   check_floorplan  passed    626 s  threads 6
+   early            passed    138 s  threads 6
+   6 passed, 0 failed
+
+``model-check`` now also runs the proof of the outside-pulse bound and the
+overlap check. ``function`` gives 99.07% of lines, 97.92% of branches,
+mutants 90.0% (27 of 30) and 85.0% in control logic (17 of 20), and 983.04
+Msps at 1,040 cycles, 16 of 16 bench items. ``early`` times 107,960
+endpoints with 16 exceptions over 1,098 endpoints. The floorplan check
+passes every item, with release 1.0's outline, macros and pins, and reports
+60.48% at the floorplan. The survivors, which the bench does not yet reach:
+
+.. code-block:: none
+
+   survivor 4 (all): rtl/cfr_solver.sv:1283: 'issue_kind == KIND' stuck at 1, in the logic of u_solver.pick_k
+   survivor 6 (all): rtl/cfr_prefix_add.sv:43: u_solver.back_substitution.divide.g_lane[0].last_adder.prop[31] stuck at 1
+   survivor 31 (all): bit 0 of 'not' stuck at 1, in the logic of u_solver.held_next
+   survivor 97 (control): rtl/cfr_combine.sv:44: gen_gen[0].u_gen.rst stuck at 0 in 'rst || held_restart'
+   survivor 105 (control): rtl/cfr_solver.sv:1667: u_solver.g_set[3].g_row[1].load_here_next stuck at 1
+   survivor 108 (control): rtl/cfr_solver.sv:1512: '!(reset || idle)' stuck at 1 in 'back_run[WRITE_BACK-1] && !(reset || idle)'
+
+The run before the reductions (``3978b49``, ci-17a, the same way beside other
+work) also passed 6 of 6 in 13 min 1 s, with 99.13% and 98.04% coverage and
+mutants 27 of 30 and 16 of 20.

@@ -518,6 +518,18 @@ stage does not give.
      - \-
      - 25,862
      - ``rebuild-1.rst``
+   * - size-2
+     - release 1.1's RTL: synthesis, floorplan and global placement through
+       ``make check_floorplan`` on ``fe96bcb``, four and six threads;
+       80.1% placement density
+     - 168,698 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,976
+     - ``size-2.rst``
 
 Other records, of checks and measurements rather than flow runs:
 
@@ -529,8 +541,8 @@ Other records, of checks and measurements rather than flow runs:
 * ``vt-1.rst``: the Vt recovery stage on signoff-4's ECO database.
 * ``views-1.rst``: the hand-off views and their Liberty models against the
   block's own timing (``make views-check``).
-* ``ci-10.rst``: CI in three lanes (ci-10 to ci-16; ci-16, 8 min 28 s,
-  on the replaced machine).
+* ``ci-10.rst``: CI in three lanes (ci-10 to ci-17; ci-16, 8 min 28 s,
+  on the replaced machine; ci-17 on release 1.1's RTL).
 * ``rtl-match-1.rst``: the RTL match on each stage's database, and its retry
   with signoff 1.6d.
 * ``mutants-1.rst``: the solver's surviving control mutants applied by hand,
@@ -539,3 +551,5 @@ Other records, of checks and measurements rather than flow runs:
   read from a table, and the floorplan check against it.
 * ``rebuild-1.rst``: release 1.0 built again from its commit on the
   present machine, with the figures of signoff-6.
+* ``size-2.rst``: release 1.1's RTL at synthesis, before and after five
+  reductions that keep its function and latencies, and its placement density.

@@ -99,7 +99,15 @@ unit benches:
 * the solver's read reference and weight port use registered one-hot
   selects instead of set-indexed multiplexers (-1,902).
 
-``L_SOLVE`` stayed at 191 cycles with six working sets. The correction came
+``L_SOLVE`` stayed at 191 cycles with six working sets. On the same outline
+the floorplan of ``fe96bcb`` is 60.48% full and global placement (``make
+check_floorplan``, six threads) reports::
+
+  [INFO GPL-0019] Utilization:                    80.077 %
+  [INFO GPL-1004] Minimum Feasible Density        0.8100 (cell_area / free_area)
+
+against 69.4% for release 1.0, so the netlist is still too large to route
+with the margins that release 1.0 needed. The correction came
 out at 6,301 cells against 3,600 estimated, and the scheduler 3,500 over its
 estimate. Not run: placement of fe96bcb's netlist beyond the CI flow lane,
 timing of any new path, and the reductions left open (the correction's own

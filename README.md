@@ -31,14 +31,14 @@ the signed-off release.
 | figure | release 1.0 | release 1.1 now | run | state |
 |---|---|---|---|---|
 | peaks solved exactly where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out a pulse | every peak of the R17, R18 (`D = 1,040`) and R19 cases within 0.06% of A; fixed peaks within their stated bound (R18 at `D = 800`: 0.924 A against 0.915 A) | `make overlap-check`, bench `test=r17+r18+r19`, `test=r21+carry+enable` | met in the RTL and model |
-| bench items on the RTL against the model | 16 of 16 | 16 of 16, twelve runs including the six new ones | CI_RUN, `signoff` bench | met |
-| coverage, lines and branches | 98.97%, 98.13% | COV_LINES, COV_BRANCHES | CI_RUN, `signoff` coverage | met |
-| mutants, all and control | 29 of 30, 16 of 20 | MUT_ALL, MUT_CTRL | CI_RUN, `signoff` mutants | met, survivors listed |
-| latency and output rate | 1,040 cycles, 983.04 Msps | 1,040 cycles, 983.04 Msps | CI_RUN, bench `test=workload` | met |
+| bench items on the RTL against the model | 16 of 16 | 16 of 16, twelve runs holding the six new ones | ci-17, `signoff` bench | met |
+| coverage, lines and branches | 98.97%, 98.13% | 99.07%, 97.92% | ci-17, `signoff` coverage | met |
+| mutants, all and control | 29 of 30, 16 of 20 | 27 of 30, 17 of 20 | ci-17, `signoff` mutants | met, survivors listed |
+| latency and output rate | 1,040 cycles, 983.04 Msps | 1,040 cycles, 983.04 Msps | ci-17, bench `test=workload` | met |
 | solver latency and working sets | `L_SOLVE` 179, six sets | `L_SOLVE` 191, six sets of 818 bits | issue tables of `rtl/cfr_solver.sv` | met |
 | cells at synthesis (size bar 180,000) | 144,009 | 168,698 (188,775 before the reductions of size-2) | size-2, `make cell-count` | within the bar |
 | standard cells and macros at the floorplan, on the same core | 53.2% | 60.5% | size-2 | open: the outline is fixed by the chip |
-| global placement, share of the free area | 69.4% | GPL_NOW (87.7% before size-2's reductions) | GPL_RUN | open: not yet routable |
+| global placement, share of the free area | 69.4% | 80.1% (87.7% before size-2's reductions) | size-2, `make check_floorplan` | open: not yet routable |
 | outline, pins and macros at release 1.0's positions | \- | all 7 macros, 171 signal pins and 38 supply shapes equal to the table of 1.0's final DEF | floorplan-table-1, `make check_floorplan` | met |
 | abstract's obstruction over the whole outline | east strip of 2.16 um open | every obstruction reaches the die edge (written from 1.0's final database) | floorplan-table-1 | met, `make views` not rerun |
 
@@ -155,7 +155,7 @@ The model's checks include the overlap check of R17 to R19 and R26, and the
 proof of the largest number of outside pulses of one cluster
 (`model/check_outside.py`, which needs the `z3-solver` package that
 `.ci/run` installs where missing). On release 1.1's RTL (`fe96bcb` with its
-documents) CI passed 6 of 6 in CI_TIME beside other work (CI_RUN).
+documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
@@ -229,7 +229,7 @@ Closed:
 Open:
 
 - release 1.1's layout: global placement in the fixed outline uses
-  GPL_NOW of the free area against 69.4% in release 1.0, which is
+  80.1% of the free area against 69.4% in release 1.0, which is
   too dense to route as it stands; the next steps are further area (the
   correction's own read multiplexers, the R words of rows 1 to 3 in fewer
   sets, the inverters that synthesis puts on flip-flop outputs) and then
@@ -243,7 +243,11 @@ Open:
   outline
 - release 1.1's timing: no new path has been timed; the ones to watch are
   named in `runs/size-2.rst`
-- release 1.1's mutant survivors: SURVIVORS
+- release 1.1's mutant survivors: six (three of 30 and three of 20), named in `runs/ci-10.rst` under
+  ci-17; the bench does not yet reach a stuck issue kind of the rotation read,
+  a stuck load select of one working-set word, the held-slot decode, a carry
+  bit of the divider's last adder, the restart hold of the combine and the
+  reset term of the rotation write-back
 - weaknesses of release 1.1 found by reasoning and not tested on the RTL: a
   cluster whose rows come two cycles after the previous one's (shortened
   joining rounds); a frame start cancelled by a rising `cl_hold`, which then
@@ -273,5 +277,5 @@ Open:
 Release 1.0's figures in this file come from signoff-6 (`runs/signoff-6.rst`),
 equal to signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI
 runs ci-10 to ci-16 (`runs/ci-10.rst`), and from the records named in the
-table. Release 1.1's come from size-2 (`fe96bcb`) and CI_RUN. Earlier
+table. Release 1.1's come from size-2 (`fe96bcb`) and ci-17. Earlier
 figures (signoff-1 to signoff-4) stand in their records.
