@@ -408,3 +408,10 @@ passes every item, with release 1.0's outline, macros and pins, and reports
 The run before the reductions (``3978b49``, ci-17a, the same way beside other
 work) also passed 6 of 6 in 13 min 1 s, with 99.13% and 98.04% coverage and
 mutants 27 of 30 and 16 of 20.
+
+ci-18 on ``92ccb6e`` (release 1.1 with the documents of this record), a fresh
+clone with an empty HOME and the default split, beside a four-thread
+placement run: 6 passed, 0 failed, in 13 min 41 s (model-check 38 s,
+function 718 s, xcheck 159 s, check_grid 36 s, check_floorplan 677 s, early
+161 s), with the figures of ci-17.
+

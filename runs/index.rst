@@ -520,15 +520,15 @@ stage does not give.
      - ``rebuild-1.rst``
    * - size-2
      - release 1.1's RTL: synthesis, floorplan and global placement through
-       ``make check_floorplan`` on ``fe96bcb``, four and six threads;
-       80.1% placement density
-     - 168,698 synthesized
+       ``make check_floorplan`` and ``make place`` on ``fe96bcb``, four and
+       six threads; 80.1% global placement density, 74.1% placed
+     - 191,084 placed
+     - -5.1
+     - -18.4
+     - +10.0
      - \-
      - \-
-     - \-
-     - \-
-     - \-
-     - 21,976
+     - 27,304
      - ``size-2.rst``
 
 Other records, of checks and measurements rather than flow runs:

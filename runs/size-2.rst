@@ -106,8 +106,41 @@ check_floorplan``, six threads) reports::
   [INFO GPL-0019] Utilization:                    80.077 %
   [INFO GPL-1004] Minimum Feasible Density        0.8100 (cell_area / free_area)
 
-against 69.4% for release 1.0, so the netlist is still too large to route
-with the margins that release 1.0 needed. The correction came
+against 69.4% for release 1.0. The placement stage (``make place``, four
+threads, 10 min 35 s) then buffered, repaired and legalized it::
+
+  setup at slow: WNS -5.1 ps, TNS -18.4 ps
+  hold at fast: WNS 10.0 ps
+  setup misses in u_sched           6 endpoints, worst -5.1 ps
+  setup misses in u_solver          8 endpoints, worst -2.0 ps
+  setup misses in u_peak            1 endpoints, worst -1.2 ps
+  Vt mix of 191084 cells: RVT 82.0%, LVT 16.6%, SLVT 1.4%
+  utilization 74.1% (cells 27304.3 um2, macros 1713.0 um2, core 39167.4 um2)
+
+.. list-table:: After placement, with estimated parasitics
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (rebuild-1)
+     - release 1.1, fe96bcb
+   * - cells
+     - 165,731
+     - 191,084
+   * - utilization of the core
+     - 65.3%
+     - 74.1%
+   * - setup at SS
+     - -4.3 ps, 8 endpoints
+     - -5.1 ps, 15 endpoints
+   * - hold at FF
+     - +10.0 ps
+     - +10.0 ps
+
+Timing at this stage is as close to met as release 1.0's was. Release 1.0
+grew from 65.3% after placement to 70.4% in its final database, mostly by its
+clock trees and hold buffers, so release 1.1 would end near 79% if it grows
+alike, against the 70.4% at which release 1.0 was routed. Whether it routes
+is the next question (clock trees and global routing). The correction came
 out at 6,301 cells against 3,600 estimated, and the scheduler 3,500 over its
 estimate. Not run: placement of fe96bcb's netlist beyond the CI flow lane,
 timing of any new path, and the reductions left open (the correction's own

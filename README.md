@@ -24,8 +24,8 @@ Release 1.1 is in progress on this line. It puts the booked pulses outside a
 cluster into the solve, so that peaks are cancelled exactly where pulses
 overlap (review rows R17 to R32 in `doc/design_review.rst`), with the outline,
 pins and macros of release 1.0 taken from a table of its final DEF. Its
-specification, RTL, model and bench are in place and pass; it has not been
-placed beyond the CI flow lane, routed or signed off, so release 1.0 stays
+specification, RTL, model and bench are in place and pass, and its netlist
+has been placed; it has not been routed or signed off, so release 1.0 stays
 the signed-off release.
 
 | figure | release 1.0 | release 1.1 now | run | state |
@@ -38,7 +38,8 @@ the signed-off release.
 | solver latency and working sets | `L_SOLVE` 179, six sets | `L_SOLVE` 191, six sets of 818 bits | issue tables of `rtl/cfr_solver.sv` | met |
 | cells at synthesis (size bar 180,000) | 144,009 | 168,698 (188,775 before the reductions of size-2) | size-2, `make cell-count` | within the bar |
 | standard cells and macros at the floorplan, on the same core | 53.2% | 60.5% | size-2 | open: the outline is fixed by the chip |
-| global placement, share of the free area | 69.4% | 80.1% (87.7% before size-2's reductions) | size-2, `make check_floorplan` | open: not yet routable |
+| global placement, share of the free area | 69.4% | 80.1% (87.7% before size-2's reductions) | size-2, `make check_floorplan` | recorded |
+| after placement: utilization, setup at SS, hold at FF | 65.3%, -4.3 ps, +10.0 ps | 74.1%, -5.1 ps (15 endpoints), +10.0 ps | size-2, `make place` | open: not routed |
 | outline, pins and macros at release 1.0's positions | \- | all 7 macros, 171 signal pins and 38 supply shapes equal to the table of 1.0's final DEF | floorplan-table-1, `make check_floorplan` | met |
 | abstract's obstruction over the whole outline | east strip of 2.16 um open | every obstruction reaches the die edge (written from 1.0's final database) | floorplan-table-1 | met, `make views` not rerun |
 
@@ -155,7 +156,7 @@ The model's checks include the overlap check of R17 to R19 and R26, and the
 proof of the largest number of outside pulses of one cluster
 (`model/check_outside.py`, which needs the `z3-solver` package that
 `.ci/run` installs where missing). On release 1.1's RTL (`fe96bcb` with its
-documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`).
+documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), and on `92ccb6e` in 13 min 41 s (ci-18).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
@@ -229,11 +230,13 @@ Closed:
 Open:
 
 - release 1.1's layout: global placement in the fixed outline uses
-  80.1% of the free area against 69.4% in release 1.0, which is
-  too dense to route as it stands; the next steps are further area (the
-  correction's own read multiplexers, the R words of rows 1 to 3 in fewer
-  sets, the inverters that synthesis puts on flip-flop outputs) and then
-  placement and routing trials. Until one routes and meets timing, release
+  80.1% of the free area against 69.4% in release 1.0, and the placed
+  database fills 74.1% of the core against 65.3%, with setup at -5.1 ps
+  as release 1.0 had at that stage; it would end near 79% if it grows as
+  release 1.0 did. Clock trees, routing, closure and sign-off are not done.
+  Area left to take: the correction's own read multiplexers, the R words of
+  rows 1 to 3 in fewer sets, the inverters that synthesis puts on flip-flop
+  outputs. Until one routes and meets timing, release
   1.0 stays the signed-off release. If three well-founded attempts cannot fit
   the change into the outline at 941 ps, the best routed result and the
   limit that stopped it will be recorded here.
