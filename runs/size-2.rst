@@ -140,7 +140,16 @@ Timing at this stage is as close to met as release 1.0's was. Release 1.0
 grew from 65.3% after placement to 70.4% in its final database, mostly by its
 clock trees and hold buffers, so release 1.1 would end near 79% if it grows
 alike, against the 70.4% at which release 1.0 was routed. Whether it routes
-is the next question (clock trees and global routing). The correction came
+is the next question (clock trees and global routing).
+
+.. image:: placed-11.png
+
+The picture (``scripts/layout_picture.py`` on the placed DEF; solver red,
+scheduler orange, generators light blue, delay line blue, registers green,
+macros dark) shows the solver filling the west 60% of the core, and one
+island of generator cells near x = 150 to 200 um, north, far from the
+generators' macros east of x = 280 um; global placement put them there, and
+where they come from is not yet read. The correction came
 out at 6,301 cells against 3,600 estimated, and the scheduler 3,500 over its
 estimate. Not run: placement of fe96bcb's netlist beyond the CI flow lane,
 timing of any new path, and the reductions left open (the correction's own
