@@ -530,6 +530,18 @@ stage does not give.
      - \-
      - 27,304
      - ``size-2.rst``
+   * - route-11-1
+     - release 1.1's clock trees and global routing on size-2's placement
+       with release 1.0's settings; global routing left unfinished at extra
+       iteration 23 of 30
+     - 210,275 after clock trees
+     - -35.5
+     - -76.1
+     - -7.3
+     - not read
+     - \-
+     - \-
+     - ``route-11-1.rst``
 
 Other records, of checks and measurements rather than flow runs:
 
@@ -553,3 +565,5 @@ Other records, of checks and measurements rather than flow runs:
   present machine, with the figures of signoff-6.
 * ``size-2.rst``: release 1.1's RTL at synthesis, before and after five
   reductions that keep its function and latencies, and its placement density.
+* ``route-11-1.rst``: release 1.1's first clock trees and global routing,
+  with release 1.0's flow settings.
