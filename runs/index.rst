@@ -532,13 +532,12 @@ stage does not give.
      - ``size-2.rst``
    * - route-11-1
      - release 1.1's clock trees and global routing on size-2's placement
-       with release 1.0's settings; global routing left unfinished at extra
-       iteration 23 of 30
+       with release 1.0's settings; global routing ends with congestion
      - 210,275 after clock trees
      - -35.5
      - -76.1
      - -7.3
-     - not read
+     - 1,503
      - \-
      - \-
      - ``route-11-1.rst``

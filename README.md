@@ -40,7 +40,7 @@ the signed-off release.
 | standard cells and macros at the floorplan, on the same core | 53.2% | 60.5% | size-2 | open: the outline is fixed by the chip |
 | global placement, share of the free area | 69.4% | 80.1% (87.7% before size-2's reductions) | size-2, `make check_floorplan` | recorded |
 | after placement: utilization, setup at SS, hold at FF | 65.3%, -4.3 ps, +10.0 ps | 74.1%, -5.1 ps (15 endpoints), +10.0 ps | size-2, `make place` | recorded |
-| after the clock trees: setup at SS, hold at FF | -1.0 ps, +7.3 ps | -35.5 ps, -7.3 ps; global routing unfinished | route-11-1 | open: not routed |
+| after the clock trees: setup at SS, hold at FF | -1.0 ps, +7.3 ps | -35.5 ps, -7.3 ps; global routing overflow 1,503 (release 1.0: 0) | route-11-1 | open: not routed |
 | outline, pins and macros at release 1.0's positions | \- | all 7 macros, 171 signal pins and 38 supply shapes equal to the table of 1.0's final DEF | floorplan-table-1, `make check_floorplan` | met |
 | abstract's obstruction over the whole outline | east strip of 2.16 um open | every obstruction reaches the die edge (written from 1.0's final database) | floorplan-table-1 | met, `make views` not rerun |
 
@@ -235,8 +235,8 @@ Open:
   database fills 74.1% of the core against 65.3%, with setup at -5.1 ps
   as release 1.0 had at that stage. With release 1.0's settings its clock
   trees and hold repair leave setup at -35.5 ps and hold at -7.3 ps, and
-  global routing was still removing overflow at its 23rd of 30 extra
-  iterations when it was left (`runs/route-11-1.rst`), so the netlist must
+  global routing ends with an overflow of 1,503 and 52% more wire than
+  release 1.0 (`runs/route-11-1.rst`), so the netlist must
   shrink further or the hold repair and routing be given room before a
   routed attempt. Routing, closure and sign-off are not done.
   Area left to take: the correction's own read multiplexers, the R words of
