@@ -1,6 +1,6 @@
-==================================================
+========================================================
 Release 1.1's clock trees and global routing, route-11-1
-==================================================
+========================================================
 
 The placed database of size-2 (``fe96bcb``, 74.1% of the core) went on
 through the clock-tree stage and into global routing with the flow of
