@@ -862,6 +862,23 @@ module cfr_tb;
     read_check(address, want, 1'b1);
   endtask
 
+  // rst_dsp_n low for a quarter of a period in the low phase of clk_dsp, so
+  // that no edge samples it. The synchronizer still holds the reset for two
+  // edges, and from the first of them the output stays low for D cycles. The
+  // output of the pulse's own cycle is not checked, since its check and the
+  // pulse fall on the same edge.
+  task automatic pulse_dsp_reset();
+    @(negedge clk_dsp);
+    mode = OFF;
+    rst_dsp_n = 1'b0;
+    #(period_ns / 4.0);
+    rst_dsp_n = 1'b1;
+    raw_from = cycle + 2;
+    @(posedge clk_dsp);
+    @(negedge clk_dsp);
+    mode = RAW;
+  endtask
+
   task automatic startup();
     rst_dsp_n = 1'b0;
     presetn = 1'b0;
@@ -937,7 +954,7 @@ module cfr_tb;
     release_dsp_reset_and_access(THRESHOLD, 32'h400);
 
     load_case("short");
-    if (stim_length < case_delay + 1600)
+    if (stim_length < case_delay + 1950)
       fail($sformatf("case short: %0d cycles are too few for the resets run", stim_length));
     apply_setup(1'b1);
     if (!case_ctrl[0])
@@ -994,6 +1011,13 @@ module cfr_tb;
     release_dsp_reset_and_access(THRESHOLD, 32'h400);
     case_ctrl = 32'd0;
     check_status(1'b0);
+
+    // a rst_dsp_n pulse shorter than a cycle while samples leave: the samples
+    // already past the delay line are dropped as well
+    wait_case_cycle(case_delay + 1900);
+    if (output_record[cycle % RING][33] !== 1'b1 && output_record[(cycle - 1) % RING][33] !== 1'b1)
+      fail("resets: no sample leaves before the short reset");
+    pulse_dsp_reset();
 
     finish_case(1'b0);
     wait_cycle(cycle + 40);
