@@ -74,9 +74,9 @@
       "+test=resets",
       "+test=config+pulse",
       "+test=booking+burst",
-      "+test=restart",
-      "+test=r17+r18+r19",
-      "+test=r21+carry+enable"
+      "+test=restart+rounds",
+      "+test=r17+r18+r19+late",
+      "+test=r21+carry+enable+cancel+hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,8 +19,10 @@ the suffix _tight, each run after the bench has returned the settings to
 their reset values, restarted the delay line and cleared the counters. The restart case writes no DELAY, so that its indices
 count from the reset that comes before it.
 
-The cases of the outside pulses (r17, r18, r19, r21, carry, enable) are
-computed at the RTL's latencies and started in the dense case's alignment.
+The cases of the outside pulses (r17, r18, r19, r21, carry, enable) and
+those of windows closed a few cycles apart after a timeout (late, rounds,
+cancel, hold) are computed at the RTL's latencies and started in the dense
+case's alignment.
 Each segment also has a marks file (marks.hex, marks_1040.hex, ...) whose
 words name samples whose outputs the testbench checks against the
 threshold amplitude, the bound of a fixed peak or the input, peaks that must
@@ -1568,6 +1570,198 @@ def enable_case():
         disable + enable + (extra,)), marks
 
 
+# windows that close a few cycles apart after a timeout
+
+def timeout_stops(cycles, pauses, timeouts):
+    """Stops of antennas at 491.52 Msps for windows closed by the timeout.
+
+    pauses holds (antenna, first cycle, length) spans without samples, and
+    timeouts (antenna, sample, extra): the antenna stops after that sample
+    and sends again from extra cycles after the timeout of its window, so
+    that the rest of the aligned block of 32 closes a few cycles later.
+    Returns the stops for pattern_stream.
+    """
+    phases = [0, PHASE_MODULUS * 3 // 10]
+    rates = [RATE_FULL_KHZ] * 2
+    stops = [(antenna, first, first + length - 1) for antenna, first, length in pauses if length > 0]
+    for antenna, last, extra in timeouts:
+        slots, _ = schedule(cycles, rates, phases, stops)
+        times = {(a, number): t for t, a, number in slots}
+        timeout = times[(antenna, 32 * (last // 32))] + cfr_model.TIMEOUT
+        stops.append((antenna, times[(antenna, last)] + 1, timeout + extra))
+    return stops
+
+
+def close_pair(result, antenna, window):
+    """Timeout close of a window and the close that follows it, with their clusters."""
+    closes = sorted(c["time"] for c in result["trace"]["closes"]
+                    if c["ant"] == antenna and c["last_serial"] // 32 == window)
+    assert len(closes) == 2, closes
+    clusters = [next((c for c in result["trace"]["clusters"]
+                      if c["ant"] == antenna and c["time"] == close), None) for close in closes]
+    return closes, clusters
+
+
+def late_case():
+    """Bookings between the test and the rows cycle of the window before.
+
+    Antenna 1 twice stops after sample 32 w + 28 or 32 w + 29 and sends again
+    after the timeout, so that the rest of the block closes 7 cycles later,
+    at a timeout cycle T with T + 57 a frame start. The timeout cluster then
+    starts in the cycle after its cl_valid and is not replaced.
+
+    In the first pattern the timeout window books three peaks. The third is
+    decided in the test cycle of the next window, before that window's own
+    decisions, so it is LAST at the next rows cycle and a row of both
+    clusters, and the later cluster's weight is the one it plays.
+
+    In the second the timeout window books N1, which reaches P1 and, through
+    it, P. The next window books Q on P's generator after the timeout
+    window's test and before its rows cycle, so the timeout cluster takes P
+    as it was LAST in the test, and the later cluster has P as an outside
+    pulse. A rows cycle that read the new LAST would take Q in P's place.
+    """
+    first, second = 12, 34
+    late = [32 * first + 2, 32 * first + 12, 32 * first + 20, 32 * first + 30]
+    chain = {"P": 32 * second - 100, "P1": 32 * second - 60, "N1": 32 * second + 2, "Q": 32 * second + 30}
+    peaks = {(1, number): (size, 10 + 70 * k) for k, (number, size) in
+             enumerate(zip(late, (1.45, 1.40, 1.30, 1.35)))}
+    for k, number in enumerate(chain.values()):
+        peaks[(1, number)] = (1.3 + 0.05 * (k % 2), 40 + 70 * k)
+    marks = [(MARK_EXACT, antenna, number, 0) for antenna, number in sorted(peaks)]
+
+    cycles = 3300
+    stops = timeout_stops(cycles, [(1, 100, 6), (1, 1400, 42)],
+                          [(1, 32 * first + 28, 0), (1, 32 * second + 29, 0)])
+    taps = chain_pulse()
+    setup, stim, result, extra, marks = peak_case("late", taps, 1040, [RATE_FULL_KHZ] * 2, peaks,
+                                                  marks, cycles, 40, stops)
+
+    for window, rows in ((first, [late[:3], late]), (second, [[chain["P"], chain["P1"], chain["N1"]],
+                                                               [chain["P1"], chain["N1"], chain["Q"]]])):
+        (timeout, close), clusters = close_pair(result, 1, window)
+        assert close - timeout == 7 and (timeout + 57) % 32 == 0 and timeout % 2 == 1, (timeout, close)
+        assert clusters[0]["start"] == timeout + 57 and not clusters[0]["replaced"], clusters[0]
+        for cluster, numbers in zip(clusters, rows):
+            assert sorted(row[1] for row in cluster["rows"]) == sorted(n % 1024 for n in numbers), cluster
+    booked = {b["serial"]: b["gen"] for b in result["trace"]["bookings"] if b["ant"] == 1}
+    assert booked[chain["Q"]] == booked[chain["P"]], booked
+    return setup, stim, result, " (closes %s)%s" % (
+        ", ".join("%d and %d" % tuple(close_pair(result, 1, w)[0]) for w in (first, second)), extra), marks
+
+
+def rounds_case():
+    """A cluster whose rows are taken two cycles after those of the one before.
+
+    Antenna 1 stops after sample 32 w + 30 and sends again after the
+    timeout, which comes in the cycle of a close of antenna 0, so the
+    timeout window's cluster is a cycle later and the close of sample
+    32 w + 31 three cycles after the timeout takes its rows two cycles after
+    it. The timeout window books N1, which reaches J1, J2 and J3 in three
+    joining rounds. The next window books M on J3's generator, replaces the
+    timeout cluster before it is presented and takes its rows as two rounds
+    have left them, which are N1, J1 and J2. J3 is an outside pulse of M's
+    cluster, so its amplitude is not marked.
+    """
+    window = 14
+    chain = {"J3": 32 * window - 115, "J2": 32 * window - 95, "J1": 32 * window - 45,
+             "N1": 32 * window + 4, "M": 32 * window + 31}
+    peaks = {(1, number): (1.3 + 0.05 * (k % 2), 30 + 60 * k) for k, number in enumerate(chain.values())}
+    marks = [(MARK_EXACT, 1, number, 0) for name, number in chain.items() if name != "J3"]
+    cycles = 2400
+    stops = timeout_stops(cycles, [(1, 100, 4), (0, 300, 25)], [(1, 32 * window + 30, 0)])
+    setup, stim, result, extra, marks = peak_case("rounds", chain_pulse(), 1040, [RATE_FULL_KHZ] * 2,
+                                                  peaks, marks, cycles, 41, stops)
+
+    (timeout, close), clusters = close_pair(result, 1, window)
+    assert any(c["ant"] == 0 and c["time"] == timeout for c in result["trace"]["closes"])
+    assert close - timeout == 3, (timeout, close)
+    assert clusters[0]["replaced"] and clusters[0]["start"] is None, clusters[0]
+    assert sorted(row[1] for row in clusters[0]["rows"]) == sorted(n % 1024 for n in chain.values()
+                                                                   if n != chain["M"])
+    kinds = {idx: kind for (g, idx, _, _, _), (_, kind, _) in zip(clusters[1]["rows"], clusters[1]["kinds"])}
+    assert kinds == {chain["J2"] % 1024: "carried", chain["J1"] % 1024: "carried",
+                     chain["N1"] % 1024: "carried", chain["M"] % 1024: "new"}, kinds
+    assert clusters[1]["outside"] == [(0, chain["J3"] % 1024)], clusters[1]["outside"]
+    return setup, stim, result, " (closes %d and %d)%s" % (timeout, close, extra), marks
+
+
+def cancel_case():
+    """A frame start cancelled by the hold that rises in it.
+
+    Antenna 0 stops after sample 32 w + 28 and sends again after the
+    timeout, and the rest of the block closes 8 cycles later, so that the
+    rows of its cluster are taken in the first cycle of a frame. The
+    timeout cluster, waiting since its cl_valid, is the one that frame
+    would start, so the hold cancels the start and the frame starts
+    nothing. Antenna 1 closes a window one cycle after the timeout, and its
+    cluster, already waiting in that frame, starts in the next one. As in
+    the slot pair case, PIVOT_FLOOR lies between the second pivot of the
+    replaced cluster and the pivots of the newer one, so that a solve of the
+    replaced cluster would count SOLVE.
+    """
+    window, other = 12, 13
+    peaks = {(0, 32 * window + 24): (1.30, 0), (0, 32 * window + 26): (1.35, 10),
+             (0, 32 * window + 30): (1.30, 20), (1, 32 * other + 16): (1.30, 100)}
+    marks = [(MARK_EXACT, antenna, number, 0) for antenna, number in sorted(peaks)]
+    cycles = 2400
+    stops = timeout_stops(cycles, [(0, 100, 37), (1, 300, 61)], [(0, 32 * window + 28, 0)])
+    taps = design_pulse()
+    setup = setup_writes(taps, 1024, 1040, pivot_floor=SLOTPAIR_FLOOR)
+    setup, stim, result, extra, marks = peak_case("cancel", taps, 1040, [RATE_FULL_KHZ] * 2, peaks,
+                                                  marks, cycles, 42, stops, setup)
+
+    (timeout, close), clusters = close_pair(result, 0, window)
+    frame = close + cfr_model.RTL_TIMING["rows"]
+    assert frame % cfr_model.FRAME == 0 and close - timeout == 8, (timeout, close)
+    assert clusters[0]["replaced"] and clusters[0]["start"] is None, clusters[0]
+    assert any(w[3] for w in clusters[0]["weights"]), "no floored pivot in the replaced cluster"
+    assert clusters[1]["start"] == frame + 2 * cfr_model.FRAME, clusters[1]
+    waiting = [c for c in result["trace"]["clusters"] if c["ant"] == 1 and c["time"] == timeout + 1]
+    assert len(waiting) == 1 and timeout + 1 + cfr_model.RTL_TIMING["present"] < frame
+    assert waiting[0]["start"] == frame + cfr_model.FRAME, waiting[0]
+    assert result["counts"][0][5] == 0 and result["counts"][1][5] == 0, result["counts"]
+    return setup, stim, result, " (closes %d and %d, frame %d)%s" % (timeout, close, frame, extra), marks
+
+
+def hold_case():
+    """A replacing cluster presented in the last cycle of a frame.
+
+    Antenna 0 repeats the slot pair pattern so that its newer cluster is
+    presented in the cycle before a frame start, in which the hold of its
+    replacement is still high and the cluster must start. Antenna 1 stops
+    after sample 32 w + 20, and its timeout cluster is presented in that
+    frame, to start in the next one, 25 cycles before the rest of its block
+    closes. Its rows are therefore taken after that start, and the newer
+    cluster of antenna 1 follows it instead of replacing it. A start of
+    antenna 0's cluster a frame late would put antenna 1's first in the
+    slot at that rows cycle and have it replaced. With PIVOT_FLOOR as in the
+    slot pair case, the solve of antenna 1's timeout cluster counts SOLVE.
+    """
+    window, other, last = 12, 13, 20
+    peaks = {(0, 32 * window + 24): (1.30, 0), (0, 32 * window + 26): (1.35, 10),
+             (0, 32 * window + 30): (1.30, 20), (1, 32 * other + last - 5): (1.30, 100),
+             (1, 32 * other + last - 3): (1.35, 110), (1, 32 * other + last + 4): (1.30, 120)}
+    marks = [(MARK_EXACT, 0, number, 0) for antenna, number in sorted(peaks) if antenna == 0]
+    cycles = 2600
+    stops = timeout_stops(cycles, [(0, 100, 63), (1, 400, 26)],
+                          [(0, 32 * window + 29, 1), (1, 32 * other + last, 0)])
+    taps = design_pulse()
+    setup = setup_writes(taps, 1024, 1040, pivot_floor=SLOTPAIR_FLOOR)
+    setup, stim, result, extra, marks = peak_case("hold", taps, 1040, [RATE_FULL_KHZ] * 2, peaks,
+                                                  marks, cycles, 43, stops, setup)
+
+    (timeout, close), clusters = close_pair(result, 0, window)
+    frame = close + cfr_model.RTL_TIMING["present"] + 1
+    assert frame % cfr_model.FRAME == 0 and clusters[0]["replaced"] and clusters[1]["start"] == frame
+    (first, second), pair = close_pair(result, 1, other)
+    valid = first + cfr_model.RTL_TIMING["present"]
+    assert frame <= valid < frame + cfr_model.FRAME and pair[0]["start"] == frame + cfr_model.FRAME
+    assert not pair[0]["replaced"] and second + cfr_model.RTL_TIMING["rows"] > frame + cfr_model.FRAME
+    assert second - first < cfr_model.SLOT_SPACING and any(w[3] for w in pair[0]["weights"])
+    return setup, stim, result, " (closes %d and %d, %d and %d)%s" % (timeout, close, first, second, extra), marks
+
+
 CASE_BUILDERS = [
     ("workload", [("", workload_case)]),
     ("dense", [("", lambda: dense_case(20000, 23, 1040)), ("_tight", dense_tight_case)]),
@@ -1592,6 +1786,10 @@ CASE_BUILDERS = [
     ("r21", [("", r21_reset_case), ("_delay", r21_delay_case), ("_low", r21_low_case)]),
     ("carry", [("", carry_case)]),
     ("enable", [("", enable_case)]),
+    ("late", [("", late_case)]),
+    ("rounds", [("", rounds_case)]),
+    ("cancel", [("", cancel_case)]),
+    ("hold", [("", hold_case)]),
 ]
 
 

@@ -1409,6 +1409,14 @@ module cfr_tb;
       run_marked("carry");
     else if (test == "enable")
       run_marked("enable");
+    else if (test == "late")
+      run_marked("late");
+    else if (test == "rounds")
+      run_marked("rounds");
+    else if (test == "cancel")
+      run_marked("cancel");
+    else if (test == "hold")
+      run_marked("hold");
     else
       fail($sformatf("unknown test %s", test));
   endtask
