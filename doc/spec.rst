@@ -408,7 +408,9 @@ clusters are formed a few cycles apart. A cluster replaces its antenna's
 waiting cluster when that one was formed less than 64 cycles earlier and has
 not started in the cycle in which the new cluster's rows are taken, 5 cycles
 before its ``cl_valid``. From that cycle on the waiting cluster is not
-started, even if a frame begins before the new ``cl_valid``. Clusters formed
+started, even if a frame begins before the new ``cl_valid``. Such a frame
+starts no cluster at all: its start is not passed to the other antenna's
+waiting cluster, which takes the next frame (bench case ``cancel``). Clusters formed
 64 cycles or more apart never replace one another, because the earlier one
 has started by then. The replaced cluster sends no weight, so the newer one
 takes over its rows (Clusters, step 2). A row of the replaced cluster that is not taken over

@@ -415,3 +415,55 @@ placement run: 6 passed, 0 failed, in 13 min 41 s (model-check 38 s,
 function 718 s, xcheck 159 s, check_grid 36 s, check_floorplan 677 s, early
 161 s), with the figures of ci-17.
 
+
+ci-19 on ``9456c53`` (ci-18's line with four more directed bench cases and a
+short reset pulse in the resets run), a fresh clone with an empty HOME and
+the default split, beside a global-routing run and a helper's bench runs:
+6 passed, 0 failed, in 15 min 2 s (model-check 44 s, function 748 s, xcheck
+169 s, check_grid 41 s, check_floorplan 776 s, early 145 s). Bench 16 of 16
+in twelve runs; coverage 99.157% of lines (2,235 of 2,254) and 98.194% of
+branches (707 of 720); mutants 28 of 30 (2 others proved equivalent by the
+command, 1 set aside) and 18 of 20 (3 proved equivalent). The four cases
+added are ``late`` (two windows closing 7 cycles apart after a timeout, a
+late booking made a row of both clusters, and a booking between a window's
+test and rows cycles), ``rounds`` (rows two cycles after the previous
+cluster's), ``cancel`` (a frame start falling in the rows cycle of a
+replacing cluster) and ``hold`` (a replacing cluster presented in the last
+cycle of a frame); each was seen to fail on one changed expected sample. The
+short reset pulse catches survivor 97 and ``hold`` catches survivor 31. The
+survivors left:
+
+.. code-block:: none
+
+   survivor 4 (all): rtl/cfr_solver.sv:1283: 'issue_kind == KIND' stuck at 1, in the logic of u_solver.pick_k
+   survivor 6 (all): rtl/cfr_prefix_add.sv:43: u_solver.back_substitution.divide.g_lane[0].last_adder.prop[31] stuck at 1
+   survivor 105 (control): rtl/cfr_solver.sv:1667: u_solver.g_set[3].g_row[1].load_here_next stuck at 1
+   survivor 108 (control): rtl/cfr_solver.sv:1512: '!(reset || idle)' stuck at 1 in 'back_run[WRITE_BACK-1] && !(reset || idle)'
+
+What is known of each, by reasoning and by runs outside the sign-off
+command; none of the three arguments of equivalence is a proof that a tool
+has checked:
+
+- survivor 4 adds R[2][3] into outside column 2 during the outside issue of
+  rotation (2, 3) in working set 1. That matters only in a cluster with three
+  outside pulses whose rows 2 and 3 are both active and coupled; a z3 query
+  on the model of ``model/check_outside.py`` finds such a cluster only after a
+  replacement (for example generator 0 holding a pulse at -119, generator 1
+  at -118 and a new peak at 9, generator 2 at -127 and 0, generator 3 at
+  -182 and -55). No bench case builds it yet.
+- survivor 6 is bit 11 of level 1 in the carry tree of the divider's last
+  adder. A Python copy of the tree over every input with a magnitude under
+  8,192 and every shift from 0 to 63 changes the sign only for remainders
+  from -3,135 to -1,025, and the divider's bounds (``|yy| < 2|d|`` and the
+  step bound on each remainder) keep that adder's input within 140 in every
+  case whose result is used.
+- survivor 105 is the load select of one diagonal word. It writes only while
+  that row's gated clock is open, which happens at phase 4 of a frame only in
+  the cluster's start frame, for the diagonal load itself, when the true
+  select is high too. An instrumented copy of the RTL found no cycle, in
+  ``r17+r18+r19`` and ``dense+r21+carry+enable``, where the stuck select
+  differs from the true one with the clock open (columns 1, 2 and 3).
+- survivor 108 adds one rotation write-back in the first cycle of a reset or
+  idle, into the working set of a cluster that the same event discards; the
+  next cluster in that set writes every word it reads in its start frame
+  before any read, and no start falls in that cycle.

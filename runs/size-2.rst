@@ -147,9 +147,11 @@ is the next question (clock trees and global routing).
 The picture (``scripts/layout_picture.py`` on the placed DEF; solver red,
 scheduler orange, generators light blue, delay line blue, registers green,
 macros dark) shows the solver filling the west 60% of the core, and one
-island of generator cells near x = 150 to 200 um, north, far from the
-generators' macros east of x = 280 um; global placement put them there, and
-where they come from is not yet read. The correction came
+island of blue cells near x = 150 to 200 um, north. That island was first
+taken for generator cells; reading the placed DEF afterwards (route-11-2)
+showed that it is the delay line's slot ring (3,766 of the cells in that
+window are under ``u_delay/ring``), placed beside the scheduler and the
+solver that read it, as in release 1.0 (``runs/ring-1.rst``). The correction came
 out at 6,301 cells against 3,600 estimated, and the scheduler 3,500 over its
 estimate. Not run: placement of fe96bcb's netlist beyond the CI flow lane,
 timing of any new path, and the reductions left open (the correction's own

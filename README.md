@@ -30,11 +30,11 @@ the signed-off release.
 
 | figure | release 1.0 | release 1.1 now | run | state |
 |---|---|---|---|---|
-| peaks solved exactly where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out a pulse | every peak of the R17, R18 (`D = 1,040`) and R19 cases within 0.06% of A; fixed peaks within their stated bound (R18 at `D = 800`: 0.924 A against 0.915 A) | `make overlap-check`, bench `test=r17+r18+r19`, `test=r21+carry+enable` | met in the RTL and model |
-| bench items on the RTL against the model | 16 of 16 | 16 of 16, twelve runs holding the six new ones | ci-17, `signoff` bench | met |
-| coverage, lines and branches | 98.97%, 98.13% | 99.07%, 97.92% | ci-17, `signoff` coverage | met |
-| mutants, all and control | 29 of 30, 16 of 20 | 27 of 30, 17 of 20 | ci-17, `signoff` mutants | met, survivors listed |
-| latency and output rate | 1,040 cycles, 983.04 Msps | 1,040 cycles, 983.04 Msps | ci-17, bench `test=workload` | met |
+| peaks solved exactly where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out a pulse | every peak of the R17, R18 (`D = 1,040`) and R19 cases within 0.06% of A; fixed peaks within their stated bound (R18 at `D = 800`: 0.924 A against 0.915 A) | `make overlap-check`, bench `test=r17+r18+r19+late`, `test=r21+carry+enable+cancel+hold` | met in the RTL and model |
+| bench items on the RTL against the model | 16 of 16 | 16 of 16, twelve runs holding ten new directed cases | ci-19, `signoff` bench | met |
+| coverage, lines and branches | 98.97%, 98.13% | 99.16%, 98.19% | ci-19, `signoff` coverage | met |
+| mutants, all and control | 29 of 30, 16 of 20 | 28 of 30, 18 of 20 | ci-19, `signoff` mutants | met, survivors listed |
+| latency and output rate | 1,040 cycles, 983.04 Msps | 1,040 cycles, 983.04 Msps | ci-19, bench `test=workload` | met |
 | solver latency and working sets | `L_SOLVE` 179, six sets | `L_SOLVE` 191, six sets of 818 bits | issue tables of `rtl/cfr_solver.sv` | met |
 | cells at synthesis (size bar 180,000) | 144,009 | 168,698 (188,775 before the reductions of size-2) | size-2, `make cell-count` | within the bar |
 | standard cells and macros at the floorplan, on the same core | 53.2% | 60.5% | size-2 | open: the outline is fixed by the chip |
@@ -157,7 +157,7 @@ The model's checks include the overlap check of R17 to R19 and R26, and the
 proof of the largest number of outside pulses of one cluster
 (`model/check_outside.py`, which needs the `z3-solver` package that
 `.ci/run` installs where missing). On release 1.1's RTL (`fe96bcb` with its
-documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), and on `92ccb6e` in 13 min 41 s (ci-18).
+documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), on `92ccb6e` in 13 min 41 s (ci-18), and on `9456c53`, with four more directed bench cases, in 15 min 2 s beside a global-routing run (ci-19).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
@@ -188,6 +188,11 @@ Closed:
   the model at the RTL's own latencies, the RTL and six new bench runs; the
   overlap check and the proof of at most three outside pulses a cluster run
   in CI
+- directed bench runs of the paths first found only by reasoning: rows two
+  cycles after the previous cluster's, a frame start cancelled by a rising
+  `cl_hold`, two windows closing 7 cycles apart after a timeout with a late
+  booking in both clusters, and a booking between a window's test and rows
+  cycles (cases `rounds`, `cancel`, `late`, `hold`; ci-19)
 - release 1.1's size cut to 168,698 cells at synthesis with the function and
   every latency unchanged (`runs/size-2.rst`)
 - the outline, macros and pins read from a table of release 1.0's final DEF,
@@ -251,18 +256,18 @@ Open:
   outline
 - release 1.1's timing: no new path has been timed; the ones to watch are
   named in `runs/size-2.rst`
-- release 1.1's mutant survivors: six (three of 30 and three of 20), named in `runs/ci-10.rst` under
-  ci-17; the bench does not yet reach a stuck issue kind of the rotation read,
-  a stuck load select of one working-set word, the held-slot decode, a carry
-  bit of the divider's last adder, the restart hold of the combine and the
-  reset term of the rotation write-back
-- weaknesses of release 1.1 found by reasoning and not tested on the RTL: a
-  cluster whose rows come two cycles after the previous one's (shortened
-  joining rounds); a frame start cancelled by a rising `cl_hold`, which then
-  starts no cluster in that frame; two windows closing 7 to 9 cycles apart
-  after a timeout, where a late booking can become a row of both clusters and
-  the later weight wins; a scheduler test of the rows cycle that would read
-  the new instead of the saved `LAST` is not caught by any bench run
+- release 1.1's mutant survivors: four (two of 30 and two of 20), named in
+  `runs/ci-10.rst` under ci-19: a stuck issue kind of the rotation read
+  (survivor 4), which only a replaced cluster with three coupled outside
+  pulses in working set 1 can show and no bench case builds yet; a carry bit
+  of the divider's last adder, a stuck load select of one diagonal word and
+  the reset term of the rotation write-back, each argued equivalent there by
+  reasoning and by runs outside the sign-off command, not proved
+- a frame start cancelled by a rising `cl_hold` starts no cluster, and the
+  other antenna's waiting cluster takes the next frame (bench case
+  `cancel`); whether that can make a cluster wait longer than the 63 cycles
+  on which the timely rule's horizon rests has not been checked by the model
+  or a proof
 - cell count: 144,009 at synthesis in release 1.0 and 168,698 in release
   1.1 against about 50,000 in the requirements; the specification's Size
   section gives the count per unit with the reason for each difference
@@ -285,5 +290,5 @@ Open:
 Release 1.0's figures in this file come from signoff-6 (`runs/signoff-6.rst`),
 equal to signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI
 runs ci-10 to ci-16 (`runs/ci-10.rst`), and from the records named in the
-table. Release 1.1's come from size-2 (`fe96bcb`) and ci-17. Earlier
+table. Release 1.1's come from size-2 (`fe96bcb`), route-11-1, route-11-2 and ci-19 (`9456c53`). Earlier
 figures (signoff-1 to signoff-4) stand in their records.
