@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rate245",
-      "+test=review",
+      "+test=review+columns",
       "+test=numeric",
       "+test=delayline",
       "+test=dense",

@@ -21,8 +21,10 @@ count from the reset that comes before it.
 
 The cases of the outside pulses (r17, r18, r19, r21, carry, enable) and
 those of windows closed a few cycles apart after a timeout (late, rounds,
-cancel, hold) are computed at the RTL's latencies and started in the dense
-case's alignment.
+cancel, hold, columns) are computed at the RTL's latencies and started in
+the dense case's alignment. The testbench starts the columns case in a frame
+of the solver's working set 0, because it needs its replacing cluster in set
+1.
 Each segment also has a marks file (marks.hex, marks_1040.hex, ...) whose
 words name samples whose outputs the testbench checks against the
 threshold amplitude, the bound of a fixed peak or the input, peaks that must
@@ -1762,6 +1764,84 @@ def hold_case():
     return setup, stim, result, " (closes %d and %d, %d and %d)%s" % (timeout, close, first, second, extra), marks
 
 
+COLUMNS_WINDOW = 13
+COLUMNS_PEAKS = {"A": (-176, 1.30), "B1": (-141, 1.35), "B3": (-121, 1.30), "B2": (-100, 1.40),
+                 "C": (-44, 1.35), "D": (9, 1.30), "E": (30, 1.35)}
+
+
+def columns_build(pause):
+    window = COLUMNS_WINDOW
+    peaks = {(1, 32 * window + offset): (size, 25 + 50 * k)
+             for k, (offset, size) in enumerate(COLUMNS_PEAKS.values())}
+    cycles = 1300
+    stops = timeout_stops(cycles, [(1, 100, pause)] if pause else [], [(1, 32 * window + 29, 0)])
+    slots, values = pattern_stream(cycles, [RATE_FULL_KHZ] * 2, 44, peaks, stops)
+    setup = setup_writes(raised_cosine(64), 1024, 1040)
+    stim = build_stim(cycles, slots, values)
+    result = cfr_model.simulate(setup, stim, timing=cfr_model.RTL_TIMING)
+    return setup, stim, result
+
+
+def columns_start(result):
+    """Start of the cluster that replaces the timeout cluster, if it does."""
+    if result["trace"]["ambiguous"]:
+        return None
+    (_, _), clusters = close_pair(result, 1, COLUMNS_WINDOW)
+    if not clusters[0]["replaced"] or clusters[1] is None or len(clusters[1]["outside"]) != 3:
+        return None
+    return clusters[1]["start"]
+
+
+def columns_case():
+    """A replacing cluster with all three outside columns and rows 2 and 3.
+
+    On antenna 1, A at 32 w - 176 books generator 0, B1 at 32 w - 141
+    generator 1, and B2 and B3 at 32 w - 100 and 32 w - 121, in that order,
+    generators 2 and 3. C at 32 w - 44 takes generator 0 again. The antenna
+    stops after sample 32 w + 29, and D at 32 w + 9 books generator 3 in the
+    timeout window, whose rows reach C, B2 and B1. E at 32 w + 30 books
+    generator 2 in the rest of the block, replaces that cluster and carries
+    D, C and B1 in as rows, so that rows 2 and 3 are E and D, 21 samples
+    apart. A, B2 and B3 are its outside pulses in columns 0 to 2, each with
+    the weight of an earlier solve.
+
+    The solver's working sets follow its frames from reset, six of them,
+    and the testbench starts this case in a frame of set 0. A pause of
+    antenna 1 before the peaks puts the start of E's cluster in a frame of
+    set 1. It is the middle of the longest span of pauses that does so and
+    keeps the replacement.
+    """
+    spans = [[]]
+    for pause in range(0, 80):
+        start = columns_start(columns_build(pause)[2])
+        if start is not None and (start // cfr_model.FRAME) % 6 == 1:
+            spans[-1].append(pause)
+        elif spans[-1]:
+            spans.append([])
+    span = max(spans, key=len)
+    assert span, "columns: no pause puts the newer cluster in set 1"
+    pause = span[len(span) // 2]
+    setup, stim, result = columns_build(pause)
+    assert columns_start(result) is not None
+
+    window = COLUMNS_WINDOW
+    number = {name: 32 * window + offset for name, (offset, _) in COLUMNS_PEAKS.items()}
+    booked = {b["serial"]: b["gen"] for b in result["trace"]["bookings"] if b["ant"] == 1}
+    assert [booked[number[name]] for name in ("A", "B1", "B2", "B3", "C", "D", "E")] == \
+        [0, 1, 2, 3, 0, 3, 2], booked
+    (timeout, close), clusters = close_pair(result, 1, window)
+    newer = clusters[1]
+    assert {g: idx for g, idx, _, _, _ in newer["rows"]} == {
+        0: number["C"] % 1024, 1: number["B1"] % 1024, 2: number["E"] % 1024, 3: number["D"] % 1024}
+    assert {g: kind for g, kind, _ in newer["kinds"]} == {0: "carried", 1: "carried", 2: "new", 3: "carried"}
+    assert newer["outside"] == [(0, number["A"] % 1024), (2, number["B2"] % 1024), (3, number["B3"] % 1024)]
+    assert all(re or im for _, _, re, im in newer["read"]), newer["read"]
+    marks = [(MARK_EXACT, 1, number[name], 0) for name in ("B1", "C", "D", "E")]
+    extra = check_marks("columns", result, raised_cosine(64), 1024, marks)
+    return setup, stim, result, " (pause %d of %d to %d, closes %d and %d, start %d)%s" % (
+        pause, span[0], span[-1], timeout, close, newer["start"], extra), marks
+
+
 CASE_BUILDERS = [
     ("workload", [("", workload_case)]),
     ("dense", [("", lambda: dense_case(20000, 23, 1040)), ("_tight", dense_tight_case)]),
@@ -1790,6 +1870,7 @@ CASE_BUILDERS = [
     ("rounds", [("", rounds_case)]),
     ("cancel", [("", cancel_case)]),
     ("hold", [("", hold_case)]),
+    ("columns", [("", columns_case)]),
 ]
 
 

@@ -5,6 +5,8 @@ module cfr_tb;
   localparam int NUM_GEN = 4;
   localparam int D_MIN = 16;
   localparam int D_RESET = 1040;
+  localparam int FRAME = 32;
+  localparam int WORKING_SETS = 6;
   localparam logic [31:0] STATUS_RESET = {5'd0, 11'(D_MIN), 8'd0, 4'(NUM_GEN), 4'd0};
 
   localparam logic [11:0] CTRL = 12'h000;
@@ -549,9 +551,14 @@ module cfr_tb;
     case_tap_count = tap;
   endtask
 
-  task automatic start_case(input bit on_frame = 1'b0);
+  // the solver takes a new working set in every frame, six in turn from
+  // its reset, so a case that needs a cluster in a given set starts in a
+  // frame of set 0
+  task automatic start_case(input bit on_frame = 1'b0, input bit first_set = 1'b0);
+    int period;
+    period = first_set ? FRAME * WORKING_SETS : FRAME;
     @(posedge clk_dsp);
-    while (on_frame && (cycle + 1 - frame_origin) % 32 != 0)
+    while (on_frame && (cycle + 1 - frame_origin) % period != 0)
       @(posedge clk_dsp);
     expect_next = 0;
     delay = case_delay;
@@ -761,7 +768,8 @@ module cfr_tb;
 
   // a case at the RTL's latencies, started in their alignment, either after
   // a clk_dsp reset with DELAY at its reset value or after a DELAY write
-  task automatic run_marked(input string name, input string suffix = "", input bit after_reset = 1'b0);
+  task automatic run_marked(input string name, input string suffix = "", input bit after_reset = 1'b0,
+                            input bit first_set = 1'b0);
     load_case(name, suffix);
     load_marks(name, suffix);
     if (after_reset)
@@ -774,7 +782,7 @@ module cfr_tb;
     if (after_reset && case_delay_written)
       fail($sformatf("case %s: a case run after a reset must not write DELAY", case_name));
     enable_on_parity(case_ctrl);
-    start_case(1'b1);
+    start_case(1'b1, first_set);
     place_marks();
     act_on_marks();
     finish_case();
@@ -1417,6 +1425,8 @@ module cfr_tb;
       run_marked("cancel");
     else if (test == "hold")
       run_marked("hold");
+    else if (test == "columns")
+      run_marked("columns", "", 1'b0, 1'b1);
     else
       fail($sformatf("unknown test %s", test));
   endtask
