@@ -208,6 +208,10 @@ dict for {name cell} $port_cells {
 }
 puts [format "port registers: %d, at most %.1f ps from the mean arrival of their clock" $counted $worst]
 
+# Shift paths between flops on different branches of the tree miss hold by the derates of the unshared
+# part. The chains are stitched again along the tree before the repair below sees them.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 write_db $::env(FLOW_BUILD)/4_1_tree.odb
 
 # repair at both corners, setup then hold
