@@ -509,7 +509,13 @@ The 23,803 flip-flops in the eight chains are every scan flip-flop of the
 netlist. The longest chain shifts in 3,388 cycles, 33.9 µs at 100 MHz. The
 stitching stage lists the first and last flip-flop of each chain in
 ``build/flow/reports/scan_chains.txt``. Chain lengths follow the RTL and the
-stitching by location, so a change of either can move them.
+stitching by location, so a change of either can move them. From release 1.1
+on, the clock-tree stage stitches each chain again among its own flip-flops,
+along the clock tree (``flow/scan_reorder.tcl``), so that neighbours in a
+chain share as much of the clock path as the wire allows; each chain keeps
+its first and last flip-flop, its length, its lockup latches and the order of
+each synchronizer's stages, and ``build/flow/reports/scan_order.txt`` lists
+every flip-flop in shift order.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
 their own paths are not timed. ``scan_en`` reaches the 23,803 scan enable pins
