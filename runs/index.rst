@@ -541,6 +541,18 @@ stage does not give.
      - \-
      - \-
      - ``route-11-1.rst``
+   * - route-11-2
+     - release 1.1, attempt 2: routability-driven global placement, then
+       release 1.0's clock-tree and global-route stages; the placed database
+       routes, the clock-tree stage's hold repair then overflows it
+     - 191,713 placed
+     - -105.2
+     - -2,551.5
+     - -1.0
+     - 11,446
+     - \-
+     - \-
+     - ``route-11-2.rst``
 
 Other records, of checks and measurements rather than flow runs:
 
@@ -566,3 +578,6 @@ Other records, of checks and measurements rather than flow runs:
   reductions that keep its function and latencies, and its placement density.
 * ``route-11-1.rst``: release 1.1's first clock trees and global routing,
   with release 1.0's flow settings.
+* ``route-11-2.rst``: why route-11-1 overflowed (congestion map, wire per
+  unit, hold repair of the scan inputs), and attempt 2 with
+  routability-driven placement.

@@ -40,7 +40,8 @@ the signed-off release.
 | standard cells and macros at the floorplan, on the same core | 53.2% | 60.5% | size-2 | open: the outline is fixed by the chip |
 | global placement, share of the free area | 69.4% | 80.1% (87.7% before size-2's reductions) | size-2, `make check_floorplan` | recorded |
 | after placement: utilization, setup at SS, hold at FF | 65.3%, -4.3 ps, +10.0 ps | 74.1%, -5.1 ps (15 endpoints), +10.0 ps | size-2, `make place` | recorded |
-| after the clock trees: setup at SS, hold at FF | -1.0 ps, +7.3 ps | -35.5 ps, -7.3 ps; global routing overflow 1,503 (release 1.0: 0) | route-11-1 | open: not routed |
+| after the clock trees: setup at SS, hold at FF | -1.0 ps, +7.3 ps | -35.5 ps, -7.3 ps; global routing overflow 1,503 (release 1.0: 0) | route-11-1 (attempt 1) | open: not routed |
+| the same with routability-driven placement | \- | -105.2 ps, -1.0 ps; global routing overflow 11,446 | route-11-2 (attempt 2) | open: not routed |
 | outline, pins and macros at release 1.0's positions | \- | all 7 macros, 171 signal pins and 38 supply shapes equal to the table of 1.0's final DEF | floorplan-table-1, `make check_floorplan` | met |
 | abstract's obstruction over the whole outline | east strip of 2.16 um open | every obstruction reaches the die edge (written from 1.0's final database) | floorplan-table-1 | met, `make views` not rerun |
 
@@ -237,19 +238,24 @@ Open:
 
 - release 1.1's layout: global placement in the fixed outline uses
   80.1% of the free area against 69.4% in release 1.0, and the placed
-  database fills 74.1% of the core against 65.3%, with setup at -5.1 ps
-  as release 1.0 had at that stage. With release 1.0's settings its clock
-  trees and hold repair leave setup at -35.5 ps and hold at -7.3 ps, and
-  global routing ends with an overflow of 1,503 and 52% more wire than
-  release 1.0 (`runs/route-11-1.rst`), so the netlist must
-  shrink further or the hold repair and routing be given room before a
-  routed attempt. Routing, closure and sign-off are not done.
-  Area left to take: the correction's own read multiplexers, the R words of
-  rows 1 to 3 in fewer sets, the inverters that synthesis puts on flip-flop
-  outputs. Until one routes and meets timing, release
-  1.0 stays the signed-off release. If three well-founded attempts cannot fit
-  the change into the outline at 941 ps, the best routed result and the
-  limit that stopped it will be recorded here.
+  database fills 74.1% of the core against 65.3%. The placed database almost
+  routes (overflow 6 before any clock tree); what overflows it is the
+  clock-tree stage, whose hold repair of the scan inputs adds about 15,000
+  buffers in the dense core. Attempt 1, release 1.0's settings: overflow
+  1,503 after the clock trees (`runs/route-11-1.rst`). Attempt 2,
+  routability-driven placement: the placed database routes without
+  overflow, but setup loses 30 ps and the clock-tree stage's hold repair
+  then ends global routing at an overflow of 11,446 (`runs/route-11-2.rst`).
+  Attempt 3 stitches the scan chains again along the clock tree before the
+  repair (`flow/scan_reorder.tcl`, which cut that repair from about 15,200
+  buffers to 3,305 on a copy); its runs were not finished when this file
+  was written. Detailed routing, closure and sign-off are not done. Until
+  one attempt routes and meets timing, release 1.0 stays the signed-off
+  release; if three well-founded attempts cannot fit the change into the
+  outline at 941 ps, the best routed result and the limit that stopped it
+  will be recorded here. Area left to take: the correction's own read
+  multiplexers, the R words of rows 1 to 3 in fewer sets, the inverters that
+  synthesis puts on flip-flop outputs.
 - the requirement's 53% starting utilization: release 1.1 fills release 1.0's
   fixed outline to 60.5% at the floorplan; `make check_floorplan` reports the
   figure instead of holding it to 53%, because the chip is built on that
