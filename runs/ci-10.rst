@@ -467,3 +467,21 @@ has checked:
   idle, into the working set of a cluster that the same event discards; the
   next cluster in that set writes every word it reads in its start frame
   before any read, and no start falls in that cycle.
+
+ci-20 on ``4048c56`` (ci-19's line with the case ``columns`` in the run
+``test=review+columns``, the restitching of the scan chains in the
+clock-tree stage, which CI does not reach, and records), a fresh clone with
+an empty HOME, beside two flow runs: 6 passed, 0 failed, in 14 min 10 s
+(model-check 33 s, function 780 s, xcheck 137 s, check_grid 44 s,
+check_floorplan 737 s, early 126 s). Coverage as in ci-19; mutants 29 of 30
+and 18 of 20. ``columns`` builds the arrangement of survivor 4 on antenna 1
+at 491.52 Msps: a cluster that replaces a timeout cluster, carries three of
+its rows, takes one new row and has three outside pulses, started in
+working set 1 (the case starts in a frame of set 0 and pauses antenna 1 so
+that the cluster lands in set 1); with the mutant the first output sample
+differs at case cycle 1760 by 2 LSB. The case was seen to fail on one
+changed expected bit, on a moved mark and on swapped booking sizes. It
+reaches the mutant only in set 1, and only because the sets follow the
+frames from reset, which the microarchitecture manual and the RTL state and
+the specification does not. Survivors 6, 105 and 108 remain, with what is
+known of each under ci-19.

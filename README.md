@@ -31,10 +31,10 @@ the signed-off release.
 | figure | release 1.0 | release 1.1 now | run | state |
 |---|---|---|---|---|
 | peaks solved exactly where pulses overlap | peaks of 1.3 A end at 0.90 A where a re-solve leaves out a pulse | every peak of the R17, R18 (`D = 1,040`) and R19 cases within 0.06% of A; fixed peaks within their stated bound (R18 at `D = 800`: 0.924 A against 0.915 A) | `make overlap-check`, bench `test=r17+r18+r19+late`, `test=r21+carry+enable+cancel+hold` | met in the RTL and model |
-| bench items on the RTL against the model | 16 of 16 | 16 of 16, twelve runs holding ten new directed cases | ci-19, `signoff` bench | met |
-| coverage, lines and branches | 98.97%, 98.13% | 99.16%, 98.19% | ci-19, `signoff` coverage | met |
-| mutants, all and control | 29 of 30, 16 of 20 | 28 of 30, 18 of 20 | ci-19, `signoff` mutants | met, survivors listed |
-| latency and output rate | 1,040 cycles, 983.04 Msps | 1,040 cycles, 983.04 Msps | ci-19, bench `test=workload` | met |
+| bench items on the RTL against the model | 16 of 16 | 16 of 16, twelve runs holding eleven new directed cases | ci-20, `signoff` bench | met |
+| coverage, lines and branches | 98.97%, 98.13% | 99.16%, 98.19% | ci-20, `signoff` coverage | met |
+| mutants, all and control | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | ci-20, `signoff` mutants | met, survivors listed |
+| latency and output rate | 1,040 cycles, 983.04 Msps | 1,040 cycles, 983.04 Msps | ci-20, bench `test=workload` | met |
 | solver latency and working sets | `L_SOLVE` 179, six sets | `L_SOLVE` 191, six sets of 818 bits | issue tables of `rtl/cfr_solver.sv` | met |
 | cells at synthesis (size bar 180,000) | 144,009 | 168,698 (188,775 before the reductions of size-2) | size-2, `make cell-count` | within the bar |
 | standard cells and macros at the floorplan, on the same core | 53.2% | 60.5% | size-2 | open: the outline is fixed by the chip |
@@ -158,7 +158,7 @@ The model's checks include the overlap check of R17 to R19 and R26, and the
 proof of the largest number of outside pulses of one cluster
 (`model/check_outside.py`, which needs the `z3-solver` package that
 `.ci/run` installs where missing). On release 1.1's RTL (`fe96bcb` with its
-documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), on `92ccb6e` in 13 min 41 s (ci-18), and on `9456c53`, with four more directed bench cases, in 15 min 2 s beside a global-routing run (ci-19).
+documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), on `92ccb6e` in 13 min 41 s (ci-18), and on `9456c53`, with four more directed bench cases, in 15 min 2 s beside a global-routing run (ci-19), and on `4048c56`, with a case that reaches survivor 4, in 14 min 10 s beside two flow runs (ci-20).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
@@ -262,13 +262,13 @@ Open:
   outline
 - release 1.1's timing: no new path has been timed; the ones to watch are
   named in `runs/size-2.rst`
-- release 1.1's mutant survivors: four (two of 30 and two of 20), named in
-  `runs/ci-10.rst` under ci-19: a stuck issue kind of the rotation read
-  (survivor 4), which only a replaced cluster with three coupled outside
-  pulses in working set 1 can show and no bench case builds yet; a carry bit
-  of the divider's last adder, a stuck load select of one diagonal word and
-  the reset term of the rotation write-back, each argued equivalent there by
-  reasoning and by runs outside the sign-off command, not proved
+- release 1.1's mutant survivors: three (one of 30 and two of 20), named in
+  `runs/ci-10.rst` under ci-19 and ci-20: a carry bit of the divider's last
+  adder, a stuck load select of one diagonal word and the reset term of the
+  rotation write-back, each argued equivalent there by reasoning and by runs
+  outside the sign-off command, not proved; the case that catches the
+  fourth (`columns`) reaches it only in working set 1 and relies on the sets
+  following the frames from reset, which the specification does not state
 - a frame start cancelled by a rising `cl_hold` starts no cluster, and the
   other antenna's waiting cluster takes the next frame (bench case
   `cancel`); whether that can make a cluster wait longer than the 63 cycles
@@ -296,5 +296,5 @@ Open:
 Release 1.0's figures in this file come from signoff-6 (`runs/signoff-6.rst`),
 equal to signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI
 runs ci-10 to ci-16 (`runs/ci-10.rst`), and from the records named in the
-table. Release 1.1's come from size-2 (`fe96bcb`), route-11-1, route-11-2 and ci-19 (`9456c53`). Earlier
+table. Release 1.1's come from size-2 (`fe96bcb`), route-11-1, route-11-2, route-11-3 and ci-20 (`4048c56`). Earlier
 figures (signoff-1 to signoff-4) stand in their records.
