@@ -553,6 +553,18 @@ stage does not give.
      - \-
      - \-
      - ``route-11-2.rst``
+   * - route-11-3
+     - release 1.1, attempt 3: scan chains restitched after the tree (3b:
+       with routability-driven placement as well); 3 ends global routing
+       at 329 overflow, 3b at none
+     - 200,081 (3b: 201,096) after clock trees
+     - -2.0 (3b: -32.9)
+     - -9.1 (3b: -1,353.4)
+     - +3.6 (3b: +11.9)
+     - 329 (3b: 0)
+     - \-
+     - \-
+     - ``route-11-3.rst``
 
 Other records, of checks and measurements rather than flow runs:
 
@@ -581,3 +593,5 @@ Other records, of checks and measurements rather than flow runs:
 * ``route-11-2.rst``: why route-11-1 overflowed (congestion map, wire per
   unit, hold repair of the scan inputs), and attempt 2 with
   routability-driven placement.
+* ``route-11-3.rst``: attempt 3, the scan chains restitched along the clock
+  tree before its repair, with and without routability-driven placement.

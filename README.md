@@ -42,6 +42,7 @@ the signed-off release.
 | after placement: utilization, setup at SS, hold at FF | 65.3%, -4.3 ps, +10.0 ps | 74.1%, -5.1 ps (15 endpoints), +10.0 ps | size-2, `make place` | recorded |
 | after the clock trees: setup at SS, hold at FF | -1.0 ps, +7.3 ps | -35.5 ps, -7.3 ps; global routing overflow 1,503 (release 1.0: 0) | route-11-1 (attempt 1) | open: not routed |
 | the same with routability-driven placement | \- | -105.2 ps, -1.0 ps; global routing overflow 11,446 | route-11-2 (attempt 2) | open: not routed |
+| the same with the scan chains restitched after the tree | \- | -2.0 ps, +3.6 ps, overflow 329; with routability-driven placement too, -32.9 ps, +11.9 ps, overflow 0 (estimate on the routes -425.7 ps, -103.0 ps) | route-11-3 (attempt 3, 3b) | open: not routed in detail |
 | outline, pins and macros at release 1.0's positions | \- | all 7 macros, 171 signal pins and 38 supply shapes equal to the table of 1.0's final DEF | floorplan-table-1, `make check_floorplan` | met |
 | abstract's obstruction over the whole outline | east strip of 2.16 um open | every obstruction reaches the die edge (written from 1.0's final database) | floorplan-table-1 | met, `make views` not rerun |
 
@@ -247,9 +248,14 @@ Open:
   overflow, but setup loses 30 ps and the clock-tree stage's hold repair
   then ends global routing at an overflow of 11,446 (`runs/route-11-2.rst`).
   Attempt 3 stitches the scan chains again along the clock tree before the
-  repair (`flow/scan_reorder.tcl`, which cut that repair from about 15,200
-  buffers to 3,305 on a copy); its runs were not finished when this file
-  was written. Detailed routing, closure and sign-off are not done. Until
+  repair (`flow/scan_reorder.tcl`, now in the flow): with the line's
+  placement the clock-tree stage ends at setup -2.0 ps and hold +3.6 ps and
+  global routing at an overflow of 329; with routability-driven placement
+  as well (3b) at -32.9 ps and +11.9 ps, and global routing ends without
+  overflow, but the estimate on its routes reads setup -425.7 ps and hold
+  -103.0 ps, whose repair was running when this file was written
+  (`runs/route-11-3.rst`). Detailed routing, closure and sign-off are not
+  done. Until
   one attempt routes and meets timing, release 1.0 stays the signed-off
   release; if three well-founded attempts cannot fit the change into the
   outline at 941 ps, the best routed result and the limit that stopped it
