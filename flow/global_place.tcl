@@ -17,7 +17,20 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 }
 global_connect
 
-global_placement -density $::env(PLACE_DENSITY)
+# Routability-driven placement. Release 1.1's first global route (route-11-1) overflowed only on the
+# horizontal layers and only in a band from x = 100 to 170 um, where the back-substitution, the slot ring,
+# the scheduler's excess unit and the working sets meet; the cell density there was no higher than west of
+# it, so the demand comes from wires crossing the band. The placer's routability mode estimates that
+# demand with the routing layers and capacities of the global-route stage and spreads the cells under it.
+# With it and the chains restitched after the tree, the clock-tree database routed globally without overflow
+# (route-11-3, attempt 3b), against an overflow of 329 without it (attempt 3); setup after the clock trees
+# was 31 ps worse.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
+global_placement -density $::env(PLACE_DENSITY) -routability_driven
 
 # Legalized here already, so that the checks and the chain stitching read legal places. Repair in the next
 # stage legalizes again.
