@@ -25,8 +25,9 @@ cluster into the solve, so that peaks are cancelled exactly where pulses
 overlap (review rows R17 to R32 in `doc/design_review.rst`), with the outline,
 pins and macros of release 1.0 taken from a table of its final DEF. Its
 specification, RTL, model and bench are in place and pass, and its netlist
-has been placed; it has not been routed or signed off, so release 1.0 stays
-the signed-off release.
+has been placed and, in attempt 3b (`runs/route-11-3.rst`), routed globally
+without overflow after its clock trees; it has not been routed in detail,
+closed or signed off, so release 1.0 stays the signed-off release.
 
 | figure | release 1.0 | release 1.1 now | run | state |
 |---|---|---|---|---|
