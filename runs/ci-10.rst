@@ -485,3 +485,10 @@ reaches the mutant only in set 1, and only because the sets follow the
 frames from reset, which the microarchitecture manual and the RTL state and
 the specification does not. Survivors 6, 105 and 108 remain, with what is
 known of each under ci-19.
+
+ci-21 on ``bbbb437`` (routability-driven global placement in the flow, which
+the flow lane's ``check_floorplan`` runs), a fresh clone with an empty HOME,
+beside one global-routing run: 6 passed, 0 failed, in 12 min 12 s
+(model-check 32 s, function 613 s, xcheck 171 s, check_grid 27 s,
+check_floorplan 635 s, early 108 s), with ci-20's bench, coverage and
+mutant figures.
