@@ -263,6 +263,11 @@ Open:
   will be recorded here. Area left to take: the correction's own read
   multiplexers, the R words of rows 1 to 3 in fewer sets, the inverters that
   synthesis puts on flip-flop outputs.
+- the clock-tree stage's restitching of the scan chains (`flow/scan_reorder.tcl`):
+  28% more scan wire than the stitching by location; its handling of lockup
+  latches inside a chain has never run (no chain of this design has one);
+  it repeats the stitching's rule for receivers of crossings; the floorplan
+  check's chain items read the stitched database, not the restitched one
 - the requirement's 53% starting utilization: release 1.1 fills release 1.0's
   fixed outline to 60.5% at the floorplan; `make check_floorplan` reports the
   figure instead of holding it to 53%, because the chip is built on that
