@@ -76,4 +76,8 @@ routes read setup -425.7 ps (TNS -58,692.8 ps) and hold -103.0 ps, against
 +6.3 ps at this point and repaired to +15.2 ps and +14.0 ps). The routes
 that remove the last overflow detour, and the hold miss says that clock
 nets are among them; the paths were not read at the time of this record.
-The stage's repair on the routes was running.
+The stage's electrical repair on the routes (683 buffers in 484 nets, 124
+cells resized, a legalization that moved cells by up to 24.8 um) was
+followed by an incremental global route that had not ended after more than
+80 minutes, when the session stopped the run (13:08); the repair of timing
+on the routes, the fresh global route and detailed routing were not reached.
