@@ -193,8 +193,8 @@ module cfr_regs #(
   end
 
   // The counters and their event registers take the reset through a register
-  // of their own, so that its broadcast has a cycle to itself. No access
-  // reaches a counter within eight cycles of a reset.
+  // of their own, so that its broadcast has a cycle to itself, and are cleared
+  // in the first cycle after the reset releases, before any access executes.
   logic count_reset;
 
   always_ff @(posedge clk) begin
