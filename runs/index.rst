@@ -634,5 +634,7 @@ Other records, of checks and measurements rather than flow runs:
 * ``route-12-1.rst``: release 1.1 with the two RTL mends, the clock nets
   that global routing pushed around the solver's band, and the reserve on
   M5 to M7.
+* ``assert-1.rst``: the RTL's assertions in the sign-off bench, tried with
+  one of them made false.
 * ``route-11-3.rst``: attempt 3, the scan chains restitched along the clock
   tree before its repair, with and without routability-driven placement.

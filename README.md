@@ -339,11 +339,13 @@ Open:
   `424f856` that stage keeps 5% of M5 to M7 in reserve and placement still
   20%, and the comment was left because a change of that file would have
   rerun route-12-1's placement
-- the sign-off bench is compiled without `--assert`, so the RTL's
-  assertions (one cluster in the outside-pulse comparators, `forms_soon`
-  foretelling `forms`, and the earlier ones) are not checked in CI; they
-  were run once on `9262771` with `--assert`, all twelve bench runs, and
-  none fired
+- the sign-off bench checks the RTL's assertions (one cluster in the
+  outside-pulse comparators, `forms_soon` foretelling `forms`, and the
+  earlier ones) only because the installed Verilator 5.046 evaluates
+  immediate assertions without `--assert`, which its command line leaves
+  out; with one assertion made false the bench failed all twelve runs
+  (`runs/assert-1.rst`), and a Verilator whose default differs would drop
+  them without a message
 - the bench case `meet` sweeps the reset in steps of 0.2 to 1 ns with one
   reset length an instant and a drifting clock phase, so a narrower window
   can be missed; `replace` shows the fault only because generator 3 already
