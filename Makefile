@@ -110,6 +110,7 @@ model-check:
 	python3 model/cfr_numeric.py
 	python3 model/check_growth.py
 	python3 model/check_outside.py
+	python3 model/check_wait.py
 	python3 model/check_overlap.py
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
@@ -165,6 +166,11 @@ overlap-check:
 .PHONY: outside-check
 outside-check:
 	python3 model/check_outside.py
+
+# longest wait of a cluster for its frame, proven over every arrival sequence
+.PHONY: wait-check
+wait-check:
+	python3 model/check_wait.py
 
 # clock tree, routing, ECO round, Vt recovery and final database, after placement
 .PHONY: cts global_route route eco vt final gds views signoff

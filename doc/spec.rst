@@ -411,12 +411,27 @@ not started in the cycle in which the new cluster's rows are taken, 5 cycles
 before its ``cl_valid``. From that cycle on the waiting cluster is not
 started, even if a frame begins before the new ``cl_valid``. Such a frame
 starts no cluster at all: its start is not passed to the other antenna's
-waiting cluster, which takes the next frame (bench case ``cancel``). Clusters formed
-64 cycles or more apart never replace one another, because the earlier one
-has started by then. The replaced cluster sends no weight, so the newer one
+waiting cluster, which takes the next frame (bench case ``cancel``). The
+cancelled frame lengthens no wait. It would have started the replaced
+cluster, which has waited longer than the other antenna's, so that cluster
+starts in the same frame as it would have after a start of the replaced one,
+and the replacing cluster waits for a later frame like any new cluster.
+Clusters formed 64 cycles or more apart never replace one another, because
+the earlier one has started by then. The replaced cluster sends no weight, so the newer one
 takes over its rows (Clusters, step 2). A row of the replaced cluster that is not taken over
 because it has started or is no longer timely is an outside pulse of the newer
 cluster when it reaches one of its rows.
+
+``model/check_wait.py`` proves the wait of at most 63 cycles by a search of
+every state of the slots, the frames and the hold, over every sequence of
+rows cycles of both antennas with timeouts and replacements on either. It
+also shows that 63 is reached, by a cluster that a cancelled frame passes
+over as well. The proof relies on a timeout close coming at least 70 cycles
+after the previous rows cycle of its antenna (it also holds with 67, not with
+66). The timeout gives at least 159
+(160 cycles from the window's first sample, less the cycle by which antenna
+1's close is late when antenna 0 closes in the same cycle). With 66 a
+waiting cluster can be overwritten by the second cluster of a timeout pair.
 
 Outside pulses
 --------------

@@ -205,7 +205,9 @@ it replaced, the same steps took 20 min 13 s on `62c4f7a`, release 1.0
 The model's checks include the overlap check of R17 to R19 and R26, and the
 proof of the largest number of outside pulses of one cluster
 (`model/check_outside.py`, which needs the `z3-solver` package that
-`.ci/run` installs where missing). On release 1.1's RTL (`fe96bcb` with its
+`.ci/run` installs where missing), and the proof of the longest wait of a
+cluster for its frame (`model/check_wait.py`, about 40 s, which adds that
+time to the model lane). On release 1.1's RTL (`fe96bcb` with its
 documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), on `92ccb6e` in 13 min 41 s (ci-18), and on `9456c53`, with four more directed bench cases, in 15 min 2 s beside a global-routing run (ci-19), and on `4048c56`, with a case that reaches survivor 4, in 14 min 10 s beside two flow runs (ci-20), and on `bbbb437`, with routability-driven global placement in the flow lane, in 12 min 12 s (ci-21), and on `8bde266`, with the mends of two RTL faults and their bench cases, in 13 min 1 s (ci-22), and on `98d5730` in 21 min 28 s beside release 1.0.1's record run (ci-23), and on `1ab08a4` in 16 min 22 s (ci-24).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
@@ -247,6 +249,17 @@ Closed:
   `cl_hold`, two windows closing 7 cycles apart after a timeout with a late
   booking in both clusters, and a booking between a window's test and rows
   cycles (cases `rounds`, `cancel`, `late`, `hold`; ci-19)
+- the wait of at most 63 cycles from a cluster's `cl_valid` to its start, on
+  which the timely rule's horizon rests, proved with cancelled frame starts,
+  replacements and timeouts on either antenna (`model/check_wait.py`, an
+  exhaustive search of the slot and frame logic of the RTL, 4,977,236
+  states, about 40 s). A frame start cancelled by a rising `cl_hold` passes
+  over only a cluster younger than the replaced one, which that frame would
+  not have started either, so the cancelled frame lengthens no wait. The
+  bound is reached (63 cycles, also after a cancelled frame). The search
+  takes a timeout close to come at least 70 cycles after the previous rows
+  cycle of its antenna, where the design gives 159; it also passes with 67
+  and fails with 66, where a waiting cluster can be overwritten
 - two RTL faults found after release 1.0, mended on this line with a bench
   case each that fails before the mend (Releases): the comparators of the
   outside pulses now follow the forming cluster alone, and the register
@@ -371,11 +384,14 @@ Open:
   outside the sign-off command, not proved; the case that catches the
   fourth (`columns`) reaches it only in working set 1 and relies on the sets
   following the frames from reset, which the specification does not state
-- a frame start cancelled by a rising `cl_hold` starts no cluster, and the
-  other antenna's waiting cluster takes the next frame (bench case
-  `cancel`); whether that can make a cluster wait longer than the 63 cycles
-  on which the timely rule's horizon rests has not been checked by the model
-  or a proof
+- a replacement with no timeout on the replacing antenna: antenna 1's close
+  is a cycle late when antenna 0 closes in the same cycle, which needs a
+  timeout on one of them, so two rows cycles of antenna 1 can be 63 cycles
+  apart, and `model/check_wait.py` reaches a replacement there
+  (`since` = 63) when the earlier cluster still waits. The specification
+  describes replacements only after a timeout of the same antenna. No bench
+  case makes one, and whether the earlier cluster's new peaks stay timely
+  for the later horizon at low `D` has not been checked
 - cell count: 144,009 at synthesis in release 1.0 and 168,698 in release
   1.1 against about 50,000 in the requirements; the specification's Size
   section gives the count per unit with the reason for each difference
