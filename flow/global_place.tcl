@@ -21,7 +21,9 @@ global_connect
 # horizontal layers and only in a band from x = 100 to 170 um, where the back-substitution, the slot ring,
 # the scheduler's excess unit and the working sets meet; the cell density there was no higher than west of
 # it, so the demand comes from wires crossing the band. The placer's routability mode estimates that
-# demand with the routing layers and capacities of the global-route stage and spreads the cells under it.
+# demand with the routing layers of the global-route stage and spreads the cells under it. It keeps 20% of
+# M4 to M7 in reserve, as that stage did until route-12-1; the stage now keeps 5% of M5 to M7, because its
+# rounds pushed the clock nets around the band, so the placer's estimate is the stricter of the two.
 # With it and the chains restitched after the tree, the clock-tree database routed globally without overflow
 # (route-11-3, attempt 3b), against an overflow of 329 without it (attempt 3); setup after the clock trees
 # was 31 ps worse.
