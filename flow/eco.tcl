@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_design $::env(FLOW_BUILD)/5_route.odb
+read_design $::env(FLOW_BUILD)/5_route.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
@@ -54,6 +54,7 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
 }
+read_constraints
 report_slack "routed, extracted"
 
 # cells, connections and wires before the repair

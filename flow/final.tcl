@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_design $::env(FLOW_BUILD)/5_vt.odb
+read_design $::env(FLOW_BUILD)/5_vt.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
@@ -51,6 +51,7 @@ write_spef $::env(FLOW_BUILD)/final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/final.spef
 }
+read_constraints
 
 # timing at both corners
 set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]

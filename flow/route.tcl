@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_design $::env(FLOW_BUILD)/5_1_global_route.odb
+read_design $::env(FLOW_BUILD)/5_1_global_route.odb
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
@@ -29,6 +29,7 @@ write_spef $::env(FLOW_BUILD)/5_route.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
 }
+read_constraints
 report_slack "routed, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} > $reports/5_route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/5_route_hold.rpt

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_design $::env(FLOW_BUILD)/5_eco.odb
+read_design $::env(FLOW_BUILD)/5_eco.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set start_time [clock seconds]
@@ -10,6 +10,7 @@ set start_time [clock seconds]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_eco.spef
 }
+read_constraints
 
 proc report_slack {step} {
   set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
