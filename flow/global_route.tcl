@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_design $::env(FLOW_BUILD)/4_cts.odb
+read_design $::env(FLOW_BUILD)/4_cts.odb
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
@@ -45,6 +45,7 @@ set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.05
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 report_slack "global route"
 
 # electrical and timing repair on the global routes, at both corners
@@ -57,10 +58,17 @@ repair_on_routes $reports/5_1_congestion_timing.rpt
 
 # Routes that incremental global routing updated after each repair read 68 ps better than a fresh global
 # route of the same netlist (correlation-1), and the fresh one was within 22 ps of extraction. The design
-# is routed again from scratch, and what that shows is repaired once more.
+# is routed again from scratch, and what that shows is repaired once more, electrical repair first: with
+# timing repair alone here, route-12-1 ended this stage with 385 pins over the 320 ps slew limit, up to
+# 633 ps, one of them on its worst path.
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion_fresh.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "fresh global route"
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_fresh_design.rpt
+estimate_parasitics -global_routing
 repair_on_routes $reports/5_1_congestion_final.rpt
 
 # ASAP7's LEFs carry no antenna rules, so this finds nothing unless the technology LEF gains them.
@@ -68,6 +76,7 @@ repair_antennas -iterations 5 -ratio_margin 10
 check_placement
 estimate_parasitics -global_routing
 report_slack "global route after repair"
+puts "pins over their slew limit: [sta::max_slew_violation_count], over their capacitance limit: [sta::max_capacitance_violation_count]"
 global_connect
 write_db $::env(FLOW_BUILD)/5_1_global_route.odb
 
