@@ -170,7 +170,7 @@ outside-check:
 .PHONY: cts global_route route eco vt final gds views signoff
 
 cts: place
-	$(call stage,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/3_place.odb $(SETTINGS) flow/load.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/cfr_func.sdc,$(OPENROAD) flow/cts.tcl)
+	$(call stage,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/3_place.odb $(SETTINGS) flow/load.tcl flow/cts.tcl flow/clone_gates.tcl flow/scan_reorder.tcl constraints/cfr_func.sdc,$(OPENROAD) flow/cts.tcl)
 
 global_route: cts
 	$(call stage,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/4_cts.odb $(SETTINGS) flow/load.tcl flow/global_route.tcl constraints/cfr_func.sdc,$(OPENROAD) flow/global_route.tcl)

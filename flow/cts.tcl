@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
+# clock gates whose registers spread over the band get a copy for each group of nearby registers
+source [file join [file dirname [info script]] clone_gates.tcl]
+
 # The scan enable reaches every flop, and the case analysis of both modes holds it constant, so the repair
 # after placement sees no slew on it and leaves it unbuffered. It is buffered with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]
