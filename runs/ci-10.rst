@@ -516,3 +516,12 @@ machine shared; ci-22's bench, coverage and mutant figures.
 ci-24 on ``1ab08a4`` (release 1.0.1's merge and records), a fresh clone with
 an empty HOME, alone on the machine: 6 passed, 0 failed, in 16 min 22 s,
 with ci-22's bench, coverage and mutant figures.
+
+ci-25 on ``b3c3457`` (the comment of ``count_reset``, the proof of the
+63-cycle wait in ``model-check``, the clock-gate copies and the constraint
+reading of the stages after the tree, which CI does not reach, and
+records), a fresh clone with an empty HOME, beside a detailed-routing run
+on eight threads: 6 passed, 0 failed, in 17 min 27 s (model-check 75 s,
+function 807 s, xcheck 255 s, check_grid 34 s, check_floorplan 922 s,
+early 145 s). Bench 16 of 16, coverage 99.38% of lines and 98.33% of
+branches, mutants 29 of 30 and 18 of 20 with survivors 6, 105 and 108.

@@ -208,7 +208,7 @@ proof of the largest number of outside pulses of one cluster
 `.ci/run` installs where missing), and the proof of the longest wait of a
 cluster for its frame (`model/check_wait.py`, about 40 s, which adds that
 time to the model lane). On release 1.1's RTL (`fe96bcb` with its
-documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), on `92ccb6e` in 13 min 41 s (ci-18), and on `9456c53`, with four more directed bench cases, in 15 min 2 s beside a global-routing run (ci-19), and on `4048c56`, with a case that reaches survivor 4, in 14 min 10 s beside two flow runs (ci-20), and on `bbbb437`, with routability-driven global placement in the flow lane, in 12 min 12 s (ci-21), and on `8bde266`, with the mends of two RTL faults and their bench cases, in 13 min 1 s (ci-22), and on `98d5730` in 21 min 28 s beside release 1.0.1's record run (ci-23), and on `1ab08a4` in 16 min 22 s (ci-24).
+documents) CI passed 6 of 6 in 12 min 55 s on a fresh clone with an empty HOME, beside other work (ci-17, `runs/ci-10.rst`), on `92ccb6e` in 13 min 41 s (ci-18), and on `9456c53`, with four more directed bench cases, in 15 min 2 s beside a global-routing run (ci-19), and on `4048c56`, with a case that reaches survivor 4, in 14 min 10 s beside two flow runs (ci-20), and on `bbbb437`, with routability-driven global placement in the flow lane, in 12 min 12 s (ci-21), and on `8bde266`, with the mends of two RTL faults and their bench cases, in 13 min 1 s (ci-22), and on `98d5730` in 21 min 28 s beside release 1.0.1's record run (ci-23), and on `1ab08a4` in 16 min 22 s (ci-24), and on `b3c3457`, with the proof of the 63-cycle wait in the model lane, in 17 min 27 s beside a detailed-routing run (ci-25).
 `make signoff` continues outside CI through placement, clock trees, global
 and detailed routing, the ECO round, the Vt recovery, fill, GDS and the
 hand-off views, then runs `signoff run signoff/cfr.toml` on eight threads and,
