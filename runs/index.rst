@@ -634,6 +634,9 @@ Other records, of checks and measurements rather than flow runs:
 * ``route-12-1.rst``: release 1.1 with the two RTL mends, the clock nets
   that global routing pushed around the solver's band, and the reserve on
   M5 to M7.
+* ``route-13-1.rst``: route-12-1 routed in detail and repaired, the
+  clock arrivals on its global routes, and route-13-1 with the clock gates
+  copied by place.
 * ``assert-1.rst``: the RTL's assertions in the sign-off bench, tried with
   one of them made false.
 * ``route-11-3.rst``: attempt 3, the scan chains restitched along the clock

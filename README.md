@@ -27,9 +27,9 @@ cluster into the solve, so that peaks are cancelled exactly where pulses
 overlap (review rows R17 to R32 in `doc/design_review.rst`), with the outline,
 pins and macros of release 1.0 taken from a table of its final DEF. Its
 specification, RTL, model and bench are in place and pass, and its netlist
-has been placed and, in attempt 3b (`runs/route-11-3.rst`), routed globally
-without overflow after its clock trees; it has not been routed in detail,
-closed or signed off, so release 1.0.1 stays the signed-off release.
+has been routed in detail without violations (`runs/route-13-1.rst`), but
+setup is 78.5 ps short after the ECO round, so it has not been closed or
+signed off, and release 1.0.1 stays the signed-off release.
 
 Two faults of the RTL were found after release 1.0 and are mended on this
 line in `e22fcbd` and `9262771`, with a bench case each that fails on the
@@ -228,8 +228,11 @@ is signed off: signoff-8c gave `SIGNOFF PASS cfr` with `--release`, and
 every own check passed (Releases). Release 1.0 carries the crossing's
 fault. The line now holds release 1.1 with both RTL mends,
 whose RTL passes the bench, coverage, mutants, the four-state check and the
-flow through global placement, and whose layout reaches global routing at
-setup -95.8 ps (route-12-1) but is not closed; `signoff/pending` is empty
+flow through global placement, and whose layout is routed in detail
+without violations but not closed: setup -78.5 ps after the ECO round
+(route-12-1), and -126.4 ps before it with hold +1.2 ps (route-13-1,
+`runs/route-13-1.rst`), the loss in the back-substitution's read
+multiplexers; `signoff/pending` is empty
 because `make overlap-check` now passes, and no `make signoff` has been run
 on it.
 
@@ -338,20 +341,24 @@ Open:
   -715.4 ps, hold -235.3 ps), and with 5% instead of 20% of M5 to M7 kept in
   reserve (`424f856`) the stage ends at setup -95.8 ps (TNS -1,798.1 ps)
   and hold -1.0 ps, its worst endpoint on the `rst_dsp_n` input's path.
-  Detailed routing of that database was ended in its first optimization
-  pass (73,816 violations after the first pass) by the out-of-memory killer
-  and not run again; closure and sign-off are not done. Until
+  That database routes in detail without violations (-124.5 ps, hold
+  -16.5 ps extracted) and the ECO round brings it to setup -78.5 ps, TNS
+  -876 ps, hold +2.5 ps. Route-13-1 copies the clock gates whose registers
+  span the band and reads the constraints after the parasitics (`af57c8c`,
+  `a6dbb18`, `248f3fb`): global routing ends at -66.4 ps and hold +3.2 ps,
+  and the routed database reads -126.4 ps and hold +1.2 ps; its ECO round
+  was running when this was written. In both, the worst paths run from
+  the row select `rhs_pick` through the back-substitution's AND-OR read
+  multiplexers spread over the band into its right-hand-side registers,
+  where wire takes most of the cycle (`runs/route-13-1.rst`); a register
+  after the AND-OR terms or a region that holds them together has not been
+  tried. Closure and sign-off are not done. Until
   one attempt routes and meets timing, release 1.0.1 stays the signed-off
   release; if three well-founded attempts cannot fit the change into the
   outline at 941 ps, the best routed result and the limit that stopped it
   will be recorded here. Area left to take: the correction's own read
   multiplexers, the R words of rows 1 to 3 in fewer sets, the inverters that
   synthesis puts on flip-flop outputs.
-- the comment of `flow/global_place.tcl` says that routability-driven
-  placement estimates with the global-route stage's capacities; since
-  `424f856` that stage keeps 5% of M5 to M7 in reserve and placement still
-  20%, and the comment was left because a change of that file would have
-  rerun route-12-1's placement
 - the sign-off bench checks the RTL's assertions (one cluster in the
   outside-pulse comparators, `forms_soon` foretelling `forms`, and the
   earlier ones) only because the installed Verilator 5.046 evaluates
@@ -414,5 +421,5 @@ Open:
 Release 1.0's figures in this file come from signoff-6 (`runs/signoff-6.rst`),
 equal to signoff-5's (`runs/signoff-5.rst`, `runs/signoff.csv`), from the CI
 runs ci-10 to ci-16 (`runs/ci-10.rst`), and from the records named in the
-table. Release 1.1's come from size-2 (`fe96bcb`), route-11-1, route-11-2, route-11-3 and ci-20 (`4048c56`). Earlier
+table. Release 1.1's come from size-2 (`fe96bcb`), route-11-1, route-11-2, route-11-3, ci-20 (`4048c56`), route-12-1 and route-13-1 (`3a26129`'s netlist; route-12-1 through its ECO round with the flow of `3a26129`, route-13-1 with that of `af57c8c`) and ci-25 (`b3c3457`). Earlier
 figures (signoff-1 to signoff-4) stand in their records.
